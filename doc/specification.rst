@@ -1,0 +1,457 @@
+Tektite-CEM specification
+=========================
+
+Tektite-CEM emulates the RF fields of two eight-cavity cryomodules for an LLRF
+hardware-in-loop test chip. A controller sends one drive word per cavity over
+the converter stream, and the block returns the probe field of every cavity and
+the vector sum of each cryomodule. The detuning of each cavity is the sum of 64
+mechanical modes, driven by the Lorentz force (the field magnitude squared) and
+by injected microphonics noise.
+
+The block runs at 137 MHz on IHP SG13G2 and is built as four identical
+hardened partitions (``cem_partition``) under a shared top (``tektite_cem``).
+Ports and registers are specified in the interface specification; this
+document gives the arithmetic, the schedule, the clocks and the floorplan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Units
+     - SRAMs
+   * - top
+     - ``tektite_cem``
+     - drive FIFO, drive table, slot sequencer, probe collector with vector
+       sums, probe FIFO, four noise generators, capture unit, AXI4-Lite
+       slave and register block, clock divider, reset synchronizers
+     - ``u_capture_probe``, ``u_capture_detuning``
+       (``RM_IHPSG13_1P_256x64_c2_bm_bist``)
+   * - partition
+     - ``cem_partition``, instances ``u_partition_0`` to ``u_partition_3``
+     - mode engine, detuning accumulator, field engine, partition control
+     - ``u_state_x``, ``u_state_y`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``),
+       ``u_coef`` (``RM_IHPSG13_1P_256x64_c2_bm_bist``)
+
+Partition p holds cavities 4p to 4p+3, and local cavity l of partition p is
+cavity c = 4p + l. Cryomodule m holds cavities 8m to 8m+7. Every SRAM, clock
+gate and synchronizer sits behind a wrapper module.
+
+The multiplier width ``MULT_WIDTH`` (written W below) is a package parameter
+in ``cem_pkg``, so the partition is instantiated without a parameter
+override. The allowed range is 16 to 20. All scalings below are given in terms
+of W, so the model and the RTL follow it together.
+
+Frame and schedule
+------------------
+
+A frame is 256 core cycles. The top owns the frame counter n (0 to 255) and
+every partition sees the same frame cycle, so the mode engines run in
+lockstep. Each frame is one of three kinds, chosen by the top at the frame
+start and sent to the partitions with ``frame_start``:
+
+* run: the mode engine updates every mode once and every cavity gets its slot
+* clear: the mode engine writes zero to every x and y state, and nothing else
+  happens
+* idle: nothing happens
+
+A clear request has priority over run. A run request that is made while a
+clear is pending or in progress waits for the first frame start after the
+clear frame, so the clear sweep and the mode engine can never write the state
+SRAMs in the same frame.
+
+Mode sweep
+~~~~~~~~~~
+
+In frame cycle n of a run frame the mode engine issues the read of address
+a = n, which is mode a[5:0] of local cavity a[7:6]. The update is written back
+through port B seven cycles later (frame cycle a + 7, which is cycles 0 to 6
+of the next frame for addresses 249 to 255). Port A reads and port B writes
+therefore never meet on one address.
+
+.. list-table:: Mode pipeline (address a issued in frame cycle a)
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - M0
+     - a
+     - read address to both state SRAMs (port A) and the coefficient SRAM
+   * - M1
+     - a + 1
+     - SRAM outputs captured in flops at the pin edge
+   * - M2
+     - a + 2
+     - transport to the multiplier columns, detuning accumulator adds y
+   * - M3, M4
+     - a + 3, a + 4
+     - two-stage multiplies; the power snapshot is selected in M3
+   * - M5, M6
+     - a + 5, a + 6
+     - sums, noise and saturation
+   * - M7
+     - a + 7
+     - x' and y' written through port B
+
+A valid bit and the address travel with each update from M0 to M7. Only a
+valid update writes port B or enters the accumulator. In a clear frame the
+same pipeline carries a clear bit, and M7 writes zero. At the end of a run the
+updates in flight drain through M7 in the first seven cycles of the next
+frame, so no update is lost or written twice.
+
+Snapshots
+~~~~~~~~~
+
+At the end of frame cycle 2 of every frame, each partition copies every local
+cavity's detuning hold register into its detuning snapshot and its power
+register into its power snapshot. Every field update and every mode update of
+a frame reads only these snapshots:
+
+* the mode engine selects the power snapshot in M3, in frame cycles 3 to 258
+  (258 is cycle 2 of the next frame), all after one snapshot and before the
+  next
+* the detuning hold register of local cavity 3 is loaded by the last add of
+  its sweep, in cycle 257 (cycle 1 of the next frame), one cycle before the
+  snapshot
+* the field engine reads the detuning snapshot in slot cycles 4 to 10 and
+  loads the power register by slot cycle 15, which for the last slot (frame
+  cycle 242) is cycle 257
+
+In a run frame j, every cavity therefore uses the detuning summed in the
+previous run frame and the power produced by the previous run frame's slot.
+After a core reset both are zero.
+
+Because the snapshot must be taken between the last add of one sweep and the
+first power read of the next, the accumulator sums the y states as they are
+read in M2, not as they are written in M7. The sum of run frame j is the sum
+of the states written by run frame j - 1.
+
+Slots
+~~~~~
+
+Cavity c has one slot per run frame, at frame cycle D0 + 16c with D0 = 2. The
+drive-to-probe path is:
+
+.. list-table:: Drive-to-probe latency (cycle 0 is the slot)
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Register loaded at the end of the cycle
+   * - 0
+     - top
+     - drive table read into the slot register
+   * - 1
+     - top
+     - sequencer output
+   * - 2
+     - top
+     - launch register beside the partition pins
+   * - 3
+     - partition
+     - slot input register
+   * - 4 to 10
+     - partition
+     - field engine, output register in cycle 10
+   * - 11
+     - top
+     - capture register beside the partition pins
+   * - 12
+     - top
+     - probe collector
+   * - 13
+     - top
+     - probe FIFO write
+
+The latency is 13 cycles against the limit of 15. The last vector sum of a
+cryomodule is written in cycle 14 of its last cavity's slot, since the FIFO
+takes one word per cycle. Slots of one partition are 16 cycles apart and the
+field engine needs at most 12, so slots never overlap inside a partition.
+
+Arithmetic
+----------
+
+All values are two's complement. ``top_W(v)`` is bits [31:32-W] of a 32-bit
+value, read as a signed W-bit number. ``>>>`` is an arithmetic shift right
+(rounding towards minus infinity). ``sat32`` clamps to [-2^31, 2^31 - 1] and
+``sat16`` to [-2^15, 2^15 - 1]. Every intermediate below is exact, so the RTL
+must carry enough bits that nothing wraps before the stated saturation.
+
+Fixed-point scaling
+~~~~~~~~~~~~~~~~~~~
+
+Coefficients c, s, g, the decay a and the detuning Dw have a scale of
+2^-(W+3) radians per sample. With a state scaled as top_W, a product of a
+coefficient and a state top needs a shift of
+
+    S = F = 2W - 29
+
+to land in the state's least significant bit (7 at W = 18, 3 at W = 16, 11 at
+W = 20). At W = 18 the detuning range is +/-0.0625 rad per sample
+(+/-5.3 kHz at 535.2 kS/s) with a resolution of 0.041 Hz, and a decay of
+2.5e-4 rad per sample (a loaded Q of 3e7 at 1.3 GHz) is a = 533.
+
+Mode update
+~~~~~~~~~~~
+
+For address a with local cavity l = a[7:6], states x and y (32 bits), and the
+coefficient word with c = coef[W-1:0], s = coef[2W-1:W], g = coef[3W-1:2W]
+(signed) and shift = coef[63:60] (unsigned); coefficient bits 59 to 3W are
+ignored::
+
+    xh = top_W(x)          yh = top_W(y)
+    P  = power snapshot of cavity l      (0 <= P < 2^(W-1))
+    u  = c*xh - s*yh + g*P
+    v  = s*xh + c*yh
+    x' = sat32(x + (u >>> S) + noise * 2^shift)
+    y' = sat32(y + (v >>> S))
+
+There are exactly five multiplies of W by W bits. With c = r cos(theta) - 1
+and s = r sin(theta), the state (x, y) turns by theta and decays by r each
+frame. The force enters x and the detuning is read from y, because y then
+has the static response F/s and the resonant response about Q times larger,
+as a second-order mechanical mode does. Reading x instead would give a static
+response near zero.
+
+noise is the 16-bit signed sample of the partition's noise generator, or 0
+when noise is disabled (``NOISE_EN`` clear).
+
+Detuning accumulator
+~~~~~~~~~~~~~~~~~~~~
+
+In a run frame the accumulator adds ``y[31:14]``, sign-extended to 24 bits,
+for each mode of a cavity as it is read, starting afresh with mode 0. After
+mode 63 the sum is loaded into the cavity's detuning hold register. The 64
+terms lie in [-2^23, 2^23 - 64], so the 24-bit add never wraps, and it is one
+24-bit add with its clear in one cycle. The hold register is loaded only when
+all 64 reads of the cavity were valid, which is always so in a run frame.
+
+Field update
+~~~~~~~~~~~~
+
+For cavity c = 4p + l in its slot, with field V = (VI, VQ) (32 bits each),
+decay a_l (unsigned, W - 1 bits), drive coupling b_l (signed, W bits) and
+drive word D = {DI, DQ} (16 bits each)::
+
+    Dw  = detuning snapshot of cavity l, bits [23:24-W] (signed W bits)
+    A   = min(a_l + ((Dw*Dw) >> (W+4)), 2^(W-1) - 1)
+    VhI = top_W(VI)        VhQ = top_W(VQ)
+    tI  = -A*VhI - Dw*VhQ + b_l*DI
+    tQ  = -A*VhQ + Dw*VhI + b_l*DQ
+    VI' = sat32(VI + (tI >>> F))
+    VQ' = sat32(VQ + (tQ >>> F))
+
+This is V' = V + (-(a + Dw^2/2) V + j Dw V + b D) scaled. The Dw^2/2 term
+keeps the step from gaining energy under large detuning. Dw*Dw is formed once
+per cavity per frame, in the cavity's slot, from the snapshot. The update
+takes six products, and the power two more, on two pipelined multipliers.
+
+The outputs of the slot are::
+
+    probe word   = { sat16((VI' + 2^15) >>> 16), sat16((VQ' + 2^15) >>> 16) }
+    pw           = top_W(VI')^2 + top_W(VQ')^2
+    power_l      = min(pw >> W, 2^(W-1) - 1)
+    detuning     = the 24-bit detuning snapshot used in the update
+
+The drive word used is the newest word received for the cavity since its last
+slot, or else the last word used (zero after a core reset).
+
+Vector sums
+~~~~~~~~~~~
+
+The vector sum of cryomodule m is the sum of the probe words of cavities 8m to
+8m+7 of the same frame, I and Q apart, each 19-bit sum shifted right
+arithmetically by 3 bits. It is written to the probe stream as cavity 16 + m,
+right after cavity 8m + 7. The probe stream of a run frame is therefore
+cavities 0 to 7, 16, 8 to 15 and 17.
+
+Noise generators
+~~~~~~~~~~~~~~~~
+
+Generator p belongs to partition p. It is a 64-bit xorshift register::
+
+    s ^= s << 13;   s ^= s >> 7;   s ^= s << 17      (64-bit, logical)
+    sample = (sext(s[15:0]) + sext(s[31:16]) + sext(s[47:32]) + sext(s[63:48])) >>> 2
+
+The sum of four uniform variates is close to Gaussian and the sample always
+fits in 16 bits. After a core reset generator p holds 0x9E3779B97F4A7C15 + p.
+Writing the high seed register loads the state with both seed registers.
+
+The generator steps once at the end of every cycle of a run frame, and only
+then, whether noise is enabled or not. In the j-th run frame after a seed load
+or a core reset (j from 0), the update of address a uses the sample after step
+256 j + a + 1. At the partition port, the sample for address a is presented in
+frame cycle a + 1.
+
+Capture
+~~~~~~~
+
+The capture unit records one cavity into the two capture SRAMs. After a
+start, the first run frame and then every N-th run frame write one entry to
+each buffer, for up to 256 entries::
+
+    probe entry     = { FRAME_COUNT, probe word }
+    detuning entry  = { FRAME_COUNT, 8'h00, detuning }
+
+FRAME_COUNT is the number of the run frame since the core reset (1 for the
+first run frame).
+
+Overflow rules
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adder
+     - Width
+     - Rule
+   * - mode x' and y', field VI' and VQ'
+     - exact, then 32 bits
+     - saturate
+   * - probe word rounding
+     - exact, then 16 bits
+     - saturate
+   * - detuning accumulator
+     - 24 bits
+     - cannot overflow (64 terms of 18 bits)
+   * - decay plus half the squared detuning (A)
+     - exact, then W bits
+     - saturate at 2^(W-1) - 1
+   * - power
+     - 2W bits, top W kept
+     - saturate at 2^(W-1) - 1
+   * - vector sum
+     - 19 bits, then shift by 3
+     - cannot overflow
+   * - noise sample
+     - 18 bits, then shift by 2
+     - cannot overflow
+   * - frame, overrun and entry counters
+     - 32 bits (entries 9 bits)
+     - wrap (entries stop at 256)
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - ``core_clk``
+     - port
+     - 7.299 ns
+     - partitions, most of the top
+   * - ``axi_clk``
+     - ``core_clk`` through a clock gate enabled every other cycle
+     - 14.598 ns
+     - AXI4-Lite slave
+   * - ``axi_clk_out``
+     - ``axi_clk`` forwarded to the north edge
+     - 14.598 ns
+     - the chip's AXI master
+   * - ``conv_clk``
+     - port, asynchronous to both
+     - 10.0 ns
+     - converter side of both FIFOs
+
+``axi_clk`` is synchronous to ``core_clk``, so transfers between the two are
+timed and need no synchronizer. The AXI ports are timed against
+``axi_clk_out`` at the pins. Only the FIFO pointers and the resets cross into
+or out of ``conv_clk``.
+
+The divider toggles every core cycle. It is set to a known phase only while
+both the core and the AXI reset are asserted, so it keeps running through
+either reset alone.
+
+Each reset port is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Partitions receive the synchronized core reset
+as a timed signal, which each registers at its input. The effect of one
+domain's reset on another domain is always synchronous to the receiving
+domain: the receiving side first sees a synchronized copy of the reset and
+blocks its side of the crossing, and only then are the sender's crossing flops
+(the FIFO pointers and the AXI request registers) cleared, synchronously to
+their own clock. No crossing is ever sampled while it is being cleared.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all four as above
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` and ``conv_clk`` at 25 MHz (40 ns)
+
+In ``shift`` every clock gate is open, the synchronized resets are replaced by
+the reset ports, and every flop shifts on ``core_clk`` or ``conv_clk``. Chains
+never mix clock domains, never end on a synchronizer's first stage, and are
+balanced within each level. The AXI flops behind the divider's gate shift on
+``core_clk``. Each partition has four chains; the top has three chains on
+``core_clk`` and one on ``conv_clk``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Each partition is a horizontal strip
+with its three SRAMs along one long edge and its logic band along the other,
+and the four strips stack east of a top column.
+
+Partition
+~~~~~~~~~
+
+The three SRAMs are 702.8 + 784.5 + 702.8 um wide, 2,190 um together, so the
+strip is about 2,250 um wide. At 53% starting utilization with about
+250,000 um2 of cells and 0.291 mm2 of SRAM, the core needs about 0.76 mm2,
+and the first cut is 2,250 x 450 um. The SRAMs lie along the south edge in
+the order state x, coefficients, state y, with their pins facing north into
+the logic band. The mode engine sits under the coefficient SRAM, and the field
+engine and the port registers at the west end, where every partition port is
+placed.
+
+Block
+~~~~~
+
+Partitions 0 to 3 stack from south to north in orientations MX, R0, MX and R0,
+with 20 um channels. Partition 0's logic band and pins then face north, and
+the SRAM rows of partitions 1 and 2 face each other. The keep-out of the
+chip's process monitor is a square at the southwest corner whose side is a
+quarter of the block height. The top column lies west of the partitions above
+the keep-out, and a corridor east of the keep-out carries only partition 0's
+wires and their repeaters. Partition 0's launch and capture registers and
+noise generator sit in the column just north of the keep-out.
+
+The FIFOs sit at the west pins, the AXI slave under the north pins, each
+noise generator and each pair of launch and capture registers beside its
+partition's pins, and the capture SRAMs (turned R90) in the upper column.
+
+The first cut is 2,850 x 1,860 um, with a 465 um keep-out, a 600 um top
+column and a 135 um corridor. These sizes are redone from the first
+synthesis and fixed at RTL freeze.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, Metal5 horizontal straps that cross the partition SRAMs' Metal4
+supply pins, and TopMetal1 vertical straps. The capture SRAMs are turned R90,
+so their Metal4 supply bars run parallel to Metal5; they get a macro grid that
+reaches Metal4 from TopMetal1 straps placed over each supply band. Partition
+TopMetal1 straps share the top's pitch and offset, and partition origins sit on
+that pitch. The block's supply pins are its TopMetal1 straps. The static IR
+drop limit of 3% is shared as 1.5% at each level. Signals use Metal1 to
+Metal5, and TopMetal2 is left to the chip.
