@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and a second time later from the requirements and the plan alone. Each row is
+a fault shown with a concrete case. Rows 14 to 16 were found while the
+specification was written. The last column names the bench run (``+test=``),
+model test or flow run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The detuning sum of 64 terms of x[31:8] needs 30 bits. With every mode
+       of a cavity at 2^25 the 64th add wraps to -2^23 and the field engine
+       sees the detuning change sign.
+     - serious
+     - Add the top 18 bits of the state, sign-extended to 24 bits. The 64
+       terms then lie in [-2^23, 2^23 - 64], still one 24-bit add with its
+       clear.
+     - bench ``detuning_limits``, against the model
+   * - 2
+     - A drive FIFO read in slot order blocks at its head. Words sent as 0, 8,
+       1, 9 are used two per frame and the FIFO overflows in the third frame;
+       a controller 0.46% fast fills it in about 217 frames.
+     - serious
+     - The FIFO is drained every core cycle into a drive table of one word per
+       cavity with a new flag. The newest word wins and overruns are counted.
+     - bench ``drive_order`` (shuffled order, faster and slower controllers)
+   * - 3
+     - Writing port B every cycle while running: after a clear, a restart
+       writes seven stale states (addresses 249 to 255), and a halt strands
+       seven updates.
+     - serious
+     - A valid bit and the address travel M0 to M7 and gate the write and the
+       accumulator. Run, halt and clear take effect at a frame start, and the
+       pipeline drains in the first seven cycles of the next frame.
+     - bench ``halt_clear_run``, all 512 states and the detuning against the
+       model
+   * - 4
+     - A coefficient write is accepted and the core reset pulses before
+       ``BVALID``. With the slave reset by the core reset and the AXI clock
+       stopped, the master waits forever.
+     - serious
+     - The slave's handshake is reset by the AXI reset alone, the divider runs
+       through a core reset, ``AWREADY`` and ``ARREADY`` stay low while the
+       core is in reset, and an accepted access completes with ``SLVERR``.
+     - bench ``core_reset``
+   * - 5
+     - A state read leaves the slave, the AXI reset pulses, and the next read's
+       response carries the first read's data.
+     - serious
+     - A core-domain flag marks an access in flight. After an AXI reset no new
+       access is accepted until it clears, and a response with no access
+       outstanding is dropped.
+     - bench ``axi_reset``, back-to-back reads checked by value
+   * - 6
+     - With V' = V (1 - a + j Dw) the step gains (1 - a)^2 + Dw^2. At a loaded
+       Q of 3e7 the bandwidth is 27% low at 1 kHz, and above about 1.9 kHz an
+       undriven cavity grows.
+     - serious
+     - The real coefficient is a + Dw^2/2, with Dw^2 formed once per cavity
+       per frame.
+     - model test of the free decay at 0, 1 and 3 kHz; bench ``workload``
+       against the model
+   * - 7
+     - Partition 0 lies wholly beside the keep-out. Its 206 ports need 66% of
+       the Metal2 and Metal4 tracks of a 75 um corridor, which also held about
+       12,000 um2 of its registers.
+     - serious
+     - A 135 um corridor holds wires and repeaters only. Partition 0 is turned
+       MX so its pins face north, and its registers and noise generator sit in
+       the column north of the keep-out.
+     - floorplan check script (corridor, pin sides); the top's global-route
+       congestion map
+   * - 8
+     - Turned R90, the capture SRAMs' Metal4 supply bars run parallel to the
+       Metal5 straps, so no strap crosses their 73 um VDDARRAY band.
+     - serious
+     - A macro grid for the capture SRAMs reaches Metal4 from TopMetal1 straps
+       placed over each supply band.
+     - the flow's unconnected-supply check in CI; sign-off grid and macros
+   * - 9
+     - An AXI state read while halted can meet the clear sweep's port B write
+       to the same address, and the macro has no conflict handling.
+     - minor
+     - State accesses return ``SLVERR`` during a clear frame, and ``STATUS``
+       shows clear busy.
+     - bench ``halt_clear_run``
+   * - 10
+     - With slots at D0 + 64p + 16l inside the cavities' own mode sweeps, some
+       modes use the previous power and some the new, and one added pipeline
+       register moves cavity 4's detuning by a frame.
+     - minor
+     - Every cavity's detuning and power are copied into snapshots at one
+       fixed frame cycle, and updates read only the snapshots.
+     - bench ``workload``, bit-exact against the model
+   * - 11
+     - A 100 Hz mode with Q = 100, force on x and the detuning read from x:
+       the static displacement is 4.8 gP against 850 gP read from y, about
+       180 times too small, so slow field changes give a velocity-like
+       response that no choice of g corrects.
+     - serious
+     - The accumulator reads y. The force and the noise stay on x.
+     - model test of the static detuning and the resonant gain against the
+       analytic second-order response
+   * - 12
+     - The AXI reset asserts just before a core clock edge while a request
+       sits in AXI flops that the core samples: the flops clear at different
+       times and the core can take a valid with a partly cleared address. Or
+       the converter reset clears the drive FIFO's write pointer while the core
+       samples it, and a mixed word enters the table.
+     - serious
+     - The receiving domain first sees a synchronized copy of the other
+       domain's reset and blocks its side of the crossing. Only then are the
+       sender's crossing flops cleared, synchronously to their own clock.
+     - bench ``axi_reset``, ``conv_reset`` and ``core_reset``; sign-off
+       crossings
+   * - 13
+     - Halted, a clear starts at frame cycle 100 and run is written a few
+       cycles later. A 256-cycle sweep ends at cycle 99 of the next frame, but
+       run starts at that frame's start, so the sweep and the mode engine
+       both write port B for 93 cycles.
+     - serious
+     - The clear is a kind of frame that runs through the same pipeline as the
+       updates, frame-aligned. A run request waits for the frame start after
+       the clear frame.
+     - bench ``halt_clear_run`` (clear immediately followed by run)
+   * - 14
+     - A snapshot at one frame cycle cannot follow a sum of the written
+       states. The last cavity's sum is complete at cycle 7 of the next frame
+       (M7 plus the hold register), but the next sweep reads the power in M3
+       from cycle 3, so either cavity 3's detuning is a frame older than the
+       others' or the first modes of cavity 0 read the old power.
+     - serious
+     - The accumulator sums y as it is read in M2. The sum of a frame is the
+       sum of the states written by the previous frame, the last hold
+       register is loaded in cycle 257, and the snapshot is taken at the end
+       of cycle 2.
+     - bench ``workload`` and ``halt_clear_run``, snapshots read against the
+       model
+   * - 15
+     - A clear sweep that starts at any cycle meets the drain of the last run
+       frame, which writes addresses 249 to 255 through port B in cycles 0 to
+       6 of the next frame.
+     - serious
+     - The clear frame writes through M7 of the same pipeline, so its writes
+       follow the drain in order.
+     - bench ``halt_clear_run``
+   * - 16
+     - If the noise generators run freely, the sample that a mode update uses
+       depends on the cycle in which run was set, and no bench can be
+       bit-exact with noise on.
+     - minor
+     - Each generator steps once per cycle of a run frame only, so the update
+       of address a in run frame j uses sample 256 j + a + 1.
+     - bench ``workload`` with noise on, against the model
