@@ -213,7 +213,8 @@ order; the write is taken when both are valid.
 Register map
 ------------
 
-Byte addresses. Every register is 32 bits. A read of an unmapped address
+Byte addresses. Every register is 32 bits, and address bits [1:0] are
+ignored. A read of an unmapped address
 returns ``SLVERR`` with data 0, and a write to it ``SLVERR`` with no effect.
 A write to a read-only register returns ``SLVERR`` and changes nothing.
 
@@ -314,6 +315,7 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
   changes nothing. ``CLEAR`` reads 1 from the request until the clear frame's
   last write (cycle 6 of the frame after it). Writing 1 to both ``RUN`` and
   ``CLEAR`` while ``RUN`` is 0 gives a clear frame and then run frames.
+* Writing ``CLEAR`` as 0 never cancels a pending clear.
 * ``STATUS`` clear busy is ``CLEAR`` read back. Running is 1 from the start of
   a run frame to the end of its last update's write. Run pending is 1 while
   ``RUN`` is 1 and no run frame has started since it was set.
