@@ -195,7 +195,9 @@ Resets
        is dropped. The slave accepts no new access until that access has
        completed.
 
-Each reset is released through its own synchronizer. The first transfer that
+Each reset must be held for at least 16 cycles of its own clock
+(``axi_clk_out`` for ``axi_rst_n``). Each is released through its own
+synchronizer. The first transfer that
 a port accepts after a release is handled normally, even in its first cycle:
 a drive word presented in the first ``conv_clk`` cycle after the release is
 taken, and an AXI access whose ``VALID`` is high in the first cycle in which
@@ -256,7 +258,8 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
      - ``DRIVE_OVERRUNS``
      - rw
      - 0
-     - drive words replaced before their slot; any write clears it
+     - drive words replaced before their slot; any write clears it, and a
+       clear wins over an overrun in the same cycle
    * - 0x0018
      - ``MULT_WIDTH``
      - ro
@@ -315,7 +318,14 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
   changes nothing. ``CLEAR`` reads 1 from the request until the clear frame's
   last write (cycle 6 of the frame after it). Writing 1 to both ``RUN`` and
   ``CLEAR`` while ``RUN`` is 0 gives a clear frame and then run frames.
-* Writing ``CLEAR`` as 0 never cancels a pending clear.
+* Writing ``CLEAR`` as 0 never cancels a pending clear. Writing it as 1
+  while a clear frame is in progress or draining requests another one.
+* The kind of the next frame is decided at the end of frame cycle 253, so
+  ``RUN``, ``CLEAR``, ``NOISE_EN`` and ``FRAME_LIMIT`` written later take
+  effect a frame later. ``NOISE_EN`` holds for a whole frame.
+* The noise generators run three steps ahead of the updates that use their
+  samples, so a seed write is exact only while ``RUN`` is 0 and no run frame
+  is in progress.
 * ``STATUS`` clear busy is ``CLEAR`` read back. Running is 1 from the start of
   a run frame to the end of its last update's write. Run pending is 1 while
   ``RUN`` is 1 and no run frame has started since it was set.

@@ -1,0 +1,124 @@
+// Dual-clock FIFO in flops with Gray-coded pointers.
+module cem_async_fifo #(
+  parameter int DEPTH = 16,
+  parameter int WIDTH = 36
+) (
+  // WRITE SIDE
+  input  logic             wr_clk,
+  input  logic             wr_hold,     // write-side reset, synchronous level
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  // READ SIDE
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_hold,     // read-side reset, synchronous level
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int ADDR_WIDTH = $clog2(DEPTH);
+  localparam int POINTER_WIDTH = ADDR_WIDTH + 1;
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  logic wr_flush;
+  logic wr_block;
+  logic wr_clear;
+  logic wr_accept;
+  logic wr_full;
+  logic [POINTER_WIDTH-1:0] wr_binary;
+  logic [POINTER_WIDTH-1:0] wr_binary_next;
+  logic [POINTER_WIDTH-1:0] wr_gray;
+  logic [POINTER_WIDTH-1:0] wr_gray_seen;   // in the read domain
+
+  logic rd_flush;
+  logic rd_block;
+  logic rd_clear;
+  logic rd_take;
+  logic rd_empty;
+  logic [POINTER_WIDTH-1:0] rd_binary;
+  logic [POINTER_WIDTH-1:0] rd_binary_next;
+  logic [POINTER_WIDTH-1:0] rd_gray;
+  logic [POINTER_WIDTH-1:0] rd_gray_seen;   // in the write domain
+
+  // FLUSH ON A RESET OF EITHER SIDE
+  cem_fifo_flush u_wr_flush (
+    .clk       (wr_clk),
+    .hold      (wr_hold),
+    .peer_flush(rd_flush),
+    .flush     (wr_flush),
+    .block     (wr_block),
+    .clear     (wr_clear)
+  );
+
+  cem_fifo_flush u_rd_flush (
+    .clk       (rd_clk),
+    .hold      (rd_hold),
+    .peer_flush(wr_flush),
+    .flush     (rd_flush),
+    .block     (rd_block),
+    .clear     (rd_clear)
+  );
+
+  // POINTER SYNCHRONIZERS
+  cem_sync #(.WIDTH(POINTER_WIDTH)) u_rd_gray_sync (
+    .clk  (wr_clk),
+    .rst_n(1'b1),
+    .d    (rd_gray),
+    .q    (rd_gray_seen)
+  );
+
+  cem_sync #(.WIDTH(POINTER_WIDTH)) u_wr_gray_sync (
+    .clk  (rd_clk),
+    .rst_n(1'b1),
+    .d    (wr_gray),
+    .q    (wr_gray_seen)
+  );
+
+  // WRITE
+  assign wr_full = wr_gray == {~rd_gray_seen[POINTER_WIDTH-1 -: 2], rd_gray_seen[POINTER_WIDTH-3:0]};
+  assign wr_accept = wr_valid & ~wr_full & ~wr_block;
+  assign wr_binary_next = wr_binary + 1'b1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_binary <= '0;
+      wr_gray <= '0;
+    end else if (wr_accept) begin
+      wr_binary <= wr_binary_next;
+      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept)
+      memory[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+  end
+
+  // READ
+  assign rd_empty = rd_gray == wr_gray_seen;
+  assign rd_take = ~rd_empty & ~rd_block;
+  assign rd_binary_next = rd_binary + 1'b1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+    end else if (rd_take) begin
+      rd_binary <= rd_binary_next;
+      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_valid <= 1'b0;
+      rd_data <= '0;
+    end else begin
+      rd_valid <= rd_take;
+      if (rd_take)
+        rd_data <= memory[rd_binary[ADDR_WIDTH-1:0]];
+    end
+  end
+
+endmodule
