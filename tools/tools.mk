@@ -5,3 +5,14 @@ SIM      ?= poppy sim
 VERILATE ?= poppy verilate
 EQUIV    ?= eqcheck
 THREADS  ?= 4
+
+# SYNTHESIS
+# SYNTH_BLOCK takes -top, -out, -sdc, -tech, -threads, -margin and -blackbox, then the RTL files.
+SYNTH_BLOCK := $(SYNTH) tools/synth.tcl
+# Synthesis passes over a constraint that it cannot run with a warning only,
+# so a log with such a warning fails the step.
+SYNTH_LOG_CHECK := ! grep -H "Warning: \[SDC-"
+
+# EQUIVALENCE
+# EQUIV_BLOCK takes --top, --synth, --tech, --out, --clock and --threads.
+EQUIV_BLOCK := EQUIV="$(EQUIV)" $(PYTHON) tools/equiv.py
