@@ -1,0 +1,45 @@
+# TECHNOLOGY
+TECH_DIR := $(BUILD)/tech
+
+.PHONY: tech
+tech: $(TECH_DIR)/tech.mk
+
+$(TECH_DIR)/tech.mk: flow/tech/setup_tech.py
+	$(PYTHON) flow/tech/setup_tech.py --out $(TECH_DIR)
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_MARGIN ?= 0.7
+RTL_FILES := rtl/cem_pkg.sv $(filter-out rtl/cem_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: synth synth-partition synth-top
+synth: synth-partition synth-top
+synth-partition: $(SYNTH_DIR)/cem_partition/synth.v
+synth-top: $(SYNTH_DIR)/tektite_cem/synth.v
+
+$(SYNTH_DIR)/cem_partition/synth.v: $(RTL_FILES) constraints/cem_partition.func.sdc constraints/cem_partition.shift.sdc $(TECH_DIR)/tech.mk \
+    tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_BLOCK) -top cem_partition -out $(@D) -sdc constraints/cem_partition.func.sdc -tech $(TECH_DIR) \
+	  -threads $(THREADS) -margin $(SYNTH_MARGIN) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@; exit 1)
+	$(SYNTH_LOG_CHECK) $(@D)/synth.log || (rm -f $@; exit 1)
+	cp constraints/cem_partition.func.sdc constraints/cem_partition.shift.sdc $(@D)/
+	cat $(@D)/summary.txt
+
+# The partition stays a black box at the top; its views come from its own layout.
+$(SYNTH_DIR)/tektite_cem/synth.v: $(RTL_FILES) constraints/tektite_cem.func.sdc constraints/tektite_cem.shift.sdc $(TECH_DIR)/tech.mk \
+    tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_BLOCK) -top tektite_cem -out $(@D) -sdc constraints/tektite_cem.func.sdc -tech $(TECH_DIR) \
+	  -threads $(THREADS) -margin $(SYNTH_MARGIN) -blackbox cem_partition $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@; exit 1)
+	$(SYNTH_LOG_CHECK) $(@D)/synth.log || (rm -f $@; exit 1)
+	cp constraints/tektite_cem.func.sdc constraints/tektite_cem.shift.sdc $(@D)/
+	cat $(@D)/summary.txt
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equiv-partition
+equiv-partition: $(SYNTH_DIR)/cem_partition/synth.v
+	$(EQUIV_BLOCK) --top cem_partition --synth $(SYNTH_DIR)/cem_partition --tech $(TECH_DIR) \
+	  --out $(EQUIV_DIR)/cem_partition --clock core_clk --threads $(THREADS)

@@ -1,0 +1,36 @@
+include = "signoff/cem_partition.limits.toml"
+design = "designs/cem_partition.json"
+
+[files]
+synth = "build/synth/cem_partition/synth.v"
+def = "build/layout/cem_partition/final.def"
+gds = "build/layout/cem_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cem_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cem_partition.shift.sdc"]
+
+# Budgets of the partition ports, derived in the constraints from the top's
+# registers beside the pins.
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 1.5]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"

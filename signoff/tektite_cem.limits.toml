@@ -1,0 +1,59 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 26000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.299
+uncertainty_ns = [0.05, 0.219]
+
+[[timing.clock]]
+name = "axi_clk*"
+modes = ["func"]
+period_ns = 14.598
+uncertainty_ns = [0.05, 0.438]
+
+[[timing.clock]]
+name = "conv_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "drive_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "probe_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 256

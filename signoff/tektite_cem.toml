@@ -1,0 +1,82 @@
+include = "signoff/tektite_cem.limits.toml"
+design = "designs/tektite_cem.json"
+
+[files]
+synth = "build/synth/tektite_cem/synth.v"
+def = "build/layout/tektite_cem/final.def"
+gds = "build/layout/tektite_cem/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tektite_cem.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tektite_cem.shift.sdc"]
+
+# Budgets that the specification leaves to the implementation: the scan
+# ports in functional mode, and every port in scan shift at 25 MHz.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "cem_partition"
+lef = "build/layout/cem_partition/cem_partition.lef"
+gds = "build/layout/cem_partition/cem_partition.gds"
+lib = { slow = "build/layout/cem_partition/cem_partition_slow.lib", typical = "build/layout/cem_partition/cem_partition_typ.lib", fast = "build/layout/cem_partition/cem_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drive_fifo.wr_gray", "u_drive_fifo.rd_gray", "u_probe_fifo.wr_gray", "u_probe_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drive_fifo.u_wr_flush.flush", "u_drive_fifo.u_rd_flush.flush", "u_probe_fifo.u_wr_flush.flush", "u_probe_fifo.u_rd_flush.flush"]
+reason = "FIFO flush flags, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_drive_fifo.memory", "u_probe_fifo.memory"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "conv_rst_n", "axi_rst_n"]
+to = ["u_core_reset_sync.*", "u_conv_reset_sync.*", "u_axi_reset_sync.*"]
+modes = ["func"]
+reason = "reset ports, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "conv_rst_n", "axi_rst_n"]
+to = ["u_core_hold_sync.meta", "u_conv_hold_sync.meta", "u_axi_hold_sync.meta"]
+reason = "reset levels sampled by two-flop synchronizers for the FIFO flushes and the divider"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "conv_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in shift the test muxes pass each reset port straight to the clears of its domain, and the ports are held inactive while shifting"
