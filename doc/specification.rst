@@ -45,6 +45,10 @@ in ``cem_pkg``, so the partition is instantiated without a parameter
 override. The allowed range is 16 to 20. All scalings below are given in terms
 of W, so the model and the RTL follow it together.
 
+W is 17. At the first synthesis the partition came to 15,830, 16,864, 18,450,
+19,977 and 21,111 logic cells (buffers and ties aside) at W = 16 to 20, and 17
+is nearest the planned 17,000 cells.
+
 Frame and schedule
 ------------------
 
@@ -190,10 +194,10 @@ coefficient and a state top needs a shift of
 
     S = F = 2W - 29
 
-to land in the state's least significant bit (7 at W = 18, 3 at W = 16, 11 at
-W = 20). At W = 18 the detuning range is +/-0.0625 rad per sample
-(+/-5.3 kHz at 535.2 kS/s) with a resolution of 0.041 Hz, and a decay of
-2.5e-4 rad per sample (a loaded Q of 3e7 at 1.3 GHz) is a = 533.
+to land in the state's least significant bit (5 at W = 17). The detuning
+range is +/-0.0625 rad per sample (+/-5.3 kHz at 535.2 kS/s) at any W. At
+W = 17 its resolution is 0.081 Hz, and a decay of 2.5e-4 rad per sample (a
+loaded Q of 3e7 at 1.3 GHz) is a = 266.
 
 Mode update
 ~~~~~~~~~~~

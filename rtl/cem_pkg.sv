@@ -2,7 +2,7 @@
 package cem_pkg;
 
   // MULTIPLIER AND SCALING
-  localparam int MULT_WIDTH = 18;
+  localparam int MULT_WIDTH = 17;  // 16 to 20; 17 is nearest the planned partition size
   localparam int SHIFT = 2 * MULT_WIDTH - 29;  // S and F of the specification
 
   // FRAME
