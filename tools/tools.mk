@@ -16,3 +16,7 @@ SYNTH_LOG_CHECK := ! grep -H "Warning: \[SDC-"
 # EQUIVALENCE
 # EQUIV_BLOCK takes --top, --synth, --tech, --out, --clock and --threads.
 EQUIV_BLOCK := EQUIV="$(EQUIV)" $(PYTHON) tools/equiv.py
+
+# PLACE AND ROUTE
+# PNR_RUN takes the log file and the Tcl script.
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit -log
