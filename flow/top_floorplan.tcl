@@ -1,0 +1,244 @@
+source [file join [file dirname [info script]] load.tcl]
+
+proc instances_under {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {$found == {}} {
+    error "floorplan: no instance under $prefix"
+  }
+  return $found
+}
+
+proc block_instance {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] blocks match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# DIE
+set partition_master [[block_instance [lindex $partitions 0]] getMaster]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set partition_count [expr {[llength $partitions] / 2}]
+set die_height [expr {$partition_count * $partition_height + ($partition_count - 1) * $channel}]
+set keepout [expr {$keepout_share * $die_height}]
+set column [expr {ceil(($keepout + $corridor_min) / $strap_pitch) * $strap_pitch}]
+set die_width [expr {$column + $partition_width}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f), keep-out %.2f um, column %.2f um, corridor %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $keepout $column [expr {$column - $keepout}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(TRACKS_TCL)
+
+# PARTITIONS
+# Partitions stack from south to north east of the column, each origin on the
+# pitch of the TopMetal1 straps.
+set y 0.0
+foreach {name orient} $partitions {
+  set inst [block_instance $name]
+  place_macro -macro_name [$inst getName] -location [list $column $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + $partition_height + $channel}]
+}
+
+# CAPTURE SRAMS
+set x $capture_x
+foreach name $capture_srams {
+  set inst [block_instance "*$name*"]
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getHeight]]
+  set height [ord::dbu_to_microns [$master getWidth]]
+  place_macro -macro_name [$inst getName] \
+    -location [list $x [expr {$die_height - $capture_top_space - $height}]] -orientation $capture_orient -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + $capture_gap}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# KEEP-OUT
+# Nothing of the block may lie in the keep-out: its rows are cut back, the
+# row on its north edge too, whose rail would reach into it, and blockages
+# close it to cells and to every metal.
+set keepout_dbu [microns $keepout]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > $keepout_dbu || [$box xMin] >= $keepout_dbu} {
+    continue
+  }
+  set first [expr {($keepout_dbu - [$box xMin] + $site_width - 1) / $site_width}]
+  set count [expr {[$row getSiteCount] - $first}]
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$count > 0} {
+    odb::dbRow_create $block $name $site [expr {$row_x + $first * $site_width}] $row_y $orient HORIZONTAL $count $site_width
+  }
+}
+odb::dbBlockage_create $block 0 0 $keepout_dbu $keepout_dbu
+foreach layer [$tech getLayers] {
+  if {[$layer getType] == "ROUTING"} {
+    odb::dbObstruction_create $block $layer 0 0 $keepout_dbu $keepout_dbu
+  }
+}
+
+# CORRIDOR
+# Other logic is kept out of partition 0's corridor, while repair may still
+# put its buffers there.
+set corridor [odb::dbBlockage_create $block $keepout_dbu 0 [microns $column] $keepout_dbu]
+$corridor setSoft
+
+# PINS
+set y [expr {$keepout + $west_pin_start}]
+set placed {}
+foreach {group ports} $west_pin_groups {
+  foreach port $ports {
+    foreach name [port_bits $port] {
+      place_pin -pin_name $name -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+      lappend placed $name
+      set y [expr {$y + $west_pin_pitch}]
+    }
+  }
+  set y [expr {$y + $pin_group_gap}]
+}
+set west_pin_end $y
+set x $north_pin_start
+foreach {group ports} $north_pin_groups {
+  foreach port $ports {
+    foreach name [port_bits $port] {
+      place_pin -pin_name $name -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+      lappend placed $name
+      set x [expr {$x + $north_pin_pitch}]
+    }
+  }
+  set x [expr {$x + $pin_group_gap}]
+}
+set north_pin_end $x
+if {$north_pin_end > $column} {
+  error "floorplan: north pins reach x = $north_pin_end um, beyond the column"
+}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    error "floorplan: port [$bterm getName] is in no pin group"
+  }
+}
+
+# PLACEMENT REGIONS
+# A region is as tall as its cells, scan flops included, need at the region
+# density, centred on
+# the pins it serves where it can be, never below the given floor and never
+# beyond the die.
+proc make_region {name insts x_min x_max y_centre y_floor} {
+  global region_density die_height
+  set block [ord::get_db_block]
+  set area [scan_area $insts]
+  set height [expr {$area / $region_density / ($x_max - $x_min)}]
+  set y_min [expr {min(max($y_centre - $height / 2, $y_floor), $die_height - $height)}]
+  if {$y_min < $y_floor} {
+    error "floorplan: region $name needs $height um and does not fit"
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] < [ord::microns_to_dbu $x_max] && [$box xMax] > [ord::microns_to_dbu $x_min]
+        && [$box yMin] < [ord::microns_to_dbu [expr {$y_min + $height}]] && [$box yMax] > [ord::microns_to_dbu $y_min]} {
+      error "floorplan: region $name overlaps [$inst getName]"
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x_min] [ord::microns_to_dbu $y_min] \
+    [ord::microns_to_dbu $x_max] [ord::microns_to_dbu [expr {$y_min + $height}]]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s, %d cells, %.0f um2, y %.1f to %.1f um" \
+    $name [llength $insts] $area $y_min [expr {$y_min + $height}]]
+  return [expr {$y_min + $height}]
+}
+
+# Registers on a partition's pins, with the buffers between them and the
+# pins. Nets that go straight to a port of the top are not followed.
+proc port_registers {partition} {
+  set found {}
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$net getBTermCount] > 0} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && $nets != {}} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach pin [$net getITerms] {
+          set inst [$pin getInst]
+          if {$inst == $partition || [[$inst getMaster] isBlock] || [lsearch -exact $found $inst] >= 0} {
+            continue
+          }
+          if {[$iterm isInputSignal] != [$pin isOutputSignal]} {
+            continue
+          }
+          lappend found $inst
+          if {![string match *df* [[$inst getMaster] getName]]} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] != "NULL" && [$other isOutputSignal] != [$pin isOutputSignal]} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}
+
+set floor $keepout
+set region_x_min [expr {$column - $port_region_width}]
+set index 0
+foreach {name orient} $partitions {
+  set inst [block_instance $name]
+  set pins_low $die_height
+  set pins_high 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] == "SIGNAL"} {
+      set box [$iterm getBBox]
+      set pins_low [expr {min($pins_low, [ord::dbu_to_microns [$box yMin]])}]
+      set pins_high [expr {max($pins_high, [ord::dbu_to_microns [$box yMax]])}]
+    }
+  }
+  set cells [concat [port_registers $inst] [instances_under [lindex $noise_generators $index]]]
+  set floor [make_region ports_$index $cells $region_x_min $column [expr {($pins_low + $pins_high) / 2}] $floor]
+  incr index
+}
+
+set fifo_cells {}
+foreach unit $fifo_units {
+  set fifo_cells [concat $fifo_cells [instances_under $unit]]
+}
+make_region fifos $fifo_cells 0 $fifo_region_width \
+  [expr {($keepout + $west_pin_end) / 2}] [expr {$keepout + $macro_halo}]
+
+set axi_cells {}
+foreach unit $axi_units {
+  set axi_cells [concat $axi_cells [instances_under $unit]]
+}
+make_region axi $axi_cells $north_pin_start $column $die_height $floor
+
+write_stage 1_floorplan
