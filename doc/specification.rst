@@ -419,34 +419,60 @@ and the four strips stack east of a top column.
 Partition
 ~~~~~~~~~
 
-The three SRAMs are 702.8 + 784.5 + 702.8 um wide, 2,190 um together, so the
-strip is about 2,250 um wide. At 53% starting utilization with about
-250,000 um2 of cells and 0.291 mm2 of SRAM, the core needs about 0.76 mm2,
-and the first cut is 2,250 x 450 um. The SRAMs lie along the south edge in
-the order state x, coefficients, state y, with their pins facing north into
-the logic band. The mode engine sits under the coefficient SRAM, and the field
-engine and the port registers at the west end, where every partition port is
-placed.
+The three SRAMs are 702.8 + 784.5 + 702.8 um wide, 2,190 um together with no
+gaps. Starting utilization counts the cells (every flop as its scan twin) and
+the SRAMs over the core: 309,549 um2 of cells and 285,714 um2 of SRAMs at 53%
+need 1.123 mm2. The core height is set to 127 rows (480.06 um) so that the
+block comes out 1.5 times as wide as tall, and the width follows from the 53%:
+the core is 2,340.00 x 480.06 um and the partition 2,349.60 x 487.62 um.
+
+In R0 the SRAMs lie along the north edge in the order state x, coefficients,
+state y, 20 um apart and set against the east end, with their pins facing
+south into the logic band. The mode engine sits under the coefficient SRAM.
+Every port is on the west edge, in groups (clock and reset, frame, slot,
+noise, configuration, field result, test), and the field engine and the port
+registers sit at the west end, where the spare width is.
 
 Block
 ~~~~~
 
 Partitions 0 to 3 stack from south to north in orientations MX, R0, MX and R0,
-with 20 um channels. Partition 0's logic band and pins then face north, and
-the SRAM rows of partitions 1 and 2 face each other. The keep-out of the
-chip's process monitor is a square at the southwest corner whose side is a
-quarter of the block height. The top column lies west of the partitions above
-the keep-out, and a corridor east of the keep-out carries only partition 0's
-wires and their repeaters. Partition 0's launch and capture registers and
-noise generator sit in the column just north of the keep-out.
+with 20.16 um channels (the partition pins stay on the top's Metal3 tracks).
+Partition 0's logic band then faces north, and the SRAM rows of partitions 1
+and 2 face each other across their channel. The keep-out of the chip's
+process monitor is a square at the southwest corner whose side is a quarter of
+the block height. The top column lies west of the partitions above the
+keep-out, and a corridor east of the keep-out carries only partition 0's wires
+and their repeaters. Partition 0's launch and capture registers and noise
+generator sit in the column just north of the keep-out.
 
 The FIFOs sit at the west pins, the AXI slave under the north pins, each
 noise generator and each pair of launch and capture registers beside its
-partition's pins, and the capture SRAMs (turned R90) in the upper column.
+partition's pins, and the capture SRAMs (turned R90) in the northwest corner of
+the column.
 
-The first cut is 2,850 x 1,860 um, with a 465 um keep-out, a 600 um top
-column and a 135 um corridor. These sizes are redone from the first
-synthesis and fixed at RTL freeze.
+.. list-table:: Block floorplan (first placement; fixed at RTL freeze)
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - die
+     - 3,009.60 x 2,010.96 um
+     - four partitions and three channels high; column plus partition wide
+       (1.497 to 1)
+   * - keep-out
+     - 502.74 um square
+     - a quarter of the block height
+   * - top column
+     - 660 um
+     - eleven 60 um strap pitches
+   * - corridor
+     - 157.26 um
+     - column less keep-out
+   * - channels
+     - 20.16 um
+     - at most 40 um
 
 Power grid
 ~~~~~~~~~~
@@ -456,6 +482,7 @@ supply pins, and TopMetal1 vertical straps. The capture SRAMs are turned R90,
 so their Metal4 supply bars run parallel to Metal5; they get a macro grid that
 reaches Metal4 from TopMetal1 straps placed over each supply band. Partition
 TopMetal1 straps share the top's pitch and offset, and partition origins sit on
-that pitch. The block's supply pins are its TopMetal1 straps. The static IR
+that pitch: the straps are 2.2 um wide at a 60 um pitch, 10 um from the die
+edge at both levels. The block's supply pins are its TopMetal1 straps. The static IR
 drop limit of 3% is shared as 1.5% at each level. Signals use Metal1 to
 Metal5, and TopMetal2 is left to the chip.
