@@ -199,8 +199,9 @@ Each reset must be held for at least 16 cycles of its own clock
 (``axi_clk_out`` for ``axi_rst_n``). Each is released through its own
 synchronizer. The first transfer that
 a port accepts after a release is handled normally, even in its first cycle:
-a drive word presented in the first ``conv_clk`` cycle after the release is
-taken, and an AXI access whose ``VALID`` is high in the first cycle in which
+the drive port drops words on the first two rising edges of ``conv_clk``
+after ``conv_rst_n`` rises, while its synchronizer still holds the converter
+side in reset, and takes the word presented on the third; an AXI access whose ``VALID`` is high in the first cycle in which
 ``READY`` rises is accepted.
 
 AXI4-Lite slave

@@ -1,0 +1,75 @@
+# TESTBENCH
+BENCH_DIR := $(BUILD)/bench
+BENCH_TESTS := workload detuning_limits halt_clear_run drive_order core_reset axi_reset conv_reset registers capture
+BENCH_PERIOD_NS := 7.299
+VERILATOR ?= verilator
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS := \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CELL_MODELS)/sg13g2_udp.v
+BENCH_CELLS := $(CELL_MODELS)/sg13g2_stdcell.v
+BENCH_RTL := rtl/cem_pkg.sv $(filter-out rtl/cem_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_SOURCES := tb/cem_bench_pkg.sv tb/tektite_cem_tb.sv
+
+# A run passes when its last line is BENCH PASS, nothing says BENCH FAIL and the simulator exits 0.
+# Verilator's own closing lines start with a dash and are left out.
+define BENCH_VERDICT
+verdict() { \
+  log=$$1; status=$$2; \
+  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo PASS; else echo FAIL; fi; \
+}
+endef
+
+.PHONY: bench bench-verilator latency
+
+$(BENCH_DIR):
+	mkdir -p $@
+
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk | $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
+
+# Simulator, which compiles and runs each test and stops at the first failure
+bench: $(BENCH_DIR)/files.f
+	@$(BENCH_VERDICT); \
+	for test in $(BENCH_TESTS); do \
+	  start=$$(date +%s%N); \
+	  $(SIM) -f $(BENCH_DIR)/files.f --top tektite_cem_tb --timescale 1ns/1ps \
+	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.sim.log 2> $(BENCH_DIR)/$$test.sim.err; \
+	  status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  result=$$(verdict $(BENCH_DIR)/$$test.sim.log $$status); \
+	  printf 'bench %-16s %s %4d.%d s\n' $$test $$result $$((tenths / 10)) $$((tenths % 10)); \
+	  if [ $$result != PASS ]; then grep -m 5 'BENCH ERROR' $(BENCH_DIR)/$$test.sim.log; exit 1; fi; \
+	done
+
+# Verilator, built once and run as the sign-off runs it
+$(BENCH_DIR)/verilator/Vtektite_cem_tb: $(BENCH_DIR)/files.f
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	  --top-module tektite_cem_tb -Mdir $(BENCH_DIR)/verilator -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
+	touch $@
+
+bench-verilator: $(BENCH_DIR)/verilator/Vtektite_cem_tb
+	@$(BENCH_VERDICT); \
+	failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  start=$$(date +%s%N); \
+	  $< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.verilator.log 2>&1; \
+	  status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  result=$$(verdict $(BENCH_DIR)/$$test.verilator.log $$status); \
+	  printf 'bench-verilator %-16s %s %4d.%d s\n' $$test $$result $$((tenths / 10)) $$((tenths % 10)); \
+	  if [ $$result != PASS ]; then grep -m 5 'BENCH ERROR' $(BENCH_DIR)/$$test.verilator.log; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Drive-to-probe latency of the workload, from inside the design
+latency: $(BENCH_DIR)/files.f
+	$(PYTHON) scripts/latency.py --simulator "$(SIM)" --files $(BENCH_DIR)/files.f \
+	  --out $(BENCH_DIR)/latency --period $(BENCH_PERIOD_NS)

@@ -1,0 +1,1883 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of the cavity emulator.
+module tektite_cem_tb;
+
+  import cem_bench_pkg::*;
+
+  // RUN SETTINGS
+  function automatic real plusarg_real(string name, real fallback);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  function automatic string plusarg_test();
+    string name;
+    if ($value$plusargs("test=%s", name))
+      return name;
+    return "";
+  endfunction
+
+  realtime core_period = plusarg_real("period_ns", 7.299);
+  realtime conv_period = plusarg_real("conv_period_ns", 10.0);
+  string test_name = plusarg_test();
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic conv_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic conv_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // Each half period is rounded to the picosecond so that the two add up to the period.
+  initial begin
+    realtime high;
+    high = $rtoi(core_period * 500.0) / 1000.0;
+    forever begin
+      #(high) core_clk = 1'b1;
+      #(core_period - high) core_clk = 1'b0;
+    end
+  end
+
+  // The converter clock starts off the core clock's edges; it is asynchronous to it.
+  initial begin
+    realtime high;
+    high = $rtoi(conv_period * 500.0) / 1000.0;
+    #1.7;
+    forever begin
+      #(high) conv_clk = 1'b1;
+      #(conv_period - high) conv_clk = 1'b0;
+    end
+  end
+
+  // DESIGN
+  logic drive_valid = 1'b0;
+  logic [3:0] drive_cavity = 4'd0;
+  logic [31:0] drive_iq = 32'd0;
+  wire probe_valid;
+  wire [4:0] probe_cavity;
+  wire [31:0] probe_iq;
+  wire axi_clk_out;
+  logic [15:0] s_axi_awaddr = 16'd0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = 32'd0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [15:0] s_axi_araddr = 16'd0;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = 20'd0;
+  wire [19:0] scan_out;
+
+  tektite_cem dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .conv_clk(conv_clk),
+    .conv_rst_n(conv_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .axi_clk_out(axi_clk_out),
+    .drive_valid(drive_valid),
+    .drive_cavity(drive_cavity),
+    .drive_iq(drive_iq),
+    .probe_valid(probe_valid),
+    .probe_cavity(probe_cavity),
+    .probe_iq(probe_iq),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // VERDICT
+  int error_count = 0;
+  bit run_complete = 1'b0;
+
+  // AXI MASTER STATE
+  // Slave outputs are sampled on every falling core clock edge, so the
+  // values seen at a rising edge of axi_clk_out are those just before it.
+  // The master drives a quarter core period after each rising edge.
+  logic pre_awready;
+  logic pre_wready;
+  logic pre_arready;
+  logic pre_bvalid;
+  logic [1:0] pre_bresp;
+  logic pre_rvalid;
+  logic [1:0] pre_rresp;
+  logic [31:0] pre_rdata;
+  int core_reset_samples = 0;
+  int axi_reset_samples = 0;
+
+  localparam int AXI_TIMEOUT = 4000;
+  realtime axi_point = -1.0;
+  bit ready_stalls = 1'b0;
+
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  int axi_issued = 0;
+  int axi_served = 0;
+  logic [31:0] axi_reply_data [int];
+  logic [1:0] axi_reply_response [int];
+
+  // AXI PROTOCOL STATE
+  bit axi_checks_on = 1'b0;
+  bit write_address_taken = 1'b0;
+  bit write_data_taken = 1'b0;
+  bit read_taken = 1'b0;
+  bit write_response_held = 1'b0;
+  bit read_response_held = 1'b0;
+  logic [1:0] held_bresp;
+  logic [33:0] held_read;
+  int axi_edge = 0;
+  bit axi_reset_event = 1'b0;
+  int write_presented = -1;
+  int read_presented = -1;
+
+  // DRIVE STREAM STATE
+  typedef struct {
+    logic [3:0] cavity;
+    logic [31:0] iq;
+    bit used;
+    int frame;
+  } drive_item_t;
+
+  drive_item_t drive_queue [$];
+  bit drive_hold = 1'b0;
+  realtime drive_last_time = 0.0;
+  int overruns_expected = 0;
+  int drive_words = 0;
+  int extra_drive_words = 0;
+  int burst_length = 0;
+  int longest_burst = 0;
+  logic [31:0] drive_taken [int];
+
+  // Drive stimulus, from the case or made up from a seed
+  bit drive_triggers_on = 1'b1;
+  logic [31:0] scenario_seed = 32'd1;
+  int send_percent = 100;
+  int extra_percent = 0;
+  bit mixed_order = 1'b0;
+  bit forced_skip [int];
+
+  // REFERENCE MODEL STATE
+  // The field engine is run from the specification's arithmetic for set-ups
+  // whose mode states never change (all coefficients zero), so the detuning
+  // sum of every cavity is fixed by the y states written.
+  logic [31:0] model_field_i [16];
+  logic [31:0] model_field_q [16];
+  logic [31:0] model_drive [16];
+  logic [31:0] model_power [16];
+  logic [23:0] model_hold [16];
+  longint model_decay [16];
+  longint model_coupling [16];
+  int model_frame [16];
+  logic [31:0] model_probe [int];
+  logic [23:0] model_detuning [int];
+  logic [31:0] model_state_x [4][256];
+  logic [31:0] model_state_y [4][256];
+  logic [63:0] noise_state [4];
+  logic [31:0] seed_low [4];
+  logic [31:0] seed_high [4];
+  bit noise_tracking = 1'b0;
+  int frame_count = 0;
+
+  // CASE FILES
+  logic [31:0] case_params [0:15];
+  logic [47:0] case_setup [0:16383];
+  logic [35:0] case_drive [0:16383];
+  logic [39:0] case_probe [0:18431];
+  logic [47:0] case_final [0:16383];
+  int case_setup_lines;
+  int case_final_lines;
+  int case_phases;
+  int case_frames;
+  int case_frame_base = 0;
+
+  // PROBE STREAM STATE
+  typedef enum {SOURCE_NONE, SOURCE_CASE, SOURCE_MODEL} source_t;
+  source_t source = SOURCE_NONE;
+  bit probe_checks_on = 1'b0;
+  bit stream_open = 1'b0;
+  bit stream_phase_start = 1'b0;
+  bit stream_resync = 1'b0;
+  int stream_frame = 1;
+  int stream_position = 0;
+  int stream_last_frame = 0;
+  realtime stream_deadline = 1.0e15;
+  realtime phase_time = 0.0;
+  int phase_frame = 0;
+  int phase_position = 0;
+  int seen_key = -1;
+  int probe_words = 0;
+  int capture_cavity = -1;
+  logic [31:0] probe_seen [int];
+  realtime cavity0_time [int];
+  int conv_reset_samples = 0;
+
+  // PHASE STATE
+  bit phase_halt = 1'b0;
+  bit phase_noise = 1'b0;
+  int phase_first = 0;
+
+  // PROCEDURES
+  // The procedures are kept in a class because Verilator compiles class
+  // methods once but copies a module task into every place that calls it.
+  class bench;
+
+    // VERDICT
+    static function void finish_run();
+      if (error_count == 0 && run_complete)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s with %0d errors", test_name, error_count);
+      $finish;
+    endfunction
+
+    static function void fail(string message);
+      error_count++;
+      $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+      if (error_count >= 10)
+        finish_run();
+    endfunction
+
+    static function realtime magnitude(realtime value);
+      return value < 0.0 ? -value : value;
+    endfunction
+
+    static function int frame_key(int frame, int cavity);
+      return frame * 32 + cavity;
+    endfunction
+
+    // AXI CHANNELS
+    static task axi_cycle();
+      @(posedge axi_clk_out);
+      #(core_period / 4.0);
+      axi_point = $realtime;
+    endtask
+
+    static task axi_align();
+      if ($realtime != axi_point)
+        axi_cycle();
+    endtask
+
+    static function logic ready_choice();
+      if (!ready_stalls)
+        return 1'b1;
+      return $urandom_range(0, 2) != 0;
+    endfunction
+
+    static task send_write_address(logic [15:0] address, int delay);
+      int cycles;
+      axi_align();
+      repeat (delay) axi_cycle();
+      s_axi_awaddr = address;
+      s_axi_awvalid = 1'b1;
+      cycles = 0;
+      do begin
+        axi_cycle();
+        cycles++;
+      end while (pre_awready !== 1'b1 && cycles < AXI_TIMEOUT);
+      if (cycles >= AXI_TIMEOUT)
+        fail($sformatf("write address %h never accepted", address));
+      s_axi_awvalid = 1'b0;
+      s_axi_awaddr = 16'($urandom);
+    endtask
+
+    static task send_write_data(logic [31:0] data, int delay);
+      int cycles;
+      axi_align();
+      repeat (delay) axi_cycle();
+      s_axi_wdata = data;
+      s_axi_wvalid = 1'b1;
+      cycles = 0;
+      do begin
+        axi_cycle();
+        cycles++;
+      end while (pre_wready !== 1'b1 && cycles < AXI_TIMEOUT);
+      if (cycles >= AXI_TIMEOUT)
+        fail($sformatf("write data %h never accepted", data));
+      s_axi_wvalid = 1'b0;
+      s_axi_wdata = $urandom;
+    endtask
+
+    static task receive_write_response(output logic [1:0] response);
+      int cycles;
+      logic taken;
+      axi_align();
+      cycles = 0;
+      response = 2'bxx;
+      do begin
+        s_axi_bready = ready_choice();
+        axi_cycle();
+        cycles++;
+        taken = s_axi_bready && pre_bvalid === 1'b1;
+      end while (!taken && cycles < AXI_TIMEOUT);
+      if (taken)
+        response = pre_bresp;
+      else
+        fail("write response never came");
+      s_axi_bready = 1'b0;
+    endtask
+
+    static task send_read_address(logic [15:0] address, int delay);
+      int cycles;
+      axi_align();
+      repeat (delay) axi_cycle();
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+      cycles = 0;
+      do begin
+        axi_cycle();
+        cycles++;
+      end while (pre_arready !== 1'b1 && cycles < AXI_TIMEOUT);
+      if (cycles >= AXI_TIMEOUT)
+        fail($sformatf("read address %h never accepted", address));
+      s_axi_arvalid = 1'b0;
+      s_axi_araddr = 16'($urandom);
+    endtask
+
+    static task receive_read_data(output logic [31:0] data, output logic [1:0] response);
+      int cycles;
+      logic taken;
+      axi_align();
+      cycles = 0;
+      data = 32'hxxxx_xxxx;
+      response = 2'bxx;
+      do begin
+        s_axi_rready = ready_choice();
+        axi_cycle();
+        cycles++;
+        taken = s_axi_rready && pre_rvalid === 1'b1;
+      end while (!taken && cycles < AXI_TIMEOUT);
+      if (taken) begin
+        data = pre_rdata;
+        response = pre_rresp;
+      end else begin
+        fail("read data never came");
+      end
+      s_axi_rready = 1'b0;
+    endtask
+
+    // AXI ACCESSES
+    // Accesses are served one at a time, in order, by the AXI server process.
+    static task axi_access(bit write, logic [15:0] address, logic [31:0] data,
+                           output logic [31:0] read_data, output logic [1:0] response);
+      axi_request_t request;
+      int ticket;
+      ticket = axi_issued;
+      axi_issued++;
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      axi_requests.push_back(request);
+      wait (axi_served > ticket);
+      read_data = axi_reply_data[ticket];
+      response = axi_reply_response[ticket];
+      axi_reply_data.delete(ticket);
+      axi_reply_response.delete(ticket);
+    endtask
+
+    static task axi_write(logic [15:0] address, logic [31:0] data, output logic [1:0] response);
+      logic [31:0] unused;
+      axi_access(1'b1, address, data, unused, response);
+    endtask
+
+    static task axi_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+      axi_access(1'b0, address, 32'd0, data, response);
+    endtask
+
+    static task write_ok(logic [15:0] address, logic [31:0] data);
+      logic [1:0] response;
+      axi_write(address, data, response);
+      if (response !== OKAY)
+        fail($sformatf("write %h to %h: response %b, expected OKAY", data, address, response));
+    endtask
+
+    static task write_error(logic [15:0] address, logic [31:0] data);
+      logic [1:0] response;
+      axi_write(address, data, response);
+      if (response !== SLVERR)
+        fail($sformatf("write %h to %h: response %b, expected SLVERR", data, address, response));
+    endtask
+
+    static task read_ok(logic [15:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== OKAY)
+        fail($sformatf("read %h: response %b, expected OKAY", address, response));
+    endtask
+
+    static task read_check(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== OKAY)
+        fail($sformatf("read %h: response %b, expected OKAY", address, response));
+      else if ((data & mask) !== (expected & mask))
+        fail($sformatf("read %h: expected %h, seen %h (mask %h)", address, expected, data, mask));
+    endtask
+
+    static task read_error(logic [15:0] address);
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== SLVERR || data !== 32'd0)
+        fail($sformatf("read %h: response %b data %h, expected SLVERR with data 0", address, response, data));
+    endtask
+
+    static task part_write(int partition, int word, logic [31:0] data);
+      write_ok(partition_address(partition, word), data);
+    endtask
+
+    static task poll_status(int bit_index, logic value, int limit);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_ok(STATUS_ADDRESS, status);
+        polls++;
+      end while (status[bit_index] !== value && polls < limit);
+      if (status[bit_index] !== value)
+        fail($sformatf("STATUS bit %0d stayed %b after %0d reads", bit_index, status[bit_index], polls));
+    endtask
+
+    // DRIVE STREAM
+    static task wait_drive_idle();
+      while (drive_queue.size() > 0)
+        @(posedge conv_clk);
+      while ($realtime - drive_last_time < 4.0 * conv_period + 5.0 * core_period)
+        @(posedge conv_clk);
+    endtask
+
+    static function void drive_plan(int frame, int cavity, output bit send, output logic [31:0] word);
+      int index;
+      logic [31:0] hash;
+      if (source == SOURCE_CASE) begin
+        index = (frame - case_frame_base - 1) * 16 + cavity;
+        send = case_drive[index][32];
+        word = case_drive[index][31:0];
+        return;
+      end
+      hash = mix(scenario_seed, 32'(frame), 32'(cavity));
+      send = (hash % 100) < send_percent && !forced_skip.exists(frame_key(frame, cavity));
+      hash = mix(scenario_seed ^ 32'h0F0F_5A5A, 32'(frame), 32'(cavity));
+      word = {16'($signed(hash[31:16]) >>> 1), 16'($signed(hash[15:0]) >>> 1)};
+    endfunction
+
+    static function int extra_words(int frame, int cavity);
+      logic [31:0] hash;
+      if (extra_percent == 0)
+        return 0;
+      hash = mix(scenario_seed ^ 32'h3C3C_1234, 32'(frame), 32'(cavity));
+      if ((hash % 100) >= extra_percent)
+        return 0;
+      return 1 + int'(hash[20]);
+    endfunction
+
+    // Frame orders: 0 by cavity, 1 interleaved (0, 8, 1, 9, ...), 2 in two shuffled bursts
+    static function int frame_order(int frame);
+      if (!mixed_order)
+        return 0;
+      return frame % 3;
+    endfunction
+
+    // Queues the words of the cavities for a frame. Extra words, which a later
+    // word replaces before the slot, go ahead of the words that the slots use.
+    static function void push_words(int cavities [$], int frame);
+      drive_item_t extras [$];
+      drive_item_t words [$];
+      drive_item_t item;
+      bit send;
+      logic [31:0] word;
+      int pick;
+      foreach (cavities[k]) begin
+        drive_plan(frame, cavities[k], send, word);
+        if (send) begin
+          for (int extra = 0; extra < extra_words(frame, cavities[k]); extra++) begin
+            item.cavity = 4'(cavities[k]);
+            item.iq = mix(scenario_seed ^ 32'h7777_0000, 32'(frame), 32'(cavities[k] * 4 + extra));
+            item.used = 1'b0;
+            item.frame = frame;
+            extras.push_back(item);
+          end
+          item.cavity = 4'(cavities[k]);
+          item.iq = word;
+          item.used = 1'b1;
+          item.frame = frame;
+          words.push_back(item);
+        end
+      end
+
+      if (cavities.size() > 1 && mixed_order) begin
+        for (int k = extras.size() - 1; k > 0; k--) begin
+          pick = int'(mix(scenario_seed, 32'(frame), 32'(k + 100)) % (k + 1));
+          item = extras[k];
+          extras[k] = extras[pick];
+          extras[pick] = item;
+        end
+        for (int k = words.size() - 1; k > 0; k--) begin
+          pick = int'(mix(scenario_seed, 32'(frame), 32'(k + 200)) % (k + 1));
+          item = words[k];
+          words[k] = words[pick];
+          words[pick] = item;
+        end
+      end
+      foreach (extras[k])
+        drive_queue.push_back(extras[k]);
+      foreach (words[k])
+        drive_queue.push_back(words[k]);
+    endfunction
+
+    static function void push_cavity(int cavity, int frame);
+      int cavities [$];
+      cavities.push_back(cavity);
+      push_words(cavities, frame);
+    endfunction
+
+    // A word that no slot may use, sent only while a reset keeps the port closed.
+    static function void push_stray(int cavity, logic [31:0] word);
+      drive_item_t item;
+      item.cavity = 4'(cavity);
+      item.iq = word;
+      item.used = 1'b1;
+      item.frame = 0;
+      drive_queue.push_back(item);
+    endfunction
+
+    // Words for the next frame released by the probe word of a cavity.
+    // Each word is sent after its cavity's slot and well before the next.
+    static function void drive_after_probe(int cavity, int frame);
+      int next;
+      int cavities [$];
+      next = frame + 1;
+      if (!drive_triggers_on || next > stream_last_frame)
+        return;
+      case (frame_order(next))
+        0: begin
+          push_cavity(cavity, next);
+        end
+        1: begin
+          if (cavity >= 8 && next % 2 == 1) begin
+            push_cavity(cavity - 8, next);
+            push_cavity(cavity, next);
+          end else if (cavity >= 8) begin
+            push_cavity(cavity, next);
+            push_cavity(cavity - 8, next);
+          end
+        end
+        default: begin
+          if (cavity == 7 || cavity == 15) begin
+            for (int k = cavity - 7; k <= cavity; k++)
+              cavities.push_back(k);
+            push_words(cavities, next);
+          end
+        end
+      endcase
+    endfunction
+
+    // REFERENCE MODEL
+    static function logic [23:0] model_sum(int cavity);
+      logic [23:0] sum;
+      int partition;
+      int local_cavity;
+      partition = cavity / 4;
+      local_cavity = cavity % 4;
+      sum = 24'd0;
+      for (int mode = 0; mode < 64; mode++)
+        sum = sum + detuning_term(model_state_y[partition][local_cavity * 64 + mode]);
+      return sum;
+    endfunction
+
+    // Slots of a cavity up to a run frame. Each uses the detuning summed in
+    // the run frame before it and the newest word sent for it.
+    static function void model_advance(int cavity, int frame);
+      field_result_t result;
+      int key;
+      while (model_frame[cavity] < frame) begin
+        model_frame[cavity]++;
+        key = frame_key(model_frame[cavity], cavity);
+        model_detuning[key] = model_hold[cavity];
+        if (drive_taken.exists(key))
+          model_drive[cavity] = drive_taken[key];
+        result = field_step(model_field_i[cavity], model_field_q[cavity], model_drive[cavity],
+                            model_hold[cavity], model_decay[cavity], model_coupling[cavity]);
+        model_hold[cavity] = model_sum(cavity);
+        model_field_i[cavity] = result.field_i;
+        model_field_q[cavity] = result.field_q;
+        model_power[cavity] = result.power;
+        model_probe[key] = result.probe;
+      end
+    endfunction
+
+    static function logic [31:0] model_word(int frame, int position);
+      int cavity;
+      logic [31:0] words [8];
+      cavity = position_cavity(position);
+      if (cavity < 16) begin
+        model_advance(cavity, frame);
+        return model_probe[frame_key(frame, cavity)];
+      end
+      for (int k = 0; k < 8; k++) begin
+        model_advance(8 * (cavity - 16) + k, frame);
+        words[k] = model_probe[frame_key(frame, 8 * (cavity - 16) + k)];
+      end
+      return vector_sum(words);
+    endfunction
+
+    // Noise generators over the run frames of one phase, adding to x when enabled.
+    static function void model_noise(int frames, bit enabled);
+      if (!noise_tracking)
+        return;
+      for (int frame = 0; frame < frames; frame++) begin
+        for (int partition = 0; partition < 4; partition++) begin
+          for (int address = 0; address < 256; address++) begin
+            noise_state[partition] = xorshift(noise_state[partition]);
+            if (enabled)
+              model_state_x[partition][address] = sat32(longint'($signed(model_state_x[partition][address]))
+                                                        + noise_sample(noise_state[partition]));
+          end
+        end
+      end
+    endfunction
+
+    static function void model_core_reset();
+      for (int cavity = 0; cavity < 16; cavity++) begin
+        model_field_i[cavity] = 32'd0;
+        model_field_q[cavity] = 32'd0;
+        model_drive[cavity] = 32'd0;
+        model_power[cavity] = 32'd0;
+        model_hold[cavity] = 24'd0;
+        model_decay[cavity] = 0;
+        model_coupling[cavity] = 0;
+        model_frame[cavity] = 0;
+      end
+      for (int partition = 0; partition < 4; partition++) begin
+        noise_state[partition] = NOISE_RESET_SEED + 64'(partition);
+        seed_low[partition] = 32'd0;
+        seed_high[partition] = 32'd0;
+      end
+      model_probe.delete();
+      model_detuning.delete();
+      drive_taken.delete();
+      forced_skip.delete();
+      frame_count = 0;
+      overruns_expected = 0;
+      seen_key = -1;
+    endfunction
+
+    static function void model_catch_up();
+      for (int cavity = 0; cavity < 16; cavity++)
+        model_advance(cavity, frame_count);
+    endfunction
+
+    static function void model_clear_states();
+      for (int partition = 0; partition < 4; partition++) begin
+        for (int address = 0; address < 256; address++) begin
+          model_state_x[partition][address] = 32'd0;
+          model_state_y[partition][address] = 32'd0;
+        end
+      end
+    endfunction
+
+    // PROBE STREAM
+    static function void take_probe_word(logic [4:0] cavity, logic [31:0] iq, realtime now);
+      int position;
+      int frame;
+      int index;
+      logic [31:0] expected;
+      realtime expected_time;
+
+      if (!stream_open || now > stream_deadline) begin
+        fail($sformatf("probe word %h of cavity %0d when none is due", iq, cavity));
+        return;
+      end
+      if ($isunknown(cavity) || cavity > 17) begin
+        fail($sformatf("probe word with cavity %b", cavity));
+        return;
+      end
+      position = cavity_position(cavity);
+
+      // After a converter reset the frame of the first word follows from its time
+      if (stream_resync) begin
+        stream_frame = phase_frame + int'(((now - phase_time) / core_period
+                                           - (position_offset(position) - position_offset(phase_position))) / 256.0);
+        stream_position = position;
+        stream_resync = 1'b0;
+      end
+      if (position != stream_position) begin
+        fail($sformatf("probe stream order: expected cavity %0d of frame %0d, seen cavity %0d",
+                       position_cavity(stream_position), stream_frame, cavity));
+        if (position < stream_position)
+          stream_frame++;
+        stream_position = position;
+      end
+      frame = stream_frame;
+      if (frame > stream_last_frame)
+        fail($sformatf("probe word of cavity %0d in frame %0d, after the last run frame %0d",
+                       cavity, frame, stream_last_frame));
+
+      // Timing against the phase's first word, with frames of 256 cycles and slots 16 apart
+      if (stream_phase_start) begin
+        phase_time = now;
+        phase_frame = frame;
+        phase_position = position;
+        stream_phase_start = 1'b0;
+      end
+      expected_time = word_time(frame, position);
+      if (magnitude(now - expected_time) > conv_period + core_period + 1.0)
+        fail($sformatf("probe word of cavity %0d, frame %0d at %0.3f ns, expected %0.3f ns from the frame schedule",
+                       cavity, frame, now, expected_time));
+
+      // Data
+      if (source == SOURCE_CASE) begin
+        index = (frame - case_frame_base - 1) * 18 + position;
+        expected = case_probe[index][31:0];
+        if (case_probe[index][36:32] != 5'(cavity))
+          fail($sformatf("case probe line %0d is for cavity %0d, the stream has cavity %0d",
+                         index, case_probe[index][36:32], cavity));
+      end else begin
+        expected = model_word(frame, position);
+      end
+      if (iq !== expected)
+        fail($sformatf("probe word of cavity %0d, frame %0d: expected %h, seen %h", cavity, frame, expected, iq));
+
+      probe_words++;
+      if (cavity == 0)
+        cavity0_time[frame] = now;
+      if (cavity == capture_cavity)
+        probe_seen[frame] = iq;
+      seen_key = frame * 18 + position;
+      stream_position++;
+      if (stream_position == 18) begin
+        stream_position = 0;
+        stream_frame++;
+      end
+      if (cavity < 16)
+        drive_after_probe(cavity, frame);
+    endfunction
+
+    // Arrival time of a frame's probe word at a position, from the phase's first word.
+    static function realtime word_time(int frame, int position);
+      return phase_time + core_period * ((frame - phase_frame) * 256 + position_offset(position)
+                                         - position_offset(phase_position));
+    endfunction
+
+    static task wait_word(int cavity, int frame);
+      int key;
+      int cycles;
+      int limit;
+      key = frame * 18 + cavity_position(cavity);
+      limit = int'(((key - seen_key) / 18 + 3) * 256 * core_period / conv_period);
+      cycles = 0;
+      while (seen_key < key && cycles < limit) begin
+        @(posedge conv_clk);
+        cycles++;
+      end
+      if (seen_key < key)
+        fail($sformatf("probe word of cavity %0d, frame %0d never came", cavity, frame));
+    endtask
+
+    // PHASES
+    static task clear_states();
+      write_ok(CONTROL_ADDRESS, CONTROL_CLEAR);
+      read_check(STATUS_ADDRESS, 32'h2, 32'h7);
+      poll_status(STATUS_CLEAR_BUSY, 1'b0, 200);
+      read_check(CONTROL_ADDRESS, 32'h0);
+      model_clear_states();
+    endtask
+
+    // Sends the first frame's words before RUN, with their extra words.
+    static task send_first_frame(int frame);
+      int cavities [$];
+      for (int cavity = 0; cavity < 16; cavity++)
+        cavities.push_back(cavity);
+      if (mixed_order) begin
+        push_words(cavities, frame);
+      end else begin
+        foreach (cavities[k])
+          push_cavity(cavities[k], frame);
+      end
+      wait_drive_idle();
+    endtask
+
+    // Starts a phase of run frames and checks the registers in its first frame.
+    // With halt set the run has no frame limit and a write in its last frame stops it.
+    static task begin_phase(int frames, bit halt, bit noise, bit clear = 1'b0);
+      logic [31:0] control;
+      phase_first = frame_count + 1;
+      phase_halt = halt;
+      phase_noise = noise;
+      stream_last_frame = frame_count + frames;
+      stream_frame = phase_first;
+      stream_position = 0;
+      stream_phase_start = 1'b1;
+      stream_deadline = 1.0e15;
+      stream_open = 1'b1;
+
+      send_first_frame(phase_first);
+      write_ok(FRAME_LIMIT_ADDRESS, halt ? 32'd0 : 32'(frames));
+      control = CONTROL_RUN | (noise ? CONTROL_NOISE : 32'd0) | (clear ? CONTROL_CLEAR : 32'd0);
+      write_ok(CONTROL_ADDRESS, control);
+      if (clear)
+        check_clear_frame();
+
+      wait_word(0, phase_first);
+      read_check(STATUS_ADDRESS, 32'h1, 32'h7);
+      read_check(FRAME_COUNT_ADDRESS, 32'(phase_first));
+      read_check(FRAME_LIMIT_ADDRESS, halt ? 32'd0 : 32'(frames - 1));
+      read_check(CONTROL_ADDRESS, (halt || frames > 1 ? CONTROL_RUN : 32'd0) | (noise ? CONTROL_NOISE : 32'd0));
+    endtask
+
+    // In the clear frame of a RUN and CLEAR write, state accesses are refused.
+    static task check_clear_frame();
+      logic [31:0] part_status;
+      int polls;
+      polls = 0;
+      do begin
+        read_ok(partition_address(0, PART_STATUS_WORD), part_status);
+        polls++;
+      end while (part_status[1] !== 1'b1 && polls < 100);
+      if (part_status[1] !== 1'b1) begin
+        fail("PART_STATUS never showed the clear frame");
+        return;
+      end
+      read_check(STATUS_ADDRESS, 32'h6, 32'h7);
+      read_error(partition_address(1, state_x_word(77)));
+      write_error(partition_address(2, state_y_word(3)), 32'h1234_5678);
+      read_error(partition_address(3, state_y_word(200)));
+      read_error(partition_address(0, coef_high_word(5)));
+      read_check(CONTROL_ADDRESS, CONTROL_RUN | CONTROL_CLEAR, CONTROL_RUN | CONTROL_CLEAR);
+      model_clear_states();
+    endtask
+
+    // Ends the phase: every word seen, the run drained, the counters as expected.
+    static task end_phase();
+      int last;
+      last = stream_last_frame;
+      if (phase_halt) begin
+        wait_word(3, last);
+        write_ok(CONTROL_ADDRESS, phase_noise ? CONTROL_NOISE : 32'd0);
+      end
+      wait_word(17, last);
+      poll_status(STATUS_RUNNING, 1'b0, 40);
+      stream_open = 1'b0;
+      frame_count = last;
+      read_check(STATUS_ADDRESS, 32'h0, 32'h7);
+      read_check(CONTROL_ADDRESS, phase_noise ? CONTROL_NOISE : 32'd0);
+      read_check(FRAME_LIMIT_ADDRESS, 32'd0);
+      read_check(FRAME_COUNT_ADDRESS, 32'(last));
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'(overruns_expected));
+      for (int partition = 0; partition < 4; partition++)
+        read_check(partition_address(partition, PART_STATUS_WORD), 32'h4);
+      if (source == SOURCE_MODEL) begin
+        model_catch_up();
+        model_noise(last - phase_first + 1, phase_noise);
+      end
+      $display("run frames %0d to %0d: %0d probe words checked, %0d drive words sent (%0d extra, longest burst %0d)",
+               phase_first, last, probe_words, drive_words, extra_drive_words, longest_burst);
+    endtask
+
+    // Field, power and detuning registers of every cavity against the model.
+    static task check_cavity_registers();
+      int partition;
+      int local_cavity;
+      for (int cavity = 0; cavity < 16; cavity++) begin
+        partition = cavity / 4;
+        local_cavity = cavity % 4;
+        read_check(partition_address(partition, field_i_word(local_cavity)), model_field_i[cavity]);
+        read_check(partition_address(partition, field_q_word(local_cavity)), model_field_q[cavity]);
+        read_check(partition_address(partition, power_word(local_cavity)), model_power[cavity]);
+        read_check(partition_address(partition, detuning_word(local_cavity)),
+                   {{8{model_hold[cavity][23]}}, model_hold[cavity]});
+      end
+    endtask
+
+    // CASES
+    static task load_case(string name, output bit loaded);
+      string folder;
+      int lines;
+      folder = {"tests/cases/", name, "/"};
+      foreach (case_params[k])
+        case_params[k] = 32'hDEAD_BEEF;
+      foreach (case_setup[k])
+        case_setup[k] = '1;
+      foreach (case_drive[k])
+        case_drive[k] = '1;
+      foreach (case_probe[k])
+        case_probe[k] = '1;
+      foreach (case_final[k])
+        case_final[k] = '1;
+      $readmemh({folder, "params.hex"}, case_params);
+      loaded = 1'b0;
+      case_setup_lines = case_params[0];
+      case_final_lines = case_params[1];
+      case_phases = case_params[2];
+      if ($isunknown(case_params[2]) || case_params[2] == 32'hDEAD_BEEF || case_phases < 1 || case_phases > 8
+          || case_setup_lines > 16384 || case_final_lines > 16384) begin
+        fail($sformatf("case %s: params.hex missing or unreadable", name));
+        return;
+      end
+      case_frames = 0;
+      for (int phase = 0; phase < case_phases; phase++) begin
+        if ($isunknown(case_params[3 + phase]) || case_params[3 + phase] == 32'hDEAD_BEEF
+            || case_params[3 + phase][23:0] == 0) begin
+          fail($sformatf("case %s: phase %0d unreadable", name, phase));
+          return;
+        end
+        case_frames += case_params[3 + phase][23:0];
+      end
+      if (case_frames * 18 > 18432) begin
+        fail($sformatf("case %s: %0d frames is more than the bench holds", name, case_frames));
+        return;
+      end
+      $readmemh({folder, "setup.hex"}, case_setup);
+      $readmemh({folder, "drive.hex"}, case_drive);
+      $readmemh({folder, "probe.hex"}, case_probe);
+      $readmemh({folder, "final.hex"}, case_final);
+      lines = case_frames * 18;
+      if ((case_setup_lines > 0 && (case_setup[case_setup_lines - 1] === '1
+                                    || $isunknown(case_setup[case_setup_lines - 1])))
+          || case_drive[case_frames * 16 - 1][35:33] !== 3'b000
+          || case_probe[lines - 1][39:37] !== 3'b000
+          || (case_final_lines > 0 && (case_final[case_final_lines - 1] === '1
+                                       || $isunknown(case_final[case_final_lines - 1])))) begin
+        fail($sformatf("case %s: a case file is missing or shorter than params.hex says", name));
+        return;
+      end
+      loaded = 1'b1;
+    endtask
+
+    // Runs a case from the core reset. Style 1 stops its first phase by a
+    // write in the last frame, starts its first phase with a clear by one RUN
+    // and CLEAR write, and tries CLEAR while RUN is set.
+    static task play_case(string name, int style = 0);
+      bit loaded;
+      bit clear;
+      bit noise;
+      bit halt;
+      bit combined;
+      int frames;
+      int clears;
+
+      load_case(name, loaded);
+      if (!loaded)
+        return;
+      $display("case %s: %0d set-up writes, %0d phases, %0d run frames, %0d final reads",
+               name, case_setup_lines, case_phases, case_frames, case_final_lines);
+      source = SOURCE_CASE;
+      case_frame_base = frame_count;
+
+      for (int line = 0; line < case_setup_lines; line++)
+        write_ok(case_setup[line][47:32], case_setup[line][31:0]);
+
+      clears = 0;
+      for (int phase = 0; phase < case_phases; phase++) begin
+        clear = case_params[3 + phase][31];
+        noise = case_params[3 + phase][30];
+        frames = case_params[3 + phase][23:0];
+        halt = style == 1 && phase == 0;
+        combined = clear && style == 1 && clears == 0;
+        if (clear && !combined)
+          clear_states();
+        if (clear)
+          clears++;
+        begin_phase(frames, halt, noise, combined);
+        if (style == 1 && frames >= 2) begin
+          write_error(CONTROL_ADDRESS, CONTROL_CLEAR | (noise ? CONTROL_NOISE : 32'd0));
+          write_error(CONTROL_ADDRESS, CONTROL_RUN | CONTROL_CLEAR | (noise ? CONTROL_NOISE : 32'd0));
+          read_check(CONTROL_ADDRESS, CONTROL_RUN | (noise ? CONTROL_NOISE : 32'd0));
+        end
+        end_phase();
+      end
+
+      for (int line = 0; line < case_final_lines; line++)
+        read_check(case_final[line][47:32], case_final[line][31:0]);
+    endtask
+
+    // Core cycles between successive probe words of cavity 0 over frames first to last.
+    static function int frame_cycles(int first, int last);
+      realtime span;
+      for (int frame = first + 1; frame <= last; frame++) begin
+        span = (cavity0_time[frame] - cavity0_time[frame - 1]) / core_period;
+        if (magnitude(span - 256.0) > 2.0)
+          fail($sformatf("cavity 0 words of frames %0d and %0d are %0.1f core cycles apart", frame - 1, frame, span));
+      end
+      span = (cavity0_time[last] - cavity0_time[first]) / core_period;
+      return int'(span / (last - first));
+    endfunction
+
+    // MODEL SET-UP
+    // Zero coefficients keep every state as written. Four y states per cavity
+    // set its detuning sum, and decays, couplings and fields cover their ranges.
+    static task model_setup(logic [31:0] seed);
+      logic [31:0] hash;
+      logic [31:0] value;
+      longint limit;
+      int partition;
+      int local_cavity;
+      int address;
+
+      source = SOURCE_MODEL;
+      scenario_seed = seed;
+      limit = (longint'(1) <<< (W - 1)) - 1;
+      clear_states();
+      for (partition = 0; partition < 4; partition++) begin
+        write_ok(partition_address(partition, coef_low_word(0)), 32'd0);
+        for (address = 0; address < 256; address++)
+          write_ok(partition_address(partition, coef_high_word(address)), 32'd0);
+      end
+
+      for (int cavity = 0; cavity < 16; cavity++) begin
+        partition = cavity / 4;
+        local_cavity = cavity % 4;
+        for (int mode = 0; mode < 4; mode++) begin
+          address = local_cavity * 64 + 16 * mode + 5;
+          value = cavity == 9 ? 32'h8000_0000 : mix(seed, 32'(cavity), 32'(mode + 10));
+          model_state_y[partition][address] = value;
+          write_ok(partition_address(partition, state_y_word(address)), value);
+        end
+
+        hash = mix(seed, 32'(cavity), 32'd20);
+        case (cavity % 4)
+          0: model_decay[cavity] = 0;
+          1: model_decay[cavity] = 533;
+          2: model_decay[cavity] = 20000;
+          default: model_decay[cavity] = longint'(hash[W - 2:0]);
+        endcase
+        if (cavity == 13)
+          model_decay[cavity] = limit;
+        hash = mix(seed, 32'(cavity), 32'd21);
+        model_coupling[cavity] = longint'($signed(hash[W - 1:0]));
+        if (cavity == 5)
+          model_coupling[cavity] = -limit - 1;
+        if (cavity == 10)
+          model_coupling[cavity] = limit;
+        model_field_i[cavity] = cavity % 2 == 0 ? mix(seed, 32'(cavity), 32'd22) : 32'd0;
+        model_field_q[cavity] = cavity % 3 == 0 ? mix(seed, 32'(cavity), 32'd23) : 32'd0;
+        if (cavity == 14)
+          model_field_i[cavity] = 32'h7FFF_FFFF;
+        part_write(partition, decay_word(local_cavity), 32'(model_decay[cavity]));
+        part_write(partition, coupling_word(local_cavity), 32'(model_coupling[cavity]));
+        part_write(partition, field_i_word(local_cavity), model_field_i[cavity]);
+        part_write(partition, field_q_word(local_cavity), model_field_q[cavity]);
+      end
+    endtask
+
+    static task write_field_parameters();
+      for (int cavity = 0; cavity < 16; cavity++) begin
+        part_write(cavity / 4, decay_word(cavity % 4), 32'(model_decay[cavity]));
+        part_write(cavity / 4, coupling_word(cavity % 4), 32'(model_coupling[cavity]));
+      end
+    endtask
+
+    // RESETS
+    static task first_reset();
+      core_rst_n = 1'b0;
+      conv_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      repeat (16) @(posedge core_clk);
+      #(core_period / 2.0);
+      conv_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
+      probe_checks_on = 1'b1;
+      axi_checks_on = 1'b1;
+    endtask
+
+    // The AXI clock is the core clock divided by two.
+    static task check_axi_clock(int edges);
+      realtime last;
+      realtime period;
+      @(posedge axi_clk_out);
+      last = $realtime;
+      repeat (edges) begin
+        @(posedge axi_clk_out);
+        period = $realtime - last;
+        last = $realtime;
+        if (magnitude(period - 2.0 * core_period) > 0.01)
+          fail($sformatf("axi_clk_out period %0.3f ns, expected %0.3f ns", period, 2.0 * core_period));
+      end
+    endtask
+
+    // Register values after a core reset, with the seeds that the model holds.
+    static task check_reset_values();
+      read_check(ID_ADDRESS, ID_VALUE);
+      read_check(CONTROL_ADDRESS, 32'd0);
+      read_check(STATUS_ADDRESS, 32'd0);
+      read_check(FRAME_LIMIT_ADDRESS, 32'd0);
+      read_check(FRAME_COUNT_ADDRESS, 32'd0);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      read_check(MULT_WIDTH_ADDRESS, 32'(W));
+      read_check(CAPTURE_CONTROL_ADDRESS, 32'd0);
+      read_check(CAPTURE_STATUS_ADDRESS, 32'd0);
+      for (int partition = 0; partition < 4; partition++) begin
+        read_check(noise_seed_low_address(partition), seed_low[partition]);
+        read_check(noise_seed_high_address(partition), seed_high[partition]);
+        read_check(partition_address(partition, PART_STATUS_WORD), 32'h4);
+        for (int local_cavity = 0; local_cavity < 4; local_cavity++) begin
+          read_check(partition_address(partition, decay_word(local_cavity)), 32'd0);
+          read_check(partition_address(partition, coupling_word(local_cavity)), 32'd0);
+          read_check(partition_address(partition, field_i_word(local_cavity)), 32'd0);
+          read_check(partition_address(partition, field_q_word(local_cavity)), 32'd0);
+          read_check(partition_address(partition, detuning_word(local_cavity)), 32'd0);
+          read_check(partition_address(partition, power_word(local_cavity)), 32'd0);
+        end
+      end
+    endtask
+
+    // A few x states of every partition, which only the noise changes here.
+    static task check_states_x();
+      int addresses [6];
+      addresses = '{0, 1, 2, 63, 130, 255};
+      for (int partition = 0; partition < 4; partition++)
+        foreach (addresses[k])
+          read_check(partition_address(partition, state_x_word(addresses[k])),
+                     model_state_x[partition][addresses[k]]);
+    endtask
+
+    // Asserts the core reset now for 40 core cycles and checks what the other
+    // domains see meanwhile. Stray drive words sent in the reset must not be taken.
+    static task core_reset_pulse(int stray_cavity);
+      int edges;
+      drive_triggers_on = 1'b0;
+      core_rst_n = 1'b0;
+      stream_deadline = $realtime + 3.0 * conv_period;
+      edges = axi_edge;
+      for (int k = 0; k < 6; k++)
+        push_stray(stray_cavity, 32'h7FFF_7FFF - 32'(k));
+      repeat (40) @(posedge core_clk);
+      if (axi_edge - edges < 19)
+        fail($sformatf("axi_clk_out gave %0d rising edges in 40 core cycles of core reset", axi_edge - edges));
+      wait_drive_idle();
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      stream_open = 1'b0;
+      model_core_reset();
+    endtask
+
+    // RUNS
+    static task test_workload();
+      int first;
+      int last;
+      int cycles;
+      play_case("workload");
+      first = case_frame_base + 1;
+      last = case_frame_base + case_params[3][23:0];
+      if (last <= first) begin
+        fail("the workload case has too few frames for the frame figure");
+        return;
+      end
+      cycles = frame_cycles(first, last);
+      $display("FIGURE frame_cycles %0d", cycles);
+      if (cycles != 256)
+        fail($sformatf("cavity 0 is updated every %0d core cycles, expected 256", cycles));
+    endtask
+
+    static task test_detuning_limits();
+      play_case("detuning_limits");
+    endtask
+
+    static task test_halt_clear_run();
+      play_case("halt_clear_run", 1);
+    endtask
+
+    // Shuffled orders, extra words ahead of the used ones and skipped cavities,
+    // then bursts of up to 48 words while halted.
+    static task test_drive_order();
+      model_setup(32'h0D71_0E00);
+      send_percent = 70;
+      extra_percent = 35;
+      mixed_order = 1'b1;
+      begin_phase(9, 1'b0, 1'b0);
+      end_phase();
+      check_cavity_registers();
+
+      send_percent = 100;
+      extra_percent = 100;
+      begin_phase(6, 1'b1, 1'b0);
+      end_phase();
+      check_cavity_registers();
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'h0000_0001);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      overruns_expected = 0;
+    endtask
+
+    static task test_core_reset();
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      logic [31:0] data;
+      longint decay [16];
+      longint coupling [16];
+
+      model_setup(32'hC0DE_5E70);
+      decay = model_decay;
+      coupling = model_coupling;
+      begin_phase(8, 1'b1, 1'b0);
+
+      // A write in flight gets SLVERR
+      wait_word(2, phase_first + 1);
+      fork
+        send_write_address(noise_seed_low_address(3), 0);
+        send_write_data(32'hC0DE_0003, 0);
+      join
+      fork
+        core_reset_pulse(9);
+        receive_write_response(write_response);
+      join
+      if (write_response !== SLVERR)
+        fail($sformatf("write in flight at the core reset: response %b, expected SLVERR", write_response));
+
+      // The first AXI cycle after the release
+      write_ok(noise_seed_low_address(1), 32'hA5A5_0001);
+      seed_low[1] = 32'hA5A5_0001;
+      check_reset_values();
+      for (int cavity = 0; cavity < 16; cavity++)
+        for (int mode = 0; mode < 4; mode++)
+          read_check(partition_address(cavity / 4, state_y_word((cavity % 4) * 64 + 16 * mode + 5)),
+                     model_state_y[cavity / 4][(cavity % 4) * 64 + 16 * mode + 5]);
+      read_check(partition_address(1, coef_low_word(17)), 32'd0);
+      read_check(partition_address(2, coef_high_word(200)), 32'd0);
+
+      // Cavity 9 gets no word in the first frame of the new run, so a stray word taken in the reset would show
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      forced_skip[frame_key(1, 9)] = 1'b1;
+      drive_triggers_on = 1'b1;
+      begin_phase(5, 1'b1, 1'b0);
+
+      // A read in flight gets SLVERR. A write presented during the reset waits for the release.
+      wait_word(6, phase_first + 1);
+      send_read_address(partition_address(2, detuning_word(1)), 0);
+      fork
+        core_reset_pulse(12);
+        begin
+          receive_read_data(data, read_response);
+          repeat (4) axi_cycle();
+          if (core_rst_n !== 1'b0)
+            fail("the read in flight took the whole core reset to complete");
+          fork
+            send_write_address(noise_seed_low_address(2), 0);
+            send_write_data(32'h0BAD_CAFE, 0);
+            receive_write_response(write_response);
+          join
+        end
+      join
+      if (read_response !== SLVERR)
+        fail($sformatf("read in flight at the core reset: response %b, expected SLVERR", read_response));
+      if (write_response !== OKAY)
+        fail($sformatf("write presented during the core reset: response %b, expected OKAY", write_response));
+      seed_low[2] = 32'h0BAD_CAFE;
+      read_check(noise_seed_low_address(2), 32'h0BAD_CAFE);
+      read_check(ID_ADDRESS, ID_VALUE);
+      read_check(noise_seed_low_address(1), 32'd0);
+
+      // Noise from the reset seeds
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      noise_tracking = 1'b1;
+      drive_triggers_on = 1'b1;
+      begin_phase(3, 1'b0, 1'b1);
+      end_phase();
+      check_states_x();
+      check_cavity_registers();
+    endtask
+
+    static task test_axi_reset();
+      logic [31:0] seeds [4];
+      logic [23:0] sum;
+
+      model_setup(32'hA1_5E7A);
+      for (int partition = 0; partition < 4; partition++) begin
+        seeds[partition] = 32'h5EED_0000 + 32'(partition * 32'h1111);
+        write_ok(noise_seed_low_address(partition), seeds[partition]);
+        seed_low[partition] = seeds[partition];
+      end
+      begin_phase(8, 1'b1, 1'b0);
+
+      // The response of a read in flight is dropped. The reset is one core
+      // cycle long, so the slave leaves it while the core may still be busy.
+      wait_word(0, phase_first + 1);
+      send_read_address(partition_address(1, detuning_word(2)), 0);
+      axi_rst_n = 1'b0;
+      s_axi_rready = 1'b0;
+      #(core_period);
+      axi_rst_n = 1'b1;
+
+      // Back-to-back reads from the first cycle after the release, each checked by value
+      read_check(ID_ADDRESS, ID_VALUE);
+      for (int partition = 0; partition < 4; partition++)
+        read_check(noise_seed_low_address(partition), seeds[partition]);
+      read_check(MULT_WIDTH_ADDRESS, 32'(W));
+      sum = model_sum(6);
+      read_check(partition_address(1, detuning_word(2)), {{8{sum[23]}}, sum});
+      sum = model_sum(13);
+      read_check(partition_address(3, detuning_word(1)), {{8{sum[23]}}, sum});
+      read_check(FRAME_LIMIT_ADDRESS, 32'd0);
+
+      // A write in flight still completes inside the core
+      wait_word(0, phase_first + 3);
+      fork
+        send_write_address(noise_seed_low_address(2), 0);
+        send_write_data(32'hFACE_0002, 0);
+      join
+      axi_rst_n = 1'b0;
+      s_axi_bready = 1'b0;
+      repeat (3) axi_cycle();
+      axi_rst_n = 1'b1;
+      seed_low[2] = 32'hFACE_0002;
+      read_check(noise_seed_low_address(2), 32'hFACE_0002);
+      read_check(ID_ADDRESS, ID_VALUE);
+
+      end_phase();
+      check_cavity_registers();
+    endtask
+
+    static task test_conv_reset();
+      realtime release_time;
+      realtime slot_time;
+      int chosen;
+      int chosen_frame;
+      logic [31:0] word;
+
+      model_setup(32'hC0_4E5E);
+      begin_phase(8, 1'b1, 1'b0);
+
+      // No drive word in flight when the reset comes
+      wait_word(3, phase_first + 1);
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      @(negedge conv_clk);
+      drive_hold = 1'b1;
+      conv_rst_n = 1'b0;
+      stream_resync = 1'b1;
+
+      // Words presented during the reset are not taken
+      repeat (10) begin
+        drive_valid = 1'b1;
+        drive_cavity = 4'd9;
+        drive_iq = $urandom;
+        @(negedge conv_clk);
+      end
+      drive_valid = 1'b0;
+      repeat (290) @(negedge conv_clk);
+
+      // The first word that the port takes after the release goes to the
+      // first slot at least 40 core cycles away, well after it reaches the table.
+      release_time = $realtime;
+      chosen = -1;
+      chosen_frame = 0;
+      for (int frame = phase_frame; frame <= stream_last_frame && chosen < 0; frame++) begin
+        for (int cavity = 0; cavity < 16 && chosen < 0; cavity++) begin
+          slot_time = word_time(frame, cavity_position(cavity)) - 13.0 * core_period - 6.0 * conv_period;
+          if (slot_time > release_time + 40.0 * core_period) begin
+            chosen = cavity;
+            chosen_frame = frame;
+          end
+        end
+      end
+      // The synchronizer holds the port for the first two edges after the
+      // release, so a word there is dropped; the third edge takes one.
+      word = 32'h4000_C000;
+      conv_rst_n = 1'b1;
+      drive_valid = 1'b1;
+      drive_cavity = 4'((chosen + 1) % 16);
+      drive_iq = 32'h7FFF_8001;
+      repeat (2) @(negedge conv_clk);
+      drive_cavity = 4'(chosen);
+      drive_iq = word;
+      drive_taken[frame_key(chosen_frame, chosen)] = word;
+      @(negedge conv_clk);
+      drive_valid = 1'b0;
+      drive_hold = 1'b0;
+      drive_triggers_on = 1'b1;
+      $display("converter reset released at %0.3f ns, cavity %0d takes the first word in frame %0d",
+               release_time, chosen, chosen_frame);
+
+      end_phase();
+      check_cavity_registers();
+    endtask
+
+    static task test_registers();
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      logic [31:0] data;
+      logic [15:0] unmapped [8];
+      int unmapped_words [5];
+      logic [15:0] read_only [7];
+      longint limit;
+
+      unmapped = '{16'h001C, 16'h0048, 16'h004C, 16'h0100, 16'h0800, 16'h0FFC, 16'h2000, 16'h7FFC};
+      unmapped_words = '{12'h419, 12'h41F, 12'h500, 12'h7FF, 12'h600};
+      read_only = '{ID_ADDRESS, STATUS_ADDRESS, FRAME_COUNT_ADDRESS, MULT_WIDTH_ADDRESS,
+                    CAPTURE_STATUS_ADDRESS, PROBE_CAPTURE_ADDRESS + 16'h8, DETUNING_CAPTURE_ADDRESS + 16'h7FC};
+
+      // Reset values and the fixed registers
+      check_reset_values();
+      foreach (read_only[k])
+        write_error(read_only[k], 32'hFFFF_FFFF);
+      write_error(partition_address(1, detuning_word(3)), 32'h0012_3456);
+      write_error(partition_address(2, power_word(0)), 32'h0000_0777);
+      write_error(partition_address(3, PART_STATUS_WORD), 32'h0000_0003);
+      foreach (unmapped[k]) begin
+        read_error(unmapped[k]);
+        write_error(unmapped[k], 32'h0000_0001);
+      end
+      foreach (unmapped_words[k]) begin
+        read_error(partition_address(k % 4, unmapped_words[k]));
+        write_error(partition_address(k % 4, unmapped_words[k]), 32'h0000_0001);
+      end
+      check_reset_values();
+
+      // Write and read of one register in one cycle, with stalled ready signals
+      ready_stalls = 1'b1;
+      fork
+        send_write_address(FRAME_LIMIT_ADDRESS, 0);
+        send_write_data(32'h0000_0123, 0);
+        receive_write_response(write_response);
+        send_read_address(FRAME_LIMIT_ADDRESS, 0);
+        receive_read_data(data, read_response);
+      join
+      if (write_response !== OKAY || read_response !== OKAY || data !== 32'h0000_0123)
+        fail($sformatf("write and read of FRAME_LIMIT in one cycle: responses %b %b, read %h, expected 00000123",
+                       write_response, read_response, data));
+      fork
+        send_write_address(noise_seed_high_address(3), 0);
+        send_write_data(32'h8765_4321, 0);
+        receive_write_response(write_response);
+        send_read_address(noise_seed_high_address(3), 0);
+        receive_read_data(data, read_response);
+      join
+      if (write_response !== OKAY || read_response !== OKAY || data !== 32'h8765_4321)
+        fail($sformatf("write and read of NOISE_SEED_HI[3] in one cycle: responses %b %b, read %h",
+                       write_response, read_response, data));
+      seed_high[3] = 32'h8765_4321;
+
+      // Write address and data in either order
+      fork
+        send_write_address(noise_seed_low_address(0), 0);
+        send_write_data(32'h0123_4567, 3);
+        receive_write_response(write_response);
+      join
+      if (write_response !== OKAY)
+        fail("write with the data three cycles after the address: not OKAY");
+      fork
+        send_write_address(noise_seed_low_address(1), 4);
+        send_write_data(32'h89AB_CDEF, 0);
+        receive_write_response(write_response);
+      join
+      if (write_response !== OKAY)
+        fail("write with the address four cycles after the data: not OKAY");
+      seed_low[0] = 32'h0123_4567;
+      seed_low[1] = 32'h89AB_CDEF;
+      read_check(noise_seed_low_address(0), 32'h0123_4567);
+      read_check(noise_seed_low_address(1), 32'h89AB_CDEF);
+      read_check(FRAME_LIMIT_ADDRESS, 32'h0000_0123);
+      write_ok(FRAME_LIMIT_ADDRESS, 32'd0);
+
+      // Plain read-write registers
+      write_ok(CAPTURE_CONTROL_ADDRESS, 32'h0000_0705);
+      read_check(CAPTURE_CONTROL_ADDRESS, 32'h0000_0705);
+      write_ok(CAPTURE_CONTROL_ADDRESS, 32'd0);
+      read_check(STATUS_ADDRESS, 32'd0);
+      write_ok(CONTROL_ADDRESS, CONTROL_NOISE);
+      read_check(CONTROL_ADDRESS, CONTROL_NOISE);
+      read_check(STATUS_ADDRESS, 32'd0);
+      write_ok(CONTROL_ADDRESS, 32'd0);
+      ready_stalls = 1'b0;
+
+      // Model set-up, then the coefficient staging register
+      model_setup(32'h7E61_5000);
+      write_ok(partition_address(1, coef_low_word(10)), 32'hAAAA_0010);
+      write_ok(partition_address(1, coef_high_word(10)), 32'hBBBB_0010);
+      write_ok(partition_address(1, coef_low_word(20)), 32'hAAAA_0020);
+      write_ok(partition_address(1, coef_high_word(11)), 32'hBBBB_0011);
+      read_check(partition_address(1, coef_low_word(10)), 32'hAAAA_0010);
+      read_check(partition_address(1, coef_high_word(10)), 32'hBBBB_0010);
+      read_check(partition_address(1, coef_low_word(11)), 32'hAAAA_0020);
+      read_check(partition_address(1, coef_high_word(11)), 32'hBBBB_0011);
+      read_check(partition_address(1, coef_low_word(20)), 32'd0);
+      read_check(partition_address(1, coef_high_word(20)), 32'd0);
+      write_ok(partition_address(1, coef_low_word(99)), 32'd0);
+      write_ok(partition_address(1, coef_high_word(10)), 32'd0);
+      write_ok(partition_address(1, coef_high_word(11)), 32'd0);
+      read_check(partition_address(1, coef_low_word(10)), 32'd0);
+      read_check(partition_address(1, coef_low_word(11)), 32'd0);
+
+      // Decay and coupling widths
+      limit = (longint'(1) <<< (W - 1)) - 1;
+      write_ok(partition_address(0, decay_word(1)), 32'hFFFF_FFFF);
+      read_check(partition_address(0, decay_word(1)), 32'(limit));
+      write_ok(partition_address(0, coupling_word(1)), 32'(limit + 1));
+      read_check(partition_address(0, coupling_word(1)), 32'(-limit - 1));
+      write_ok(partition_address(3, coupling_word(2)), 32'(limit));
+      read_check(partition_address(3, coupling_word(2)), 32'(limit));
+      write_field_parameters();
+      write_ok(partition_address(3, state_x_word(3)), 32'h1357_9BDF);
+      model_state_x[3][3] = 32'h1357_9BDF;
+      read_check(partition_address(3, state_x_word(3)), 32'h1357_9BDF);
+
+      // Exactly three run frames, with configuration accesses refused while running
+      begin_phase(3, 1'b0, 1'b0);
+      read_error(partition_address(0, state_x_word(3)));
+      write_error(partition_address(1, state_y_word(5)), 32'h0BAD_0BAD);
+      read_error(partition_address(2, coef_low_word(5)));
+      write_error(partition_address(3, coef_high_word(7)), 32'h0BAD_0BAD);
+      write_error(partition_address(0, decay_word(0)), 32'h0000_0001);
+      read_error(partition_address(1, field_i_word(2)));
+      read_error(partition_address(2, coupling_word(1)));
+      write_error(partition_address(3, field_q_word(3)), 32'h0BAD_0BAD);
+      read_check(partition_address(2, PART_STATUS_WORD), 32'h1, 32'h7);
+      read_ok(partition_address(1, detuning_word(0)), data);
+      end_phase();
+      read_check(partition_address(1, state_y_word(5)), model_state_y[1][5]);
+      read_check(partition_address(3, coef_high_word(7)), 32'd0);
+      read_check(partition_address(0, decay_word(0)), 32'(model_decay[0]));
+      read_check(partition_address(3, field_q_word(3)), model_field_q[15]);
+      check_cavity_registers();
+
+      // Exactly one run frame
+      begin_phase(1, 1'b0, 1'b0);
+      end_phase();
+
+      // Two words wait for cavity 3 and the second counts one overrun. Any write clears the count.
+      push_stray(3, 32'h1111_2222);
+      push_stray(3, 32'h3333_4444);
+      wait_drive_idle();
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd1);
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'h8000_0000);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      overruns_expected = 1;
+
+      // Noise from loaded seeds into the x states
+      for (int partition = 0; partition < 4; partition++) begin
+        seed_low[partition] = mix(32'h5EED, 32'(partition), 32'd1);
+        seed_high[partition] = mix(32'h5EED, 32'(partition), 32'd2);
+        write_ok(noise_seed_low_address(partition), seed_low[partition]);
+        write_ok(noise_seed_high_address(partition), seed_high[partition]);
+        noise_state[partition] = {seed_high[partition], seed_low[partition]};
+      end
+      noise_tracking = 1'b1;
+      begin_phase(2, 1'b0, 1'b1);
+      end_phase();
+      check_states_x();
+
+      // RUN and CLEAR in one write give a clear frame and then the run
+      begin_phase(2, 1'b0, 1'b0, 1'b1);
+      end_phase();
+      check_states_x();
+      check_cavity_registers();
+      read_check(MULT_WIDTH_ADDRESS, 32'(cem_pkg::MULT_WIDTH));
+      read_check(ID_ADDRESS, ID_VALUE);
+    endtask
+
+    // Captures cavity 6 every second run frame until the buffers are full.
+    static task test_capture();
+      int entry_frame;
+      int interval;
+      int frames;
+      int key;
+
+      model_setup(32'hCA97_0000);
+      capture_cavity = 6;
+      interval = 2;
+      frames = 255 * interval + 3;
+      write_ok(CAPTURE_CONTROL_ADDRESS, CAPTURE_START | 32'((interval - 1) << 8) | 32'(capture_cavity));
+      read_check(CAPTURE_STATUS_ADDRESS, 32'h0000_0001);
+      read_check(STATUS_ADDRESS, 32'h08, 32'h18);
+      read_check(CAPTURE_CONTROL_ADDRESS, 32'((interval - 1) << 8) | 32'(capture_cavity));
+      begin_phase(frames, 1'b0, 1'b0);
+
+      // Entry count, refused buffer reads and an ignored START while capturing
+      wait_word(10, phase_first + 4);
+      read_check(CAPTURE_STATUS_ADDRESS, 32'h0003_0001);
+      read_error(PROBE_CAPTURE_ADDRESS + 16'h8);
+      read_error(DETUNING_CAPTURE_ADDRESS + 16'h4);
+      write_ok(CAPTURE_CONTROL_ADDRESS, CAPTURE_START | 32'((interval - 1) << 8) | 32'(capture_cavity));
+      write_error(CAPTURE_STATUS_ADDRESS, 32'd0);
+      wait_word(10, phase_first + 6);
+      read_check(CAPTURE_STATUS_ADDRESS, 32'h0004_0001);
+      read_check(STATUS_ADDRESS, 32'h09, 32'h1F);
+      wait_word(0, phase_first + 7);
+      model_advance(capture_cavity, phase_first + 7);
+      key = frame_key(phase_first + 7, capture_cavity);
+      read_check(partition_address(1, detuning_word(2)), {{8{model_detuning[key][23]}}, model_detuning[key]});
+      end_phase();
+
+      // The full buffers against the probe stream and the model's detuning
+      read_check(CAPTURE_STATUS_ADDRESS, 32'h0100_0002);
+      read_check(STATUS_ADDRESS, 32'h10, 32'h1F);
+      for (int entry = 0; entry < 256; entry++) begin
+        entry_frame = phase_first + interval * entry;
+        key = frame_key(entry_frame, capture_cavity);
+        if (!probe_seen.exists(entry_frame)) begin
+          fail($sformatf("no probe word of cavity %0d seen in frame %0d", capture_cavity, entry_frame));
+          continue;
+        end
+        read_check(PROBE_CAPTURE_ADDRESS + 16'(8 * entry), probe_seen[entry_frame]);
+        read_check(PROBE_CAPTURE_ADDRESS + 16'(8 * entry + 4), 32'(entry_frame));
+        read_check(DETUNING_CAPTURE_ADDRESS + 16'(8 * entry), {8'h00, model_detuning[key]});
+        read_check(DETUNING_CAPTURE_ADDRESS + 16'(8 * entry + 4), 32'(entry_frame));
+      end
+
+      // A new start clears done and the count
+      capture_cavity = 11;
+      write_ok(CAPTURE_CONTROL_ADDRESS, CAPTURE_START | 32'(capture_cavity));
+      read_check(CAPTURE_STATUS_ADDRESS, 32'h0000_0001);
+      read_check(STATUS_ADDRESS, 32'h08, 32'h1F);
+      begin_phase(2, 1'b0, 1'b0);
+      end_phase();
+      read_check(CAPTURE_STATUS_ADDRESS, 32'h0002_0001);
+      read_error(PROBE_CAPTURE_ADDRESS);
+    endtask
+
+    static task run_test();
+      $display("test %s, core clock %0.3f ns, converter clock %0.3f ns", test_name, core_period, conv_period);
+      first_reset();
+      check_axi_clock(4);
+      case (test_name)
+        "workload": test_workload();
+        "detuning_limits": test_detuning_limits();
+        "halt_clear_run": test_halt_clear_run();
+        "drive_order": test_drive_order();
+        "core_reset": test_core_reset();
+        "axi_reset": test_axi_reset();
+        "conv_reset": test_conv_reset();
+        "registers": test_registers();
+        "capture": test_capture();
+        default: fail($sformatf("unknown test '%s'", test_name));
+      endcase
+      repeat (400) @(posedge core_clk);
+      $display("%0d probe words and %0d register accesses checked", probe_words, axi_served);
+      run_complete = 1'b1;
+      finish_run();
+    endtask
+
+  endclass
+
+  // SAMPLING
+  always @(negedge core_clk) begin
+    pre_awready = s_axi_awready;
+    pre_wready = s_axi_wready;
+    pre_arready = s_axi_arready;
+    pre_bvalid = s_axi_bvalid;
+    pre_bresp = s_axi_bresp;
+    pre_rvalid = s_axi_rvalid;
+    pre_rresp = s_axi_rresp;
+    pre_rdata = s_axi_rdata;
+    core_reset_samples = core_rst_n ? 0 : core_reset_samples + 1;
+    axi_reset_samples = axi_rst_n ? 0 : axi_reset_samples + 1;
+  end
+
+  // AXI SERVER
+  initial begin
+    axi_request_t request;
+    logic [31:0] data;
+    logic [1:0] response;
+    forever begin
+      wait (axi_requests.size() > 0);
+      request = axi_requests.pop_front();
+      data = 32'd0;
+      if (request.write) begin
+        fork
+          bench::send_write_address(request.address, 0);
+          bench::send_write_data(request.data, 0);
+          bench::receive_write_response(response);
+        join
+      end else begin
+        fork
+          bench::send_read_address(request.address, 0);
+          bench::receive_read_data(data, response);
+        join
+      end
+      axi_reply_data[axi_served] = data;
+      axi_reply_response[axi_served] = response;
+      axi_served++;
+    end
+  end
+
+  // A reset shorter than a core cycle still clears the slave.
+  always @(negedge axi_rst_n)
+    axi_reset_event = 1'b1;
+
+  // AXI PROTOCOL CHECKS
+  // Every rising edge of axi_clk_out after the first reset. The slave gets
+  // five core cycles from the core reset to drop AWREADY and ARREADY.
+  always @(posedge axi_clk_out) begin
+    logic write_address_handshake;
+    logic write_data_handshake;
+    logic read_address_handshake;
+    logic write_response_handshake;
+    logic read_response_handshake;
+    logic write_open;
+
+    axi_edge++;
+    if (axi_checks_on && (axi_reset_samples > 0 || axi_reset_event)) begin
+      if (axi_reset_samples > 1 && {pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid} !== 5'b0)
+        bench::fail($sformatf("AXI reset: AWREADY WREADY ARREADY BVALID RVALID = %b, expected all low",
+                              {pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid}));
+      write_address_taken = 1'b0;
+      write_data_taken = 1'b0;
+      read_taken = 1'b0;
+      write_response_held = 1'b0;
+      read_response_held = 1'b0;
+      write_presented = -1;
+      read_presented = -1;
+      axi_reset_event = 1'b0;
+    end else if (axi_checks_on) begin
+      if ($isunknown({pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid}))
+        bench::fail("AXI handshake output unknown");
+      if (pre_bvalid === 1'b1 && $isunknown(pre_bresp))
+        bench::fail("BRESP unknown while BVALID");
+      if (pre_rvalid === 1'b1 && $isunknown({pre_rresp, pre_rdata}))
+        bench::fail("RRESP or RDATA unknown while RVALID");
+      if (core_reset_samples > 5 && (pre_awready !== 1'b0 || pre_arready !== 1'b0))
+        bench::fail("AWREADY or ARREADY high while the core is in reset");
+
+      write_address_handshake = s_axi_awvalid && pre_awready === 1'b1;
+      write_data_handshake = s_axi_wvalid && pre_wready === 1'b1;
+      read_address_handshake = s_axi_arvalid && pre_arready === 1'b1;
+      write_response_handshake = s_axi_bready && pre_bvalid === 1'b1;
+      read_response_handshake = s_axi_rready && pre_rvalid === 1'b1;
+      write_open = write_address_taken || write_data_taken;
+
+      // Responses only for accepted accesses, held until taken
+      if (pre_bvalid === 1'b1 && !(write_address_taken && write_data_taken))
+        bench::fail("BVALID without an accepted write");
+      if (pre_rvalid === 1'b1 && !read_taken)
+        bench::fail("RVALID without an accepted read");
+      if (write_response_held && (pre_bvalid !== 1'b1 || pre_bresp !== held_bresp))
+        bench::fail("write response dropped or changed before BREADY");
+      if (read_response_held && (pre_rvalid !== 1'b1 || {pre_rresp, pre_rdata} !== held_read))
+        bench::fail("read response dropped or changed before RREADY");
+      write_response_held = pre_bvalid === 1'b1 && !s_axi_bready;
+      held_bresp = pre_bresp;
+      read_response_held = pre_rvalid === 1'b1 && !s_axi_rready;
+      held_read = {pre_rresp, pre_rdata};
+
+      // One access at a time, and a write presented with a read goes first
+      if (read_address_handshake && (write_open || read_taken))
+        bench::fail("read accepted while another access is open");
+      if ((write_address_handshake && write_address_taken) || (write_data_handshake && write_data_taken))
+        bench::fail("second write accepted before the first one's response");
+      if ((write_address_handshake || write_data_handshake) && read_taken)
+        bench::fail("write accepted while a read is open");
+      if (read_address_handshake && write_presented >= 0 && write_presented <= read_presented)
+        bench::fail("read accepted before a write presented in the same cycle or earlier");
+
+      if (s_axi_awvalid && s_axi_wvalid && write_presented < 0 && !write_open)
+        write_presented = axi_edge;
+      if (s_axi_arvalid && read_presented < 0)
+        read_presented = axi_edge;
+      if (write_address_handshake)
+        write_address_taken = 1'b1;
+      if (write_data_handshake)
+        write_data_taken = 1'b1;
+      if (write_address_taken && write_data_taken)
+        write_presented = -1;
+      if (read_address_handshake) begin
+        read_taken = 1'b1;
+        read_presented = -1;
+      end
+      if (write_response_handshake) begin
+        write_address_taken = 1'b0;
+        write_data_taken = 1'b0;
+      end
+      if (read_response_handshake)
+        read_taken = 1'b0;
+    end
+  end
+
+  // DRIVE SENDER
+  // One queued word per converter clock. A test that drives the port itself sets drive_hold.
+  always @(negedge conv_clk) begin
+    drive_item_t item;
+    if (!drive_hold) begin
+      if (drive_queue.size() > 0) begin
+        item = drive_queue.pop_front();
+        drive_valid = 1'b1;
+        drive_cavity = item.cavity;
+        drive_iq = item.iq;
+        drive_last_time = $realtime;
+        drive_words++;
+        burst_length++;
+        if (burst_length > longest_burst)
+          longest_burst = burst_length;
+        if (!item.used)
+          extra_drive_words++;
+        if (conv_rst_n && core_rst_n) begin
+          if (item.used)
+            drive_taken[bench::frame_key(item.frame, item.cavity)] = item.iq;
+          else
+            overruns_expected++;
+        end
+      end else begin
+        drive_valid = 1'b0;
+        drive_cavity = 4'($urandom);
+        drive_iq = $urandom;
+        burst_length = 0;
+      end
+    end
+  end
+
+  // PROBE MONITOR
+  always @(negedge conv_clk) begin
+    conv_reset_samples = conv_rst_n ? 0 : conv_reset_samples + 1;
+    if (probe_checks_on) begin
+      if ($isunknown(probe_valid))
+        bench::fail("probe_valid unknown");
+      else if (probe_valid && conv_reset_samples > 1)
+        bench::fail("probe word during the converter reset");
+      else if (probe_valid)
+        bench::take_probe_word(probe_cavity, probe_iq, $realtime);
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    realtime limit;
+    limit = test_name == "capture" ? 8.0e6 : 3.0e6;
+    #(limit);
+    bench::fail($sformatf("watchdog: the run did not end within %0.0f ns", limit));
+    bench::finish_run();
+  end
+
+  // MAIN
+  initial
+    bench::run_test();
+
+endmodule
