@@ -80,6 +80,27 @@ module tektite_cem_tb;
   logic [19:0] scan_in = 20'd0;
   wire [19:0] scan_out;
 
+  // AXI inputs copied by a module process, since writes from class tasks do
+  // not wake the design's combinational nets in every simulator
+  logic [15:0] dut_s_axi_awaddr = '0;
+  logic dut_s_axi_awvalid = '0;
+  logic [31:0] dut_s_axi_wdata = '0;
+  logic dut_s_axi_wvalid = '0;
+  logic dut_s_axi_bready = '0;
+  logic [15:0] dut_s_axi_araddr = '0;
+  logic dut_s_axi_arvalid = '0;
+  logic dut_s_axi_rready = '0;
+  always @(negedge core_clk) begin
+    dut_s_axi_awaddr <= s_axi_awaddr;
+    dut_s_axi_awvalid <= s_axi_awvalid;
+    dut_s_axi_wdata <= s_axi_wdata;
+    dut_s_axi_wvalid <= s_axi_wvalid;
+    dut_s_axi_bready <= s_axi_bready;
+    dut_s_axi_araddr <= s_axi_araddr;
+    dut_s_axi_arvalid <= s_axi_arvalid;
+    dut_s_axi_rready <= s_axi_rready;
+  end
+
   tektite_cem dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -93,22 +114,22 @@ module tektite_cem_tb;
     .probe_valid(probe_valid),
     .probe_cavity(probe_cavity),
     .probe_iq(probe_iq),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awaddr(dut_s_axi_awaddr),
+    .s_axi_awvalid(dut_s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wdata(dut_s_axi_wdata),
+    .s_axi_wvalid(dut_s_axi_wvalid),
     .s_axi_wready(s_axi_wready),
     .s_axi_bresp(s_axi_bresp),
     .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_bready(dut_s_axi_bready),
+    .s_axi_araddr(dut_s_axi_araddr),
+    .s_axi_arvalid(dut_s_axi_arvalid),
     .s_axi_arready(s_axi_arready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
+    .s_axi_rready(dut_s_axi_rready),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
