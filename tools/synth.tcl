@@ -1,8 +1,8 @@
-set options [dict create -blackbox {} -margin 0.0]
+set options [dict create -blackbox {} -async_reset {} -margin 0.0]
 while {[string match -* [lindex $argv 0]]} {
     set argv [lassign $argv key value]
-    if {$key eq "-blackbox"} {
-        dict lappend options -blackbox $value
+    if {$key in {-blackbox -async_reset}} {
+        dict lappend options $key $value
     } else {
         dict set options $key $value
     }
@@ -45,6 +45,17 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+
+# The set_max_delay on an asynchronous reset port reaches every clear of its
+# domain through the reset synchronizer, and a register whose clear lies on
+# such a path keeps its enable multiplexer (SEQ-011 counted 0 gates at the
+# top). Synthesis drops the bound's setup side from these ports, so that
+# their paths are timed as ordinary recovery checks. Layout and sign-off read
+# the bound as written.
+set reset_ports [dict get $options -async_reset]
+if {[llength $reset_ports]} {
+    unset_path_exceptions -setup -from [get_ports $reset_ports]
+}
 
 # Every clocked endpoint is built with this much setup time to spare, which
 # is what placement and the clock tree take from it later.

@@ -7,7 +7,8 @@ EQUIV    ?= eqcheck
 THREADS  ?= 4
 
 # SYNTHESIS
-# SYNTH_BLOCK takes -top, -out, -sdc, -tech, -threads, -margin and -blackbox, then the RTL files.
+# SYNTH_BLOCK takes -top, -out, -sdc, -tech, -threads, -margin, -blackbox and
+# -async_reset, then the RTL files.
 SYNTH_BLOCK := $(SYNTH) tools/synth.tcl
 # Synthesis passes over a constraint that it cannot run with a warning only,
 # so a log with such a warning fails the step.
@@ -20,3 +21,8 @@ EQUIV_BLOCK := EQUIV="$(EQUIV)" $(PYTHON) tools/equiv.py
 # PLACE AND ROUTE
 # PNR_RUN takes the log file and the Tcl script.
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit -log
+
+# PROJECT CHECKS
+# Gate-level runs leave out the cells' specify blocks, which in the kit's
+# models hold only zero delays and timing checks.
+SIM_NETLIST = $(SIM) -nospecify
