@@ -78,12 +78,27 @@ set_input_delay {*}$conv_reference -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$conv_reference -max 2.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$conv_reference -min 0.0 [get_ports {scan_out[19]}]
 
+# FORWARDED AXI CLOCK
+# The clock port is also timed as data of the core registers' clock. The
+# least delay lets the forwarded clock lead them by up to 1.45 ns, and the
+# falling edge, 3.65 ns after the rising one, lets it trail them by up to
+# 1.9 ns. Its own generated clock can't be the reference, because the timer
+# refuses a delay against a clock defined on the same pin.
+set_output_delay {*}$core_reference -max 1.5 [get_ports axi_clk_out]
+set_output_delay {*}$core_reference -min 1.5 [get_ports axi_clk_out]
+
 # RESET PORTS
 # The resets are asynchronous: each reaches only its domain's reset
-# synchronizer and a two-flop synchronizer of its level. They are bounded to
-# 5 ns from the pin, and have no hold check.
+# synchronizer and a two-flop synchronizer of its level, and its assertion
+# passes through the reset synchronizer to every clear of the domain. Each
+# port is referred to the clock of its own domain with no delay, so that its
+# paths start on a clock edge, and the bound of 5 ns below is what times them.
+set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
+set_input_delay {*}$conv_reference 0.0 [get_ports conv_rst_n]
+set_input_delay {*}$axi_reference 0.0 [get_ports axi_rst_n]
+# Asynchronous reset ports: 5 ns from the clock edge to every synchronizer and clear.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
-# Asynchronous reset ports: no hold check, see above.
+# Asynchronous reset ports: no hold or removal check, since they are asserted at any time and released through synchronizers.
 set_false_path -hold -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS

@@ -65,12 +65,26 @@ set_input_delay {*}$axi_reference -min 0.0 $axi_inputs
 set_output_delay {*}$axi_reference -max 10.0 $axi_outputs
 set_output_delay {*}$axi_reference -min 0.0 $axi_outputs
 
+# FORWARDED AXI CLOCK
+# As in the functional mode, the clock port is timed as data of the core
+# registers' clock, with the shift budget for setup and 1.5 ns for hold.
+set_output_delay {*}$core_reference -max 10.0 [get_ports axi_clk_out]
+set_output_delay {*}$core_reference -min 1.5 [get_ports axi_clk_out]
+
 # RESET PORTS
 # In shift each reset port drives the clears of its whole domain through the
-# test muxes. The ports are asynchronous and held inactive while shifting, so
-# the tree is bounded to half the shift period, with no hold check.
+# test muxes. The ports are asynchronous and held inactive while shifting.
+# The tester drives them a quarter period after the edge of their domain's
+# clock, like the scan data, and the tree takes the next quarter.
+set_input_delay {*}$core_reference -max 10.0 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$conv_reference -max 10.0 [get_ports conv_rst_n]
+set_input_delay {*}$conv_reference -min 0.0 [get_ports conv_rst_n]
+set_input_delay {*}$axi_reference -max 10.0 [get_ports axi_rst_n]
+set_input_delay {*}$axi_reference -min 0.0 [get_ports axi_rst_n]
+# Asynchronous reset ports: half the shift period from the clock edge to every clear.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
-# Asynchronous reset ports: no hold check, see above.
+# Asynchronous reset ports: no hold check, since they are asserted at any time and held while shifting.
 set_false_path -hold -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS

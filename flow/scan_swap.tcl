@@ -52,6 +52,54 @@ dict for {pair count} $swapped {
   puts "scan swap: $count x [join $pair { -> }]"
 }
 
+# CLOCK GATES OPEN IN TEST
+# Synthesis ties the test enable of the gates that it infers low, so every
+# gate is opened here by test_mode, as in the wrapper's own gates.
+set gate_master sg13g2_slgcp_1
+set test_port [$block findBTerm test_mode]
+if {$test_port == "NULL" || [$test_port getNet] == "NULL"} {
+  error "scan swap: no net on port test_mode"
+}
+set test_net [$test_port getNet]
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_master} {
+    continue
+  }
+  set pin [$inst findITerm SCE]
+  set net [$pin getNet]
+  if {$net == $test_net} {
+    continue
+  }
+  if {$net != "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend ties [$driver getInst]
+      }
+    }
+    $pin disconnect
+  }
+  $pin connect $test_net
+  incr opened
+}
+foreach tie [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$iterm isOutputSignal]} {
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $tie
+  }
+}
+puts "scan swap: $opened clock gates opened by test_mode"
+
 # FLOPS LEFT WITHOUT SCAN
 set missed 0
 foreach inst [$block getInsts] {

@@ -27,11 +27,14 @@ $(SYNTH_DIR)/cem_partition/synth.v: $(RTL_FILES) constraints/cem_partition.func.
 	cat $(@D)/summary.txt
 
 # The partition stays a black box at the top; its views come from its own layout.
+# The top's reset ports are asynchronous, and the bound on their paths is left
+# to the layout, since synthesis gates no register behind a bounded clear.
 $(SYNTH_DIR)/tektite_cem/synth.v: $(RTL_FILES) constraints/tektite_cem.func.sdc constraints/tektite_cem.shift.sdc $(TECH_DIR)/tech.mk \
     tools/synth.tcl
 	mkdir -p $(@D)
 	$(SYNTH_BLOCK) -top tektite_cem -out $(@D) -sdc constraints/tektite_cem.func.sdc -tech $(TECH_DIR) \
-	  -threads $(THREADS) -margin $(SYNTH_MARGIN) -blackbox cem_partition $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@; exit 1)
+	  -threads $(THREADS) -margin $(SYNTH_MARGIN) -blackbox cem_partition \
+	  -async_reset core_rst_n -async_reset conv_rst_n -async_reset axi_rst_n $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@; exit 1)
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log || (rm -f $@; exit 1)
 	cp constraints/tektite_cem.func.sdc constraints/tektite_cem.shift.sdc $(@D)/
 	cat $(@D)/summary.txt
@@ -43,3 +46,19 @@ EQUIV_DIR := $(BUILD)/equiv
 equiv-partition: $(SYNTH_DIR)/cem_partition/synth.v
 	$(EQUIV_BLOCK) --top cem_partition --synth $(SYNTH_DIR)/cem_partition --tech $(TECH_DIR) \
 	  --out $(EQUIV_DIR)/cem_partition --clock core_clk --threads $(THREADS)
+
+# The CI flow ends on the stitched partition. Its netlist is written from the
+# database, and the scan outputs, which the RTL ties low, are taken off both
+# designs. EQUIV_STAGE=6_place proves the repaired placement instead.
+EQUIV_STAGE ?= 5_stitch
+PLACED_DB := $(BUILD)/layout/cem_partition/$(EQUIV_STAGE)
+PLACED_NETLIST := $(EQUIV_DIR)/netlists/cem_partition_$(EQUIV_STAGE).v
+
+.PHONY: equiv-placed-partition
+equiv-placed-partition: $(PLACED_DB).def $(SYNTH_DIR)/cem_partition/synth.v flow/write_netlist.tcl
+	mkdir -p $(dir $(PLACED_NETLIST))
+	STAGE_DB=$(PLACED_DB).odb NETLIST=$(PLACED_NETLIST) \
+	  $(PNR_RUN) $(PLACED_NETLIST:.v=.log) flow/write_netlist.tcl > /dev/null || (tail -n 20 $(PLACED_NETLIST:.v=.log); exit 1)
+	SYNTH="$(SYNTH)" $(EQUIV_BLOCK) --top cem_partition --synth $(SYNTH_DIR)/cem_partition --tech $(TECH_DIR) \
+	  --netlist $(PLACED_NETLIST) --remove-port scan_out --rtl $(RTL_FILES) \
+	  --out $(EQUIV_DIR)/cem_partition_$(EQUIV_STAGE) --clock core_clk --threads $(THREADS)

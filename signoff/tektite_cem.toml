@@ -1,9 +1,15 @@
 include = "signoff/tektite_cem.limits.toml"
 design = "designs/tektite_cem.json"
 
+# The layout that the checks read. Another folder or stage, such as
+# -D stage=6_place, serves the crossings before routing.
+[vars]
+layout = "build/layout/tektite_cem"
+stage = "final"
+
 [files]
 synth = "build/synth/tektite_cem/synth.v"
-def = "build/layout/tektite_cem/final.def"
+def = "$layout/$stage.def"
 gds = "build/layout/tektite_cem/final.gds"
 
 [[mode]]
@@ -21,6 +27,13 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The forwarded AXI clock is timed as data of the core registers' clock,
+# and may lead it by up to its least output delay.
+[[timing.port]]
+name = "axi_clk_out"
+modes = ["shift"]
+output_ns = [1.5, 10.0]
 
 [[timing.port]]
 name = "*"
