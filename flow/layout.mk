@@ -19,6 +19,17 @@ CORNER_LIBS_fast = $(FAST_LIB_FILES)
 TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/dont_use.txt
 PART_VIEWS = $(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION)_slow.lib
 
+# The top is placed and routed against the routed partition's views, or with
+# PARTITION_VIEWS=placed against those of the placed partition.
+PARTITION_VIEWS ?= routed
+
+# Routed stages: eight router threads, pinned so that runs repeat exactly.
+ROUTE_THREADS := 8
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SC_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(subst /lef/,/gds/,$(MACRO_LEFS:.lef=.gds))
+
 # Files that every stage of level $(1) reads
 STAGE_INPUTS = flow/load.tcl flow/settings/$(1).tcl $(TECH_INPUTS) $(if $(filter $(TOP),$(1)),$(PART_VIEWS))
 
@@ -29,6 +40,13 @@ layout_env = DESIGN=$(1) LAYOUT_DIR=$(LAYOUT_DIR)/$(1) SETTINGS=flow/settings/$(
 	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)" \
 	TRACKS_TCL=$(TECH_DIR)/tracks.tcl RC_TCL=$(TECH_DIR)/rc.tcl DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
 	THREADS=$(THREADS) NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=constraints/$(1).func.sdc
+
+# Timing corners of the routed stages of level $(1)
+route_env = CORNER_LIBS="slow {$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)} \
+	fast {$(FAST_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_fast.lib)}" \
+	HOLD_CELLS_FILE=$(TECH_DIR)/hold_cells.txt RCX_RULES=$(RCX_RULES)
+ROUTE_INPUTS = flow/timing.tcl $(TECH_DIR)/hold_cells.txt $(FAST_LIB_FILES) $(RCX_RULES) \
+	$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_fast.lib)
 
 # Runs script $(2) of level $(1) from stage $(3), logging to $(4), with the
 # further settings $(5)
@@ -43,12 +61,13 @@ define checksum
 endef
 
 # Stage $(2) of level $(1): script $(4) on stage $(3), with further inputs $(5)
+# and settings $(6)
 define layout_stage
 $(LAYOUT_DIR)/$(1)/$(2).sum: $(4) $(call STAGE_INPUTS,$(1)) $(5) $(if $(3),$(LAYOUT_DIR)/$(1)/$(3).def) FORCE
 	$$(checksum)
 
 $(LAYOUT_DIR)/$(1)/$(2).def: $(LAYOUT_DIR)/$(1)/$(2).sum
-	$$(call run_layout,$(1),$(4),$(3),$(LAYOUT_DIR)/$(1)/$(2).log)
+	$$(call run_layout,$(1),$(4),$(3),$(LAYOUT_DIR)/$(1)/$(2).log,$(6))
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(LAYOUT_DIR)/$(1)/$(2).def
@@ -67,22 +86,76 @@ endef
 $(eval $(call layout_level,$(PARTITION),partition))
 $(eval $(call layout_level,$(TOP),top))
 
+# ROUTING
+# Both levels: clock tree with repair, global route with repair and antenna
+# cells, detailed route, fill, and the ECO stage, which writes final.def.
+define route_level
+$(call layout_stage,$(1),7_cts,6_place,flow/cts.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
+$(call layout_stage,$(1),8_grt,7_cts,flow/global_route.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
+$(call layout_stage,$(1),9_drt,8_grt,flow/detail_route.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
+$(call layout_stage,$(1),10_fill,9_drt,flow/fill.tcl)
+$(call layout_stage,$(1),final,10_fill,flow/eco.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
+
+$(foreach stage,7_cts 8_grt 9_drt 10_fill final,$(LAYOUT_DIR)/$(1)/$(stage).def): private THREADS = $(ROUTE_THREADS)
+
+# The kit's layer map draws each pin on its metal too.
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.def flow/gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $$(MACRO_GDS) \
+		$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION).gds)
+	$(PYTHON) flow/gds.py --def $$< --top $(1) --map $(LAYER_MAP) --out $$@ \
+		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef) \
+		--gds $(SC_GDS) $$(MACRO_GDS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).gds) \
+		> $(LAYOUT_DIR)/$(1)/gds.log || (tail -n 5 $(LAYOUT_DIR)/$(1)/gds.log; exit 1)
+endef
+$(eval $(call route_level,$(PARTITION)))
+$(eval $(call route_level,$(TOP)))
+
 # PARTITION VIEWS
-# The top is placed with the placed partition's LEF and Liberty, each corner
-# written in a session of its own.
-$(PART_DIR)/abstract_lef.sum: flow/abstract.tcl $(call STAGE_INPUTS,$(PARTITION)) $(PART_DIR)/6_place.def FORCE
+# LEF and Liberty, each corner's Liberty in a session of its own, come from
+# the routed partition, or with PARTITION_VIEWS=placed from the placed one.
+# The routed partition also hands off its netlist, parasitics per corner,
+# constraints and GDS.
+ifeq ($(PARTITION_VIEWS),placed)
+VIEW_STAGE := 6_place
+VIEW_SCRIPT := flow/abstract.tcl
+VIEW_LIB_INPUTS :=
+else
+VIEW_STAGE := final
+VIEW_SCRIPT := flow/views.tcl
+VIEW_LIB_INPUTS = $(PART_DIR)/$(PARTITION)_%.spef
+endif
+views_env = VIEW=$(1) VIEWS_DIR=$(PART_DIR) RCX_RULES=$(RCX_RULES)
+
+$(PART_DIR)/abstract_lef.sum: $(VIEW_SCRIPT) $(call STAGE_INPUTS,$(PARTITION)) $(PART_DIR)/$(VIEW_STAGE).def FORCE
 	$(checksum)
 
 $(PART_DIR)/$(PARTITION).lef: $(PART_DIR)/abstract_lef.sum
-	$(call run_layout,$(PARTITION),flow/abstract.tcl,6_place,$(PART_DIR)/abstract_lef.log)
+	$(call run_layout,$(PARTITION),$(VIEW_SCRIPT),$(VIEW_STAGE),$(PART_DIR)/abstract_lef.log,$(call views_env,lef))
 
-$(PART_DIR)/abstract_%.sum: flow/abstract.tcl $(call STAGE_INPUTS,$(PARTITION)) $(PART_DIR)/6_place.def constraints/$(PARTITION).func.sdc FORCE
+$(PART_DIR)/abstract_%.sum: $(VIEW_SCRIPT) $(call STAGE_INPUTS,$(PARTITION)) $(PART_DIR)/$(VIEW_STAGE).def \
+		constraints/$(PARTITION).func.sdc $(VIEW_LIB_INPUTS) FORCE
 	$(checksum)
 
 $(PART_DIR)/$(PARTITION)_%.lib: $(PART_DIR)/abstract_%.sum
-	$(call run_layout,$(PARTITION),flow/abstract.tcl,6_place,$(PART_DIR)/abstract_$*.log,LIB_FILES="$(CORNER_LIBS_$*)" CORNER=$*)
+	$(call run_layout,$(PARTITION),$(VIEW_SCRIPT),$(VIEW_STAGE),$(PART_DIR)/abstract_$*.log,\
+		LIB_FILES="$(CORNER_LIBS_$*)" CORNER=$* $(call views_env,lib))
 
 .SECONDARY: $(foreach corner,$(CORNERS),$(PART_DIR)/abstract_$(corner).sum)
+
+PART_HANDOFF = $(PART_DIR)/$(PARTITION).v $(foreach corner,$(CORNERS),$(PART_DIR)/$(PARTITION)_$(corner).spef) \
+	$(PART_DIR)/$(PARTITION).sdc $(PART_DIR)/$(PARTITION).gds
+
+$(PART_DIR)/$(PARTITION).v: $(PART_DIR)/final.def flow/views.tcl
+	$(call run_layout,$(PARTITION),flow/views.tcl,final,$(PART_DIR)/views_netlist.log,$(call views_env,netlist))
+
+$(foreach corner,$(CORNERS),$(PART_DIR)/$(PARTITION)_$(corner).spef) &: $(PART_DIR)/final.def flow/views.tcl \
+		flow/settings/$(PARTITION).tcl $(RCX_RULES)
+	$(call run_layout,$(PARTITION),flow/views.tcl,final,$(PART_DIR)/views_spef.log,$(call views_env,spef))
+
+$(PART_DIR)/$(PARTITION).sdc: $(PART_DIR)/final.def flow/views.tcl constraints/$(PARTITION).func.sdc
+	$(call run_layout,$(PARTITION),flow/views.tcl,final,$(PART_DIR)/views_sdc.log,$(call views_env,sdc) LIB_FILES="$(SLOW_LIB_FILES)")
+
+$(PART_DIR)/$(PARTITION).gds: $(PART_DIR)/final.gds
+	cp $< $@
 
 # GLOBAL ROUTE TRIAL
 # A global route of the placed design, for its overflow, which is not saved.
@@ -102,12 +175,34 @@ runs/%_place.png: $(LAYOUT_DIR)/%/6_place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PREFIX=runs/$* IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/$*/image.log
 
+# The routed levels, and the top's congestion after global routing, drawn
+# from the router's own gcell usage.
+image_env = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	MACRO_LEFS="$(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef)" \
+	IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen
+
+runs/%_route.png: $(LAYOUT_DIR)/%/final.def flow/route_image.tcl
+	$(call image_env,$*) IMAGE_DEF=$< IMAGE_FILE=$@ \
+		openroad -no_init -no_splash -exit flow/route_image.tcl > $(LAYOUT_DIR)/$*/route_image.log
+
+runs/%_congestion.png: $(LAYOUT_DIR)/%/8_grt.def flow/route_image.tcl
+	$(call image_env,$*) IMAGE_DEF=$< IMAGE_FILE=$@ CONGESTION_MAP=$(LAYOUT_DIR)/$*/8_grt.congestion.tsv \
+		openroad -no_init -no_splash -exit flow/route_image.tcl > $(LAYOUT_DIR)/$*/congestion_image.log
+
 # TARGETS
-.PHONY: place-partition abstract-partition place-top layout-images check-floorplan ci-place-partition
+.PHONY: place-partition abstract-partition abstract-partition-placed views-partition place-top
+.PHONY: route-partition route-top layout layout-images route-images check-floorplan ci-place-partition
 place-partition: $(PART_DIR)/6_place.def
 abstract-partition: $(PART_VIEWS) $(foreach corner,typ fast,$(PART_DIR)/$(PARTITION)_$(corner).lib)
+abstract-partition-placed:
+	$(MAKE) abstract-partition PARTITION_VIEWS=placed
 place-top: $(TOP_DIR)/6_place.def
+route-partition: $(PART_DIR)/final.gds
+views-partition: abstract-partition $(PART_HANDOFF)
+route-top: $(TOP_DIR)/final.gds
+layout: views-partition route-top
 layout-images: runs/$(PARTITION)_place.png runs/$(TOP)_place.png
+route-images: runs/$(PARTITION)_route.png runs/$(TOP)_route.png runs/$(TOP)_congestion.png
 
 CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(PART_DIR)/$(PARTITION).lef
 

@@ -228,10 +228,69 @@ foreach {name orient} $partitions {
   incr index
 }
 
+# Synthesis flattens the FIFOs' read multiplexers and pointer logic, so they
+# carry no module name. A cell whose every input is driven from inside the
+# FIFOs joins their region, and so does one whose every load lies inside,
+# up to six cells ahead of a register, which covers the multiplexers and
+# decoders but not the logic that only feeds the write data. Left outside,
+# these cells piled up along the region's edge and every memory output
+# crossed it.
+proc with_own_logic {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set added 1
+  for {set level 1} {$added} {incr level} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $inside $inst] || [$master isBlock] || [string match *df* [$master getName]]} {
+        continue
+      }
+      set inputs 0
+      set internal_inputs 1
+      set loads 0
+      set internal_loads 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          incr inputs
+          set driver [$net getFirstOutput]
+          if {$driver == "NULL" || ![dict exists $inside [$driver getInst]]} {
+            set internal_inputs 0
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {[$net getBTermCount] > 0} {
+            set internal_loads 0
+          }
+          foreach load [$net getITerms] {
+            if {[$load getInst] != $inst} {
+              incr loads
+              if {![dict exists $inside [$load getInst]]} {
+                set internal_loads 0
+              }
+            }
+          }
+        }
+      }
+      if {($inputs > 0 && $internal_inputs) || ($loads > 0 && $internal_loads && $level <= 6)} {
+        dict set inside $inst 1
+        set added 1
+      }
+    }
+  }
+  return [dict keys $inside]
+}
+
 set fifo_cells {}
 foreach unit $fifo_units {
   set fifo_cells [concat $fifo_cells [instances_under $unit]]
 }
+set fifo_cells [with_own_logic $fifo_cells]
 make_region fifos $fifo_cells 0 $fifo_region_width \
   [expr {($keepout + $west_pin_end) / 2}] [expr {$keepout + $macro_halo}]
 

@@ -64,3 +64,42 @@ set place_density 0.55
 set place_setup_margin 0.45        ;# ns, the flow margin after placement
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+
+# PORT BUFFERS
+set port_buffer_cell sg13g2_buf_4
+
+# CLOCK TREE
+# The Liberty's fanout limit of 8 binds the tree's leaves too. The tree
+# builder spaces its buffers itself: a distance of 150 um built 24 levels
+# across the block's width and 1.8 to 2.0 ns of latency, against 10 levels
+# and 1.0 to 1.25 ns without one.
+set cts_cluster_size 8
+set cts_max_skew 0.15              ;# ns
+set cts_setup_margin 0.2           ;# ns, the flow margin after the tree
+set hold_margin 0.1                ;# ns, for the SRAMs' hold at the slow corner
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 carry the cells' pin access, so they are kept freer for
+# the detailed router.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.1         ;# ns
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30        ;# percent
+
+# DETAILED ROUTE
+set route_time_limit 3600          ;# seconds, then the stage stops with its violations
+
+# EXTRACTION
+# The kit's rules are nominal. The slow corner takes 12% more capacitance and
+# the fast corner 12% less, the spread of the kit's maximum and minimum rule
+# sets.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Last repairs on the routed and extracted design, then Tcl edits of the
+# database, one command each, before the incremental route.
+set eco_setup_margin 0.05          ;# ns
+set eco_edits {}

@@ -48,11 +48,15 @@ set pin_group_gap 5.04
 # its pins. They and its noise generator go in a region beside those pins,
 # the FIFOs in one by the west pins and the AXI slave in one under the north
 # pins.
-set region_density 0.4
+# The regions are filled to the placement density. At 0.4 the logic around
+# them was packed to 75 to 94%, which overflowed at global route. The FIFO
+# region ends 110 um short of the port regions, so that the wires to the
+# partitions pass between them.
+set region_density 0.55
 set port_region_width 150.0
 set noise_generators {u_noise_0 u_noise_1 u_noise_2 u_noise_3}
 set fifo_units {u_drive_fifo u_probe_fifo}
-set fifo_region_width 440.0
+set fifo_region_width 400.0
 set axi_units {u_axi_slave}
 
 # POWER GRID
@@ -86,3 +90,49 @@ set place_density 0.55
 set place_setup_margin 0.45        ;# ns, the flow margin after placement
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+
+# PORT BUFFERS
+set port_buffer_cell sg13g2_buf_4
+
+# CLOCK TREE
+# The Liberty's fanout limit of 8 binds the tree's leaves too. The partitions'
+# clock pins are sinks whose insertion delay the tree builder takes from
+# their timing views.
+set cts_cluster_size 8
+set cts_max_skew 0.15              ;# ns
+set cts_setup_margin 0.2           ;# ns, the flow margin after the tree
+set hold_margin 0.1                ;# ns, for the SRAMs' hold at the slow corner
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 carry the cells' pin access, so they are kept freer for
+# the detailed router. All of the top's wires run in the column, mostly north
+# to south: with the partition's 0.65 on Metal2 and 0.15 on Metal4, 1,562
+# Metal2 and 588 Metal4 gcells were over capacity against 62 on Metal3 and 16
+# on Metal5, so the vertical layers keep less in reserve here.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.1 Metal5 0.15}
+set route_setup_margin 0.1         ;# ns
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30        ;# percent
+# The partitions' abstracts carry no antenna values, so a diode stands beside
+# each partition input and beside each gate that a partition output drives.
+set block_antenna_master cem_partition
+set block_antenna_cell sg13g2_antennanp
+set block_antenna_offset 12.0      ;# west of the pin, past the rows' halo
+
+# DETAILED ROUTE
+set route_time_limit 3600          ;# seconds, then the stage stops with its violations
+
+# EXTRACTION
+# The kit's rules are nominal. The slow corner takes 12% more capacitance and
+# the fast corner 12% less, the spread of the kit's maximum and minimum rule
+# sets.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Last repairs on the routed and extracted design, then Tcl edits of the
+# database, one command each, before the incremental route.
+set eco_setup_margin 0.05          ;# ns
+set eco_edits {}

@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] timing.tcl]
+read_sdc $::env(SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# PORT BUFFERS
+buffer_every_port
+
+# The placement's repair buffers join their regions first.
+join_groups
+detailed_placement
+
+# CLOCK TREE
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew
+report_cts -out_file $layout_dir/7_cts.cts.rpt
+
+# The tree builder can leave a clock of a few registers unbuffered. Its
+# source net then gets a buffer of its own.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [get_nets -quiet -of_objects $source]
+    if {$net == ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] == "input" && [get_property $pin is_register_clock]} {
+        puts "cts: [get_name $clock] has no tree, buffering [get_full_name $net]"
+        insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer_cell -buffer_name clock_tree_mend
+        break
+      }
+    }
+  }
+}
+
+# REPAIR AFTER THE TREE
+read_constraints
+estimate_parasitics -placement
+report_clock_tree 7_cts_tree
+report_corner_timing 7_cts_tree
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_hold $hold_margin
+join_groups
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_tree 7_cts
+report_corner_timing 7_cts
+report_design_area
+
+write_stage 7_cts

@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] load.tcl]
+set view $::env(VIEW)
+set views_dir $::env(VIEWS_DIR)
+
+# Constraints as after the tree, with the clocks propagated. The models are
+# written from a copy without set_driving_cell, which would count the driver
+# of the clock port into every arc.
+proc read_routed_constraints {sdc} {
+  global layout_dir
+  set sdc_in [open $sdc]
+  set sdc_out [open $layout_dir/views.sdc w]
+  foreach line [split [read $sdc_in] "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $sdc_out $line
+    }
+  }
+  close $sdc_in
+  close $sdc_out
+  set ::clock_tree_built 1
+  read_sdc $layout_dir/views.sdc
+  set_propagated_clock [all_clocks]
+}
+
+switch $view {
+  lef {
+    # The only TopMetal1 shapes of the partition are its supply straps,
+    # which the top's straps run over, so the obstruction that the writer
+    # puts over the whole layer is taken out.
+    write_abstract_lef -bloat_occupied_layers $layout_dir/$design.full.lef
+    set full [open $layout_dir/$design.full.lef]
+    set lef [open $views_dir/$design.lef w]
+    set in_obstruction 0
+    set skip 0
+    foreach line [split [read $full] "\n"] {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+      } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+      }
+      if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {$layer == "TopMetal1"}]
+      }
+      if {!($in_obstruction && $skip)} {
+        puts $lef $line
+      }
+    }
+    close $full
+    close $lef
+  }
+  netlist {
+    write_verilog -remove_cells $fill_cells $views_dir/$design.v
+  }
+  spef {
+    # One extraction with the kit's nominal rules, scaled for each corner.
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $layout_dir/views.spef
+    set file [open $layout_dir/views.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $rc_scale {
+      set spef [open $views_dir/${design}_$corner.spef w]
+      puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+      close $spef
+    }
+  }
+  sdc {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $views_dir/$design.sdc
+  }
+  lib {
+    # Each corner is written in a session of its own, with only that
+    # corner's libraries and parasitics loaded.
+    set corner $::env(CORNER)
+    read_routed_constraints $::env(SDC)
+    read_spef $views_dir/${design}_$corner.spef
+    write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+  }
+  default {
+    error "views: no view $view"
+  }
+}
