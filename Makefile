@@ -5,7 +5,7 @@ BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: all cases model-test bench ci
+.PHONY: all cases model-test bench
 all: bench
 
 # REFERENCE MODEL AND CASES
@@ -18,3 +18,24 @@ model-test:
 include tb/bench.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks at both levels, the partition through placement with its
+# checks and equivalence, the top placed on the partition's abstract, the
+# floorplan check, and the early sign-off of both placed levels.
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: model-test ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,mutants --out $(CI_DIR)/tektite_cem
+	$(SIGNOFF) run signoff/cem_partition.toml --only lock,design,bench,mutants --out $(CI_DIR)/cem_partition
+
+ci-flow: ci-place-partition equiv-placed-partition place-partition abstract-partition place-top check-floorplan
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/cem_partition.toml --early $(BUILD)/layout/cem_partition/6_place.def --out $(CI_DIR)/early_cem_partition
+	$(SIGNOFF) run signoff/tektite_cem.toml --early $(BUILD)/layout/tektite_cem/6_place.def --out $(CI_DIR)/early_tektite_cem

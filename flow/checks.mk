@@ -1,0 +1,45 @@
+# PROJECT CHECKS
+# What the sign-off command does not measure. Each check reads the layout as
+# far as it has been built, and fails where it needs a stage that is missing.
+CHECKS_DIR := $(BUILD)/checks
+RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Levels, technology and the router for the scripts that load a layout
+CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --router "$(PNR_RUN)" --threads $(THREADS) \
+	--partition-lef $(PART_DIR)/$(PARTITION).lef --partition-lib $(PART_DIR)/$(PARTITION)_{corner}.lib
+
+.PHONY: scan-shift reset-xcheck flat-timing flow-margins flow-correlation skew-insertion ir-split
+
+# Every chain of both levels, on netlists written from the latest database
+scan-shift:
+	mkdir -p $(CHECKS_DIR)/scan_shift
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) > $(CHECKS_DIR)/scan_shift/models.f
+	$(PYTHON) scripts/scan_shift.py $(CHECK_FLOW_ARGS) --simulator "$(SIM_NETLIST)" \
+		--models $(CHECKS_DIR)/scan_shift/models.f --out $(CHECKS_DIR)/scan_shift
+
+# Control outputs of the top's RTL after its resets, from unknown state
+reset-xcheck:
+	mkdir -p $(CHECKS_DIR)/reset_xcheck
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) tb/xcheck/reset_xcheck_tb.sv \
+		> $(CHECKS_DIR)/reset_xcheck/files.f
+	$(PYTHON) scripts/reset_xcheck.py --simulator "$(SIM)" --files $(CHECKS_DIR)/reset_xcheck/files.f \
+		--out $(CHECKS_DIR)/reset_xcheck
+
+# Setup at the slow corner and hold at the fast one, in both modes, across
+# the hierarchy
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/flat_timing
+
+flow-margins:
+	$(PYTHON) scripts/flow_margins.py --build $(BUILD) --table runs/flow_margins.rst
+
+flow-correlation:
+	$(PYTHON) scripts/flow_correlation.py $(CHECK_FLOW_ARGS) --rcx-rules $(RCX_RULES) --rc $(TECH_DIR)/rc.tcl \
+		--out $(CHECKS_DIR)/flow_correlation
+
+skew-insertion:
+	$(PYTHON) scripts/skew_insertion.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/skew_insertion \
+		--table runs/clock_trees.rst
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff

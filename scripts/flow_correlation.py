@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import statistics
+import sys
+from pathlib import Path
+
+from layout_levels import LEVELS, ROUTED_STAGES, CheckFailed, Flow, add_flow_arguments, liberty_units
+
+# Targets from the requirements' flow correlation
+LAYER_TOLERANCE = 0.10
+DELAY_TOLERANCE = 0.10
+MIN_DELAY_LENGTH_UM = 100.0
+
+SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+MIN_FIT_LENGTH_UM = 20.0           # shorter nets are mostly pin access and vias
+MIN_LAYER_SHARE = 0.02             # of the fitted wire, for a layer to be judged
+SPEF_UNITS = {"OHM": 1.0, "KOHM": 1e3, "FF": 1.0, "PF": 1e3, "NF": 1e6}
+
+
+def read_rc(path):
+    # Per-layer values of the estimates, in the session's units per micron,
+    # and the resistance of each via layer
+    layers = {}
+    vias = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0] != "set_layer_rc":
+            continue
+        options = dict(zip(words[1::2], words[2::2]))
+        try:
+            if "-layer" in options:
+                layers[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
+            elif "-via" in options:
+                vias[options["-via"]] = float(options["-resistance"])
+        except (KeyError, ValueError):
+            raise CheckFailed(f"{path}: unparsed line '{line}'")
+    missing = [layer for layer in SIGNAL_LAYERS if layer not in layers]
+    if missing:
+        raise CheckFailed(f"{path} sets no values for {', '.join(missing)}")
+    return layers, vias
+
+
+def read_spef(path):
+    # Total wire resistance (ohm) and capacitance (fF) of each net
+    ohm, femtofarad = 1.0, 1.0
+    names = {}
+    nets = {}
+    net = None
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "*R_UNIT":
+                ohm = float(words[1]) * SPEF_UNITS[words[2].upper()]
+            elif key == "*C_UNIT":
+                femtofarad = float(words[1]) * SPEF_UNITS[words[2].upper()]
+            elif section == "map" and key.startswith("*") and key[1:].isdigit():
+                names[key] = words[1]
+            elif key == "*NAME_MAP":
+                section = "map"
+            elif key == "*D_NET":
+                net = names.get(words[1], words[1]).replace("\\", "")
+                nets[net] = [0.0, float(words[2]) * femtofarad]
+                section = None
+            elif key == "*RES":
+                section = "res"
+            elif key in ("*CONN", "*CAP", "*END", "*PORTS"):
+                section = None
+            elif section == "res" and net is not None and len(words) == 4:
+                nets[net][0] += float(words[3]) * ohm
+    if not nets:
+        raise CheckFailed(f"{path} holds no nets")
+    return nets
+
+
+def read_wires(path, layers):
+    wires = {}
+    header = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 3 and words[1] == "net":
+            header = words[1:]
+            continue
+        if header is None or len(words) != len(header) + 1:
+            continue
+        row = dict(zip(header, words[1:]))
+        try:
+            wires[row["net"].replace("\\", "")] = {
+                "length": float(row["total_wl"]), "vias": float(row["#vias"]),
+                "layers": [float(row.get(f"{layer}_wl", 0.0)) for layer in layers]}
+        except (KeyError, ValueError):
+            raise CheckFailed(f"{path}: unparsed line '{line}'")
+    if not wires:
+        raise CheckFailed(f"{path} holds no routed nets")
+    return wires
+
+
+def least_squares(rows, targets):
+    # Solves the normal equations of a small weighted fit by elimination
+    size = len(rows[0])
+    matrix = [[sum(row[i] * row[j] for row in rows) for j in range(size)] for i in range(size)]
+    vector = [sum(row[i] * target for row, target in zip(rows, targets)) for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda index: abs(matrix[index][column]))
+        if abs(matrix[pivot][column]) < 1e-12:
+            raise CheckFailed("the routed nets do not separate the layers")
+        matrix[column], matrix[pivot] = matrix[pivot], matrix[column]
+        vector[column], vector[pivot] = vector[pivot], vector[column]
+        for index in range(size):
+            if index != column:
+                factor = matrix[index][column] / matrix[column][column]
+                matrix[index] = [a - factor * b for a, b in zip(matrix[index], matrix[column])]
+                vector[index] -= factor * vector[column]
+    return [vector[index] / matrix[index][index] for index in range(size)]
+
+
+def layer_fit(wires, extracted, clock_nets, layers):
+    # Resistance and capacitance per micron of each layer, fitted over the
+    # nets to their extracted totals, with one resistance for every via
+    nets = [name for name, wire in wires.items() if wire["length"] >= MIN_FIT_LENGTH_UM
+            and name not in clock_nets and name in extracted]
+    if len(nets) < 100:
+        raise CheckFailed(f"only {len(nets)} routed signal nets of {MIN_FIT_LENGTH_UM} um or more to fit")
+    totals = [sum(wires[name]["layers"][index] for name in nets) for index in range(len(layers))]
+    share = [total / sum(totals) for total in totals]
+    fitted = [index for index in range(len(layers)) if share[index] >= MIN_LAYER_SHARE]
+    rows = []
+    resistances = []
+    capacitances = []
+    for name in nets:
+        wire = wires[name]
+        weight = 1.0 / wire["length"]
+        lengths = [wire["layers"][index] for index in fitted]
+        rows.append([length * weight for length in lengths] + [wire["vias"] * weight])
+        resistances.append(extracted[name][0] * weight)
+        capacitances.append(extracted[name][1] * weight)
+    resistance = least_squares(rows, resistances)
+    capacitance = least_squares([row[:-1] for row in rows], capacitances)
+    fit = {layers[index]: (resistance[position], capacitance[position]) for position, index in enumerate(fitted)}
+    return fit, resistance[-1], len(nets), {layers[index]: share[index] for index in range(len(layers))}
+
+
+def delay_ratios(folder, wires, clock_nets):
+    def read(path):
+        delays = {}
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) != 3:
+                raise CheckFailed(f"{path}: unparsed line '{line}'")
+            net = words[0].replace("\\", "")
+            delays[net] = max(delays.get(net, 0.0), float(words[2]))
+        return delays
+
+    estimated = read(folder / "estimated.delays")
+    extracted = read(folder / "extracted.delays")
+    ratios = []
+    for net, delay in extracted.items():
+        if net in clock_nets or wires.get(net, {}).get("length", 0.0) <= MIN_DELAY_LENGTH_UM:
+            continue
+        if delay <= 0 or net not in estimated:
+            raise CheckFailed(f"net {net} has no estimated or no extracted wire delay")
+        ratios.append(estimated[net] / delay)
+    if not ratios:
+        raise CheckFailed(f"no signal net over {MIN_DELAY_LENGTH_UM} um has a wire delay")
+    return ratios
+
+
+def correlate(flow, level, arguments, estimate, signal_vias):
+    misses = []
+    stage = flow.latest(level, ROUTED_STAGES)
+    folder = arguments.out / level
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in ("wires.txt", "clock_nets.txt", "extracted.spef", "estimated.delays", "extracted.delays"):
+        if (folder / name).exists():
+            (folder / name).unlink()
+    output = flow.run("scripts/flow_correlation.tcl", folder / "correlation.log",
+                      flow.environment(level, stage, CORRELATION_DIR=folder, RCX_RULES=arguments.rcx_rules,
+                                       CORRELATION_MIN_LENGTH=MIN_DELAY_LENGTH_UM))
+    if "flow correlation:" not in output:
+        raise CheckFailed(f"the {level} session did not finish, see {folder / 'correlation.log'}")
+    layers = ["Metal1"] + SIGNAL_LAYERS
+    wires = read_wires(folder / "wires.txt", layers)
+    clock_nets = set((folder / "clock_nets.txt").read_text().split())
+    extracted = read_spef(folder / "extracted.spef")
+    fit, via, count, shares = layer_fit(wires, extracted, clock_nets, layers)
+
+    print(f"{level} at {stage}: {count} routed signal nets of {MIN_FIT_LENGTH_UM:.0f} um or more, "
+          f"extraction with {Path(arguments.rcx_rules).name}")
+    print(f"  {'layer':7s} {'share':>6s} {'R est':>8s} {'R ext':>8s} {'dev':>7s} "
+          f"{'C est':>8s} {'C ext':>8s} {'dev':>7s}   (ohm/um, fF/um)")
+    for layer in SIGNAL_LAYERS:
+        if layer not in fit:
+            print(f"  {layer:7s} {shares[layer]:6.1%}  too little wire to judge")
+            continue
+        values = []
+        for index, quantity in enumerate(("R", "C")):
+            deviation = estimate[layer][index] / fit[layer][index] - 1
+            values.append((estimate[layer][index], fit[layer][index], deviation))
+            if abs(deviation) > LAYER_TOLERANCE:
+                misses.append(f"{level} {layer} {quantity}: {estimate[layer][index]:.4g} before routing "
+                              f"against {fit[layer][index]:.4g} extracted ({deviation:+.1%})")
+        print(f"  {layer:7s} {shares[layer]:6.1%} " + " ".join(
+            f"{before:8.4f} {after:8.4f} {deviation:+7.1%}" for before, after, deviation in values))
+    if "Metal1" in fit:
+        print(f"  Metal1 carries {shares['Metal1']:.1%} of the wire and is fitted but not judged, "
+              f"since signals are routed on Metal2 to Metal5")
+    before = f", {statistics.mean(signal_vias):.2f} before routing" if signal_vias else ""
+    print(f"  via resistance {via:.2f} ohm fitted{before} (not judged)")
+
+    ratios = delay_ratios(folder, wires, clock_nets)
+    median = statistics.median(ratios)
+    quartiles = statistics.quantiles(ratios, n=4) if len(ratios) > 1 else [median] * 3
+    print(f"  wire delay estimated over extracted, {len(ratios)} signal nets over {MIN_DELAY_LENGTH_UM:.0f} um: "
+          f"median {median:.3f}, quartiles {quartiles[0]:.3f} and {quartiles[2]:.3f}")
+    if abs(median - 1) > DELAY_TOLERANCE:
+        misses.append(f"{level} wire delay: median estimated over extracted {median:.3f}, "
+                      f"outside 1 +/- {DELAY_TOLERANCE}")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    add_flow_arguments(parser)
+    parser.add_argument("--rcx-rules", required=True, help="the kit's extraction rules")
+    parser.add_argument("--rc", default="build/tech/rc.tcl", help="the layer values used before routing")
+    parser.add_argument("--out", type=Path, default=Path("build/checks/flow_correlation"))
+    parser.add_argument("--levels", nargs="+", default=LEVELS)
+    arguments = parser.parse_args()
+
+    try:
+        flow = Flow(arguments)
+        flow.rc_tcl = Path(arguments.rc)
+        if not Path(arguments.rcx_rules).is_file():
+            raise CheckFailed(f"no extraction rules at {arguments.rcx_rules}")
+        ohm, femtofarad = liberty_units(flow.libraries("slow")[0])
+        layers, vias = read_rc(arguments.rc)
+    except CheckFailed as error:
+        sys.exit(f"flow-correlation: {error}")
+    estimate = {layer: (values[0] * ohm, values[1] * femtofarad) for layer, values in layers.items()}
+    signal_vias = [vias[name] * ohm for name in ("Via1", "Via2", "Via3", "Via4") if name in vias]
+
+    # Each level is judged on its own, and one that can't be measured fails
+    misses = []
+    for level in arguments.levels:
+        try:
+            misses += correlate(flow, level, arguments, estimate, signal_vias)
+        except CheckFailed as error:
+            print(f"{level}: cannot be measured")
+            misses.append(f"{level}: {error}")
+
+    for miss in misses:
+        print(f"FAIL {miss}")
+    print(f"flow-correlation: {'FAIL' if misses else 'PASS'}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
