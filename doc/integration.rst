@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+These notes are for the chip team that places Tektite-CEM. Ports and
+registers are in the interface specification, and the floorplan in the
+specification.
+
+Hand-off
+--------
+
+``make`` builds every view from a clean checkout and the installed tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - File under ``build/layout/NAME/``
+   * - GDS, partitions merged
+     - both
+     - ``final.gds``
+   * - LEF abstract
+     - both
+     - ``NAME.lef``
+   * - Liberty, slow, typical and fast
+     - both
+     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+   * - netlist
+     - both
+     - ``final.v``
+   * - SPEF, slow and fast RC
+     - both
+     - ``final.slow.spef``, ``final.fast.spef``
+   * - SDC, by mode
+     - both
+     - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
+
+The technology set-up (``make tech``) writes the don't-use and hold-fix cell
+lists and the layer limits into ``build/tech/``; the next block takes them
+from there.
+
+Placement in the chip
+---------------------
+
+* The block is 3,009.6 x 2,011.0 um. Its southwest corner holds the keep-out
+  of the process monitor, a 502.7 um square with no cell and no routing on
+  Metal1 to TopMetal1.
+* The converter streams and their clock and reset are on the west edge above
+  the keep-out. AXI4-Lite, the core clock and reset, the AXI reset, the
+  forwarded AXI clock and the test ports are on the north edge.
+* Signals use Metal1 to Metal5. The supply pins are the TopMetal1 straps
+  (VDD and VSS, 2.2 um wide at a 60 um pitch), and the chip joins them from
+  TopMetal2, which the block leaves free.
+* The static IR drop limit of 3% is shared: 1.5% inside the block, 1.5% for
+  the chip's grid down to the block's straps.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` (137 MHz) and ``conv_clk`` (100 MHz) are inputs and
+  asynchronous to each other. The AXI master must run on ``axi_clk_out``,
+  which is the core clock divided by two inside the block. The AXI ports are
+  timed against that pin with 7.3 ns each way.
+* ``axi_clk_out`` stops only while both ``core_rst_n`` and ``axi_rst_n`` are
+  asserted.
+* Each reset may be asserted at any time and must be held for at least 16
+  cycles of its own clock. The converter port takes its first word on the
+  third ``conv_clk`` edge after ``conv_rst_n`` rises.
+
+Test
+----
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and the clocks run at
+25 MHz. There are 20 chains: 0 to 15 are the partitions' (four each), 16 to
+18 the top's ``core_clk`` chains and 19 its ``conv_clk`` chain. Chains never
+mix clocks.
