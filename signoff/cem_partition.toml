@@ -30,7 +30,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow after the floorplan"
+reason = "scan flops and chains are added by the layout flow after the floorplan, and the inferred clock gates are opened by test_mode there"

@@ -54,10 +54,10 @@ gds = "build/layout/cem_partition/cem_partition.gds"
 lib = { slow = "build/layout/cem_partition/cem_partition_slow.lib", typical = "build/layout/cem_partition/cem_partition_typ.lib", fast = "build/layout/cem_partition/cem_partition_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow after the floorplan"
+reason = "scan flops and chains are added by the layout flow after the floorplan, and the inferred clock gates are opened by test_mode there"
 
 # CROSSINGS
 [[crossing]]
