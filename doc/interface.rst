@@ -162,6 +162,8 @@ table is not read, so words wait and newer ones overwrite them.
 
 The probe FIFO (16 words) takes the 18 words of each run frame, and the
 converter side presents one word per ``conv_clk`` cycle while it is not empty.
+While ``probe_valid`` is low, ``probe_cavity`` and ``probe_iq`` hold the last
+word sent, or zero after a converter reset.
 The FIFO cannot fill, because the 18 words of a frame are written over 243
 core cycles and read at 100 MHz.
 
@@ -179,9 +181,10 @@ Resets
        and drive registers zero, noise generators at their reset seeds,
        capture idle. SRAM contents are kept. Both FIFOs are emptied, and the
        drive port takes no word and the probe port sends none until the core
-       is out of reset. The AXI slave holds ``AWREADY`` and ``ARREADY`` low,
-       and an access already accepted completes with ``SLVERR``. The divider
-       keeps running.
+       is out of reset. The AXI slave holds ``AWREADY`` and ``ARREADY`` low.
+       An access already accepted that the core has not completed when the
+       reset asserts completes with ``SLVERR``; one that the core completed
+       before keeps its response. The divider keeps running.
    * - ``conv_rst_n``
      - The converter side of both FIFOs is reset and both FIFOs are emptied.
        The drive port takes no word and the probe port sends none until the
@@ -195,9 +198,10 @@ Resets
        is dropped. The slave accepts no new access until that access has
        completed.
 
-Each reset must be held for at least 16 cycles of its own clock
-(``axi_clk_out`` for ``axi_rst_n``). Each is released through its own
-synchronizer. The first transfer that
+A reset held for at least 16 cycles of its own clock (``axi_clk_out`` for
+``axi_rst_n``) is released 2 cycles after its port rises. A shorter reset has
+the same effect, since the block stretches it, but its release comes later.
+Each reset is released through its own synchronizer. The first transfer that
 a port accepts after a release is handled normally, even in its first cycle:
 the drive port drops words on the first two rising edges of ``conv_clk``
 after ``conv_rst_n`` rises, while its synchronizer still holds the converter
@@ -338,7 +342,8 @@ Writing ``CAPTURE_CONTROL`` with ``START`` set while no capture is active
 starts one (``START`` is ignored while active). Entries are written as the
 specification says, at the selected cavity's slot. The capture ends after 256
 entries, with done set; done clears at the next start. While a capture is
-active, reads of the capture buffers return ``SLVERR`` with data 0.
+active, and in the cycle that writes its last entry, reads of the capture
+buffers return ``SLVERR`` with data 0.
 
 Partition registers
 -------------------

@@ -265,6 +265,7 @@ module tektite_cem_tb;
   logic [31:0] probe_seen [int];
   realtime cavity0_time [int];
   int conv_reset_samples = 0;
+  logic [36:0] probe_held = '0;   // cavity and word shown while probe_valid is low
 
   // PHASE STATE
   bit phase_halt = 1'b0;
@@ -1115,6 +1116,41 @@ module tektite_cem_tb;
       end
     endtask
 
+    // Idle-only word of each kind (state x and y, coefficient halves, decay,
+    // coupling, field I and Q) at an address or cavity that moves with the partition.
+    static function int refused_word(int partition, int kind);
+      int index;
+      index = 3 * partition + kind + 1;
+      case (kind)
+        0: return state_x_word((37 * index) % 256);
+        1: return state_y_word((37 * index) % 256);
+        2: return coef_low_word((11 * index) % 256);
+        3: return coef_high_word((11 * index) % 256);
+        4: return decay_word(index % 4);
+        5: return coupling_word(index % 4);
+        6: return field_i_word(index % 4);
+        default: return field_q_word(index % 4);
+      endcase
+    endfunction
+
+    // Model value of an idle-only word. The model set-ups leave every coefficient at zero.
+    static function logic [31:0] model_value(int partition, int word);
+      int cavity;
+      if (word < 12'h100)
+        return model_state_x[partition][word];
+      if (word < 12'h200)
+        return model_state_y[partition][word - 12'h100];
+      if (word < 12'h400)
+        return 32'd0;
+      cavity = 4 * partition + (word - 12'h400) / 4;
+      case (word % 4)
+        0: return 32'(model_decay[cavity]);
+        1: return 32'(model_coupling[cavity]);
+        2: return model_field_i[cavity];
+        default: return model_field_q[cavity];
+      endcase
+    endfunction
+
     static task write_field_parameters();
       for (int cavity = 0; cavity < 16; cavity++) begin
         part_write(cavity / 4, decay_word(cavity % 4), 32'(model_decay[cavity]));
@@ -1292,6 +1328,31 @@ module tektite_cem_tb;
       read_check(partition_address(1, coef_low_word(17)), 32'd0);
       read_check(partition_address(2, coef_high_word(200)), 32'd0);
 
+      // Accesses that meet the reset one and a half core cycles after their
+      // handshake edge, while the register block is completing them, also get
+      // SLVERR. The handshake tasks return a quarter core period after the edge.
+      fork
+        send_write_address(noise_seed_low_address(0), 0);
+        send_write_data(32'hC0DE_0010, 0);
+      join
+      #(1.25 * core_period);
+      fork
+        core_reset_pulse(4);
+        receive_write_response(write_response);
+      join
+      if (write_response !== SLVERR)
+        fail($sformatf("write taken just before the core reset: response %b, expected SLVERR", write_response));
+      send_read_address(ID_ADDRESS, 0);
+      #(1.25 * core_period);
+      fork
+        core_reset_pulse(5);
+        receive_read_data(data, read_response);
+      join
+      if (read_response !== SLVERR || data !== 32'd0)
+        fail($sformatf("read taken just before the core reset: response %b data %h, expected SLVERR with data 0",
+                       read_response, data));
+      read_check(noise_seed_low_address(0), 32'd0);
+
       // Cavity 9 gets no word in the first frame of the new run, so a stray word taken in the reset would show
       model_decay = decay;
       model_coupling = coupling;
@@ -1451,6 +1512,25 @@ module tektite_cem_tb;
 
       end_phase();
       check_cavity_registers();
+
+      // A converter reset of three cycles, shorter than the 16-cycle minimum,
+      // must still empty both FIFOs and replay no stale drive word. The port
+      // gets no word for 40 cycles after it, since the flush stretches the reset.
+      begin_phase(6, 1'b1, 1'b0);
+      wait_word(5, phase_first + 1);
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      @(negedge conv_clk);
+      drive_hold = 1'b1;
+      conv_rst_n = 1'b0;
+      stream_resync = 1'b1;
+      repeat (3) @(negedge conv_clk);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+      drive_hold = 1'b0;
+      drive_triggers_on = 1'b1;
+      end_phase();
+      check_cavity_registers();
     endtask
 
     static task test_registers();
@@ -1591,6 +1671,40 @@ module tektite_cem_tb;
       read_check(partition_address(3, field_q_word(3)), model_field_q[15]);
       check_cavity_registers();
 
+      // Every kind of idle-only word in every partition refused while running
+      begin_phase(6, 1'b0, 1'b0);
+      for (int partition = 0; partition < 4; partition++)
+        for (int kind = 0; kind < 8; kind++)
+          write_error(partition_address(partition, refused_word(partition, kind)),
+                      32'h0BAD_0000 | 32'(partition << 8) | 32'(kind));
+      read_check(partition_address(0, PART_STATUS_WORD), 32'h1, 32'h7);
+      end_phase();
+      for (int partition = 0; partition < 4; partition++)
+        for (int kind = 0; kind < 8; kind++)
+          read_check(partition_address(partition, refused_word(partition, kind)),
+                     model_value(partition, refused_word(partition, kind)));
+      check_cavity_registers();
+
+      // The refused COEF_LO writes left the staged low word at zero
+      for (int partition = 0; partition < 4; partition++) begin
+        write_ok(partition_address(partition, coef_high_word(30 + partition)), 32'h600D_0000 | 32'(partition));
+        read_check(partition_address(partition, coef_low_word(30 + partition)), 32'd0);
+        read_check(partition_address(partition, coef_high_word(30 + partition)), 32'h600D_0000 | 32'(partition));
+        write_ok(partition_address(partition, coef_high_word(30 + partition)), 32'd0);
+      end
+
+      // Reads and other writes between the two halves leave the staged word alone
+      for (int partition = 0; partition < 4; partition++) begin
+        write_ok(partition_address(partition, coef_low_word(40 + partition)), 32'h1A1A_0000 | 32'(partition));
+        part_write(partition, decay_word(0), 32'(model_decay[4 * partition]));
+        read_check(partition_address(partition, coef_low_word(50 + partition)), 32'd0);
+        write_ok(partition_address(partition, coef_high_word(40 + partition)), 32'h2B2B_0000 | 32'(partition));
+        read_check(partition_address(partition, coef_low_word(40 + partition)), 32'h1A1A_0000 | 32'(partition));
+        read_check(partition_address(partition, coef_high_word(40 + partition)), 32'h2B2B_0000 | 32'(partition));
+        write_ok(partition_address(partition, coef_low_word(40 + partition)), 32'd0);
+        write_ok(partition_address(partition, coef_high_word(40 + partition)), 32'd0);
+      end
+
       // Exactly one run frame
       begin_phase(1, 1'b0, 1'b0);
       end_phase();
@@ -1621,6 +1735,17 @@ module tektite_cem_tb;
       begin_phase(2, 1'b0, 1'b0, 1'b1);
       end_phase();
       check_states_x();
+      check_cavity_registers();
+
+      // Cavity 3 held just below the rounding point of both probe halves
+      model_coupling[3] = 0;
+      model_field_i[3] = 32'h0000_7FFF;
+      model_field_q[3] = 32'h0000_7FFF;
+      part_write(0, coupling_word(3), 32'd0);
+      part_write(0, field_i_word(3), model_field_i[3]);
+      part_write(0, field_q_word(3), model_field_q[3]);
+      begin_phase(2, 1'b0, 1'b0);
+      end_phase();
       check_cavity_registers();
       read_check(MULT_WIDTH_ADDRESS, 32'(cem_pkg::MULT_WIDTH));
       read_check(ID_ADDRESS, ID_VALUE);
@@ -1876,8 +2001,12 @@ module tektite_cem_tb;
   end
 
   // PROBE MONITOR
+  // Between words the port holds the last word, and zero after a converter
+  // reset. The sample that sees the reset asserted may race it, so it is not judged.
   always @(negedge conv_clk) begin
     conv_reset_samples = conv_rst_n ? 0 : conv_reset_samples + 1;
+    if (conv_reset_samples > 0)
+      probe_held = '0;
     if (probe_checks_on) begin
       if ($isunknown(probe_valid))
         bench::fail("probe_valid unknown");
@@ -1885,7 +2014,12 @@ module tektite_cem_tb;
         bench::fail("probe word during the converter reset");
       else if (probe_valid)
         bench::take_probe_word(probe_cavity, probe_iq, $realtime);
+      else if (conv_reset_samples != 1 && {probe_cavity, probe_iq} !== probe_held)
+        bench::fail($sformatf("probe port shows cavity %0d word %h while probe_valid is low, expected cavity %0d word %h",
+                              probe_cavity, probe_iq, probe_held[36:32], probe_held[31:0]));
     end
+    if (probe_valid === 1'b1)
+      probe_held = {probe_cavity, probe_iq};
   end
 
   // WATCHDOG
