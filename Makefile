@@ -31,8 +31,8 @@ CI_DIR := $(BUILD)/ci
 ci: model-test ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,mutants --out $(CI_DIR)/tektite_cem
-	$(SIGNOFF) run signoff/cem_partition.toml --only lock,design,bench,mutants --out $(CI_DIR)/cem_partition
+	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem
+	$(SIGNOFF) run signoff/cem_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/cem_partition
 
 ci-flow: ci-place-partition equiv-placed-partition place-partition abstract-partition place-top check-floorplan
 

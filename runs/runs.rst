@@ -49,4 +49,4 @@ standard-cell area from the placer.
      - not routed
      - 
 
-Records: :doc:`001-sizing`, :doc:`002-placement`.
+Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`.
