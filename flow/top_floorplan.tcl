@@ -98,10 +98,10 @@ foreach layer [$tech getLayers] {
 }
 
 # CORRIDOR
-# Other logic is kept out of partition 0's corridor, while repair may still
-# put its buffers there.
+# Partition 0's corridor holds wires only. A soft blockage let the legalizer
+# push column logic into its top row, so the blockage is hard and repair
+# buffers for those wires stand in the column.
 set corridor [odb::dbBlockage_create $block $keepout_dbu 0 [microns $column] $keepout_dbu]
-$corridor setSoft
 
 # PINS
 set y [expr {$keepout + $west_pin_start}]
