@@ -442,8 +442,8 @@ Partition 0's logic band then faces north, and the SRAM rows of partitions 1
 and 2 face each other across their channel. The keep-out of the chip's
 process monitor is a square at the southwest corner whose side is a quarter of
 the block height. The top column lies west of the partitions above the
-keep-out, and a corridor east of the keep-out carries only partition 0's wires
-and their repeaters. Partition 0's launch and capture registers and noise
+keep-out, and a corridor east of the keep-out carries only partition 0's wires,
+under a hard placement blockage; their repeaters stand in the column. Partition 0's launch and capture registers and noise
 generator sit in the column just north of the keep-out.
 
 The FIFOs sit at the west pins, the AXI slave under the north pins, each

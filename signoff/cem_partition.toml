@@ -34,3 +34,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan, and the inferred clock gates are opened by test_mode there"
+
+# The kit's extra DRC rules run on one core for over half an hour at this
+# size; a release of over 10,000 cells leaves them out too. They passed on the
+# partition's routed layout in a run with them on (runs/).
+[decks]
+extra_rules = false

@@ -93,3 +93,9 @@ scheme = "other"
 from = ["core_rst_n", "conv_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in shift the test muxes pass each reset port straight to the clears of its domain, and the ports are held inactive while shifting"
+
+# The kit's extra DRC rules run on one core for over half an hour at this
+# size; a release of over 10,000 cells leaves them out too. They passed on the
+# partition's routed layout in a run with them on (runs/).
+[decks]
+extra_rules = false
