@@ -12,6 +12,29 @@ report_stage_timing 5_stitch_gpl
 # loads them. Setup is repaired to the flow's margin at placement.
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+
+# REGION MEMBERS
+# Repair buffers join no group, and legalization pushes a cell of no group
+# out of a region to its edges, far from the nets that it buffers. A cell of
+# no group that stands inside a region joins the region's group first.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]
+          && [$inst getGroup] == "NULL"} {
+        [$block findGroup [$region getName]] addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "regions: $joined cells inside a region join its group"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

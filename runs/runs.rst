@@ -48,5 +48,112 @@ standard-cell area from the placer.
      - 0
      - not routed
      - 
+   * - 004
+     - 59a7ce3
+     - ``cem_partition``
+     - routed
+     - +0.542
+     - 0
+     - +0.133
+     - 2 tracks
+     - 0
+     - 343,268
+   * - 004
+     - 59a7ce3
+     - ``tektite_cem``
+     - routed
+     - +0.755
+     - 0
+     - +0.119
+     - 73 tracks
+     - 0
+     - 427,797
+   * - 005
+     - 59a7ce3, changed
+     - ``cem_partition``
+     - routed
+     - +1.180
+     - 0
+     - +0.129
+     - 1 track
+     - 0
+     - 337,821
+   * - 005
+     - 59a7ce3, changed
+     - ``tektite_cem``
+     - routed
+     - +1.035
+     - 0
+     - +0.107
+     - 49 tracks
+     - 0
+     - 425,128
+   * - 006
+     - 59a7ce3, changed
+     - ``cem_partition``
+     - routed
+     - +0.756
+     - 0
+     - +0.138
+     - 3 tracks
+     - 0
+     - 338,322
+   * - 006
+     - 59a7ce3, changed
+     - ``tektite_cem``
+     - routed
+     - +1.050
+     - 0
+     - +0.119
+     - 110 tracks
+     - 0
+     - 425,235
+   * - 007
+     - 59a7ce3, changed
+     - ``cem_partition``
+     - routed, trial
+     - +1.049
+     - 0
+     - +0.130
+     - 2 tracks
+     - 0
+     - 336,357
+   * - 007
+     - 59a7ce3, changed
+     - ``tektite_cem``
+     - routed, trial
+     - +1.209
+     - 0
+     - +0.114
+     - 49 tracks
+     - 0
+     - 423,900
+   * - 008
+     - 150e65f, changed
+     - ``cem_partition``
+     - routed
+     - +0.756
+     - 0
+     - +0.138
+     - 3 tracks
+     - 0
+     - 338,322
+   * - 008
+     - 150e65f, changed
+     - ``tektite_cem``
+     - routed
+     - +1.166
+     - 0
+     - +0.114
+     - 61 tracks
+     - 0
+     - 424,475
 
-Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`.
+Runs 005 to 008 ran with the changes that their records describe. From run
+004 on, the figures are those of the final layout, overflow is that of the
+last global route, and area is the placer's standard-cell area at the ECO
+stage.
+
+Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`,
+:doc:`005-estimation-values`, :doc:`006-regions-and-reset`,
+:doc:`007-estimates-by-level`.

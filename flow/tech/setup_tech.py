@@ -38,6 +38,26 @@ TRACK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 X_PITCH = 0.48
 Y_PITCH = 0.42
 
+# Estimation values before routing, in ohm/um and fF/um, fitted to the
+# extraction of both routed levels with the kit's rules (record "Run 005:
+# estimation values fitted to extraction"). They are the flow's own
+# estimates, not rules of the kit, and replace the platform's correlation
+# values. Metal1 carries no signal wire to fit and takes the rules'
+# resistance at its least width.
+FITTED_LAYERS = {
+    "Metal1": (0.6875, None),
+    "Metal2": (0.44, 0.155),
+    "Metal3": (0.44, 0.170),
+    "Metal4": (0.44, 0.161),
+    "Metal5": (0.44, 0.141),
+}
+# Placement estimates price a net by its Steiner length, so these values
+# also carry the vias and the detours of the routed nets.
+FITTED_WIRES = {
+    "signal": (0.55, 0.166),
+    "clock": (0.59, 0.140),
+}
+
 
 def fail(message):
     sys.exit(f"setup_tech: {message}")
@@ -93,6 +113,31 @@ def read_rc(path):
             fail(f"unread line in {path}: {line}")
     if not all(f"Metal{index}" in layers for index in range(1, 6)) or set(wires) != {"signal", "clock"}:
         fail(f"{path} lacks a routing layer or a wire value")
+    return layers, wires
+
+
+def liberty_units(path):
+    # Ohms and femtofarads in one resistance and capacitance unit of the Liberty
+    text = path.read_text(errors="replace")[:20000]
+    resistance = re.search(r'pulling_resistance_unit\s*:\s*"?(\d*\.?\d*)\s*(kohm|ohm)"?', text)
+    capacitance = re.search(r"capacitive_load_unit\s*\(\s*(\d*\.?\d*)\s*,\s*(pf|ff)\s*\)", text, re.I)
+    if not resistance or not capacitance:
+        fail(f"no resistance or capacitance unit in {path}")
+    ohms = float(resistance.group(1) or 1) * (1000.0 if resistance.group(2) == "kohm" else 1.0)
+    femtofarads = float(capacitance.group(1) or 1) * (1000.0 if capacitance.group(2).lower() == "pf" else 1.0)
+    return ohms, femtofarads
+
+
+def fitted(layers, wires, units):
+    ohms, femtofarads = units
+    for name, (resistance, capacitance) in FITTED_LAYERS.items():
+        if name not in layers:
+            fail(f"the platform sets no values for {name}")
+        layers[name]["resistance"] = resistance / ohms
+        if capacitance is not None:
+            layers[name]["capacitance"] = capacitance / femtofarads
+    for kind, (resistance, capacitance) in FITTED_WIRES.items():
+        wires[kind] = {"resistance": resistance / ohms, "capacitance": capacitance / femtofarads}
     return layers, wires
 
 
@@ -166,7 +211,8 @@ def main():
         tracks_file.write("make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28\n")
 
     # PARASITICS BEFORE ROUTING
-    layers, wires = tighten(*read_rc(need(platform / "setRC.tcl")))
+    layers, wires = read_rc(need(platform / "setRC.tcl"))
+    layers, wires = tighten(*fitted(layers, wires, liberty_units(libs["slow"][0])))
     with open(out / "rc.tcl", "w") as rc_file:
         for name, values in layers.items():
             if "capacitance" in values:
