@@ -486,3 +486,15 @@ that pitch: the straps are 2.2 um wide at a 60 um pitch, 10 um from the die
 edge at both levels. The block's supply pins are its TopMetal1 straps. The static IR
 drop limit of 3% is shared as 1.5% at each level. Signals use Metal1 to
 Metal5, and TopMetal2 is left to the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 060f57f; its files have not changed since commit
+e7019bd, which set W to 17. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and the change names it.
+
+The outline is fixed with the freeze. The block is 3,009.60 x 2,010.96 um
+(6.052 mm2), derived from the partition at 53% starting utilization
+(2,349.60 x 487.62 um), four partitions and three 20.16 um channels high, and
+the 660 um top column and the partition wide, 1.497 times as wide as tall.

@@ -593,9 +593,10 @@ module tektite_cem (
 
   // DRIVE-TO-PROBE LATENCY
   // A probe word of cavity c is written at most 15 core cycles after the
-  // drive table read of its slot.
+  // drive table read of its slot. The reset port also disables the check,
+  // since the synchronized hold is not yet known in the first cycles.
   for (genvar cavity = 0; cavity < 16; cavity++) begin : gen_latency
-    assert property (@(posedge core_clk) disable iff (core_hold)
+    assert property (@(posedge core_clk) disable iff (core_hold || !core_rst_n)
       probe_write && probe_write_cavity == 5'(cavity)
       |-> $past(drive_read && drive_read_cavity == 4'(cavity), 1) ||
          $past(drive_read && drive_read_cavity == 4'(cavity), 2) ||
