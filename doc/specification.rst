@@ -490,9 +490,11 @@ Metal5, and TopMetal2 is left to the chip.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 060f57f; its files have not changed since commit
-e7019bd, which set W to 17. From the freeze on, an RTL change needs a reason
-from a report, a review finding or a failing test, and the change names it.
+The RTL is frozen at commit 2fe9f94. Its only change since commit e7019bd,
+which set W to 17, is the latency assertion's disable condition, which the
+sign-off gate simulation asked for. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and the change
+names it.
 
 The outline is fixed with the freeze. The block is 3,009.60 x 2,010.96 um
 (6.052 mm2), derived from the partition at 53% starting utilization
