@@ -7,7 +7,7 @@ while {[string match -* [lindex $argv 0]]} {
         dict set options $key $value
     }
 }
-foreach key {-top -out -sdc -tech -threads} {
+foreach key {-top -out -sdc -tech -rc -threads} {
     if {![dict exists $options $key]} { error "synth.tcl: $key is missing" }
 }
 set top [dict get $options -top]
@@ -23,7 +23,7 @@ read_liberty $tech/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty [glob $tech/lib/RM_IHPSG13_*_slow_1p08V_125C.lib]
 read_lef $tech/lef/sg13g2_tech.lef $tech/lef/sg13g2_stdcell.lef
 read_lef [glob $tech/lef/RM_IHPSG13_*.lef]
-flow_source $tech/rc.tcl
+flow_source [dict get $options -rc]
 
 set channel [open $tech/synth_dont_use.txt]
 set_dont_use [split [string trim [read $channel]] "\n"]

@@ -7,8 +7,8 @@ EQUIV    ?= eqcheck
 THREADS  ?= 4
 
 # SYNTHESIS
-# SYNTH_BLOCK takes -top, -out, -sdc, -tech, -threads, -margin, -blackbox and
-# -async_reset, then the RTL files.
+# SYNTH_BLOCK takes -top, -out, -sdc, -tech, -rc, -threads, -margin, -blackbox
+# and -async_reset, then the RTL files.
 SYNTH_BLOCK := $(SYNTH) tools/synth.tcl
 # Synthesis passes over a constraint that it cannot run with a warning only,
 # so a log with such a warning fails the step.
