@@ -5,7 +5,8 @@ CHECKS_DIR := $(BUILD)/checks
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Levels, technology and the router for the scripts that load a layout
-CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --router "$(PNR_RUN)" --threads $(THREADS) \
+CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
+	--router "$(PNR_RUN)" --threads $(THREADS) \
 	--partition-lef $(PART_DIR)/$(PARTITION).lef --partition-lib $(PART_DIR)/$(PARTITION)_{corner}.lib
 
 .PHONY: scan-shift reset-xcheck flat-timing flow-margins flow-correlation skew-insertion ir-split
@@ -34,7 +35,7 @@ flow-margins:
 	$(PYTHON) scripts/flow_margins.py --build $(BUILD) --table runs/flow_margins.rst
 
 flow-correlation:
-	$(PYTHON) scripts/flow_correlation.py $(CHECK_FLOW_ARGS) --rcx-rules $(RCX_RULES) --rc $(TECH_DIR)/rc.tcl \
+	$(PYTHON) scripts/flow_correlation.py $(CHECK_FLOW_ARGS) --rcx-rules $(RCX_RULES) \
 		--out $(CHECKS_DIR)/flow_correlation
 
 skew-insertion:

@@ -16,7 +16,7 @@ IMAGE_WIDTH ?= 900
 CORNER_LIBS_slow = $(SLOW_LIB_FILES)
 CORNER_LIBS_typ = $(TYP_LIB_FILES)
 CORNER_LIBS_fast = $(FAST_LIB_FILES)
-TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/dont_use.txt
+TECH_INPUTS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/dont_use.txt
 PART_VIEWS = $(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION)_slow.lib
 
 # The top is placed and routed against the routed partition's views, or with
@@ -31,14 +31,14 @@ SC_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(subst /lef/,/gds/,$(MACRO_LEFS:.lef=.gds))
 
 # Files that every stage of level $(1) reads
-STAGE_INPUTS = flow/load.tcl flow/settings/$(1).tcl $(TECH_INPUTS) $(if $(filter $(TOP),$(1)),$(PART_VIEWS))
+STAGE_INPUTS = flow/load.tcl flow/settings/$(1).tcl $(TECH_INPUTS) $(call RC_FILE,$(1)) $(if $(filter $(TOP),$(1)),$(PART_VIEWS))
 
 # Environment of the router for level $(1)
 layout_env = DESIGN=$(1) LAYOUT_DIR=$(LAYOUT_DIR)/$(1) SETTINGS=flow/settings/$(1).tcl \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	MACRO_LEFS="$(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef)" \
 	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)" \
-	TRACKS_TCL=$(TECH_DIR)/tracks.tcl RC_TCL=$(TECH_DIR)/rc.tcl DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
+	TRACKS_TCL=$(TECH_DIR)/tracks.tcl RC_TCL=$(call RC_FILE,$(1)) DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
 	THREADS=$(THREADS) NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=constraints/$(1).func.sdc
 
 # Timing corners of the routed stages of level $(1)

@@ -1,6 +1,9 @@
 # TECHNOLOGY
 TECH_DIR := $(BUILD)/tech
 
+# Estimation values before routing of level $(1)
+RC_FILE = $(TECH_DIR)/rc/$(1).tcl
+
 .PHONY: tech
 tech: $(TECH_DIR)/tech.mk
 
@@ -18,9 +21,10 @@ synth-partition: $(SYNTH_DIR)/cem_partition/synth.v
 synth-top: $(SYNTH_DIR)/tektite_cem/synth.v
 
 $(SYNTH_DIR)/cem_partition/synth.v: $(RTL_FILES) constraints/cem_partition.func.sdc constraints/cem_partition.shift.sdc $(TECH_DIR)/tech.mk \
-    tools/synth.tcl
+    $(call RC_FILE,cem_partition) tools/synth.tcl
 	mkdir -p $(@D)
 	$(SYNTH_BLOCK) -top cem_partition -out $(@D) -sdc constraints/cem_partition.func.sdc -tech $(TECH_DIR) \
+	  -rc $(call RC_FILE,cem_partition) \
 	  -threads $(THREADS) -margin $(SYNTH_MARGIN) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@; exit 1)
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log || (rm -f $@; exit 1)
 	cp constraints/cem_partition.func.sdc constraints/cem_partition.shift.sdc $(@D)/
@@ -30,9 +34,10 @@ $(SYNTH_DIR)/cem_partition/synth.v: $(RTL_FILES) constraints/cem_partition.func.
 # The top's reset ports are asynchronous, and the bound on their paths is left
 # to the layout, since synthesis gates no register behind a bounded clear.
 $(SYNTH_DIR)/tektite_cem/synth.v: $(RTL_FILES) constraints/tektite_cem.func.sdc constraints/tektite_cem.shift.sdc $(TECH_DIR)/tech.mk \
-    tools/synth.tcl
+    $(call RC_FILE,tektite_cem) tools/synth.tcl
 	mkdir -p $(@D)
 	$(SYNTH_BLOCK) -top tektite_cem -out $(@D) -sdc constraints/tektite_cem.func.sdc -tech $(TECH_DIR) \
+	  -rc $(call RC_FILE,tektite_cem) \
 	  -threads $(THREADS) -margin $(SYNTH_MARGIN) -blackbox cem_partition \
 	  -async_reset core_rst_n -async_reset conv_rst_n -async_reset axi_rst_n $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; rm -f $@; exit 1)
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log || (rm -f $@; exit 1)

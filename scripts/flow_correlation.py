@@ -144,7 +144,9 @@ def layer_fit(wires, extracted, clock_nets, layers):
     return fit, resistance[-1], len(nets), {layers[index]: share[index] for index in range(len(layers))}
 
 
-def delay_ratios(folder, wires, clock_nets):
+def delay_ratios(folder, wires, clock_nets, annotated):
+    # Ratios of the nets that the placement estimate annotates, and the long
+    # nets that it leaves without parasitics, which must all be constant
     def read(path):
         delays = {}
         for line in path.read_text().splitlines():
@@ -157,24 +159,41 @@ def delay_ratios(folder, wires, clock_nets):
 
     estimated = read(folder / "estimated.delays")
     extracted = read(folder / "extracted.delays")
+    constant_nets = set((folder / "constant_nets.txt").read_text().replace("\\", "").split())
     ratios = []
+    left_out = []
     for net, delay in extracted.items():
         if net in clock_nets or wires.get(net, {}).get("length", 0.0) <= MIN_DELAY_LENGTH_UM:
+            continue
+        if net not in annotated:
+            left_out.append(net)
             continue
         if delay <= 0 or net not in estimated:
             raise CheckFailed(f"net {net} has no estimated or no extracted wire delay")
         ratios.append(estimated[net] / delay)
+    varying = [net for net in left_out if net not in constant_nets]
+    if varying:
+        raise CheckFailed(f"{len(varying)} signal nets over {MIN_DELAY_LENGTH_UM} um have no estimated parasitics "
+                          f"but are not constant, such as {varying[0]}")
     if not ratios:
-        raise CheckFailed(f"no signal net over {MIN_DELAY_LENGTH_UM} um has a wire delay")
-    return ratios
+        raise CheckFailed(f"no annotated signal net over {MIN_DELAY_LENGTH_UM} um has a wire delay")
+    return ratios, left_out
 
 
-def correlate(flow, level, arguments, estimate, signal_vias):
+def correlate(flow, level, arguments):
     misses = []
+    rc_file = flow.rc_file(level)
+    ohm, femtofarad = liberty_units(flow.libraries("slow")[0])
+    layers, vias = read_rc(rc_file)
+    estimate = {layer: (values[0] * ohm, values[1] * femtofarad) for layer, values in layers.items()}
+    signal_vias = [vias[name] * ohm for name in ("Via1", "Via2", "Via3", "Via4") if name in vias]
+
     stage = flow.latest(level, ROUTED_STAGES)
     folder = arguments.out / level
     folder.mkdir(parents=True, exist_ok=True)
-    for name in ("wires.txt", "clock_nets.txt", "extracted.spef", "estimated.delays", "extracted.delays"):
+    outputs = ["wires.txt", "clock_nets.txt", "constant_nets.txt", "estimated.spef", "extracted.spef",
+               "estimated.delays", "extracted.delays"]
+    for name in outputs:
         if (folder / name).exists():
             (folder / name).unlink()
     output = flow.run("scripts/flow_correlation.tcl", folder / "correlation.log",
@@ -182,6 +201,9 @@ def correlate(flow, level, arguments, estimate, signal_vias):
                                        CORRELATION_MIN_LENGTH=MIN_DELAY_LENGTH_UM))
     if "flow correlation:" not in output:
         raise CheckFailed(f"the {level} session did not finish, see {folder / 'correlation.log'}")
+    missing = [name for name in outputs if not (folder / name).is_file()]
+    if missing:
+        raise CheckFailed(f"the {level} session wrote no {', '.join(missing)} in {folder}")
     layers = ["Metal1"] + SIGNAL_LAYERS
     wires = read_wires(folder / "wires.txt", layers)
     clock_nets = set((folder / "clock_nets.txt").read_text().split())
@@ -189,7 +211,7 @@ def correlate(flow, level, arguments, estimate, signal_vias):
     fit, via, count, shares = layer_fit(wires, extracted, clock_nets, layers)
 
     print(f"{level} at {stage}: {count} routed signal nets of {MIN_FIT_LENGTH_UM:.0f} um or more, "
-          f"extraction with {Path(arguments.rcx_rules).name}")
+          f"extraction with {Path(arguments.rcx_rules).name}, estimates of {rc_file}")
     print(f"  {'layer':7s} {'share':>6s} {'R est':>8s} {'R ext':>8s} {'dev':>7s} "
           f"{'C est':>8s} {'C ext':>8s} {'dev':>7s}   (ohm/um, fF/um)")
     for layer in SIGNAL_LAYERS:
@@ -211,9 +233,11 @@ def correlate(flow, level, arguments, estimate, signal_vias):
     before = f", {statistics.mean(signal_vias):.2f} before routing" if signal_vias else ""
     print(f"  via resistance {via:.2f} ohm fitted{before} (not judged)")
 
-    ratios = delay_ratios(folder, wires, clock_nets)
+    ratios, left_out = delay_ratios(folder, wires, clock_nets, set(read_spef(folder / "estimated.spef")))
     median = statistics.median(ratios)
     quartiles = statistics.quantiles(ratios, n=4) if len(ratios) > 1 else [median] * 3
+    print(f"  {len(left_out)} constant signal nets over {MIN_DELAY_LENGTH_UM:.0f} um left out, since the placement "
+          f"estimate gives them no parasitics")
     print(f"  wire delay estimated over extracted, {len(ratios)} signal nets over {MIN_DELAY_LENGTH_UM:.0f} um: "
           f"median {median:.3f}, quartiles {quartiles[0]:.3f} and {quartiles[2]:.3f}")
     if abs(median - 1) > DELAY_TOLERANCE:
@@ -226,28 +250,22 @@ def main():
     parser = argparse.ArgumentParser()
     add_flow_arguments(parser)
     parser.add_argument("--rcx-rules", required=True, help="the kit's extraction rules")
-    parser.add_argument("--rc", default="build/tech/rc.tcl", help="the layer values used before routing")
     parser.add_argument("--out", type=Path, default=Path("build/checks/flow_correlation"))
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     arguments = parser.parse_args()
 
     try:
         flow = Flow(arguments)
-        flow.rc_tcl = Path(arguments.rc)
         if not Path(arguments.rcx_rules).is_file():
             raise CheckFailed(f"no extraction rules at {arguments.rcx_rules}")
-        ohm, femtofarad = liberty_units(flow.libraries("slow")[0])
-        layers, vias = read_rc(arguments.rc)
     except CheckFailed as error:
         sys.exit(f"flow-correlation: {error}")
-    estimate = {layer: (values[0] * ohm, values[1] * femtofarad) for layer, values in layers.items()}
-    signal_vias = [vias[name] * ohm for name in ("Via1", "Via2", "Via3", "Via4") if name in vias]
 
     # Each level is judged on its own, and one that can't be measured fails
     misses = []
     for level in arguments.levels:
         try:
-            misses += correlate(flow, level, arguments, estimate, signal_vias)
+            misses += correlate(flow, level, arguments)
         except CheckFailed as error:
             print(f"{level}: cannot be measured")
             misses.append(f"{level}: {error}")

@@ -49,6 +49,16 @@ proc write_delays {path nets} {
   close $file
 }
 
+# Long nets that the constraints or tie cells hold at a constant value
+set file [open $out/constant_nets.txt w]
+foreach name $long_nets {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"] 0]
+  if {$driver != {} && [sta::pin_sim_logic_value $driver] in {0 1}} {
+    puts $file $name
+  }
+}
+close $file
+
 # ESTIMATE FROM THE PLACEMENT
 # The estimate is made first, before extraction rules are read.
 estimate_parasitics -placement -spef_file $out/estimated.spef

@@ -101,7 +101,7 @@ class Flow(Layout):
         super().__init__(arguments.build)
         self.tech = make_variables(arguments.tech_mk)
         self.tech_dir = Path(arguments.tech_mk).parent
-        self.rc_tcl = self.tech_dir / "rc.tcl"
+        self.rc_pattern = arguments.rc
         self.partition_lef = arguments.partition_lef
         self.partition_lib = arguments.partition_lib
         self.router = shlex.split(arguments.router)
@@ -113,6 +113,13 @@ class Flow(Layout):
         if name not in self.tech:
             raise CheckFailed(f"the technology set-up has no {name}")
         return self.tech[name].split()
+
+    def rc_file(self, level):
+        # Estimation values before routing of the level
+        path = Path(self.rc_pattern.replace("{level}", level))
+        if not path.is_file():
+            raise CheckFailed(f"no estimation values of {level} at {path}")
+        return path
 
     def partition_view(self, corner):
         path = Path(self.partition_lib.replace("{corner}", corner))
@@ -143,7 +150,7 @@ class Flow(Layout):
             "MACRO_LEFS": macro_lefs,
             "LIB_FILES": " ".join(libraries),
             "TRACKS_TCL": str(self.tech_dir / "tracks.tcl"),
-            "RC_TCL": str(self.rc_tcl),
+            "RC_TCL": str(self.rc_file(level)),
             "DONT_USE_FILE": str(self.tech_dir / "dont_use.txt"),
             "THREADS": self.threads,
             "SDC": f"constraints/{level}.func.sdc",
@@ -172,6 +179,8 @@ class Flow(Layout):
 def add_flow_arguments(parser):
     parser.add_argument("--build", default="build")
     parser.add_argument("--tech-mk", default="build/tech/tech.mk", help="make variables of the technology set-up")
+    parser.add_argument("--rc", default="build/tech/rc/{level}.tcl",
+                        help="estimation values before routing, with {level} for the level")
     parser.add_argument("--partition-lef", default=f"build/layout/{PARTITION}/{PARTITION}.lef")
     parser.add_argument("--partition-lib", default=f"build/layout/{PARTITION}/{PARTITION}_{{corner}}.lib",
                         help="the partition's timing view, with {corner} for slow, typ or fast")
