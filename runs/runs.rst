@@ -148,6 +148,26 @@ standard-cell area from the placer.
      - 61 tracks
      - 0
      - 424,475
+   * - 009
+     - b4ee76c
+     - ``cem_partition``
+     - routed
+     - +1.049
+     - 0
+     - +0.130
+     - 2 tracks
+     - 0
+     - 336,357
+   * - 009
+     - b4ee76c
+     - ``tektite_cem``
+     - routed
+     - +1.118
+     - 0
+     - +0.120
+     - 97 tracks
+     - 0
+     - 424,978
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -156,4 +176,4 @@ stage.
 
 Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`,
 :doc:`005-estimation-values`, :doc:`006-regions-and-reset`,
-:doc:`007-estimates-by-level`.
+:doc:`007-estimates-by-level`, :doc:`009-estimates-per-level`.
