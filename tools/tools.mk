@@ -4,7 +4,7 @@ PNR      ?= laypnr
 SIM      ?= poppy sim
 VERILATE ?= poppy verilate
 EQUIV    ?= eqcheck
-THREADS  ?= 4
+THREADS  ?= 8
 
 # SYNTHESIS
 # SYNTH_BLOCK takes -top, -out, -sdc, -tech, -rc, -threads, -margin, -blackbox
