@@ -39,3 +39,18 @@ ci-flow: ci-place-partition equiv-placed-partition place-partition abstract-part
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/cem_partition.toml --early $(BUILD)/layout/cem_partition/6_place.def --out $(CI_DIR)/early_cem_partition
 	$(SIGNOFF) run signoff/tektite_cem.toml --early $(BUILD)/layout/tektite_cem/6_place.def --out $(CI_DIR)/early_tektite_cem
+
+# SIGN-OFF
+# Every level from the build to GDS, the sign-off command on the partition and
+# then the top, and the project's own checks. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_DIR := $(BUILD)/signoff
+PROJECT_CHECKS := scan-shift reset-xcheck flat-timing flow-margins flow-correlation skew-insertion ir-split latency check-floorplan
+
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/cem_partition.toml --out $(SIGNOFF_DIR)/cem_partition || status=1; \
+	$(SIGNOFF) run signoff/tektite_cem.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	exit $$status

@@ -59,6 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan, and the inferred clock gates are opened by test_mode there"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite carries byte addresses and every register is 32 bits wide, so the interface ignores address bits [1:0]"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
