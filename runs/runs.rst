@@ -169,6 +169,26 @@ standard-cell area from the placer.
      - 0
      - 424,978
 
+   * - 010
+     - 0dbbc2d
+     - ``cem_partition``
+     - sign-off, SIGNOFF PASS
+     - +1.064
+     - 0
+     - +0.124
+     - 2 tracks
+     - 0
+     - 336,357
+   * - 010
+     - 0dbbc2d
+     - ``tektite_cem``
+     - sign-off, SIGNOFF PASS
+     - +1.122
+     - 0
+     - +0.115
+     - 97 tracks
+     - 0
+     - 424,978
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
 last global route, and area is the placer's standard-cell area at the ECO
@@ -176,4 +196,6 @@ stage.
 
 Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`,
 :doc:`005-estimation-values`, :doc:`006-regions-and-reset`,
-:doc:`007-estimates-by-level`, :doc:`009-estimates-per-level`.
+:doc:`007-estimates-by-level`, :doc:`009-estimates-per-level`,
+:doc:`010-signoff`. Sign-off figures of run 010 are the sign-off command's own
+(extracted, every mode and corner); ``runs/signoff/`` holds its report lines.

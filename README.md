@@ -9,39 +9,45 @@ driven by the Lorentz force and by injected microphonics noise. The block runs
 at 137 MHz as four hardened partitions (`cem_partition`) under a top
 (`tektite_cem`), with 14 SRAMs.
 
-![placed block](runs/tektite_cem_place.png)
-
-The block is **not signed off**. The table gives the targets against the
-latest measured figures; the run records are in `runs/`.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | met at placement, +0.889 ns top, +1.174 ns partition (ideal clocks) | 002 |
-| frame | 256 core cycles per cavity update | 256 (`FIGURE frame_cycles`) | bench workload |
-| drive-to-probe latency | 15 core cycles | 13 on all 160 slots | `make latency` |
-| partition size | about 17,000 cells | 16,864 logic cells at MULT_WIDTH 17 | 001 |
-| top size | about 13,000 cells | 14,825 cells after synthesis | synthesis |
-| starting utilization | 53% | 53.0% | 002 |
-| channels between partitions | at most 40 um | 20.16 um | 002 |
-| setup WNS after synthesis | at least 0.7 ns | +0.763 ns partition, +0.702 ns top (estimate) | 001 |
-| setup WNS after placement | at least 0.45 ns | +1.174 ns partition, +0.889 ns top | 002 |
-| setup WNS after CTS, routed | 0.2 ns, no negative slack | not yet measured | |
-| static IR drop | 1.5% per level, 3% together | not yet measured | |
-| flow correlation | 10% | not yet measured | |
+<img src="runs/tektite_cem_route.png" alt="routed block" width="450">
 
 ## Status
 
-Closed: specification and interface, design review table, bit-exact model and
-cases, full RTL of both levels, self-checking bench (nine runs, all passing in
-both simulators), synthesis with scan flops and clock gates, layout through
-placement of both levels with the designed floorplan, early sign-off of both
-levels, equivalence of the placed partition netlist.
+Both levels are signed off: the sign-off command gives SIGNOFF PASS in a full
+run on `cem_partition` and then on `tektite_cem` (runs/010-signoff.rst), and
+the project's own checks all pass. These runs were made by hand on a clean
+build; `make signoff` from a clean checkout is recorded in the same record
+where it has run. The kit's extra DRC rules are left out of these runs, as a
+release of over 10,000 cells does; they are run apart (runs/010-signoff.rst).
 
-Open: see `signoff/pending` and `tb/pending` for what sign-off still fails.
-Clock trees, routing, GDS and the full sign-off at both levels are in
-progress. RTL freeze is not yet declared.
+The RTL is frozen at commit 2fe9f94, and the outline with it
+(3,009.60 x 2,010.96 um). The figures below come from the build of commit
+0dbbc2d, which the later commits change only in documents, sign-off
+settings and the run records.
 
-Figures are from commit 9daa8d7 and earlier, as each run record says.
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.064 ns partition, +1.122 ns top | sign-off, run 010 |
+| hold at the fast corner | no negative slack | +0.124 ns partition, +0.115 ns top | sign-off, run 010 |
+| flat timing across the levels | no negative slack | setup +1.049 ns func, +3.014 ns shift; hold +0.120 ns | `make flat-timing` |
+| frame | 256 core cycles per cavity update | 256 (`FIGURE frame_cycles`) | bench workload |
+| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency` |
+| static IR drop | 1.5% per level, 3% together | 0.057% partition, 0.246%, 0.302% together top | sign-off, `make ir-split` |
+| setup WNS after synthesis | at least 0.7 ns | +0.805 ns partition, +0.708 ns top | `make flow-margins`, run 009 |
+| setup WNS after placement | at least 0.45 ns | +1.166 ns, +1.227 ns | run 009 |
+| setup WNS after the clock tree | at least 0.2 ns | +1.215 ns, +1.134 ns | run 009 |
+| setup WNS routed | no negative slack | +1.049 ns, +1.118 ns | run 009 |
+| per-layer R and C before routing against OpenRCX | within 10% | worst 2.9% partition, 1.6% top | `make flow-correlation`, run 009 |
+| median estimated over extracted delay, nets over 100 um | within 10% | 1.007 at both levels | run 009 |
+| starting utilization of the partition | 53% | 53.0% | `make check-floorplan` |
+| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan` |
+| partition size | about 17,000 cells | 16,864 logic cells at MULT_WIDTH 17 | run 001 |
+| top size | about 13,000 cells | 14,814 cells | sign-off size, run 010 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 27 and 16, partition 29 and 20 | run 003 |
+| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | run 003 |
+
+Open items stand in `signoff/pending`: the locked planned sizes, which are
+twice the specification's estimates.
 
 ## Use
 
@@ -50,34 +56,38 @@ The test command, also run by CI:
     make ci
 
 It runs the model tests, the sign-off command's function checks at both
-levels (lock, design, bench, mutants), the partition through global placement
-with its checks and equivalence, the placement of the top, the floorplan
-check and the early sign-off of both levels.
+levels (lock, design, bench, coverage, mutants), the partition through global
+placement with its checks and its equivalence to the RTL, the placement of the
+top on the partition's abstract, the floorplan check and the early sign-off of
+both levels. It takes about ten minutes.
 
-Other targets: `make cases` (regenerate the test cases from the model),
-`make bench` and `make bench-verilator` (every bench run), `make latency`,
-`make synth`, `make place-partition abstract-partition place-top`.
+`make signoff` builds both levels to GDS and runs the sign-off command on the
+partition and then the top, and the project's own checks: `scan-shift`,
+`reset-xcheck`, `flat-timing`, `flow-margins`, `flow-correlation`,
+`skew-insertion`, `ir-split`, `latency` and `check-floorplan`. Other targets:
+`make cases` (the test cases from the model), `make bench` and
+`make bench-verilator`, `make synth`, `make layout`.
 
 ## Tools
 
 The machine's `signoff` command is the sign-off, and the project needs it.
-Synthesis, the router, the simulator and the equivalence checker are named in
-`tools/` (see `tools/README.rst` for their versions and which runs each
-step). The flow also uses OpenROAD, KLayout, Verilator and Python 3 with
-numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Synthesis, the router, the simulator and the equivalence checker are named only
+in `tools/`; `tools/README.rst` gives their versions and which runs each step.
+The flow also uses OpenROAD, KLayout, Verilator, Python 3 with numpy and
+pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-## Layout of the repository
+## Repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench and the latency monitor |
+| `tb/` | the top-level testbench, the latency monitor, the scan and reset harnesses |
 | `model/` | the bit-exact reference model, its case generator and tests |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up, synthesis and layout stages, settings by level |
+| `flow/` | technology set-up, synthesis and layout stages, settings by level, checks |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configuration of both levels |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, sign-off excerpts, layout pictures |
 | `tools/` | everything that names the team's tools |
