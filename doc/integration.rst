@@ -8,36 +8,44 @@ specification.
 Hand-off
 --------
 
-``make`` builds every view from a clean checkout and the installed tools:
+``make layout`` builds both levels to GDS from a clean checkout and the
+installed tools, and ``make views-partition`` writes the partition's views:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - File under ``build/layout/NAME/``
-   * - GDS, partitions merged
-     - both
-     - ``final.gds``
+     - ``cem_partition`` (``build/layout/cem_partition/``)
+     - ``tektite_cem`` (``build/layout/tektite_cem/``)
+   * - GDS
+     - ``cem_partition.gds``
+     - ``final.gds``, partitions merged
+   * - DEF
+     - ``final.def``
+     - ``final.def``
    * - LEF abstract
-     - both
-     - ``NAME.lef``
+     - ``cem_partition.lef``
+     - not built yet
    * - Liberty, slow, typical and fast
-     - both
-     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - ``cem_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - not built yet
    * - netlist
-     - both
-     - ``final.v``
-   * - SPEF, slow and fast RC
-     - both
+     - ``cem_partition.v``
+     - not built yet (the sign-off command writes its own)
+   * - SPEF by corner
+     - ``cem_partition_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - ``final.slow.spef``, ``final.fast.spef``
    * - SDC, by mode
-     - both
-     - ``constraints/NAME.func.sdc``, ``constraints/NAME.shift.sdc``
+     - ``constraints/cem_partition.func.sdc``, ``.shift.sdc``
+     - ``constraints/tektite_cem.func.sdc``, ``.shift.sdc``
+
+The top's own LEF, Liberty and netlist for the chip are not made by the flow
+yet.
 
 The technology set-up (``make tech``) writes the don't-use and hold-fix cell
-lists and the layer limits into ``build/tech/``; the next block takes them
-from there.
+lists, the layer limits and each level's estimation values into
+``build/tech/``; the next block takes them from there, with the correlation
+and margin records in ``runs/``.
 
 Placement in the chip
 ---------------------
