@@ -46,8 +46,18 @@ settings and the run records.
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | top 27 and 16, partition 29 and 20 | run 003 |
 | coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | run 003 |
 
-Open items stand in `signoff/pending`: the locked planned sizes, which are
-twice the specification's estimates.
+## Open items and weaknesses
+
+- `signoff/pending`: the locked planned sizes are twice the specification's
+  estimates, so the sign-off size check allows more than the specification
+  plans.
+- The kit's extra DRC rules ran on the partition's GDS (PASS) but not on the
+  top's; the density rules were not run at either level.
+- The top's last global route ends with 97 tracks of overflow, inside the
+  layer-adjustment reserve; detailed routing cleared it with no violation.
+- The top's own LEF, Liberty and netlist views are not built yet.
+- Seven mutants survive without a port-visible difference (run 003), and the
+  top is 14% over its planned 13,000 cells.
 
 ## Use
 
