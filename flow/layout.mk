@@ -109,50 +109,63 @@ endef
 $(eval $(call route_level,$(PARTITION)))
 $(eval $(call route_level,$(TOP)))
 
-# PARTITION VIEWS
-# LEF and Liberty, each corner's Liberty in a session of its own, come from
-# the routed partition, or with PARTITION_VIEWS=placed from the placed one.
-# The routed partition also hands off its netlist, parasitics per corner,
-# constraints and GDS.
+# HAND-OFF VIEWS
+# Each level hands off its LEF abstract, a Liberty model per corner, each
+# written in a session of its own, its netlist, parasitics per corner and
+# constraints. The partition's LEF and Liberty come from the routed
+# partition, or with PARTITION_VIEWS=placed from the placed one. The top's
+# come from its routed database and are timed against the partition's
+# models of the same corner.
 ifeq ($(PARTITION_VIEWS),placed)
-VIEW_STAGE := 6_place
-VIEW_SCRIPT := flow/abstract.tcl
-VIEW_LIB_INPUTS :=
+PART_VIEW_STAGE := 6_place
+PART_LIB_SCRIPT := flow/abstract.tcl
 else
-VIEW_STAGE := final
-VIEW_SCRIPT := flow/views.tcl
-VIEW_LIB_INPUTS = $(PART_DIR)/$(PARTITION)_%.spef
+PART_VIEW_STAGE := final
+PART_LIB_SCRIPT := flow/views.tcl
 endif
-views_env = VIEW=$(1) VIEWS_DIR=$(PART_DIR) RCX_RULES=$(RCX_RULES)
 
-$(PART_DIR)/abstract_lef.sum: $(VIEW_SCRIPT) $(call STAGE_INPUTS,$(PARTITION)) $(PART_DIR)/$(VIEW_STAGE).def FORCE
-	$(checksum)
+# Settings of view $(2) of level $(1)
+views_env = VIEW=$(2) VIEWS_DIR=$(LAYOUT_DIR)/$(1) RCX_RULES=$(RCX_RULES)
 
-$(PART_DIR)/$(PARTITION).lef: $(PART_DIR)/abstract_lef.sum
-	$(call run_layout,$(PARTITION),$(VIEW_SCRIPT),$(VIEW_STAGE),$(PART_DIR)/abstract_lef.log,$(call views_env,lef))
+# Libraries of corner $(2) for level $(1)
+view_libs = $(CORNER_LIBS_$(2)) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_$(2).lib)
 
-$(PART_DIR)/abstract_%.sum: $(VIEW_SCRIPT) $(call STAGE_INPUTS,$(PARTITION)) $(PART_DIR)/$(VIEW_STAGE).def \
-		constraints/$(PARTITION).func.sdc $(VIEW_LIB_INPUTS) FORCE
-	$(checksum)
+# Views of level $(1) from stage $(2), with the Liberty written by script $(3)
+define level_views
+$(LAYOUT_DIR)/$(1)/abstract_lef.sum: flow/views.tcl $(call STAGE_INPUTS,$(1)) $(LAYOUT_DIR)/$(1)/$(2).def FORCE
+	$$(checksum)
 
-$(PART_DIR)/$(PARTITION)_%.lib: $(PART_DIR)/abstract_%.sum
-	$(call run_layout,$(PARTITION),$(VIEW_SCRIPT),$(VIEW_STAGE),$(PART_DIR)/abstract_$*.log,\
-		LIB_FILES="$(CORNER_LIBS_$*)" CORNER=$* $(call views_env,lib))
+$(LAYOUT_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/abstract_lef.sum
+	$$(call run_layout,$(1),flow/views.tcl,$(2),$(LAYOUT_DIR)/$(1)/abstract_lef.log,$(call views_env,$(1),lef))
 
-.SECONDARY: $(foreach corner,$(CORNERS),$(PART_DIR)/abstract_$(corner).sum)
+$(LAYOUT_DIR)/$(1)/abstract_%.sum: $(3) $(call STAGE_INPUTS,$(1)) $(LAYOUT_DIR)/$(1)/$(2).def constraints/$(1).func.sdc \
+		$(if $(filter flow/views.tcl,$(3)),$(LAYOUT_DIR)/$(1)/$(1)_%.spef) \
+		$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_%.lib) FORCE
+	$$(checksum)
+
+$(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/abstract_%.sum
+	$$(call run_layout,$(1),$(3),$(2),$(LAYOUT_DIR)/$(1)/abstract_$$*.log,\
+		LIB_FILES="$$(call view_libs,$(1),$$*)" CORNER=$$* $(call views_env,$(1),lib))
+
+.SECONDARY: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/$(1)/abstract_$(corner).sum)
+
+$(LAYOUT_DIR)/$(1)/$(1).v: $(LAYOUT_DIR)/$(1)/final.def flow/views.tcl
+	$$(call run_layout,$(1),flow/views.tcl,final,$(LAYOUT_DIR)/$(1)/views_netlist.log,$(call views_env,$(1),netlist))
+
+$(foreach corner,$(CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).spef) &: $(LAYOUT_DIR)/$(1)/final.def flow/views.tcl \
+		flow/settings/$(1).tcl $(RCX_RULES)
+	$$(call run_layout,$(1),flow/views.tcl,final,$(LAYOUT_DIR)/$(1)/views_spef.log,$(call views_env,$(1),spef))
+
+$(LAYOUT_DIR)/$(1)/$(1).sdc: $(LAYOUT_DIR)/$(1)/final.def flow/views.tcl constraints/$(1).func.sdc
+	$$(call run_layout,$(1),flow/views.tcl,final,$(LAYOUT_DIR)/$(1)/views_sdc.log,$(call views_env,$(1),sdc))
+endef
+$(eval $(call level_views,$(PARTITION),$(PART_VIEW_STAGE),$(PART_LIB_SCRIPT)))
+$(eval $(call level_views,$(TOP),final,flow/views.tcl))
 
 PART_HANDOFF = $(PART_DIR)/$(PARTITION).v $(foreach corner,$(CORNERS),$(PART_DIR)/$(PARTITION)_$(corner).spef) \
 	$(PART_DIR)/$(PARTITION).sdc $(PART_DIR)/$(PARTITION).gds
-
-$(PART_DIR)/$(PARTITION).v: $(PART_DIR)/final.def flow/views.tcl
-	$(call run_layout,$(PARTITION),flow/views.tcl,final,$(PART_DIR)/views_netlist.log,$(call views_env,netlist))
-
-$(foreach corner,$(CORNERS),$(PART_DIR)/$(PARTITION)_$(corner).spef) &: $(PART_DIR)/final.def flow/views.tcl \
-		flow/settings/$(PARTITION).tcl $(RCX_RULES)
-	$(call run_layout,$(PARTITION),flow/views.tcl,final,$(PART_DIR)/views_spef.log,$(call views_env,spef))
-
-$(PART_DIR)/$(PARTITION).sdc: $(PART_DIR)/final.def flow/views.tcl constraints/$(PARTITION).func.sdc
-	$(call run_layout,$(PARTITION),flow/views.tcl,final,$(PART_DIR)/views_sdc.log,$(call views_env,sdc) LIB_FILES="$(SLOW_LIB_FILES)")
+TOP_VIEWS = $(TOP_DIR)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib $(TOP_DIR)/$(TOP)_$(corner).spef) \
+	$(TOP_DIR)/$(TOP).v $(TOP_DIR)/$(TOP).sdc
 
 $(PART_DIR)/$(PARTITION).gds: $(PART_DIR)/final.gds
 	cp $< $@
@@ -190,7 +203,7 @@ runs/%_congestion.png: $(LAYOUT_DIR)/%/8_grt.def flow/route_image.tcl
 		openroad -no_init -no_splash -exit flow/route_image.tcl > $(LAYOUT_DIR)/$*/congestion_image.log
 
 # TARGETS
-.PHONY: place-partition abstract-partition abstract-partition-placed views-partition place-top
+.PHONY: place-partition abstract-partition abstract-partition-placed views-partition place-top views-top
 .PHONY: route-partition route-top layout layout-images route-images check-floorplan ci-place-partition
 place-partition: $(PART_DIR)/6_place.def
 abstract-partition: $(PART_VIEWS) $(foreach corner,typ fast,$(PART_DIR)/$(PARTITION)_$(corner).lib)
@@ -200,7 +213,8 @@ place-top: $(TOP_DIR)/6_place.def
 route-partition: $(PART_DIR)/final.gds
 views-partition: abstract-partition $(PART_HANDOFF)
 route-top: $(TOP_DIR)/final.gds
-layout: views-partition route-top
+views-top: $(TOP_VIEWS)
+layout: views-partition route-top views-top
 layout-images: runs/$(PARTITION)_place.png runs/$(TOP)_place.png
 route-images: runs/$(PARTITION)_route.png runs/$(TOP)_route.png runs/$(TOP)_congestion.png
 

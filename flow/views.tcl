@@ -23,9 +23,24 @@ proc read_routed_constraints {sdc} {
 
 switch $view {
   lef {
-    # The only TopMetal1 shapes of the partition are its supply straps,
-    # which the top's straps run over, so the obstruction that the writer
-    # puts over the whole layer is taken out.
+    # The only TopMetal1 shapes of either level are its supply straps, onto
+    # which the next level's straps are joined, and TopMetal2 is left to the
+    # next level. The writer puts an obstruction over the whole of any layer
+    # that holds a shape, so on these two layers it is replaced by the
+    # level's own routing blockages (the top's keep-out).
+    set open_layers {TopMetal1 TopMetal2}
+    set die [$block getDieArea]
+    set blockages [dict create]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      set layer [[$box getTechLayer] getName]
+      if {$layer in $open_layers} {
+        dict lappend blockages $layer [format "      RECT %.3f %.3f %.3f %.3f ;" \
+          [ord::dbu_to_microns [expr {[$box xMin] - [$die xMin]}]] [ord::dbu_to_microns [expr {[$box yMin] - [$die yMin]}]] \
+          [ord::dbu_to_microns [expr {[$box xMax] - [$die xMin]}]] [ord::dbu_to_microns [expr {[$box yMax] - [$die yMin]}]]]
+      }
+    }
+
     write_abstract_lef -bloat_occupied_layers $layout_dir/$design.full.lef
     set full [open $layout_dir/$design.full.lef]
     set lef [open $views_dir/$design.lef w]
@@ -38,7 +53,11 @@ switch $view {
         set in_obstruction 0
       }
       if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set skip [expr {$layer == "TopMetal1"}]
+        set skip [expr {$layer in $open_layers}]
+        if {$skip && [dict exists $blockages $layer]} {
+          puts $lef "    LAYER $layer ;"
+          puts $lef [join [dict get $blockages $layer] "\n"]
+        }
       }
       if {!($in_obstruction && $skip)} {
         puts $lef $line
