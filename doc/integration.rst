@@ -9,7 +9,8 @@ Hand-off
 --------
 
 ``make layout`` builds both levels to GDS from a clean checkout and the
-installed tools, and ``make views-partition`` writes the partition's views:
+installed tools, with the views of both levels. ``make views-partition`` and
+``make views-top`` write the views of one level:
 
 .. list-table::
    :header-rows: 1
@@ -25,22 +26,29 @@ installed tools, and ``make views-partition`` writes the partition's views:
      - ``final.def``
    * - LEF abstract
      - ``cem_partition.lef``
-     - not built yet
+     - ``tektite_cem.lef``
    * - Liberty, slow, typical and fast
      - ``cem_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - not built yet
+     - ``tektite_cem_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - netlist
      - ``cem_partition.v``
-     - not built yet (the sign-off command writes its own)
+     - ``tektite_cem.v``
    * - SPEF by corner
      - ``cem_partition_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - ``final.slow.spef``, ``final.fast.spef``
+     - ``tektite_cem_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - SDC, functional with propagated clocks
+     - ``cem_partition.sdc``
+     - ``tektite_cem.sdc``
    * - SDC, by mode
      - ``constraints/cem_partition.func.sdc``, ``.shift.sdc``
      - ``constraints/tektite_cem.func.sdc``, ``.shift.sdc``
 
-The top's own LEF, Liberty and netlist for the chip are not made by the flow
-yet.
+The top's views come from its routed database in the same way as the
+partition's, and its Liberty models are timed with the partition's model of
+the same corner. Each LEF abstract obstructs Metal1 to Metal5 over the whole
+block. On TopMetal1 and TopMetal2 it holds only the supply pins and the
+top's keep-out, so that the next level can join its straps to the pins. The
+netlists leave out the fill cells.
 
 The technology set-up (``make tech``) writes the don't-use and hold-fix cell
 lists, the layer limits and each level's estimation values into
