@@ -58,7 +58,7 @@ and margin records in ``runs/``.
 Placement in the chip
 ---------------------
 
-* The block is 3,009.6 x 2,011.0 um. Its southwest corner holds the keep-out
+* The block is 3,005.76 x 2,010.96 um. Its southwest corner holds the keep-out
   of the process monitor, a 502.7 um square with no cell and no routing on
   Metal1 to TopMetal1.
 * The converter streams and their clock and reset are on the west edge above

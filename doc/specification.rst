@@ -421,10 +421,10 @@ Partition
 
 The three SRAMs are 702.8 + 784.5 + 702.8 um wide, 2,190 um together with no
 gaps. Starting utilization counts the cells (every flop as its scan twin) and
-the SRAMs over the core: 309,549 um2 of cells and 285,714 um2 of SRAMs at 53%
-need 1.123 mm2. The core height is set to 127 rows (480.06 um) so that the
+the SRAMs over the core: 308,588 um2 of cells and 285,714 um2 of SRAMs at 53%
+need 1.121 mm2. The core height is set to 127 rows (480.06 um) so that the
 block comes out 1.5 times as wide as tall, and the width follows from the 53%:
-the core is 2,340.00 x 480.06 um and the partition 2,349.60 x 487.62 um.
+the core is 2,336.16 x 480.06 um and the partition 2,345.76 x 487.62 um.
 
 In R0 the SRAMs lie along the north edge in the order state x, coefficients,
 state y, 20 um apart and set against the east end, with their pins facing
@@ -458,9 +458,9 @@ the column.
      - Size
      - Derivation
    * - die
-     - 3,009.60 x 2,010.96 um
+     - 3,005.76 x 2,010.96 um
      - four partitions and three channels high; column plus partition wide
-       (1.497 to 1)
+       (1.495 to 1)
    * - keep-out
      - 502.74 um square
      - a quarter of the block height
@@ -496,7 +496,10 @@ sign-off gate simulation asked for. From the freeze on, an RTL change needs a
 reason from a report, a review finding or a failing test, and the change
 names it.
 
-The outline is fixed with the freeze. The block is 3,009.60 x 2,010.96 um
-(6.052 mm2), derived from the partition at 53% starting utilization
-(2,349.60 x 487.62 um), four partitions and three 20.16 um channels high, and
-the 660 um top column and the partition wide, 1.497 times as wide as tall.
+The outline is fixed with the freeze. The block is 3,005.76 x 2,010.96 um
+(6.044 mm2), derived from the partition at 53% starting utilization
+(2,345.76 x 487.62 um), four partitions and three 20.16 um channels high, and
+the 660 um top column and the partition wide, 1.495 times as wide as tall.
+These are the sizes of the build of commit 0dbbc2d. The flow still derives the
+partition's width from its cell area, so a change of the netlist would move
+the outline; pinning the width in the settings is open.

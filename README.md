@@ -21,7 +21,7 @@ where it has run. The kit's extra DRC rules are left out of these runs, as a
 release of over 10,000 cells does; they are run apart (runs/010-signoff.rst).
 
 The RTL is frozen at commit 2fe9f94, and the outline with it
-(3,009.60 x 2,010.96 um). The figures below come from the build of commit
+(3,005.76 x 2,010.96 um). The figures below come from the build of commit
 0dbbc2d, which the later commits change only in documents, sign-off
 settings and the run records.
 
@@ -55,7 +55,11 @@ settings and the run records.
   top's; the density rules were not run at either level.
 - The top's last global route ends with 97 tracks of overflow, inside the
   layer-adjustment reserve; detailed routing cleared it with no violation.
-- The top's own LEF, Liberty and netlist views are not built yet.
+- The flow derives the partition's width from its cell area at 53%, so the
+  outline is not yet pinned in the settings.
+- The top's Liberty views leave out the path exceptions with `-through` or
+  `-to` (the FIFO synchronizers' bounds) and were not compared with the full
+  design's timing.
 - Seven mutants survive without a port-visible difference (run 003), and the
   top is 14% over its planned 13,000 cells.
 
