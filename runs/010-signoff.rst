@@ -80,3 +80,15 @@ full run gave::
 Not checked by these runs: the density rules of the kit's deck (not set), and
 the top's global route still ends with 97 tracks of overflow (run 009), which
 detailed routing cleared with no violation.
+
+``make signoff`` from a clean clone
+-----------------------------------
+
+``make signoff`` ran in a clean clone of commit cb0f838 with an empty HOME
+(25 min). ``cem_partition`` gave SIGNOFF PASS, with its record check 15 of 15
+against ``runs/signoff.csv``. ``tektite_cem`` passed 29 checks and failed only
+the record check, because that commit did not yet hold the top's figures in
+``runs/signoff.csv`` (they came with commit 1991d28); the run's figures are
+equal to them. Every project check passed: scan-shift, reset-xcheck,
+flat-timing, flow-margins, flow-correlation, skew-insertion, ir-split, latency
+and check-floorplan.
