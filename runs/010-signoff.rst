@@ -92,3 +92,7 @@ the record check, because that commit did not yet hold the top's figures in
 equal to them. Every project check passed: scan-shift, reset-xcheck,
 flat-timing, flow-margins, flow-correlation, skew-insertion, ir-split, latency
 and check-floorplan.
+
+The top's sign-off then ran again in the same clone at commit 1038161, whose
+``runs/signoff.csv`` holds the top's figures: SIGNOFF PASS, 30 checks, with
+the record check 16 of 16.

@@ -15,10 +15,9 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 Both levels are signed off: the sign-off command gives SIGNOFF PASS in a full
 run on `cem_partition` and then on `tektite_cem` (runs/010-signoff.rst), and
-the project's own checks all pass. `make signoff` from a clean clone of an
-earlier commit gave the same figures; there the top failed only the record
-check, since that commit did not yet hold its recorded figures
-(runs/010-signoff.rst). The kit's extra DRC rules are left out of these runs, as a
+the project's own checks all pass. `make signoff` from a clean clone gave the
+same figures, and the top's sign-off in that clone at commit 1038161 gave
+SIGNOFF PASS with its record check (runs/010-signoff.rst). The kit's extra DRC rules are left out of these runs, as a
 release of over 10,000 cells does; they are run apart (runs/010-signoff.rst).
 
 The RTL is frozen at commit 2fe9f94, and the outline with it
