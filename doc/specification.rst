@@ -49,6 +49,12 @@ W is 17. At the first synthesis the partition came to 15,830, 16,864, 18,450,
 19,977 and 21,111 logic cells (buffers and ties aside) at W = 16 to 20, and 17
 is nearest the planned 17,000 cells.
 
+The planned sizes are the measured ones: 16,864 logic cells for the partition
+and 14,814 for the top, which replaces the first estimate of 13,000. Each
+level's size ceiling is twice its first estimate, 34,000 cells for the
+partition and 26,000 for the top, since synthesis settings alone move the
+count by half.
+
 Frame and schedule
 ------------------
 

@@ -4,6 +4,7 @@ cells = 34000
 
 [limits]
 ir_drop_pct = 1.5
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -20,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1144000

@@ -4,6 +4,7 @@ cells = 26000
 
 [limits]
 ir_drop_pct = 1.5
+size_ratio = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -57,3 +58,13 @@ output_ns = [0.0, 7.3]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 6045000
+
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 1.45
+max = 1.55
