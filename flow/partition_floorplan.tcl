@@ -21,8 +21,8 @@ foreach name $sram_order {
 }
 
 # CORE SIZE
-# Every flop is counted as its scan twin, because the swap follows at once
-# and the core must hold the design that is placed.
+# Starting utilization counts every flop as its scan twin, because the swap
+# follows at once.
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -48,23 +48,22 @@ foreach name $sram_order {
   set inst [lindex $sram($name) 0]
   set sram_row_width [expr {$sram_row_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
 }
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / ($core_utilization / 100.0) / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+foreach {size unit} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $unit - round($size / $unit)) > 1e-6} {
+    error "floorplan: a core of $core_width x $core_height um is no whole number of sites and rows"
+  }
+}
 if {$core_width < $sram_row_width} {
   error "floorplan: a core of $core_width um is narrower than the SRAM row ($sram_row_width um)"
 }
 
-lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $::env(TRACKS_TCL)
 
 # SRAM ROW

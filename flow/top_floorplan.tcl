@@ -27,14 +27,21 @@ proc block_instance {pattern} {
 }
 
 # DIE
+# The outline is pinned. The partitions' abstract must fill the stack east of
+# the column exactly.
 set partition_master [[block_instance [lindex $partitions 0]] getMaster]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set partition_count [expr {[llength $partitions] / 2}]
-set die_height [expr {$partition_count * $partition_height + ($partition_count - 1) * $channel}]
+lassign $die_area die_x die_y die_width die_height
+set stack_height [expr {$partition_count * $partition_height + ($partition_count - 1) * $channel}]
+if {abs($stack_height - $die_height) > 0.005 || abs($column + $partition_width - $die_width) > 0.005} {
+  error "floorplan: partitions of $partition_width x $partition_height um don't fill the die east of the column"
+}
 set keepout [expr {$keepout_share * $die_height}]
-set column [expr {ceil(($keepout + $corridor_min) / $strap_pitch) * $strap_pitch}]
-set die_width [expr {$column + $partition_width}]
+if {$column - $keepout < $corridor_min} {
+  error "floorplan: the corridor is narrower than $corridor_min um"
+}
 puts [format "floorplan: die %.2f x %.2f um (%.3f), keep-out %.2f um, column %.2f um, corridor %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $keepout $column [expr {$column - $keepout}]]
 
@@ -61,32 +68,35 @@ foreach name $capture_srams {
   set master [$inst getMaster]
   set width [ord::dbu_to_microns [$master getHeight]]
   set height [ord::dbu_to_microns [$master getWidth]]
-  place_macro -macro_name [$inst getName] \
-    -location [list $x [expr {$die_height - $capture_top_space - $height}]] -orientation $capture_orient -exact
+  set capture_y [expr {$die_height - $capture_space - $height}]
+  place_macro -macro_name [$inst getName] -location [list $x $capture_y] -orientation $capture_orient -exact
   $inst setPlacementStatus FIRM
   set x [expr {$x + $width + $capture_gap}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# KEEP-OUT
-# Nothing of the block may lie in the keep-out: its rows are cut back, the
-# row on its north edge too, whose rail would reach into it, and blockages
-# close it to cells and to every metal.
+# KEEP-OUT AND CORRIDOR
+# Nothing of the block may lie in the keep-out, which blockages close to
+# cells and to every metal. Rows that reach below its north edge are removed
+# across the corridor as well, so that no rail's via stacks take the vertical
+# tracks of partition 0's wires. Only a strip beside partition 0's pins keeps
+# its rows, for the antenna cells at its inputs.
 set keepout_dbu [microns $keepout]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_x [microns [expr {$column - $macro_halo - $corridor_strip}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] > $keepout_dbu || [$box xMin] >= $keepout_dbu} {
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  if {[$box yMin] >= $keepout_dbu} {
     continue
   }
-  set first [expr {($keepout_dbu - [$box xMin] + $site_width - 1) / $site_width}]
-  set count [expr {[$row getSiteCount] - $first}]
-  lassign [$row getOrigin] row_x row_y
-  set site [$row getSite]
+  set first [expr {($strip_x - $row_x + $site_width - 1) / $site_width}]
+  set count [expr {min([$row getSiteCount], ([microns [expr {$column - $macro_halo}]] - $row_x) / $site_width) - $first}]
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  if {$count > 0} {
+  if {$count > 0 && $row_x < $strip_x} {
     odb::dbRow_create $block $name $site [expr {$row_x + $first * $site_width}] $row_y $orient HORIZONTAL $count $site_width
   }
 }
@@ -97,14 +107,9 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# CORRIDOR
-# Partition 0's corridor holds wires only. A soft blockage let the legalizer
-# push column logic into its top row, so the blockage is hard and repair
-# buffers for those wires stand in the column.
-set corridor [odb::dbBlockage_create $block $keepout_dbu 0 [microns $column] $keepout_dbu]
-
 # PINS
 set y [expr {$keepout + $west_pin_start}]
+set west_pin_first $y
 set placed {}
 foreach {group ports} $west_pin_groups {
   foreach port $ports {
@@ -143,11 +148,11 @@ foreach bterm [$block getBTerms] {
 # density, centred on
 # the pins it serves where it can be, never below the given floor and never
 # beyond the die.
-proc make_region {name insts x_min x_max y_centre y_floor} {
-  global region_density die_height
+proc make_region {name insts x_min x_max y_centre y_floor density} {
+  global die_height
   set block [ord::get_db_block]
   set area [scan_area $insts]
-  set height [expr {$area / $region_density / ($x_max - $x_min)}]
+  set height [expr {$area / $density / ($x_max - $x_min)}]
   set y_min [expr {min(max($y_centre - $height / 2, $y_floor), $die_height - $height)}]
   if {$y_min < $y_floor} {
     error "floorplan: region $name needs $height um and does not fit"
@@ -209,8 +214,8 @@ proc port_registers {partition} {
   return $found
 }
 
-set floor $keepout
 set region_x_min [expr {$column - $port_region_width}]
+set floor [expr {$keepout + $port_region_floor}]
 set index 0
 foreach {name orient} $partitions {
   set inst [block_instance $name]
@@ -224,7 +229,8 @@ foreach {name orient} $partitions {
     }
   }
   set cells [concat [port_registers $inst] [instances_under [lindex $noise_generators $index]]]
-  set floor [make_region ports_$index $cells $region_x_min $column [expr {($pins_low + $pins_high) / 2}] $floor]
+  set floor [make_region ports_$index $cells $region_x_min $column [expr {($pins_low + $pins_high) / 2}] $floor \
+    $port_region_density]
   incr index
 }
 
@@ -291,13 +297,13 @@ foreach unit $fifo_units {
   set fifo_cells [concat $fifo_cells [instances_under $unit]]
 }
 set fifo_cells [with_own_logic $fifo_cells]
-make_region fifos $fifo_cells 0 $fifo_region_width \
-  [expr {($keepout + $west_pin_end) / 2}] [expr {$keepout + $macro_halo}]
+make_region fifos $fifo_cells 0 $fifo_region_width [expr {($west_pin_first + $west_pin_end) / 2}] \
+  [expr {$keepout + $macro_halo}] $region_density
 
 set axi_cells {}
 foreach unit $axi_units {
   set axi_cells [concat $axi_cells [instances_under $unit]]
 }
-make_region axi $axi_cells $north_pin_start $column $die_height $floor
+make_region axi $axi_cells $north_pin_start $column $die_height $floor $region_density
 
 write_stage 1_floorplan

@@ -70,7 +70,9 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset [expr {fmod($strap_offset - $core_x + $strap_pitch, $strap_pitch)}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# One column of cuts from the rails to each strap, since full-width stacks
+# closed five Metal2 and Metal4 tracks under every strap of the column.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 
 # CAPTURE SRAM GRID
 # Turned upright, the SRAMs' Metal4 supply bars lie across the TopMetal1

@@ -1,11 +1,9 @@
 # FLOORPLAN
+# Core and die are derived in the specification's floorplan: 127 rows high,
+# and as wide as 53% starting utilization of the first placement needs.
 set site CoreSite
-set core_utilization 53.0          ;# percent, cells with their scan twins plus the SRAMs
-set core_margin {4.8 3.78}         ;# x, y in microns: ten sites, one row
-# The height is fixed so that four partitions, their channels and the top
-# column make a block about 1.5 times as wide as tall. The width follows from
-# the utilization.
-set core_rows 127
+set die_area {0 0 2345.76 487.62}
+set core_area {4.8 3.78 2340.96 483.84} ;# ten sites and one row in from the die edge, 127 rows
 
 # MACROS
 # The SRAMs line the north edge of the core, west to east in this order, with
@@ -61,6 +59,7 @@ set scan_band 30.0                 ;# height of the bands that the stitching wal
 
 # PLACEMENT
 set place_density 0.55
+set place_routability_driven 0
 set place_setup_margin 0.45        ;# ns, the flow margin after placement
 set min_routing_layer Metal2
 set max_routing_layer Metal5

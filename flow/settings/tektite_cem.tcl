@@ -1,24 +1,25 @@
 # FLOORPLAN
-# The die follows from the partition's abstract: four partitions stacked with
-# their channels set the height, and the top column west of them the width.
+# The outline is derived in the specification's floorplan: four partitions
+# with their channels high, the top column and a partition wide.
 set site CoreSite
+set die_area {0 0 3005.76 2010.96}
+set column 660.0                   ;# eleven strap pitches
 set channel 20.16                  ;# between partitions, 48 Metal3 tracks
 set keepout_share 0.25             ;# side of the keep-out over the die height
 set corridor_min 135.0             ;# east of the keep-out, partition 0's wires only
+set corridor_strip 20.0            ;# rows kept beside partition 0's pins
 set partitions {u_partition_0 MX u_partition_1 R0 u_partition_2 MX u_partition_3 R0}
 set macro_halo 10.0                ;# rows kept this far from partitions and SRAMs
 
 # CAPTURE SRAMS
-# Both stand upright in the north-west corner of the column, pins facing
-# east, with a lane for the western one's wires between them. The rest of the
-# column stays open for the wires between the partitions' ports, the FIFOs
-# and the AXI slave. Their places put a VDD strap over each one's VDDARRAY
-# band (the western 73.3 um of the turned SRAM).
+# Both stand upright against the column's west edge, pins facing east, with a
+# lane for the western one's wires between them. Their places put a VDD strap
+# over each one's VDDARRAY band (the western 73.3 um of the turned SRAM).
 set capture_srams {u_capture_probe u_capture_detuning}
 set capture_orient R90
 set capture_x 10.0                 ;# west edge of the western SRAM
 set capture_gap 80.0
-set capture_top_space 20.0         ;# from the die's north edge
+set capture_space 20.0             ;# from the die's north edge
 
 # PINS
 set west_pin_layer Metal3
@@ -48,12 +49,15 @@ set pin_group_gap 5.04
 # its pins. They and its noise generator go in a region beside those pins,
 # the FIFOs in one by the west pins and the AXI slave in one under the north
 # pins.
-# The regions are filled to the placement density. At 0.4 the logic around
-# them was packed to 75 to 94%, which overflowed at global route. The FIFO
-# region ends 110 um short of the port regions, so that the wires to the
-# partitions pass between them.
+# The port regions are filled to 45%, so that they span most of their
+# partition's pins and the vertical wires into them spread out. At 55% and
+# 150 um wide, Metal2 overflowed along their south and north edges. Partition
+# 0's region starts 30 um above the keep-out, so that its wires turn into the
+# corridor below it.
 set region_density 0.55
-set port_region_width 150.0
+set port_region_density 0.45
+set port_region_width 130.0
+set port_region_floor 30.0         ;# above the keep-out
 set noise_generators {u_noise_0 u_noise_1 u_noise_2 u_noise_3}
 set fifo_units {u_drive_fifo u_probe_fifo}
 set fifo_region_width 400.0
@@ -86,7 +90,10 @@ set scan_sync_first_stages {*sync.meta*}
 set scan_band 30.0                 ;# height of the bands that the stitching walks
 
 # PLACEMENT
-set place_density 0.55
+# The placer reads the router's layer reserves and spreads cells where the
+# wires would crowd, and the column is filled to 45%.
+set place_density 0.45
+set place_routability_driven 1
 set place_setup_margin 0.45        ;# ns, the flow margin after placement
 set min_routing_layer Metal2
 set max_routing_layer Metal5
