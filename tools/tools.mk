@@ -22,7 +22,12 @@ EQUIV_BLOCK := EQUIV="$(EQUIV)" $(PYTHON) tools/equiv.py
 # PNR_RUN takes the log file and the Tcl script.
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit -log
 
+# SIMULATION
+# $(call SIM_RUN,TOP) runs module TOP of a file list given next, followed by
+# plusargs. A gate-level run leaves out the cells' specify blocks, which in
+# the kit's models hold only zero delays and timing checks.
+SIM_RUN = $(SIM) --timescale 1ns/1ps --top $(1) -f
+SIM_NETLIST_RUN = $(SIM) -nospecify --timescale 1ns/1ps --top $(1) -f
+
 # PROJECT CHECKS
-# Gate-level runs leave out the cells' specify blocks, which in the kit's
-# models hold only zero delays and timing checks.
 SIM_NETLIST = $(SIM) -nospecify
