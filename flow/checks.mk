@@ -15,7 +15,7 @@ CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_
 scan-shift:
 	mkdir -p $(CHECKS_DIR)/scan_shift
 	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) > $(CHECKS_DIR)/scan_shift/models.f
-	$(PYTHON) scripts/scan_shift.py $(CHECK_FLOW_ARGS) --simulator "$(SIM_NETLIST)" \
+	$(PYTHON) scripts/scan_shift.py $(CHECK_FLOW_ARGS) --simulator "$(call SIM_NETLIST_RUN,scan_shift_tb)" \
 		--models $(CHECKS_DIR)/scan_shift/models.f --out $(CHECKS_DIR)/scan_shift
 
 # Control outputs of the top's RTL after its resets, from unknown state
@@ -23,7 +23,7 @@ reset-xcheck:
 	mkdir -p $(CHECKS_DIR)/reset_xcheck
 	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) tb/xcheck/reset_xcheck_tb.sv \
 		> $(CHECKS_DIR)/reset_xcheck/files.f
-	$(PYTHON) scripts/reset_xcheck.py --simulator "$(SIM)" --files $(CHECKS_DIR)/reset_xcheck/files.f \
+	$(PYTHON) scripts/reset_xcheck.py --simulator "$(call SIM_RUN,reset_xcheck_tb)" --files $(CHECKS_DIR)/reset_xcheck/files.f \
 		--out $(CHECKS_DIR)/reset_xcheck
 
 # Setup at the slow corner and hold at the fast one, in both modes, across

@@ -15,7 +15,8 @@ SUMMARY = re.compile(r"LATENCY slots (\d+) longest (-?\d+)$")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--simulator", required=True, help="simulator command, as the make variable SIM gives it")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command that takes a file list and plusargs (make's SIM_RUN)")
     parser.add_argument("--files", type=Path, required=True, help="file list of the bench and the design")
     parser.add_argument("--out", type=Path, required=True, help="folder for the run's list and log")
     parser.add_argument("--period", default="7.299", help="core clock period in ns")
@@ -25,9 +26,7 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     files = arguments.out / "latency.f"
     files.write_text(arguments.files.read_text() + "tb/latency_monitor.sv\n")
-    command = shlex.split(arguments.simulator) + [
-        "-f", str(files), "--top", "latency_monitor", "--timescale", "1ns/1ps",
-        "+test=workload", f"+period_ns={arguments.period}"]
+    command = shlex.split(arguments.simulator) + [str(files), "+test=workload", f"+period_ns={arguments.period}"]
     log = arguments.out / "latency.log"
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)

@@ -30,7 +30,8 @@ def top_outputs(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--simulator", required=True, help="simulator command, as the make variable SIM gives it")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command that takes a file list and plusargs (make's SIM_RUN)")
     parser.add_argument("--files", type=Path, required=True, help="file list of the design and the harness")
     parser.add_argument("--rtl-top", default="rtl/tektite_cem.sv")
     parser.add_argument("--out", type=Path, default=Path("build/checks/reset_xcheck"))
@@ -43,8 +44,7 @@ def main():
     if not outputs or unclassified:
         sys.exit(f"reset-xcheck: outputs of {arguments.rtl_top} that are neither control nor data: {unclassified}")
 
-    command = shlex.split(arguments.simulator) + ["-f", str(arguments.files), "--top", "reset_xcheck_tb",
-                                                  "--timescale", "1ns/1ps"]
+    command = shlex.split(arguments.simulator) + [str(arguments.files)]
     log = arguments.out / "sim.log"
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)

@@ -147,7 +147,8 @@ def check_results(path, lengths, patterns, chains):
 def main():
     parser = argparse.ArgumentParser()
     add_flow_arguments(parser)
-    parser.add_argument("--simulator", required=True, help="simulator command, as the make variable SIM gives it")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command that takes a file list and plusargs (make's SIM_NETLIST_RUN)")
     parser.add_argument("--models", type=Path, required=True, help="file list of the cell and memory models")
     parser.add_argument("--out", type=Path, default=Path("build/checks/scan_shift"))
     parser.add_argument("--levels", nargs="+", default=LEVELS)
@@ -184,9 +185,11 @@ def main():
             (folder / "patterns.mem").write_text("".join(bits[::-1] + "\n" for bits in patterns))
 
             sources = [str(netlists[level][0])] + ([str(netlists[PARTITION][0])] if level == TOP else [])
-            command = shlex.split(arguments.simulator) + [f"+incdir+{folder}", "-f", str(arguments.models)] \
-                + sources + ["tb/scan/scan_shift_tb.sv", "--top", "scan_shift_tb", "--timescale", "1ns/1ps",
-                             f"+patterns={folder / 'patterns.mem'}", f"+results={folder / 'results.txt'}"]
+            files = folder / "files.f"
+            files.write_text(f"+incdir+{folder}\n" + arguments.models.read_text()
+                             + "".join(f"{source}\n" for source in sources + ["tb/scan/scan_shift_tb.sv"]))
+            command = shlex.split(arguments.simulator) + [
+                str(files), f"+patterns={folder / 'patterns.mem'}", f"+results={folder / 'results.txt'}"]
             results = folder / "results.txt"
             if results.exists():
                 results.unlink()

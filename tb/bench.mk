@@ -39,7 +39,7 @@ bench: $(BENCH_DIR)/files.f
 	@$(BENCH_VERDICT); \
 	for test in $(BENCH_TESTS); do \
 	  start=$$(date +%s%N); \
-	  $(SIM) -f $(BENCH_DIR)/files.f --top tektite_cem_tb --timescale 1ns/1ps \
+	  $(call SIM_RUN,tektite_cem_tb) $(BENCH_DIR)/files.f \
 	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.sim.log 2> $(BENCH_DIR)/$$test.sim.err; \
 	  status=$$?; \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
@@ -71,5 +71,5 @@ bench-verilator: $(BENCH_DIR)/verilator/Vtektite_cem_tb
 
 # Drive-to-probe latency of the workload, from inside the design
 latency: $(BENCH_DIR)/files.f
-	$(PYTHON) scripts/latency.py --simulator "$(SIM)" --files $(BENCH_DIR)/files.f \
+	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/files.f \
 	  --out $(BENCH_DIR)/latency --period $(BENCH_PERIOD_NS)
