@@ -1,4 +1,4 @@
-# Tool commands of the team flow; the rest of the Makefile names only these variables.
+# COMMANDS
 SYNTH    ?= gatesyn
 PNR      ?= laypnr
 SIM      ?= poppy sim
@@ -28,6 +28,3 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit -log
 # the kit's models hold only zero delays and timing checks.
 SIM_RUN = $(SIM) --timescale 1ns/1ps --top $(1) -f
 SIM_NETLIST_RUN = $(SIM) -nospecify --timescale 1ns/1ps --top $(1) -f
-
-# PROJECT CHECKS
-SIM_NETLIST = $(SIM) -nospecify
