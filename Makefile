@@ -1,4 +1,3 @@
-# Tektite-CEM build: model, cases, bench, synthesis, layout and sign-off.
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build

@@ -1,6 +1,4 @@
 # PROJECT CHECKS
-# What the sign-off command does not measure. Each check reads the layout as
-# far as it has been built, and fails where it needs a stage that is missing.
 CHECKS_DIR := $(BUILD)/checks
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

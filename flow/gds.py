@@ -1,5 +1,3 @@
-"""Stream a routed DEF to GDS and merge the layouts of its cells and macros."""
-
 import argparse
 import os
 import sys
@@ -29,7 +27,7 @@ def read_logged(layout, path, options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")

@@ -1,8 +1,4 @@
 # LAYOUT
-# Each stage reads the previous stage's database and writes NAME.odb, NAME.def
-# and NAME.log in its level's folder. A stage reruns only when the content of
-# one of its inputs changes: NAME.sum holds their checksums and is rewritten
-# only then.
 LAYOUT_DIR := $(BUILD)/layout
 PARTITION := cem_partition
 TOP := tektite_cem
@@ -54,6 +50,8 @@ run_layout = $(call layout_env,$(1)) $(if $(3),FROM_STAGE=$(3)) $(5) \
 	$(PNR_RUN) $(4) $(2) > /dev/null \
 	|| (tail -n 20 $(4); exit 1)
 
+# A stage reruns only when the content of an input changes, because its
+# NAME.sum of checksums is rewritten only then. Touching an input reruns nothing.
 define checksum
 	@mkdir -p $(@D)
 	@sha1sum $(filter-out FORCE,$^) > $@.new

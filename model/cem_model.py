@@ -1,8 +1,3 @@
-"""Bit-exact frame-level model of the cavity emulator.
-
-Use: Emulator(width), then write(), read() and send_drive() between frames and step_frame() per frame.
-"""
-
 import math
 
 FRAME_CYCLES = 256

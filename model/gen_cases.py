@@ -1,5 +1,3 @@
-"""Writes the bench cases, each from the reference model, into one folder per case."""
-
 import argparse
 import math
 import random
@@ -431,7 +429,7 @@ def generate(out, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, required=True, help="folder of the case folders")
     parser.add_argument("--width", type=int, default=None, help="MULT_WIDTH, by default the RTL package's")
     arguments = parser.parse_args()

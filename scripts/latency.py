@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Runs the workload with the latency monitor and checks the drive-to-probe latency."""
-
 import argparse
 import re
 import shlex
@@ -14,7 +12,7 @@ SUMMARY = re.compile(r"LATENCY slots (\d+) longest (-?\d+)$")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True,
                         help="simulator command that takes a file list and plusargs (make's SIM_RUN)")
     parser.add_argument("--files", type=Path, required=True, help="file list of the bench and the design")
