@@ -105,46 +105,47 @@ set_false_path -hold -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
 # Only the FIFO pointers, the FIFO flush flags and the FIFO words cross
 # between core_clk and conv_clk. Each crossing is bounded to 5 ns, below the
 # shorter period, so the bits of a Gray pointer reach their synchronizer
-# within one cycle of either clock. Hold is not checked across the clocks.
+# within one cycle of either clock. Hold is not checked on these paths,
+# because the two clocks are asynchronous and no pair of their edges is fixed.
 
-# Drive FIFO write pointer, conv_clk to core_clk.
+# Drive FIFO write pointer, conv_clk to core_clk
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.wr_gray*] -to [get_cells u_drive_fifo.u_wr_gray_sync.meta*]
-# Drive FIFO write pointer: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.wr_gray*] -to [get_cells u_drive_fifo.u_wr_gray_sync.meta*]
-# Drive FIFO read pointer, core_clk to conv_clk.
+# Drive FIFO read pointer, core_clk to conv_clk
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.rd_gray*] -to [get_cells u_drive_fifo.u_rd_gray_sync.meta*]
-# Drive FIFO read pointer: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.rd_gray*] -to [get_cells u_drive_fifo.u_rd_gray_sync.meta*]
-# Drive FIFO flush flags, each side to the other.
+# Drive FIFO write side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_wr_flush.flush*] -to [get_cells u_drive_fifo.u_rd_flush.u_peer_sync.meta*]
-# Drive FIFO flush flag: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.u_wr_flush.flush*] -to [get_cells u_drive_fifo.u_rd_flush.u_peer_sync.meta*]
-# Drive FIFO flush flag of the read side.
+# Drive FIFO read side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_rd_flush.flush*] -to [get_cells u_drive_fifo.u_wr_flush.u_peer_sync.meta*]
-# Drive FIFO flush flag: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.u_rd_flush.flush*] -to [get_cells u_drive_fifo.u_wr_flush.u_peer_sync.meta*]
 # Drive FIFO words, read only after the synchronized write pointer shows them.
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.memory*] -to [get_cells u_drive_fifo.rd_data*]
-# Drive FIFO words: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.memory*] -to [get_cells u_drive_fifo.rd_data*]
 
-# Probe FIFO write pointer, core_clk to conv_clk.
+# Probe FIFO write pointer, core_clk to conv_clk
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.wr_gray*] -to [get_cells u_probe_fifo.u_wr_gray_sync.meta*]
-# Probe FIFO write pointer: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.wr_gray*] -to [get_cells u_probe_fifo.u_wr_gray_sync.meta*]
-# Probe FIFO read pointer, conv_clk to core_clk.
+# Probe FIFO read pointer, conv_clk to core_clk
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.rd_gray*] -to [get_cells u_probe_fifo.u_rd_gray_sync.meta*]
-# Probe FIFO read pointer: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.rd_gray*] -to [get_cells u_probe_fifo.u_rd_gray_sync.meta*]
-# Probe FIFO flush flag of the write side.
+# Probe FIFO write side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_wr_flush.flush*] -to [get_cells u_probe_fifo.u_rd_flush.u_peer_sync.meta*]
-# Probe FIFO flush flag: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.u_wr_flush.flush*] -to [get_cells u_probe_fifo.u_rd_flush.u_peer_sync.meta*]
-# Probe FIFO flush flag of the read side.
+# Probe FIFO read side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_rd_flush.flush*] -to [get_cells u_probe_fifo.u_wr_flush.u_peer_sync.meta*]
-# Probe FIFO flush flag: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.u_rd_flush.flush*] -to [get_cells u_probe_fifo.u_wr_flush.u_peer_sync.meta*]
 # Probe FIFO words, read only after the synchronized write pointer shows them.
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.memory*] -to [get_cells u_probe_fifo.rd_data*]
-# Probe FIFO words: hold across asynchronous clocks.
+# Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.memory*] -to [get_cells u_probe_fifo.rd_data*]
