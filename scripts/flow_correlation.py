@@ -7,12 +7,13 @@ from pathlib import Path
 
 from layout_levels import LEVELS, ROUTED_STAGES, CheckFailed, Flow, add_flow_arguments, liberty_units
 
-# Targets from the requirements' flow correlation
+# TARGETS
 LAYER_TOLERANCE = 0.10
 DELAY_TOLERANCE = 0.10
 MIN_DELAY_LENGTH_UM = 100.0
 
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+FIT_LAYERS = ["Metal1"] + SIGNAL_LAYERS
 MIN_FIT_LENGTH_UM = 20.0           # shorter nets are mostly pin access and vias
 MIN_LAYER_SHARE = 0.02             # of the fitted wire, for a layer to be judged
 SPEF_UNITS = {"OHM": 1.0, "KOHM": 1e3, "FF": 1.0, "PF": 1e3, "NF": 1e6}
@@ -54,10 +55,13 @@ def read_spef(path):
             if not words:
                 continue
             key = words[0]
-            if key == "*R_UNIT":
-                ohm = float(words[1]) * SPEF_UNITS[words[2].upper()]
-            elif key == "*C_UNIT":
-                femtofarad = float(words[1]) * SPEF_UNITS[words[2].upper()]
+            if key in ("*R_UNIT", "*C_UNIT"):
+                if len(words) != 3 or words[2].upper() not in SPEF_UNITS:
+                    raise CheckFailed(f"{path}: unparsed line '{line.strip()}'")
+                if key == "*R_UNIT":
+                    ohm = float(words[1]) * SPEF_UNITS[words[2].upper()]
+                else:
+                    femtofarad = float(words[1]) * SPEF_UNITS[words[2].upper()]
             elif section == "map" and key.startswith("*") and key[1:].isdigit():
                 names[key] = words[1]
             elif key == "*NAME_MAP":
@@ -70,33 +74,47 @@ def read_spef(path):
                 section = "res"
             elif key in ("*CONN", "*CAP", "*END", "*PORTS"):
                 section = None
-            elif section == "res" and net is not None and len(words) == 4:
+            elif section == "res" and net is not None:
+                if len(words) != 4:
+                    raise CheckFailed(f"{path}: unparsed line '{line.strip()}'")
                 nets[net][0] += float(words[3]) * ohm
     if not nets:
         raise CheckFailed(f"{path} holds no nets")
     return nets
 
 
-def read_wires(path, layers):
+def read_wires(path):
+    # Length by layer and via count of each routed net, with a column for
+    # every layer of the report
     wires = {}
     header = None
+    layers = []
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if len(words) >= 3 and words[1] == "net":
+        if not words:
+            continue
+        if header is None:
+            if len(words) < 3 or words[1] != "net":
+                raise CheckFailed(f"{path}: unparsed line '{line}' before the column names")
             header = words[1:]
+            layers = [name[:-len("_wl")] for name in header if name.endswith("_wl") and name != "total_wl"]
+            missing = [name for name in ["net", "total_wl", "#vias"] + [f"{layer}_wl" for layer in FIT_LAYERS]
+                       if name not in header]
+            if missing:
+                raise CheckFailed(f"{path} has no column {', '.join(missing)}")
             continue
-        if header is None or len(words) != len(header) + 1:
-            continue
+        if len(words) != len(header) + 1:
+            raise CheckFailed(f"{path}: unparsed line '{line}'")
         row = dict(zip(header, words[1:]))
         try:
             wires[row["net"].replace("\\", "")] = {
                 "length": float(row["total_wl"]), "vias": float(row["#vias"]),
-                "layers": [float(row.get(f"{layer}_wl", 0.0)) for layer in layers]}
-        except (KeyError, ValueError):
+                "layers": {layer: float(row[f"{layer}_wl"]) for layer in layers}}
+        except ValueError:
             raise CheckFailed(f"{path}: unparsed line '{line}'")
     if not wires:
         raise CheckFailed(f"{path} holds no routed nets")
-    return wires
+    return wires, layers
 
 
 def least_squares(rows, targets):
@@ -125,23 +143,33 @@ def layer_fit(wires, extracted, clock_nets, layers):
             and name not in clock_nets and name in extracted]
     if len(nets) < 100:
         raise CheckFailed(f"only {len(nets)} routed signal nets of {MIN_FIT_LENGTH_UM} um or more to fit")
-    totals = [sum(wires[name]["layers"][index] for name in nets) for index in range(len(layers))]
-    share = [total / sum(totals) for total in totals]
-    fitted = [index for index in range(len(layers)) if share[index] >= MIN_LAYER_SHARE]
+    totals = {layer: sum(wires[name]["layers"][layer] for name in nets) for layer in layers}
+    share = {layer: total / sum(totals.values()) for layer, total in totals.items()}
+
+    # Wire outside the fitted layers would be charged to them, and a signal
+    # layer without any wire leaves its estimate unchecked.
+    stray = [layer for layer in layers if layer not in FIT_LAYERS and totals[layer] > 0]
+    if stray:
+        raise CheckFailed("signal nets have wire on " + ", ".join(f"{layer} ({totals[layer]:.1f} um)" for layer in stray)
+                          + f", outside {FIT_LAYERS[0]} to {FIT_LAYERS[-1]}")
+    empty = [layer for layer in SIGNAL_LAYERS if totals[layer] == 0]
+    if empty:
+        raise CheckFailed(f"no signal wire on {', '.join(empty)} in the routed wire report")
+
+    fitted = [layer for layer in FIT_LAYERS if share[layer] >= MIN_LAYER_SHARE]
     rows = []
     resistances = []
     capacitances = []
     for name in nets:
         wire = wires[name]
         weight = 1.0 / wire["length"]
-        lengths = [wire["layers"][index] for index in fitted]
-        rows.append([length * weight for length in lengths] + [wire["vias"] * weight])
+        rows.append([wire["layers"][layer] * weight for layer in fitted] + [wire["vias"] * weight])
         resistances.append(extracted[name][0] * weight)
         capacitances.append(extracted[name][1] * weight)
     resistance = least_squares(rows, resistances)
     capacitance = least_squares([row[:-1] for row in rows], capacitances)
-    fit = {layers[index]: (resistance[position], capacitance[position]) for position, index in enumerate(fitted)}
-    return fit, resistance[-1], len(nets), {layers[index]: share[index] for index in range(len(layers))}
+    fit = {layer: (resistance[position], capacitance[position]) for position, layer in enumerate(fitted)}
+    return fit, resistance[-1], len(nets), share
 
 
 def delay_ratios(folder, wires, clock_nets, annotated):
@@ -204,8 +232,7 @@ def correlate(flow, level, arguments):
     missing = [name for name in outputs if not (folder / name).is_file()]
     if missing:
         raise CheckFailed(f"the {level} session wrote no {', '.join(missing)} in {folder}")
-    layers = ["Metal1"] + SIGNAL_LAYERS
-    wires = read_wires(folder / "wires.txt", layers)
+    wires, layers = read_wires(folder / "wires.txt")
     clock_nets = set((folder / "clock_nets.txt").read_text().split())
     extracted = read_spef(folder / "extracted.spef")
     fit, via, count, shares = layer_fit(wires, extracted, clock_nets, layers)
@@ -216,7 +243,7 @@ def correlate(flow, level, arguments):
           f"{'C est':>8s} {'C ext':>8s} {'dev':>7s}   (ohm/um, fF/um)")
     for layer in SIGNAL_LAYERS:
         if layer not in fit:
-            print(f"  {layer:7s} {shares[layer]:6.1%}  too little wire to judge")
+            print(f"  {layer:7s} {shares[layer]:6.2%}  left out, below {MIN_LAYER_SHARE:.0%} of the wire")
             continue
         values = []
         for index, quantity in enumerate(("R", "C")):
@@ -227,9 +254,8 @@ def correlate(flow, level, arguments):
                               f"against {fit[layer][index]:.4g} extracted ({deviation:+.1%})")
         print(f"  {layer:7s} {shares[layer]:6.1%} " + " ".join(
             f"{before:8.4f} {after:8.4f} {deviation:+7.1%}" for before, after, deviation in values))
-    if "Metal1" in fit:
-        print(f"  Metal1 carries {shares['Metal1']:.1%} of the wire and is fitted but not judged, "
-              f"since signals are routed on Metal2 to Metal5")
+    note = "fitted" if "Metal1" in fit else f"left out, below {MIN_LAYER_SHARE:.0%} of the wire"
+    print(f"  {'Metal1':7s} {shares['Metal1']:6.2%}  {note}, not judged since signals are routed on Metal2 to Metal5")
     before = f", {statistics.mean(signal_vias):.2f} before routing" if signal_vias else ""
     print(f"  via resistance {via:.2f} ohm fitted{before} (not judged)")
 
