@@ -8,9 +8,9 @@ import tkinter
 from pathlib import Path
 
 # TARGETS
-# From the requirements and the specification's Floorplan and Modes sections.
 START_UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 1.0
+OUTLINE_TOLERANCE_UM = 0.005
 MAX_CHANNEL_UM = 40.0
 KEEPOUT_SHARE = 0.25
 MIN_CORRIDOR_UM = 135.0
@@ -43,18 +43,26 @@ class Report:
 def read_lef(paths):
     macros = {}
     layers = []
+    sites = {}
     for path in paths:
         name = None
         pin = None
+        site = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
-            if words[0] == "LAYER" and name is None and len(words) == 2:
+            if words[0] == "SITE" and name is None and len(words) == 2:
+                site = words[1]
+            elif site and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+            elif site and words[0] == "END" and words[1:] == [site]:
+                site = None
+            elif words[0] == "LAYER" and name is None and len(words) == 2:
                 layer = words[1]
             elif words[0] == "TYPE" and words[1] == "ROUTING" and name is None:
                 layers.append(layer)
-            elif words[0] == "MACRO":
+            elif words[0] == "MACRO" and len(words) == 2:
                 name = words[1]
                 macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
             elif name and words[0] == "CLASS" and pin is None:
@@ -70,7 +78,7 @@ def read_lef(paths):
                 pin = None
             elif name and words[0] == "END" and words[1:] == [name]:
                 name = None
-    return macros, layers
+    return macros, layers, sites
 
 
 # DEF
@@ -90,7 +98,7 @@ def read_def(path, macros):
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, _, count, _, step, _ = match.groups()
         x, y = int(x) / dbu, int(y) / dbu
-        design["rows"].append((x, y, x + int(count) * int(step) / dbu, y))
+        design["rows"].append((x, y, x + int(count) * int(step) / dbu, y, site))
     sections = def_sections(text)
     for entry in sections.get("COMPONENTS", []):
         name, master = entry.split()[1:3]
@@ -333,22 +341,109 @@ def signal_pins(design):
     return [name for name in design["pins"] if name not in ("VDD", "VSS")]
 
 
-def check_partition(report, args, macros, layers):
+def pinned_outline(report, level, interp):
+    # Die and core boxes of the settings, None where the floorplan still
+    # derives the outline from the cell area, or False where they can't be read
+    names = ["die_area", "core_area"]
+    given = [name for name in names if interp.eval(f"info exists {name}") == "1"]
+    if not given:
+        return None
+    boxes = []
+    for name in names:
+        if name not in given:
+            report.check(level, "pinned outline", False, f"{' and '.join(given)} set without {name}")
+            return False
+        try:
+            box = [float(value) for value in setting_list(interp, name)]
+        except ValueError:
+            box = []
+        if len(box) != 4 or box[2] <= box[0] or box[3] <= box[1]:
+            report.check(level, "pinned outline", False,
+                         f"{name} must be four numbers x1 y1 x2 y2 in um, not '{setting(interp, name)}'")
+            return False
+        boxes.append(tuple(box))
+    return boxes
+
+
+def row_area(design, sites, blocked):
+    # Area of the rows outside the blocked boxes, which a row loses over its
+    # whole height where it overlaps one
+    total = 0.0
+    for x1, y, x2, _, site in design["rows"]:
+        if site not in sites:
+            raise KeyError(f"site {site} of the rows is in no LEF")
+        height = sites[site][1]
+        cuts = sorted((max(box[0], x1), min(box[2], x2)) for box in blocked
+                      if box[1] < y + height and y < box[3] and box[0] < x2 and x1 < box[2])
+        free = x2 - x1
+        reach = x1
+        for start, end in cuts:
+            free -= max(0.0, end - max(start, reach))
+            reach = max(reach, end)
+        total += free * height
+    return total
+
+
+def check_partition(report, args, macros, layers, sites):
     level = "cem_partition"
     folder = Path(args.build) / "layout" / level
     interp = read_settings(Path(args.settings) / f"{level}.tcl")
 
+    # The starting utilization counts every flop as its scan twin, as the
+    # floorplan does, so it is read after the swap.
     start = read_def(folder / "2_scan_swap.def", macros)
-    core = core_box(start)
-    used = sum(area(component["box"]) if component["box"] else
-               macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
-               for component in start["components"].values())
-    utilization = 100.0 * used / area(core)
+    if not start["rows"]:
+        report.check(level, "starting utilization", False, "the floorplan has no rows")
+        return interp
+    rows = core_box(start)
+    pinned = pinned_outline(report, level, interp)
+    if pinned:
+        die, core = pinned
+        drawn = start["die"]
+        site_width, row_height = sites.get(start["rows"][0][4], (0.0, 0.0))
+        report.check(level, "pinned outline",
+                     all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(drawn, die))
+                     and covers(core, rows) and rows[0] - core[0] < site_width and core[2] - rows[2] < site_width
+                     and rows[1] - core[1] < row_height and core[3] - rows[3] < row_height,
+                     f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um and core {core[2] - core[0]:.2f} x "
+                     f"{core[3] - core[1]:.2f} um pinned; the floorplan has die {drawn[2] - drawn[0]:.2f} x "
+                     f"{drawn[3] - drawn[1]:.2f} um and rows over {rows[2] - rows[0]:.2f} x {rows[3] - rows[1]:.2f} um")
+    else:
+        core = rows
+    if pinned is None:
+        print(f"NOTE {level} outline: the settings pin no die_area and core_area, so the core of the floorplan's rows "
+              f"is measured")
+        report.check(level, "utilization setting",
+                     interp.eval("info exists core_utilization") == "1"
+                     and float(setting(interp, "core_utilization")) == START_UTILIZATION_PCT,
+                     "core_utilization " + (setting(interp, "core_utilization")
+                                            if interp.eval("info exists core_utilization") == "1" else "not set"))
+
+    blocks = [component for component in start["components"].values()
+              if macros[component["master"]]["class"] == "BLOCK"]
+    cells = [component for component in start["components"].values()
+             if macros[component["master"]]["class"] != "BLOCK"]
+    cell_area = sum(macros[cell["master"]]["size"][0] * macros[cell["master"]]["size"][1] for cell in cells)
+    block_area = sum(area(block["box"]) if block["box"] else
+                     macros[block["master"]]["size"][0] * macros[block["master"]]["size"][1] for block in blocks)
+    utilization = 100.0 * (cell_area + block_area) / area(core)
+
+    halo_x, halo_y = (float(value) for value in setting_list(interp, "sram_halo"))
+    unplaced = [block for block in blocks if block["box"] is None]
+    try:
+        free = row_area(start, sites, [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+                                       for box in (block["box"] for block in blocks if block["box"])])
+    except KeyError as error:
+        report.check(level, "starting utilization", False, str(error))
+        return interp
+    if unplaced or free <= 0:
+        report.check(level, "starting utilization", False,
+                     f"{len(unplaced)} SRAMs unplaced and {free:.0f} um2 of rows clear of the SRAMs")
+        return interp
     report.check(level, "starting utilization", abs(utilization - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                  f"{utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
-                 f"target {START_UTILIZATION_PCT}%")
-    report.check(level, "utilization setting", float(setting(interp, "core_utilization")) == START_UTILIZATION_PCT,
-                 f"core_utilization {setting(interp, 'core_utilization')}")
+                 f"target {START_UTILIZATION_PCT}%; standard cells fill {100.0 * cell_area / free:.2f}% of the "
+                 f"{free:.0f} um2 of rows clear of the SRAMs and their halos")
 
     design = read_def(folder / f"{args.stage}.def", macros)
     check_placed(report, level, design)
@@ -465,7 +560,7 @@ def check_top(report, args, macros, layers, partition_settings):
 
 
 def interface_edges(path):
-    # Edge of each top port, from the interface specification's Top ports table
+    # Edge of each top port, from the Top ports table of the interface document
     text = Path(path).read_text()
     table = text.split("Top ports", 1)[1].split("\nStreams", 1)[0]
     edges = {}
@@ -488,11 +583,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     args = parser.parse_args()
 
-    macros, layers = read_lef(args.lef)
+    macros, layers, sites = read_lef(args.lef)
     report = Report()
     partition_settings = read_settings(Path(args.settings) / "cem_partition.tcl")
     if "cem_partition" in args.levels:
-        check_partition(report, args, macros, layers)
+        check_partition(report, args, macros, layers, sites)
     if "tektite_cem" in args.levels:
         check_top(report, args, macros, layers, partition_settings)
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed")
