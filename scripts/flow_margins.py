@@ -9,8 +9,9 @@ from pathlib import Path
 
 from layout_levels import LEVELS, Layout
 
-# Slow-corner setup WNS that each stage must keep, in ns, from the
-# requirements' flow margins. Routed, no slack of any kind may be negative.
+# TARGETS
+# Slow-corner setup WNS in ns after each stage. Once routed, no slack of any
+# kind may be negative.
 TARGETS = [
     ("synthesis", 0.7),
     ("placement", 0.45),
