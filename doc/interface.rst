@@ -201,6 +201,10 @@ Resets
 A reset held for at least 16 cycles of its own clock (``axi_clk_out`` for
 ``axi_rst_n``) is released 2 cycles after its port rises. A shorter reset has
 the same effect, since the block stretches it, but its release comes later.
+After a core reset, frame cycle 0 of the first frame begins at the second
+rising edge of ``core_clk`` after ``core_rst_n`` rises, and a frame begins
+every 256 cycles from there. ``STATUS`` shows this phase, because running
+rises in frame cycle 0 of a run frame.
 Each reset is released through its own synchronizer. The first transfer that
 a port accepts after a release is handled normally, even in its first cycle:
 the drive port drops words on the first two rising edges of ``conv_clk``
@@ -216,6 +220,12 @@ valid) and a read are presented in the same cycle, the write is taken first
 and the read after the write's response, so a read of the register just
 written returns the new value. ``AWVALID`` and ``WVALID`` may come in either
 order; the write is taken when both are valid.
+
+A read acts in the core cycle that begins at the first rising edge of
+``core_clk`` after the ``axi_clk_out`` edge on which ``ARVALID`` and
+``ARREADY`` are both high, and it returns the registers as they stand in that
+cycle. Since ``axi_clk_out`` rises with every other edge of ``core_clk``,
+reads act only in alternate core cycles.
 
 Register map
 ------------

@@ -40,6 +40,13 @@ module tektite_cem_tb;
     end
   end
 
+  // CORE EDGES
+  // Rising core clock edges so far, and their number when core_rst_n last rose
+  int core_edges = 0;
+  int core_release_edges = 0;
+  always @(posedge core_clk)
+    core_edges++;
+
   // The converter clock starts off the core clock's edges; it is asynchronous to it.
   initial begin
     realtime high;
@@ -157,12 +164,16 @@ module tektite_cem_tb;
 
   localparam int AXI_TIMEOUT = 4000;
   realtime axi_point = -1.0;
+  int axi_parity = 0;         // core_edges modulo 2 at a rising edge of axi_clk_out
   bit ready_stalls = 1'b0;
+  int read_present_edge = 0;
+  int read_handshake_edge = 0;
 
   typedef struct {
     bit write;
     logic [15:0] address;
     logic [31:0] data;
+    int present_edge;         // AXI edge after which the request is presented, 0 for at once
   } axi_request_t;
 
   axi_request_t axi_requests [$];
@@ -170,6 +181,8 @@ module tektite_cem_tb;
   int axi_served = 0;
   logic [31:0] axi_reply_data [int];
   logic [1:0] axi_reply_response [int];
+  int axi_reply_present [int];
+  int axi_reply_handshake [int];
 
   // AXI PROTOCOL STATE
   bit axi_checks_on = 1'b0;
@@ -271,6 +284,7 @@ module tektite_cem_tb;
   bit phase_halt = 1'b0;
   bit phase_noise = 1'b0;
   int phase_first = 0;
+  int phase_start_edge = -1;   // first core edge of the phase's first run frame, when known
 
   // PROCEDURES
   // The procedures are kept in a class because Verilator compiles class
@@ -306,6 +320,7 @@ module tektite_cem_tb;
       @(posedge axi_clk_out);
       #(core_period / 4.0);
       axi_point = $realtime;
+      axi_parity = core_edges % 2;
     endtask
 
     static task axi_align();
@@ -378,11 +393,13 @@ module tektite_cem_tb;
       repeat (delay) axi_cycle();
       s_axi_araddr = address;
       s_axi_arvalid = 1'b1;
+      read_present_edge = core_edges;
       cycles = 0;
       do begin
         axi_cycle();
         cycles++;
       end while (pre_arready !== 1'b1 && cycles < AXI_TIMEOUT);
+      read_handshake_edge = core_edges;
       if (cycles >= AXI_TIMEOUT)
         fail($sformatf("read address %h never accepted", address));
       s_axi_arvalid = 1'b0;
@@ -413,8 +430,10 @@ module tektite_cem_tb;
 
     // AXI ACCESSES
     // Accesses are served one at a time, in order, by the AXI server process.
-    static task axi_access(bit write, logic [15:0] address, logic [31:0] data,
-                           output logic [31:0] read_data, output logic [1:0] response);
+    // A read returns the edges on which it was presented and accepted.
+    static task axi_access_at(bit write, logic [15:0] address, logic [31:0] data, int present_edge,
+                              output logic [31:0] read_data, output logic [1:0] response,
+                              output int presented, output int handshake);
       axi_request_t request;
       int ticket;
       ticket = axi_issued;
@@ -422,12 +441,24 @@ module tektite_cem_tb;
       request.write = write;
       request.address = address;
       request.data = data;
+      request.present_edge = present_edge;
       axi_requests.push_back(request);
       wait (axi_served > ticket);
       read_data = axi_reply_data[ticket];
       response = axi_reply_response[ticket];
+      presented = axi_reply_present[ticket];
+      handshake = axi_reply_handshake[ticket];
       axi_reply_data.delete(ticket);
       axi_reply_response.delete(ticket);
+      axi_reply_present.delete(ticket);
+      axi_reply_handshake.delete(ticket);
+    endtask
+
+    static task axi_access(bit write, logic [15:0] address, logic [31:0] data,
+                           output logic [31:0] read_data, output logic [1:0] response);
+      int presented;
+      int handshake;
+      axi_access_at(write, address, data, 0, read_data, response, presented, handshake);
     endtask
 
     static task axi_write(logic [15:0] address, logic [31:0] data, output logic [1:0] response);
@@ -437,6 +468,43 @@ module tektite_cem_tb;
 
     static task axi_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
       axi_access(1'b0, address, 32'd0, data, response);
+    endtask
+
+    // First AXI edge at or after a core edge
+    static function int axi_edge_from(int edge_index);
+      return edge_index % 2 == axi_parity ? edge_index : edge_index + 1;
+    endfunction
+
+    // A read that acts in the core cycle starting at a given edge, the one
+    // after its handshake edge. The slave's ARREADY delay is first measured
+    // on an idle read of ID, and a read that misses its cycle fails the run.
+    static task read_in_cycle(logic [15:0] address, int acting_edge,
+                              output logic [31:0] data, output logic [1:0] response);
+      int presented;
+      int handshake;
+      int lag;
+      int present_edge;
+
+      axi_access_at(1'b0, ID_ADDRESS, 32'd0, axi_edge_from(core_edges + 8), data, response, presented, handshake);
+      if (response !== OKAY || data !== ID_VALUE)
+        fail($sformatf("read of ID: response %b data %h", response, data));
+      lag = handshake - presented;
+      present_edge = acting_edge - 1 - lag;
+      data = 32'hxxxx_xxxx;
+      response = 2'bxx;
+      if (acting_edge % 2 == axi_parity) begin
+        fail($sformatf("no read can act in the cycle starting at core edge %0d, which is an AXI edge", acting_edge));
+        return;
+      end
+      if (present_edge < core_edges + 4) begin
+        fail($sformatf("the read meant for core edge %0d is due before edge %0d, now %0d",
+                       acting_edge, present_edge, core_edges));
+        return;
+      end
+      axi_access_at(1'b0, address, 32'd0, present_edge, data, response, presented, handshake);
+      if (handshake + 1 != acting_edge)
+        fail($sformatf("read of %h meant to act at core edge %0d acted at edge %0d",
+                       address, acting_edge, handshake + 1));
     endtask
 
     static task write_ok(logic [15:0] address, logic [31:0] data);
@@ -830,6 +898,39 @@ module tektite_cem_tb;
         fail($sformatf("probe word of cavity %0d, frame %0d never came", cavity, frame));
     endtask
 
+    // FRAME SCHEDULE
+    // Frame cycle 0 of the first frame after a core reset begins at the
+    // second rising core clock edge after the release.
+    static function int frame_cycle_at(int edge_index);
+      int offset;
+      offset = (edge_index - core_release_edges - 2) % 256;
+      return offset < 0 ? offset + 256 : offset;
+    endfunction
+
+    static function int next_frame_edge(int edge_index);
+      return edge_index + 256 - frame_cycle_at(edge_index);
+    endfunction
+
+    static task wait_frame_cycle(int first, int last);
+      axi_align();
+      while (frame_cycle_at(core_edges) < first || frame_cycle_at(core_edges) > last)
+        axi_cycle();
+    endtask
+
+    // STATUS running is 0 in the cycle before the first run frame and 1 in
+    // its first cycle. The AXI clock's phase decides which of the two a read
+    // can act in.
+    static task check_run_start(int start_edge);
+      logic [31:0] status;
+      logic [1:0] response;
+      int acting_edge;
+      acting_edge = start_edge % 2 == axi_parity ? start_edge - 1 : start_edge;
+      read_in_cycle(STATUS_ADDRESS, acting_edge, status, response);
+      if (response !== OKAY || status[STATUS_RUNNING] !== (acting_edge == start_edge))
+        fail($sformatf("STATUS read %0d cycles from the first run frame's start: response %b, running %b",
+                       acting_edge - start_edge, response, status[STATUS_RUNNING]));
+    endtask
+
     // PHASES
     static task clear_states();
       write_ok(CONTROL_ADDRESS, CONTROL_CLEAR);
@@ -857,6 +958,7 @@ module tektite_cem_tb;
     // With halt set the run has no frame limit and a write in its last frame stops it.
     static task begin_phase(int frames, bit halt, bit noise, bit clear = 1'b0);
       logic [31:0] control;
+      int start_edge;
       phase_first = frame_count + 1;
       phase_halt = halt;
       phase_noise = noise;
@@ -870,9 +972,20 @@ module tektite_cem_tb;
       send_first_frame(phase_first);
       write_ok(FRAME_LIMIT_ADDRESS, halt ? 32'd0 : 32'(frames));
       control = CONTROL_RUN | (noise ? CONTROL_NOISE : 32'd0) | (clear ? CONTROL_CLEAR : 32'd0);
-      write_ok(CONTROL_ADDRESS, control);
-      if (clear)
+      phase_start_edge = -1;
+      if (clear) begin
+        write_ok(CONTROL_ADDRESS, control);
         check_clear_frame();
+      end else begin
+        // RUN written early in a frame, so that the next frame is the first run frame
+        wait_frame_cycle(8, 150);
+        start_edge = next_frame_edge(core_edges);
+        write_ok(CONTROL_ADDRESS, control);
+        if (core_edges > start_edge - 16)
+          fail($sformatf("the RUN write ended in frame cycle %0d", frame_cycle_at(core_edges)));
+        phase_start_edge = start_edge;
+        check_run_start(start_edge);
+      end
 
       wait_word(0, phase_first);
       read_check(STATUS_ADDRESS, 32'h1, 32'h7);
@@ -1168,6 +1281,7 @@ module tektite_cem_tb;
       conv_rst_n = 1'b1;
       core_rst_n = 1'b1;
       axi_rst_n = 1'b1;
+      core_release_edges = core_edges;
       repeat (12) @(posedge core_clk);
       model_core_reset();
       probe_checks_on = 1'b1;
@@ -1241,6 +1355,7 @@ module tektite_cem_tb;
       wait_drive_idle();
       @(negedge core_clk);
       core_rst_n = 1'b1;
+      core_release_edges = core_edges;
       stream_open = 1'b0;
       model_core_reset();
     endtask
@@ -1782,6 +1897,7 @@ module tektite_cem_tb;
       model_advance(capture_cavity, phase_first + 7);
       key = frame_key(phase_first + 7, capture_cavity);
       read_check(partition_address(1, detuning_word(2)), {{8{model_detuning[key][23]}}, model_detuning[key]});
+
       end_phase();
 
       // The full buffers against the probe stream and the model's detuning
@@ -1858,6 +1974,13 @@ module tektite_cem_tb;
       wait (axi_requests.size() > 0);
       request = axi_requests.pop_front();
       data = 32'd0;
+      if (request.present_edge > 0) begin
+        bench::axi_align();
+        while (core_edges < request.present_edge)
+          bench::axi_cycle();
+      end
+      read_present_edge = -1;
+      read_handshake_edge = -1;
       if (request.write) begin
         fork
           bench::send_write_address(request.address, 0);
@@ -1872,6 +1995,8 @@ module tektite_cem_tb;
       end
       axi_reply_data[axi_served] = data;
       axi_reply_response[axi_served] = response;
+      axi_reply_present[axi_served] = read_present_edge;
+      axi_reply_handshake[axi_served] = read_handshake_edge;
       axi_served++;
     end
   end
