@@ -351,9 +351,10 @@ Capture
 Writing ``CAPTURE_CONTROL`` with ``START`` set while no capture is active
 starts one (``START`` is ignored while active). Entries are written as the
 specification says, at the selected cavity's slot. The capture ends after 256
-entries, with done set; done clears at the next start. While a capture is
-active, and in the cycle that writes its last entry, reads of the capture
-buffers return ``SLVERR`` with data 0.
+entries, with done set; done clears at the next start. The last entry is
+written in frame cycle 16 + 16c of its frame, where c is the captured cavity.
+A read of the capture buffers that acts while a capture is active, or in that
+cycle, returns ``SLVERR`` with data 0.
 
 Partition registers
 -------------------

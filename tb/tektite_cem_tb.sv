@@ -1872,6 +1872,22 @@ module tektite_cem_tb;
       int interval;
       int frames;
       int key;
+      int last_entry_edge;
+      logic [31:0] data;
+      logic [1:0] response;
+
+      // A core reset alone, released on the other phase of the AXI clock than
+      // the first reset, so that reads act in even frame cycles
+      core_rst_n = 1'b0;
+      repeat (20) @(negedge core_clk);
+      axi_cycle();
+      @(negedge core_clk);
+      if (core_edges % 2 == axi_parity)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_release_edges = core_edges;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
 
       model_setup(32'hCA97_0000);
       capture_cavity = 6;
@@ -1898,6 +1914,12 @@ module tektite_cem_tb;
       key = frame_key(phase_first + 7, capture_cavity);
       read_check(partition_address(1, detuning_word(2)), {{8{model_detuning[key][23]}}, model_detuning[key]});
 
+      // The last entry is written in frame cycle 16 + 16c, and a buffer read that acts then is refused
+      last_entry_edge = phase_start_edge + 256 * interval * 255 + 16 * capture_cavity + 16;
+      read_in_cycle(PROBE_CAPTURE_ADDRESS + 16'h8, last_entry_edge, data, response);
+      if (response !== SLVERR || data !== 32'd0)
+        fail($sformatf("buffer read in the cycle of the last entry: response %b data %h, expected SLVERR with data 0",
+                       response, data));
       end_phase();
 
       // The full buffers against the probe stream and the model's detuning
