@@ -144,9 +144,12 @@ Both streams carry one word per ``conv_clk`` cycle with a valid and no ready.
 
 A drive word is written into the drive FIFO (16 words) and reaches the drive
 table within 3 ``conv_clk`` cycles plus 4 ``core_clk`` cycles. The core drains
-the FIFO every cycle, so it never fills while both sides are out of reset. A
-word presented while the FIFO is full is dropped. The drive table keeps one
-word per cavity with a new flag:
+the FIFO every cycle, so it never fills while ``core_clk`` runs and both sides
+are out of reset. It fills only when ``core_clk`` pauses while words keep
+arriving. The FIFO then keeps the first 16 words and drops every later word
+until the core reads again, and the core takes the 16 words into the table
+when its clock resumes. The drive table keeps one word per cavity with a new
+flag:
 
 * a word for a cavity replaces the table entry and sets its flag; if the flag
   was already set, the drive overrun counter counts one
@@ -448,9 +451,8 @@ Where requests can meet
      - the slot uses the old entry; the new word waits for the next slot
    * - two drive words for a cavity before its slot
      - the newer is used, one overrun counted
-   * - drive FIFO full
-     - cannot happen with both sides out of reset; a word presented then is
-       dropped
+   * - drive FIFO full, only while ``core_clk`` pauses
+     - the first 16 words are kept and later words are dropped
    * - a reset alone, and the first access after it
      - see Resets
 

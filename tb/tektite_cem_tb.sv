@@ -31,12 +31,18 @@ module tektite_cem_tb;
   logic axi_rst_n = 1'b0;
 
   // Each half period is rounded to the picosecond so that the two add up to the period.
+  // A test pauses the core clock by setting core_pause_cycles while it is high.
+  int core_pause_cycles = 0;
   initial begin
     realtime high;
     high = $rtoi(core_period * 500.0) / 1000.0;
     forever begin
       #(high) core_clk = 1'b1;
       #(core_period - high) core_clk = 1'b0;
+      while (core_pause_cycles > 0) begin
+        #(core_period);
+        core_pause_cycles--;
+      end
     end
   end
 
@@ -1387,8 +1393,10 @@ module tektite_cem_tb;
     endtask
 
     // Shuffled orders, extra words ahead of the used ones and skipped cavities,
-    // then bursts of up to 48 words while halted.
+    // then bursts of up to 48 words while halted, and a burst while the core clock pauses.
     static task test_drive_order();
+      logic [31:0] hash;
+
       model_setup(32'h0D71_0E00);
       send_percent = 70;
       extra_percent = 35;
@@ -1405,6 +1413,37 @@ module tektite_cem_tb;
       write_ok(DRIVE_OVERRUNS_ADDRESS, 32'h0000_0001);
       read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
       overruns_expected = 0;
+
+      // 24 words while the core clock pauses. The drive FIFO keeps the first
+      // 16, one for each cavity, and drops the rest, so nothing is overrun.
+      drive_triggers_on = 1'b0;
+      send_percent = 0;
+      wait_drive_idle();
+      repeat (8) axi_cycle();
+      @(posedge core_clk);
+      core_pause_cycles = 60;
+      @(negedge core_clk);
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      for (int k = 0; k < 24; k++) begin
+        hash = mix(32'h0D71_0F00, 32'(k), 32'd0);
+        drive_valid = 1'b1;
+        drive_cavity = 4'(k % 16);
+        drive_iq = {16'($signed(hash[31:16]) >>> 1), 16'($signed(hash[15:0]) >>> 1)};
+        if (k < 16)
+          drive_taken[frame_key(frame_count + 1, k)] = drive_iq;
+        @(negedge conv_clk);
+      end
+      drive_valid = 1'b0;
+      drive_last_time = $realtime;
+      drive_hold = 1'b0;
+      if (core_pause_cycles == 0)
+        fail("the core clock ran again before the last word");
+      wait (core_pause_cycles == 0);
+      drive_triggers_on = 1'b1;
+      begin_phase(2, 1'b0, 1'b0);
+      end_phase();
+      check_cavity_registers();
     endtask
 
     static task test_core_reset();
