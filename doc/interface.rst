@@ -144,9 +144,12 @@ Both streams carry one word per ``conv_clk`` cycle with a valid and no ready.
 
 A drive word is written into the drive FIFO (16 words) and reaches the drive
 table within 3 ``conv_clk`` cycles plus 4 ``core_clk`` cycles. The core drains
-the FIFO every cycle, so it never fills while both sides are out of reset. A
-word presented while the FIFO is full is dropped. The drive table keeps one
-word per cavity with a new flag:
+the FIFO every cycle, so it never fills while ``core_clk`` runs and both sides
+are out of reset. It fills only when ``core_clk`` pauses while words keep
+arriving. The FIFO then keeps the first 16 words and drops every later word
+until the core reads again, and the core takes the 16 words into the table
+when its clock resumes. The drive table keeps one word per cavity with a new
+flag:
 
 * a word for a cavity replaces the table entry and sets its flag; if the flag
   was already set, the drive overrun counter counts one
@@ -201,6 +204,10 @@ Resets
 A reset held for at least 16 cycles of its own clock (``axi_clk_out`` for
 ``axi_rst_n``) is released 2 cycles after its port rises. A shorter reset has
 the same effect, since the block stretches it, but its release comes later.
+After a core reset, frame cycle 0 of the first frame begins at the second
+rising edge of ``core_clk`` after ``core_rst_n`` rises, and a frame begins
+every 256 cycles from there. ``STATUS`` shows this phase, because running
+rises in frame cycle 0 of a run frame.
 Each reset is released through its own synchronizer. The first transfer that
 a port accepts after a release is handled normally, even in its first cycle:
 the drive port drops words on the first two rising edges of ``conv_clk``
@@ -216,6 +223,12 @@ valid) and a read are presented in the same cycle, the write is taken first
 and the read after the write's response, so a read of the register just
 written returns the new value. ``AWVALID`` and ``WVALID`` may come in either
 order; the write is taken when both are valid.
+
+A read acts in the core cycle that begins at the first rising edge of
+``core_clk`` after the ``axi_clk_out`` edge on which ``ARVALID`` and
+``ARREADY`` are both high, and it returns the registers as they stand in that
+cycle. Since ``axi_clk_out`` rises with every other edge of ``core_clk``,
+reads act only in alternate core cycles.
 
 Register map
 ------------
@@ -341,9 +354,10 @@ Capture
 Writing ``CAPTURE_CONTROL`` with ``START`` set while no capture is active
 starts one (``START`` is ignored while active). Entries are written as the
 specification says, at the selected cavity's slot. The capture ends after 256
-entries, with done set; done clears at the next start. While a capture is
-active, and in the cycle that writes its last entry, reads of the capture
-buffers return ``SLVERR`` with data 0.
+entries, with done set; done clears at the next start. The last entry is
+written in frame cycle 16 + 16c of its frame, where c is the captured cavity.
+A read of the capture buffers that acts while a capture is active, or in that
+cycle, returns ``SLVERR`` with data 0.
 
 Partition registers
 -------------------
@@ -437,9 +451,8 @@ Where requests can meet
      - the slot uses the old entry; the new word waits for the next slot
    * - two drive words for a cavity before its slot
      - the newer is used, one overrun counted
-   * - drive FIFO full
-     - cannot happen with both sides out of reset; a word presented then is
-       dropped
+   * - drive FIFO full, only while ``core_clk`` pauses
+     - the first 16 words are kept and later words are dropped
    * - a reset alone, and the first access after it
      - see Resets
 
