@@ -10,6 +10,12 @@ from layout_levels import (KIT_CORNERS, LEVELS, PARTITION, PARTITION_INSTANCES, 
 MODES = ["func", "shift"]
 CHECKS = [("setup", "max", "slow"), ("hold", "min", "fast")]
 RESULT = re.compile(r"^flat slack: wns (\S+) tns (\S+) failing (\d+) crossing (\d+) unannotated (\d+)$", re.M)
+PORTS = re.compile(r"^flat ports: (\S+) inputs (\S+) outputs (\S+) clock (\S+)$", re.M)
+
+# The partition's port budgets: an input arrives at most 1.5 ns after the mean
+# clock at the partition's registers, and an output leaves 1.5 ns before the
+# next edge for the top's side.
+PORT_BUDGET_NS = 1.5
 
 
 def newer(path, than):
@@ -65,6 +71,7 @@ def main():
         sources = {level: level_source(flow, level, arguments.out, arguments.source) for level in LEVELS}
         tree = all(source["tree"] for source in sources.values())
         results = []
+        port_rows = []
         for mode in MODES:
             sdc = arguments.constraints / f"{TOP}.{mode}.sdc"
             if not sdc.is_file():
@@ -83,6 +90,12 @@ def main():
                 if len(found) != 1:
                     raise CheckFailed(f"no slack line in the {mode} {check} run, see {report.with_suffix('.log')}")
                 wns, tns, failing, crossing, unannotated = found[0]
+                ports = PORTS.findall(output)
+                if sorted(port[0] for port in ports) != sorted(PARTITION_INSTANCES):
+                    raise CheckFailed(f"no port lines for every partition in the {mode} {check} run, "
+                                      f"see {report.with_suffix('.log')}")
+                if check == "setup":
+                    port_rows.extend((mode, *port) for port in ports)
                 missing = Path(f"{report}.unannotated").read_text().split()
                 if len(missing) != int(unannotated):
                     raise CheckFailed(f"the list of drivers without parasitics disagrees with the {mode} {check} run")
@@ -120,6 +133,14 @@ def main():
                               f"first {own[0]}, see {report}.unannotated")
             elif own:
                 estimated_gaps = max(estimated_gaps, len(own))
+    print(f"  partition ports at {CHECKS[0][2]}, in ns against the mean clock at the partition's registers "
+          f"(budget {PORT_BUDGET_NS} each side)")
+    print(f"  {'mode':6s} {'partition':14s} {'input arrival':>14s} {'output side':>12s} {'clock':>7s}")
+    for mode, instance, inputs, outputs, clock in port_rows:
+        print(f"  {mode:6s} {instance:14s} {float(inputs):14.3f} {float(outputs):12.3f} {float(clock):7.3f}")
+        if mode == "func" and (float(inputs) > PORT_BUDGET_NS or float(outputs) > PORT_BUDGET_NS):
+            misses.append(f"{instance}'s ports take {float(inputs):.3f} ns in and {float(outputs):.3f} ns out, "
+                          f"beyond the budget of {PORT_BUDGET_NS} ns")
     if estimated_gaps:
         print(f"  note: {estimated_gaps} loaded drivers have no estimated parasitics and are timed without wire")
     for miss in misses:

@@ -70,5 +70,58 @@ foreach path_end $failing {
 report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end > $::env(FLAT_REPORT)
 report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance} >> $::env(FLAT_REPORT)
 
+# PARTITION PORTS
+# For each partition, the latest arrival at its data inputs and the earliest
+# required time at its data outputs, both against the mean clock arrival at
+# its own registers, which is where its port budgets are referred. Partition
+# 0's port paths also go into the report.
+set core_pins [all_registers -clock_pins -edge_triggered]
+foreach instance $::env(FLAT_INSTANCES) {
+  set clock_arrivals {}
+  foreach pin $core_pins {
+    if {[string first "$instance/" [get_full_name $pin]] == 0} {
+      lappend clock_arrivals [get_property $pin arrival_${side}_rise]
+    }
+  }
+  if {$clock_arrivals == {}} {
+    error "flat ports: no register under $instance"
+  }
+  set reference [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
+  set latest -1e9
+  set earliest 1e9
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $instance]] {
+    set name [get_full_name $pin]
+    if {[string match */core_clk $name] || [string match */scan_* $name] || [string match */test_mode $name]} {
+      continue
+    }
+    if {[get_property $pin direction] == "input"} {
+      lappend inputs $pin
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {$arrival != "" && abs($arrival) < 1e6} {
+          set latest [expr {max($latest, $arrival)}]
+        }
+      }
+    } else {
+      lappend outputs $pin
+      foreach edge {rise fall} {
+        set required [get_property $pin required_${side}_$edge]
+        if {$required != "" && abs($required) < 1e6} {
+          set earliest [expr {min($earliest, $required)}]
+        }
+      }
+    }
+  }
+  set period [get_property [get_clocks core_clk] period]
+  puts [format "flat ports: %s inputs %.4f outputs %.4f clock %.4f" $instance \
+    [expr {$latest - $reference}] [expr {$period - ($earliest - $reference)}] $reference]
+  if {$instance == [lindex $::env(FLAT_INSTANCES) 0]} {
+    report_checks -path_delay $side -through $inputs -group_path_count 3 -endpoint_path_count 1 >> $::env(FLAT_REPORT)
+    report_checks -path_delay $side -through $outputs -group_path_count 3 -endpoint_path_count 1 >> $::env(FLAT_REPORT)
+  }
+}
+
 puts [format "flat slack: wns %.4f tns %.4f failing %d crossing %d unannotated %d" \
   $wns $tns [llength $failing] $crossing [llength $unannotated]]
