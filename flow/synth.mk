@@ -7,7 +7,7 @@ RC_FILE = $(TECH_DIR)/rc/$(1).tcl
 .PHONY: tech
 tech: $(TECH_DIR)/tech.mk
 
-$(TECH_DIR)/tech.mk: flow/tech/setup_tech.py
+$(TECH_DIR)/tech.mk: flow/tech/setup_tech.py flow/settings/cem_partition.tcl flow/settings/tektite_cem.tcl
 	$(PYTHON) flow/tech/setup_tech.py --out $(TECH_DIR)
 
 # SYNTHESIS

@@ -7,6 +7,7 @@ foreach {corner libs} $::env(CORNER_LIBS) {
   lappend corners $corner
 }
 define_corners {*}$corners
+set estimate_corners $corners
 foreach {corner libs} $::env(CORNER_LIBS) {
   foreach lib $libs {
     read_liberty -corner $corner $lib

@@ -26,7 +26,7 @@ def read_rc(path):
     vias = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if not words or words[0] != "set_layer_rc":
+        if not words or words[0] != "set_layer_rc" or "-corner" in words:
             continue
         options = dict(zip(words[1::2], words[2::2]))
         try:
