@@ -389,6 +389,55 @@ blocks its side of the crossing, and only then are the sender's crossing flops
 (the FIFO pointers and the AXI request registers) cleared, synchronously to
 their own clock. No crossing is ever sampled while it is being cleared.
 
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north edge of the top column, in the clock and
+reset pin group. One tree at the top reaches every ``core_clk`` sink: the top's
+registers, the capture SRAMs' clock pins, the clock gate of ``axi_clk`` and
+the four partitions' clock pins on their west edges. The partition pins are
+sinks with an insertion delay, which the tree builder reads from the
+partition's slow timing view, so the top's tree reaches them about 0.6 ns
+after the port and the partitions' registers are clocked together with the
+top's. Each partition has its own tree from its clock pin. ``conv_clk`` has a
+tree of its own from the west pins to the FIFOs' converter side.
+
+The partition's port budgets assume that no partition register is clocked
+more than 0.5 ns from a top register. We split that as follows, with the
+spread of a clock being the difference between its latest and earliest
+register, at the nominal arrival (midway between early and late):
+
+.. list-table:: Clock tree targets (slow corner, final layout)
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Derivation
+   * - partition ``core_clk`` spread
+     - 0.15 ns
+     - 2% of the period, the tree builder's balance setting
+   * - top ``core_clk`` spread
+     - 0.40 ns
+     - the tree builder balances the branches behind clock gates (the FIFO
+       memories and the AXI flops) only coarsely, and their registers come
+       out up to 0.3 ns late; the partition's 0.15 ns must fit beside it
+       within 0.5 ns
+   * - any partition register against any top register
+     - 0.5 ns
+     - the partition's port budgets
+   * - ``conv_clk`` and ``axi_clk`` spread
+     - 0.20 ns and 0.29 ns
+     - 2% of their periods
+   * - mean insertion delay, partition and top
+     - 1.6 ns and 2.3 ns
+     - with 5% OCV on clock paths, an unshared insertion delay costs 10% of
+       itself in setup, which must stay under the 0.219 ns of setup
+       uncertainty at the top and well within it in the partition
+
+The spread at the fast corner is smaller in every case. A partition's
+insertion delay enters the top only through its timing views, so a change of
+the partition's tree needs new views before the top's tree is built.
+
 Modes
 -----
 
@@ -492,6 +541,104 @@ that pitch: the straps are 2.2 um wide at a 60 um pitch, 10 um from the die
 edge at both levels. The block's supply pins are its TopMetal1 straps. The static IR
 drop limit of 3% is shared as 1.5% at each level. Signals use Metal1 to
 Metal5, and TopMetal2 is left to the chip.
+
+Sizes
+~~~~~
+
+Every size that the floorplan and grid scripts use is listed here. Lengths
+are in microns; a track is 0.48 um on Metal2 and Metal4 and 0.42 um on Metal3
+and Metal5, and a row is 3.78 um.
+
+.. list-table:: Floorplan and grid sizes
+   :header-rows: 1
+
+   * - Level
+     - Item
+     - Size
+     - Derivation
+   * - partition
+     - die, core
+     - 2,345.76 x 487.62, core 4.8 and 3.78 in
+     - 53% starting utilization on 127 rows (see Partition); ten sites and one
+       row of margin
+   * - partition
+     - SRAM gap
+     - 20
+     - two halos, so that no row is left between neighbours
+   * - partition
+     - SRAM halo
+     - 10
+     - about 20 Metal2 tracks in front of each SRAM's pin edge for its escapes
+   * - partition
+     - first pin, pin pitch, group gap
+     - 10.08, 0.84, 4.2
+     - pins on every other Metal3 track, ten tracks between groups, all
+       within the logic band's 480 um
+   * - partition
+     - SRAM straps (Metal5)
+     - 2.0 wide at 10 pitch, offset 2
+     - cross each SRAM's Metal4 supply bars several times over their length
+   * - both
+     - TopMetal1 straps
+     - 2.2 wide at 60 pitch, offset 10 from the die's west edge
+     - eleven pitches make the top column, so partition origins sit on the
+       pitch; the static drop stays far below 1.5% at each level
+   * - both
+     - rail to strap vias
+     - one column of cuts
+     - full-width stacks closed five Metal2 and Metal4 tracks under each
+       strap of the column
+   * - top
+     - die
+     - 3,005.76 x 2,010.96
+     - four partitions and three channels high, column and partition wide
+   * - top
+     - channel
+     - 20.16
+     - 48 Metal3 tracks, under the 40 um limit
+   * - top
+     - keep-out, corridor
+     - 502.74 square, 157.26 wide
+     - a quarter of the height; column less keep-out, at least 135 for
+       partition 0's 200 wires
+   * - top
+     - corridor rows
+     - a 20 wide strip beside partition 0's pins
+     - holds the antenna cells of its inputs; the rest of the corridor has no
+       rows, so no rail via stacks
+   * - top
+     - macro halo
+     - 10
+     - as in the partition
+   * - top
+     - capture SRAMs
+     - x = 10, 80 gap, 20 below the north edge
+     - a VDD strap (40 + 60k) crosses each SRAM's VDDARRAY band, its western
+       73.3 um; the lane carries the western SRAM's pin wires; the top space
+       is two halos
+   * - top
+     - north pins
+     - from x = 360, pitch 1.44, group gap 5.04
+     - east of the capture SRAMs (327.6 plus halo), every third Metal2 track
+   * - top
+     - west pins
+     - from 40.32 above the keep-out, pitch 1.68
+     - every fourth Metal3 track, beside the FIFO region
+   * - top
+     - port regions
+     - 130 wide, 45% full, partition 0's from 30 above the keep-out
+     - at 150 wide and 55%, Metal2 overflowed at their edges (run 011); the
+       30 um leaves the corridor's mouth to partition 0's wires
+   * - top
+     - FIFO and AXI regions
+     - 400 wide for the FIFOs, 55% full
+     - the placement density; the FIFO region ends 130 um short of the port
+       regions, so that the partition wires pass between them
+   * - top
+     - placement density
+     - 45% at the top, 55% in the partition
+     - the column is 38% full; at 55% the top's logic piled up by the port
+       regions
 
 RTL freeze
 ----------

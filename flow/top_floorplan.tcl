@@ -45,9 +45,7 @@ if {$column - $keepout < $corridor_min} {
 puts [format "floorplan: die %.2f x %.2f um (%.3f), keep-out %.2f um, column %.2f um, corridor %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $keepout $column [expr {$column - $keepout}]]
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $::env(TRACKS_TCL)
 
 # PARTITIONS

@@ -3,6 +3,7 @@
 # with their channels high, the top column and a partition wide.
 set site CoreSite
 set die_area {0 0 3005.76 2010.96}
+set core_area {0 0 3005.76 2010.96} ;# rows reach the die edge; the keep-out and halos cut them back
 set column 660.0                   ;# eleven strap pitches
 set channel 20.16                  ;# between partitions, 48 Metal3 tracks
 set keepout_share 0.25             ;# side of the keep-out over the die height
