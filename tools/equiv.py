@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shlex
@@ -43,6 +44,22 @@ def remove_outputs(text, top, ports):
             sys.exit(f"equiv: {count} output declarations of {port} in {top}")
     ports_text = ",\n    ".join(names)
     return f"{text[:header.start()]}module {top} ({ports_text});{body}{text[end:]}"
+
+
+def count_points(report):
+    """Returns the compare points that the report counts as compared, and those left open, broken, one-sided or skipped."""
+    try:
+        figures = json.loads(report.read_text())
+        compared = figures["comparison"]["compare_points_compared"]
+        comparable = figures["comparison"]["compare_points_comparable"]
+        unproved = comparable - compared
+        for design in figures["designs"]:
+            points = design["compare_points"]
+            unproved += points["open"] + points["broken"] + points["one_sided"] + points["agreed_open"]
+            unproved += sum(points["skipped"].values())
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        sys.exit(f"equiv: no compare point figures in {report}: {error!r}")
+    return compared, unproved
 
 
 def main():
@@ -115,7 +132,16 @@ def main():
     verdict = [line for line in (folder / "run.log").read_text().splitlines() if "Verdict:" in line]
     print(verdict[-1].split("[eqcheck] ", 1)[-1] if verdict else "no verdict in run.log")
     print(f"equiv {args.top}: exit {result.returncode} after {seconds:.0f} s")
-    sys.exit(result.returncode)
+    if result.returncode != 0:
+        sys.exit(result.returncode)
+
+    # COMPARE POINTS
+    # A pass is taken only with every compare point of both designs proved,
+    # so that a point that was skipped or left open shows as a failure.
+    compared, unproved = count_points(folder / "report.json")
+    print(f"equiv {args.top}: {compared} compare points proved, {unproved} not proved")
+    if unproved or not compared:
+        sys.exit(f"equiv: the pass leaves {unproved} of {compared + unproved} compare points unproved")
 
 
 if __name__ == "__main__":
