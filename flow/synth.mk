@@ -67,3 +67,9 @@ equiv-placed-partition: $(PLACED_DB).def $(SYNTH_DIR)/cem_partition/synth.v flow
 	SYNTH="$(SYNTH)" $(EQUIV_BLOCK) --top cem_partition --synth $(SYNTH_DIR)/cem_partition --tech $(TECH_DIR) \
 	  --netlist $(PLACED_NETLIST) --remove-port scan_out --rtl $(RTL_FILES) \
 	  --out $(EQUIV_DIR)/cem_partition_$(EQUIV_STAGE) --clock core_clk --threads $(THREADS)
+
+# The routed partition adds the clock tree, the hold and repair buffers and
+# the fill cells, which have no pins and are left out of the proof.
+.PHONY: equiv-routed-partition
+equiv-routed-partition:
+	$(MAKE) EQUIV_STAGE=final equiv-placed-partition
