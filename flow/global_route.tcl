@@ -11,6 +11,16 @@ foreach {layer adjustment} $route_layer_adjustments {
 # beside each input pin of a partition and beside each gate that a partition
 # output drives.
 if {[info exists block_antenna_cell]} {
+  # The corridor's strip of rows is opened for these cells alone, and closed
+  # again before the repairs.
+  set strip [list [microns [expr {$column - $macro_halo - $corridor_strip}]] 0 [microns [expr {$column - $macro_halo}]]]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax]] == $strip} {
+      set strip_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   set diode_master [[ord::get_db] findMaster $block_antenna_cell]
   foreach mterm [$diode_master getMTerms] {
     if {[$mterm getSigType] == "SIGNAL"} {
@@ -52,6 +62,9 @@ if {[info exists block_antenna_cell]} {
   puts "global_route: [llength $diodes] antenna cells at the partitions"
   global_connect
   detailed_placement
+  if {[info exists strip_box]} {
+    odb::dbBlockage_create $block {*}$strip_box
+  }
 }
 
 # GLOBAL ROUTE

@@ -75,18 +75,30 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # KEEP-OUT AND CORRIDOR
 # Nothing of the block may lie in the keep-out, which blockages close to
-# cells and to every metal. Rows that reach below its north edge are removed
-# across the corridor as well, so that no rail's via stacks take the vertical
-# tracks of partition 0's wires. Only a strip beside partition 0's pins keeps
-# its rows, for the antenna cells at its inputs.
+# cells and to every metal. The row on its north edge goes too, since its
+# rail would lie on the edge, where the keep-out's obstructions bar the via
+# stacks from the straps. Rows are removed across the corridor and its
+# mouth up to the port regions' floor as well, so that no cell and no rail's
+# via stacks take the vertical tracks of partition 0's wires. A strip beside
+# partition 0's pins keeps its rows for the antenna cells at its inputs,
+# under a blockage that global route removes before they go in.
 set keepout_dbu [microns $keepout]
 set strip_x [microns [expr {$column - $macro_halo - $corridor_strip}]]
+set mouth_dbu [microns [expr {$keepout + $port_region_floor}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [$row getSite]
   set site_width [$site getWidth]
   lassign [$row getOrigin] row_x row_y
-  if {[$box yMin] >= $keepout_dbu} {
+  if {[$box yMin] > $keepout_dbu && [$box yMin] < $mouth_dbu && [$box xMax] > $keepout_dbu} {
+    set count [expr {($keepout_dbu - $row_x) / $site_width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $count $site_width
+    continue
+  }
+  if {[$box yMin] > $keepout_dbu} {
     continue
   }
   set first [expr {($strip_x - $row_x + $site_width - 1) / $site_width}]
@@ -99,6 +111,7 @@ foreach row [$block getRows] {
   }
 }
 odb::dbBlockage_create $block 0 0 $keepout_dbu $keepout_dbu
+odb::dbBlockage_create $block $strip_x 0 [microns [expr {$column - $macro_halo}]] $keepout_dbu
 foreach layer [$tech getLayers] {
   if {[$layer getType] == "ROUTING"} {
     odb::dbObstruction_create $block $layer 0 0 $keepout_dbu $keepout_dbu
@@ -214,8 +227,8 @@ proc port_registers {partition} {
 
 set region_x_min [expr {$column - $port_region_width}]
 set floor [expr {$keepout + $port_region_floor}]
-set index 0
-foreach {name orient} $partitions {
+foreach index $port_region_order {
+  set name [lindex $partitions [expr {2 * $index}]]
   set inst [block_instance $name]
   set pins_low $die_height
   set pins_high 0
@@ -229,7 +242,6 @@ foreach {name orient} $partitions {
   set cells [concat [port_registers $inst] [instances_under [lindex $noise_generators $index]]]
   set floor [make_region ports_$index $cells $region_x_min $column [expr {($pins_low + $pins_high) / 2}] $floor \
     $port_region_density]
-  incr index
 }
 
 # Synthesis flattens the FIFOs' read multiplexers and pointer logic, so they

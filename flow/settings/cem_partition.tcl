@@ -74,6 +74,7 @@ set port_buffer_cell sg13g2_buf_4
 # and 1.0 to 1.25 ns without one.
 set cts_cluster_size 8
 set cts_max_skew 0.15              ;# ns
+set cts_max_slew 0.15              ;# ns, at the registers' clock pins
 set cts_setup_margin 0.2           ;# ns, the flow margin after the tree
 set hold_margin 0.1                ;# ns, for the SRAMs' hold at the slow corner
 

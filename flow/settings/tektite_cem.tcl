@@ -52,13 +52,16 @@ set pin_group_gap 5.04
 # pins.
 # The port regions are filled to 45%, so that they span most of their
 # partition's pins and the vertical wires into them spread out. At 55% and
-# 150 um wide, Metal2 overflowed along their south and north edges. Partition
-# 0's region starts 30 um above the keep-out, so that its wires turn into the
-# corridor below it.
+# 150 um wide, Metal2 overflowed along their south and north edges. They
+# stack from 30 um above the keep-out, which leaves the corridor's mouth to
+# partition 0's wires. Partition 1's region comes first, on its own pins:
+# partition 0's pins lie beside the keep-out, so its region can't reach them,
+# and below partition 1's it sent both partitions' wires through itself.
 set region_density 0.55
 set port_region_density 0.45
 set port_region_width 130.0
 set port_region_floor 30.0         ;# above the keep-out
+set port_region_order {1 0 2 3}
 set noise_generators {u_noise_0 u_noise_1 u_noise_2 u_noise_3}
 set fifo_units {u_drive_fifo u_probe_fifo}
 set fifo_region_width 400.0
@@ -105,9 +108,12 @@ set port_buffer_cell sg13g2_buf_4
 # CLOCK TREE
 # The Liberty's fanout limit of 8 binds the tree's leaves too. The partitions'
 # clock pins are sinks whose insertion delay the tree builder takes from
-# their timing views.
+# their timing views. The builder balances its branches to 0.15 ns, but those
+# behind the FIFO and AXI clock gates come out up to 0.3 ns late, within the
+# top's spread of 0.4 ns.
 set cts_cluster_size 8
 set cts_max_skew 0.15              ;# ns
+set cts_max_slew 0.15              ;# ns, at the registers' clock pins
 set cts_setup_margin 0.2           ;# ns, the flow margin after the tree
 set hold_margin 0.1                ;# ns, for the SRAMs' hold at the slow corner
 
