@@ -497,9 +497,12 @@ Partition 0's logic band then faces north, and the SRAM rows of partitions 1
 and 2 face each other across their channel. The keep-out of the chip's
 process monitor is a square at the southwest corner whose side is a quarter of
 the block height. The top column lies west of the partitions above the
-keep-out, and a corridor east of the keep-out carries only partition 0's wires,
-under a hard placement blockage; their repeaters stand in the column. Partition 0's launch and capture registers and noise
-generator sit in the column just north of the keep-out.
+keep-out, and a corridor east of the keep-out carries only partition 0's wires.
+The corridor has no rows, apart from a strip beside partition 0's pins for
+the antenna cells of its inputs, and the repeaters of those wires stand in
+the column. Partition 1's launch and capture registers sit beside its pins
+just north of the keep-out, and partition 0's above them, so that only
+partition 0's wires pass through another partition's region.
 
 The FIFOs sit at the west pins, the AXI slave under the north pins, each
 noise generator and each pair of launch and capture registers beside its
@@ -602,10 +605,12 @@ and Metal5, and a row is 3.78 um.
      - a quarter of the height; column less keep-out, at least 135 for
        partition 0's 200 wires
    * - top
-     - corridor rows
-     - a 20 wide strip beside partition 0's pins
-     - holds the antenna cells of its inputs; the rest of the corridor has no
-       rows, so no rail via stacks
+     - rows in the corridor
+     - a 20 wide strip beside partition 0's pins, none in the corridor's mouth
+       up to 30 above the keep-out, none on the keep-out's edge
+     - the strip holds the antenna cells of partition 0's inputs; elsewhere no
+       cell or rail via stack takes the tracks of its wires; a rail on the
+       keep-out's edge gets no via stacks and dropped 3.07% (run 012)
    * - top
      - macro halo
      - 10
@@ -626,9 +631,11 @@ and Metal5, and a row is 3.78 um.
      - every fourth Metal3 track, beside the FIFO region
    * - top
      - port regions
-     - 130 wide, 45% full, partition 0's from 30 above the keep-out
-     - at 150 wide and 55%, Metal2 overflowed at their edges (run 011); the
-       30 um leaves the corridor's mouth to partition 0's wires
+     - 130 wide, 45% full, from 30 above the keep-out, stacked for
+       partitions 1, 0, 2 and 3
+     - at 150 wide and 55%, Metal2 overflowed at their edges (run 011);
+       partition 1's region sits on its pins, and partition 0's, which can't
+       reach its own, above it
    * - top
      - FIFO and AXI regions
      - 400 wide for the FIFOs, 55% full
