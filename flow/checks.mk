@@ -44,3 +44,18 @@ skew-insertion:
 
 ir-split:
 	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff
+
+# KIT RULES LEFT OUT OF SIGN-OFF
+# The kit's extra DRC rules and its density rules, on both levels, each run
+# in a folder of its own. The top's run takes the partition as a black box,
+# so it needs the partition's passing sign-off run under build/signoff.
+DRC_DIR := $(BUILD)/drc
+DRC_CORES ?= 4
+
+.PHONY: drc-extra drc-density
+drc-extra drc-density: drc-%:
+	status=0; \
+	for level in $(PARTITION) $(TOP); do \
+		$(SIGNOFF) run signoff/$$level.drc-$*.toml --only drc -j $(DRC_CORES) --out $(DRC_DIR)/$$level.$* || status=1; \
+	done; \
+	exit $$status

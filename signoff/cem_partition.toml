@@ -36,7 +36,8 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan, and the inferred clock gates are opened by test_mode there"
 
 # The kit's extra DRC rules run on one core for over half an hour at this
-# size; a release of over 10,000 cells leaves them out too. They passed on the
-# partition's routed layout in a run with them on (runs/).
+# size, and a release of over 10,000 cells leaves them out too. make drc-extra
+# runs them apart, and they passed at both levels on the layouts of run 010.
+# The density rules (make drc-density) fail until the flow draws fill (runs/).
 [decks]
 extra_rules = false

@@ -1,0 +1,4 @@
+include = "signoff/cem_partition.toml"
+
+[decks]
+density = true

@@ -1,0 +1,4 @@
+include = "signoff/tektite_cem.toml"
+
+[decks]
+density = true
