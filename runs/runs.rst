@@ -189,6 +189,27 @@ standard-cell area from the placer.
      - 97 tracks
      - 0
      - 424,978
+   * - 011
+     - 0dbbc2d
+     - ``cem_partition``
+     - layout of run 010, kit's extra DRC rules and density rules
+     - 
+     - 
+     - 
+     - 
+     - extra: 0, density: 8 rules
+     - 336,357
+   * - 011
+     - 0dbbc2d
+     - ``tektite_cem``
+     - layout of run 010, kit's extra DRC rules and density rules
+     - 
+     - 
+     - 
+     - 
+     - extra: 0, density: 14 rules
+     - 424,978
+
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
 last global route, and area is the placer's standard-cell area at the ECO
@@ -197,5 +218,6 @@ stage.
 Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`,
 :doc:`005-estimation-values`, :doc:`006-regions-and-reset`,
 :doc:`007-estimates-by-level`, :doc:`009-estimates-per-level`,
-:doc:`010-signoff`. Sign-off figures of run 010 are the sign-off command's own
-(extracted, every mode and corner); ``runs/signoff/`` holds its report lines.
+:doc:`010-signoff`, :doc:`011-drc-extra-density`. Sign-off figures of run
+010 are the sign-off command's own (extracted, every mode and corner);
+``runs/signoff/`` holds its report lines.

@@ -18,7 +18,8 @@ run on `cem_partition` and then on `tektite_cem` (runs/010-signoff.rst), and
 the project's own checks all pass. `make signoff` from a clean clone gave the
 same figures, and the top's sign-off in that clone at commit 1038161 gave
 SIGNOFF PASS with its record check (runs/010-signoff.rst). The kit's extra DRC rules are left out of these runs, as a
-release of over 10,000 cells does; they are run apart (runs/010-signoff.rst).
+release of over 10,000 cells does. They are run apart with `make drc-extra`
+and pass at both levels (run 011 in runs/).
 
 The RTL is frozen at commit 2fe9f94, and the outline with it
 (3,005.76 x 2,010.96 um). The figures below come from the build of commit
@@ -51,8 +52,9 @@ settings and the run records.
 - `signoff/pending`: the locked planned sizes are twice the specification's
   estimates, so the sign-off size check allows more than the specification
   plans.
-- The kit's extra DRC rules ran on the partition's GDS (PASS) but not on the
-  top's; the density rules were not run at either level.
+- The kit's density rules (`make drc-density`) fail at both levels, because
+  the flow draws no fill. TopMetal2 and the window over the keep-out can only
+  be filled by the chip (run 011 in runs/).
 - The top's last global route ends with 97 tracks of overflow, inside the
   layer-adjustment reserve; detailed routing cleared it with no violation.
 - The flow derives the partition's width from its cell area at 53%, so the
