@@ -74,11 +74,13 @@ model test or flow run that covers the row.
        the Metal2 and Metal4 tracks of a 75 um corridor, which also held about
        12,000 um2 of its registers.
      - serious
-     - A 135 um corridor holds wires and repeaters only. Partition 0 is turned
-       MX so its pins face north, and its registers and noise generator sit in
-       the column north of the keep-out.
+     - A 157 um corridor holds wires only, with no rows but a strip for the
+       antenna cells at partition 0's inputs; the repeaters stand in the
+       column. Partition 0 is turned MX so its pins face north, and its
+       registers and noise generator sit in the column above partition 1's,
+       up to 900 um of wire from its pins, within port budgets of 2.2 ns.
      - floorplan check script (corridor, pin sides); the top's global-route
-       congestion map
+       congestion map; flat timing of each partition's port paths
    * - 8
      - Turned R90, the capture SRAMs' Metal4 supply bars run parallel to the
        Metal5 straps, so no strap crosses their 73 um VDDARRAY band.

@@ -69,6 +69,9 @@ Placement in the chip
   TopMetal2, which the block leaves free.
 * The static IR drop limit of 3% is shared: 1.5% inside the block, 1.5% for
   the chip's grid down to the block's straps.
+* The block draws no metal or Activ fill. Its GDS passes the kit's extra DRC
+  rules but not the density rules, so the chip's fill must cover it, as well
+  as TopMetal2 and the window over the keep-out.
 
 Clocks and resets
 -----------------

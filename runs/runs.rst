@@ -190,6 +190,76 @@ standard-cell area from the placer.
      - 0
      - 424,978
    * - 011
+     - 4b82395 to f2cabfb
+     - ``tektite_cem``
+     - global route trials of the floorplan
+     - 
+     - 
+     - 
+     - 97 to 1 tracks (first route)
+     - not routed
+     - 
+   * - 012
+     - ec09270
+     - ``cem_partition``
+     - sign-off, SIGNOFF PASS
+     - +1.101
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 338,450
+   * - 012
+     - ec09270
+     - ``tektite_cem``
+     - sign-off, FAIL (ir, goals)
+     - +1.207
+     - 0
+     - +0.057
+     - 6 tracks
+     - 0
+     - 426,180
+   * - 013
+     - f2cabfb
+     - ``cem_partition``
+     - sign-off, SIGNOFF PASS
+     - +1.101
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 338,450
+   * - 013
+     - f2cabfb
+     - ``tektite_cem``
+     - sign-off, SIGNOFF OPEN (goals)
+     - +1.181
+     - 0
+     - +0.069
+     - 3 tracks
+     - 0
+     - 421,570
+   * - 014
+     - 906b16e
+     - ``cem_partition``
+     - sign-off, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 338,170
+   * - 014
+     - 906b16e
+     - ``tektite_cem``
+     - sign-off, SIGNOFF OPEN (goals)
+     - +1.103
+     - 0
+     - +0.080
+     - 2 tracks
+     - 0
+     - 424,650
+   * - 016
      - 0dbbc2d
      - ``cem_partition``
      - layout of run 010, kit's extra DRC rules and density rules
@@ -199,7 +269,7 @@ standard-cell area from the placer.
      - 
      - extra: 0, density: 8 rules
      - 336,357
-   * - 011
+   * - 016
      - 0dbbc2d
      - ``tektite_cem``
      - layout of run 010, kit's extra DRC rules and density rules
@@ -209,15 +279,41 @@ standard-cell area from the placer.
      - 
      - extra: 0, density: 14 rules
      - 424,978
+   * - 017
+     - 02be6e5
+     - ``cem_partition``
+     - make signoff in a clean clone, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 338,170
+   * - 017
+     - 02be6e5
+     - ``tektite_cem``
+     - make signoff in a clean clone, SIGNOFF OPEN (goals)
+     - +1.103
+     - 0
+     - +0.080
+     - 2 tracks
+     - 0
+     - 424,648
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
 last global route, and area is the placer's standard-cell area at the ECO
-stage.
+stage. From run 012 on, the WNS and hold columns are the sign-off command's
+own figures (extracted, every mode and corner), and area is its cell area.
+Run 011 timed the trials at global route only.
 
-Records: :doc:`001-sizing`, :doc:`002-placement`, :doc:`003-mutants`,
-:doc:`005-estimation-values`, :doc:`006-regions-and-reset`,
-:doc:`007-estimates-by-level`, :doc:`009-estimates-per-level`,
-:doc:`010-signoff`, :doc:`011-drc-extra-density`. Sign-off figures of run
-010 are the sign-off command's own (extracted, every mode and corner);
-``runs/signoff/`` holds its report lines.
+Records, by title: Run 001: multiplier width at the first synthesis; Run
+002: first placement of both levels; Run 003: mutants and coverage; Run 005:
+estimation values fitted to extraction; Run 006: repair buffers in the
+placement regions, and the shift reset bound; Run 007: estimation values by
+level (trial); Run 009: estimation values per level; Run 010: full sign-off
+of both levels; Run 011: the top's global route; Run 012 and 013: estimates
+at the slow corner, clock trees, supply and port paths; Run 015: tests for
+the surviving mutants; Run 016: the kit's extra and density rules; Run 017:
+sign-off from a clean clone. ``runs/signoff/`` holds the sign-off report
+lines of run 017.

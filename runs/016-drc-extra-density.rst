@@ -1,4 +1,4 @@
-Run 011: the kit's extra and density rules
+Run 016: the kit's extra and density rules
 ==========================================
 
 The sign-off configurations leave two parts of the kit's DRC deck out, as a
