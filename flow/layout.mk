@@ -26,6 +26,10 @@ LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SC_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(subst /lef/,/gds/,$(MACRO_LEFS:.lef=.gds))
 
+# The top's fill stays this far (um) from a partition's outline, more than
+# the TopMetal1 fill's space to the partition's straps, which end there.
+PARTITION_FILL_MARGIN := 3.5
+
 # Files that every stage of level $(1) reads
 STAGE_INPUTS = flow/load.tcl flow/settings/$(1).tcl $(TECH_INPUTS) $(call RC_FILE,$(1)) $(if $(filter $(TOP),$(1)),$(PART_VIEWS))
 
@@ -97,12 +101,19 @@ $(call layout_stage,$(1),final,10_fill,flow/eco.tcl,$(call ROUTE_INPUTS,$(1)) co
 $(foreach stage,7_cts 8_grt 9_drt 10_fill final,$(LAYOUT_DIR)/$(1)/$(stage).def): private THREADS = $(ROUTE_THREADS)
 
 # The kit's layer map draws each pin on its metal too.
-$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.def flow/gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $$(MACRO_GDS) \
+$(LAYOUT_DIR)/$(1)/merged.gds: $(LAYOUT_DIR)/$(1)/final.def flow/gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $$(MACRO_GDS) \
 		$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION).gds)
 	$(PYTHON) flow/gds.py --def $$< --top $(1) --map $(LAYER_MAP) --out $$@ \
 		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef) \
 		--gds $(SC_GDS) $$(MACRO_GDS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).gds) \
 		> $(LAYOUT_DIR)/$(1)/gds.log || (tail -n 5 $(LAYOUT_DIR)/$(1)/gds.log; exit 1)
+
+# Metal and Activ fill in the GDS alone, outside the macros and, at the top,
+# outside the partitions, whose own fill comes with their GDS.
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/merged.gds $(LAYOUT_DIR)/$(1)/final.def flow/fill_gds.py
+	$(PYTHON) flow/fill_gds.py --gds $$< --def $(LAYOUT_DIR)/$(1)/final.def --top $(1) --jobs $(THREADS) \
+		--blocks $(notdir $(basename $(MACRO_LEFS))) $(if $(filter $(TOP),$(1)),$(PARTITION) --block-margin $(PARTITION_FILL_MARGIN)) \
+		--out $$@ > $(LAYOUT_DIR)/$(1)/fill_gds.log || (tail -n 5 $(LAYOUT_DIR)/$(1)/fill_gds.log; exit 1)
 endef
 $(eval $(call route_level,$(PARTITION)))
 $(eval $(call route_level,$(TOP)))
