@@ -61,10 +61,13 @@ def def_blockages(path):
     return layers, placement
 
 
-def fill_passes(area, blocked, patterns, space, dbu):
+def fill_passes(area, avoided, blocked, patterns, space, dbu):
     """Fill the box area around the blocked shapes, a grid of rectangles for
     each pattern in turn, then the same grid shifted by half a pitch in x, y
-    or both. Each pass keeps the space to the rectangles of those before it."""
+    or both. Each pass keeps the space to the rectangles of those before it.
+    Rectangles are tried only near the parts of the area outside the avoided
+    boxes (blocks and keep-outs)."""
+    pieces = [polygon.bbox() for polygon in (db.Region(area) - avoided).each()]
     fill = db.Region()
     blocked = blocked.dup()
     blocked.merged_semantics = False
@@ -75,10 +78,16 @@ def fill_passes(area, blocked, patterns, space, dbu):
         pitch_x = size_x + gap
         pitch_y = size_y + gap
         for shift_x, shift_y in ((0, 0), (pitch_x // 2, pitch_y // 2), (pitch_x // 2, 0), (0, pitch_y // 2)):
+            corners = set()
+            for piece in pieces:
+                first_x = area.left + shift_x + max(0, (piece.left - area.left - shift_x) // pitch_x) * pitch_x
+                first_y = area.bottom + shift_y + max(0, (piece.bottom - area.bottom - shift_y) // pitch_y) * pitch_y
+                for x in range(first_x, min(piece.right, area.right) - size_x + 1, pitch_x):
+                    for y in range(first_y, min(piece.top, area.top) - size_y + 1, pitch_y):
+                        corners.add((x, y))
             candidates = db.Region()
-            for x in range(area.left + shift_x, area.right - size_x + 1, pitch_x):
-                for y in range(area.bottom + shift_y, area.top - size_y + 1, pitch_y):
-                    candidates.insert(db.Box(x, y, x + size_x, y + size_y))
+            for x, y in corners:
+                candidates.insert(db.Box(x, y, x + size_x, y + size_y))
             placed = candidates.not_interacting(blocked)
             fill += placed
             blocked += placed.sized(gap)
@@ -98,7 +107,7 @@ def fill_job(job):
     against which every fill rectangle is then tested.
     """
     name, stripe = job
-    layout, top, skipped, layer, extra, patterns, space, keep = JOBS[name]
+    layout, top, skipped, layer, avoided, extra, patterns, space, keep = JOBS[name]
     dbu = layout.dbu
     reach = stripe.enlarged(round((keep + 1.0) / dbu), 0)
     shapes = db.Region()
@@ -114,7 +123,7 @@ def fill_job(job):
     blocked = shapes.sized(round(keep / dbu)) + extra
     # Neighboring stripes keep their space across the border.
     area = stripe.enlarged(-round(space / dbu / 2), 0)
-    fill = fill_passes(area, blocked, patterns, space, dbu)
+    fill = fill_passes(area, avoided, blocked, patterns, space, dbu)
     return [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in fill.each())]
 
 
@@ -190,7 +199,7 @@ def main():
     # BLOCKED AREAS
     for name, (layer, patterns, space, keep) in METALS.items():
         keepout = db.Region([to_box(box) for box in layer_blockages.get(name, [])])
-        JOBS[name] = (layout, top, skipped, layer, blocks + keepout, patterns, space, keep)
+        JOBS[name] = (layout, top, skipped, layer, blocks + keepout, blocks + keepout, patterns, space, keep)
 
     # Activ fill goes only where no cell lies, since a cell's wells and
     # implants reach its outline. The space to the outline covers the
@@ -204,8 +213,8 @@ def main():
             devices.insert(top.shapes(index))
     near = cells + placement + devices
     near.merged_semantics = False
-    extra = near.sized(microns(keep)) + outlines.sized(microns(max(keep, args.block_margin)))
-    JOBS["Activ"] = (layout, top, skipped, None, extra, patterns, space, keep)
+    avoided = outlines.sized(microns(max(keep, args.block_margin))) + placement
+    JOBS["Activ"] = (layout, top, skipped, None, avoided, near.sized(microns(keep)) + avoided, patterns, space, keep)
     layers = {name: job[3] for name, job in JOBS.items()}
     layers["Activ"] = layer
 
