@@ -69,9 +69,11 @@ Placement in the chip
   TopMetal2, which the block leaves free.
 * The static IR drop limit of 3% is shared: 1.5% inside the block, 1.5% for
   the chip's grid down to the block's straps.
-* The block draws no metal or Activ fill. Its GDS passes the kit's extra DRC
-  rules but not the density rules, so the chip's fill must cover it, as well
-  as TopMetal2 and the window over the keep-out.
+* The block's GDS carries Activ fill and metal fill on Metal1 to Metal5 and
+  TopMetal1 (datatype 22), outside the SRAMs and the keep-out. TopMetal2 is
+  left empty for the chip, which must bring it, the window over the keep-out
+  and the top's Activ, Metal2 and Metal3 up to the kit's density minimums.
+  The block's extraction does not see the fill.
 
 Clocks and resets
 -----------------

@@ -1,4 +1,4 @@
-Run 015: metal and Activ fill
+Run 018: metal and Activ fill
 =============================
 
 With the kit's density rules switched on (a copy of each level's sign-off
@@ -168,3 +168,7 @@ Not met
   densities, and the margins of Metal2 and Metal3 (0.37 and 0.32 points) are
   small, so a partition whose routing thins out may need denser fill.
 * The kit's extra rules, which hold the fill's width and space, were not run.
+* The extraction of the sign-off and of the flow reads the DEF, which has no
+  fill, so the fill's coupling is not in the timing. It slows data and clock
+  wires alike, so neither check is measured with it: setup keeps over 1 ns
+  at the slow corner, and hold +0.080 ns at the fast corner at the top.

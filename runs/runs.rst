@@ -299,6 +299,36 @@ standard-cell area from the placer.
      - 2 tracks
      - 0
      - 424,648
+   * - 018
+     - ee85c42
+     - ``cem_partition``
+     - layout of run 014 with the GDS fill: density, DRC and LVS
+     - 
+     - 
+     - 
+     - 
+     - density: TM2.c only; DRC 0
+     - 338,170
+   * - 019
+     - e17626b
+     - ``cem_partition``
+     - make signoff in a clean clone, with fill, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 338,170
+   * - 019
+     - e17626b
+     - ``tektite_cem``
+     - make signoff in a clean clone, with fill, SIGNOFF OPEN (goals)
+     - +1.103
+     - 0
+     - +0.080
+     - 2 tracks
+     - 0
+     - 424,648
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -315,5 +345,6 @@ level (trial); Run 009: estimation values per level; Run 010: full sign-off
 of both levels; Run 011: the top's global route; Run 012 and 013: estimates
 at the slow corner, clock trees, supply and port paths; Run 015: tests for
 the surviving mutants; Run 016: the kit's extra and density rules; Run 017:
-sign-off from a clean clone. ``runs/signoff/`` holds the sign-off report
-lines of run 017.
+sign-off from a clean clone; Run 018: metal and Activ fill; Run 019:
+sign-off from a clean clone, with fill. ``runs/signoff/`` holds the sign-off
+report lines of run 019.

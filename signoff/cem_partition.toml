@@ -38,6 +38,7 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # The kit's extra DRC rules run on one core for over half an hour at this
 # size, and a release of over 10,000 cells leaves them out too. make drc-extra
 # runs them apart, and they passed at both levels on the layouts of run 010.
-# The density rules (make drc-density) fail until the flow draws fill (runs/).
+# The density rules (make drc-density) still fail on TopMetal2, which is left
+# to the chip, after the flow's fill (runs/).
 [decks]
 extra_rules = false

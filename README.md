@@ -22,38 +22,39 @@ does not measure, so it can't be judged; the die is 3,005.76 x 2,010.96 um,
 `die_width_um` and `die_height_um`. Every project check passes.
 
 The figures below come from `make signoff` run in a clean clone of commit
-02be6e5 (run 017 in runs/). Commits after it change only documents, run
-records, comments of the sign-off configurations, and the separate
-configurations and make targets of the kit's extra and density DRC rules.
-The RTL is frozen at commit 2fe9f94, and the outline is pinned in the
-layout settings (3,005.76 x 2,010.96 um).
+e17626b (run 019 in runs/), whose GDS of both levels carries the flow's
+metal and Activ fill; its figures equal those of the clean clone of 02be6e5
+without fill (run 017). Commits after e17626b change only documents, run
+records and comments of the sign-off configurations. The RTL is frozen at
+commit 2fe9f94, and the outline is pinned in the layout settings
+(3,005.76 x 2,010.96 um).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.170 ns partition, +1.103 ns top | sign-off, run 017 |
-| hold at the fast corner | no negative slack | +0.134 ns partition, +0.080 ns top | sign-off, run 017 |
-| flat timing across the levels | no negative slack | setup +1.077 ns func, +2.974 ns shift; hold +0.080 ns | `make flat-timing`, run 017 |
-| partition port paths in flat timing | 2.2 ns each side | partition 0: 2.159 ns in, 2.079 ns out; others at most 1.539 ns | `make flat-timing`, run 017 |
+| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.170 ns partition, +1.103 ns top | sign-off, run 019 |
+| hold at the fast corner | no negative slack | +0.134 ns partition, +0.080 ns top | sign-off, run 019 |
+| flat timing across the levels | no negative slack | setup +1.077 ns func, +2.974 ns shift; hold +0.080 ns | `make flat-timing`, run 019 |
+| partition port paths in flat timing | 2.2 ns each side | partition 0: 2.159 ns in, 2.079 ns out; others at most 1.539 ns | `make flat-timing`, run 019 |
 | frame | 256 core cycles per cavity update | 256 (`FIGURE frame_cycles`) | bench workload |
-| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 017 |
-| static IR drop | 1.5% per level, 3% together | 0.056% partition, 0.848% top, 0.886% together | sign-off, `make ir-split`, run 017 |
-| clock spread at the registers, slow corner | 0.15 ns partition, 0.4 ns top `core_clk` | 0.104 ns, 0.184 ns | `make skew-insertion`, run 017 |
-| partition register against top register | 0.5 ns | 0.254 ns at most | `make skew-insertion`, run 017 |
-| setup WNS after synthesis | at least 0.7 ns | +0.868 ns partition, +0.724 ns top | `make flow-margins`, run 017 |
-| setup WNS after placement | at least 0.45 ns | +1.164 ns, +1.241 ns | `make flow-margins`, run 017 |
-| setup WNS after the clock tree | at least 0.2 ns | +1.202 ns, +1.088 ns | `make flow-margins`, run 017 |
-| setup WNS routed | no negative slack | +1.121 ns, +1.085 ns | `make flow-margins`, run 017 |
-| per-layer R and C before routing against extraction | within 10% | worst 6.0% partition (Metal4 C), 3.1% top (Metal5 C) | `make flow-correlation`, run 017 |
-| median estimated over extracted delay, nets over 100 um | within 10% | 0.989 partition, 1.035 top | `make flow-correlation`, run 017 |
-| global route overflow before detailed routing | none | partition 0; top 2 tracks (1 in the first route) | layout logs, run 017 |
-| starting utilization of the partition | 53% | 53.08% on the pinned core | `make check-floorplan`, run 017 |
-| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 017 |
-| size ceiling (sign-off) | 34,000 and 26,000 cells | 17,123 and 14,849 | sign-off size, run 017 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off, run 017 |
-| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off, run 017 |
+| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 019 |
+| static IR drop | 1.5% per level, 3% together | 0.056% partition, 0.848% top, 0.886% together | sign-off, `make ir-split`, run 019 |
+| clock spread at the registers, slow corner | 0.15 ns partition, 0.4 ns top `core_clk` | 0.104 ns, 0.184 ns | `make skew-insertion`, run 019 |
+| partition register against top register | 0.5 ns | 0.254 ns at most | `make skew-insertion`, run 019 |
+| setup WNS after synthesis | at least 0.7 ns | +0.868 ns partition, +0.724 ns top | `make flow-margins`, run 019 |
+| setup WNS after placement | at least 0.45 ns | +1.164 ns, +1.241 ns | `make flow-margins`, run 019 |
+| setup WNS after the clock tree | at least 0.2 ns | +1.202 ns, +1.088 ns | `make flow-margins`, run 019 |
+| setup WNS routed | no negative slack | +1.121 ns, +1.085 ns | `make flow-margins`, run 019 |
+| per-layer R and C before routing against extraction | within 10% | worst 6.0% partition (Metal4 C), 3.1% top (Metal5 C) | `make flow-correlation`, run 019 |
+| median estimated over extracted delay, nets over 100 um | within 10% | 0.989 partition, 1.035 top | `make flow-correlation`, run 019 |
+| global route overflow before detailed routing | none | partition 0; top 2 tracks (1 in the first route) | layout logs, run 019 |
+| starting utilization of the partition | 53% | 53.08% on the pinned core | `make check-floorplan`, run 019 |
+| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 019 |
+| size ceiling (sign-off) | 34,000 and 26,000 cells | 17,123 and 14,849 | sign-off size, run 019 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off, run 019 |
+| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off, run 019 |
 
 The estimation values before routing were fitted on the build of run 009
-(commit b4ee76c) and were not fitted again; runs 012 to 017 judge them on
+(commit b4ee76c) and were not fitted again; runs 012 to 019 judge them on
 builds with a new floorplan.
 
 ## Open items and weaknesses
@@ -63,11 +64,13 @@ builds with a new floorplan.
 - The top's last global route ends with 2 tracks over the adjusted capacity
   (Metal2, at the edges of the port regions); detailed routing finishes
   clean. The partition's last global route ends with none (runs 011 and 014).
-- The kit's density rules (`make drc-density`) fail at both levels, because
-  the flow draws no fill. TopMetal2 and the 800 um window over the keep-out
-  can only be filled by the chip (run 016). The extra rules (`make
-  drc-extra`) passed at both levels on the layouts of run 010, and at the top
-  on the layout of run 014 (run 016).
+- The kit's density rules (`make drc-density`) fail on TopMetal2 at both
+  levels, which is left to the chip. The flow's fill (run 018) brings every
+  other layer of the partition over its minimum; the top's run on the filled
+  GDS of run 019 is in run 018. The extraction does not see the fill, so its
+  coupling is not in the timing. The extra rules (`make drc-extra`) passed at
+  both levels on the layouts of run 010, and at the top on the unfilled
+  layout of run 014 (run 016); they were not run on the fill.
 - The top's layout is not held to the partition's port budgets: its timing
   reads the partition's views, which carry the partition's own paths. Flat
   timing checks the budgets, and partition 0 uses 2.159 of its 2.2 ns.
