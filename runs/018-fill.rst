@@ -149,10 +149,28 @@ its denser rows and the 3.5 um margins in the 20.16 um channels:
 
 Adding the four partitions' fill, we expect the top at about 34.4% Activ,
 32.9% Metal2 and 33.1% Metal3, still under 35%, and Metal1, Metal4, Metal5
-and TopMetal1 over their minimums. These are estimates from the fill
-script's shares. The top's DRC with the density rules, its normal DRC and
-its LVS were started on this GDS and had not finished when this record was
-written.
+and TopMetal1 over their minimums. These were estimates from the fill
+script's shares; the deck's run below confirms that Activ, Metal2 and
+Metal3 stay under.
+
+Top, on the filled GDS of run 019
+----------------------------------
+
+The top's density run (``signoff/tektite_cem.drc-density.toml``, ``--only
+drc``, three cores, 1,720 s in the DRC check, 29 minutes in all) went from
+14 failing rules with 158 markers on the unfilled layout of run 010 to 9
+rules with one marker each::
+
+    FAIL  drc          3 of 12 items passed, 1720 s
+            fail rule/AFil.g: Min. global Activ density [%]: 35.00
+            fail rule/M2.j: Min. global Metal2 density [%]: 35.00
+            fail rule/M3.j: Min. global Metal3 density [%]: 35.00
+            fail rule/TM2.c: Min. global TopMetal2 density [%]: 25.00
+            fail rule/AFil.g2 at (399.76, 399.37), M2Fil.h to M5Fil.h at (399.76, 399.37)
+
+Metal1, Metal4, Metal5 and TopMetal1 now pass globally, and every window
+passes but the southwest one, which holds the empty keep-out. The top's
+normal DRC and LVS passed on the same GDS in the sign-off of run 019.
 
 Not met
 -------
@@ -160,10 +178,11 @@ Not met
 * TM2.c (TopMetal2 at least 25%) fails at both levels and stays failed. The
   block leaves TopMetal2 to the chip, which joins the TopMetal1 straps from
   it, so the rule can only be judged on the chip.
-* At the top, Activ, Metal2 and Metal3 are expected to stay under 35%
-  globally. The top's own area would need about 40% on each, and the window
-  rules in the southwest corner, whose window holds the empty keep-out, are
-  at risk too. Denser fill in the partitions is the likelier way out.
+* At the top, Activ, Metal2 and Metal3 stay under 35% globally. The top's
+  own area would need about 40% on each; denser fill in the partitions is
+  the likelier way out. The window rules fail only in the southwest window,
+  which holds the empty keep-out and can only be judged with the process
+  monitor in place.
 * The SRAM macros are not filled. Their own shapes count towards the
   densities, and the margins of Metal2 and Metal3 (0.37 and 0.32 points) are
   small, so a partition whose routing thins out may need denser fill.

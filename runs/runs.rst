@@ -309,6 +309,16 @@ standard-cell area from the placer.
      - 
      - density: TM2.c only; DRC 0
      - 338,170
+   * - 018
+     - e17626b
+     - ``tektite_cem``
+     - GDS of run 019, density rules
+     - 
+     - 
+     - 
+     - 
+     - density: 9 rules, one marker each
+     - 424,648
    * - 019
      - e17626b
      - ``cem_partition``

@@ -66,8 +66,9 @@ builds with a new floorplan.
   clean. The partition's last global route ends with none (runs 011 and 014).
 - The kit's density rules (`make drc-density`) fail on TopMetal2 at both
   levels, which is left to the chip. The flow's fill (run 018) brings every
-  other layer of the partition over its minimum; the top's run on the filled
-  GDS of run 019 is in run 018. The extraction does not see the fill, so its
+  other layer of the partition over its minimum. At the top, Activ, Metal2
+  and Metal3 stay under 35% globally, and the window over the keep-out fails
+  on Activ and Metal2 to Metal5 (9 rules, from 14 without fill). The extraction does not see the fill, so its
   coupling is not in the timing. The extra rules (`make drc-extra`) passed at
   both levels on the layouts of run 010, and at the top on the unfilled
   layout of run 014 (run 016); they were not run on the fill.
