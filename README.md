@@ -97,14 +97,17 @@ It runs the model tests, the sign-off command's function checks at both
 levels (lock, design, bench, coverage, mutants), the partition through global
 placement with its checks and its equivalence to the RTL, the placement of the
 top on the partition's abstract, the floorplan check and the early sign-off of
-both levels. It takes about twelve minutes.
+both levels. It takes about nine minutes.
 
 `make signoff` builds both levels to GDS and runs the sign-off command on the
 partition and then the top, and the project's own checks: `scan-shift`,
 `reset-xcheck`, `flat-timing`, `flow-margins`, `flow-correlation`,
 `skew-insertion`, `ir-split`, `latency` and `check-floorplan`. Other targets:
 `make cases` (the test cases from the model), `make bench` and
-`make bench-verilator`, `make synth`, `make layout`.
+`make bench-verilator`, `make synth`, `make layout`,
+`make equiv-routed-partition` (the routed partition against the RTL), and
+`make drc-extra` and `make drc-density` (the kit's rules that the sign-off
+configurations leave out, each level in a folder of its own).
 
 ## Tools
 
