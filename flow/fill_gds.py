@@ -13,7 +13,8 @@ LABEL_DATATYPE = 25
 # Layer: GDS number, fill tile, space between fill shapes, space to drawn
 # shapes and least fill width, in um. Metal4 gets the kit's own 1.2 um fill
 # space, because the partition routes little on it and the 0.45 um space
-# would take it past the kit's 60% global maximum.
+# would take it past the kit's 60% global maximum. A level may set another
+# space for a layer with --space (the top's Metal4, see the make rule).
 METALS = {
     "Metal1": (8, 5.0, 0.45, 0.43, 1.0),
     "Metal2": (10, 5.0, 0.45, 0.43, 1.0),
@@ -136,8 +137,22 @@ def main():
     parser.add_argument("--block-margin", type=float, default=1.0)
     parser.add_argument("--edge-margin", type=float, default=2.0)
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--space", nargs="*", default=[], metavar="LAYER=UM",
+                        help="space between fill shapes of a metal layer, in place of the table's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    spaces = {}
+    for item in args.space:
+        name, _, value = item.partition("=")
+        if name not in METALS:
+            sys.exit(f"fill: --space names '{name}', which is not a filled metal layer")
+        try:
+            spaces[name] = float(value)
+        except ValueError:
+            sys.exit(f"fill: --space {item} gives no space in um")
+        if not 0.42 <= spaces[name] < METALS[name][1]:
+            sys.exit(f"fill: --space {item} is not between the kit's 0.42 um and the tile")
 
     layout = db.Layout()
     layout.read(args.gds)
@@ -183,6 +198,7 @@ def main():
     # A block's own shapes may reach its outline, so each layer keeps at
     # least its space to drawn shapes from it.
     for name, (layer, tile, space, keep, width) in METALS.items():
+        space = spaces.get(name, space)
         keepout = db.Region([to_box(box) for box in layer_blockages.get(name, [])])
         margin = blocks.sized(microns(max(keep, args.block_margin)))
         JOBS[name] = (layout, top, skipped, layer, margin + keepout, tile, space, keep, width)

@@ -105,10 +105,13 @@ $(LAYOUT_DIR)/$(1)/merged.gds: $(LAYOUT_DIR)/$(1)/final.def flow/gds.py $(TECH_L
 		> $(LAYOUT_DIR)/$(1)/gds.log || (tail -n 5 $(LAYOUT_DIR)/$(1)/gds.log; exit 1)
 
 # Metal and Activ fill in the GDS alone, outside the macros and, at the top,
-# outside the partitions, whose own fill comes with their GDS.
+# outside the partitions, whose own fill comes with their GDS. The top's
+# Metal4 fill keeps 0.45 um between shapes, as the other metals do: at the
+# kit's 1.2 um the 800 um window over the empty monitor keep-out held 22.9%
+# Metal4 against the kit's 25% (Run 027: Metal4 fill at the top).
 $(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/merged.gds $(LAYOUT_DIR)/$(1)/final.def flow/fill_gds.py
 	$(PYTHON) flow/fill_gds.py --gds $$< --def $(LAYOUT_DIR)/$(1)/final.def --top $(1) --jobs $(THREADS) \
-		--blocks $(notdir $(basename $(MACRO_LEFS))) $(if $(filter $(TOP),$(1)),$(PARTITION)) \
+		--blocks $(notdir $(basename $(MACRO_LEFS))) $(if $(filter $(TOP),$(1)),$(PARTITION) --space Metal4=0.45) \
 		--out $$@ > $(LAYOUT_DIR)/$(1)/fill_gds.log || (tail -n 5 $(LAYOUT_DIR)/$(1)/fill_gds.log; exit 1)
 endef
 $(eval $(call route_level,$(PARTITION)))
