@@ -71,6 +71,7 @@
       "+test=detuning_limits",
       "+test=halt_clear_run",
       "+test=drive_order",
+      "+test=drive_slot_read",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=conv_reset",

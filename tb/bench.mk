@@ -1,6 +1,6 @@
 # TESTBENCH
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload detuning_limits halt_clear_run drive_order core_reset axi_reset conv_reset registers capture
+BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture
 BENCH_PERIOD_NS := 7.299
 VERILATOR ?= verilator
 

@@ -47,11 +47,14 @@ module tektite_cem_tb;
   end
 
   // CORE EDGES
-  // Rising core clock edges so far, and their number when core_rst_n last rose
+  // Rising core clock edges so far, the time of the last, and their number when core_rst_n last rose
   int core_edges = 0;
+  realtime core_edge_time = 0.0;
   int core_release_edges = 0;
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_edges++;
+    core_edge_time = $realtime;
+  end
 
   // The converter clock starts off the core clock's edges; it is asynchronous to it.
   initial begin
@@ -62,6 +65,14 @@ module tektite_cem_tb;
       #(high) conv_clk = 1'b1;
       #(conv_period - high) conv_clk = 1'b0;
     end
+  end
+
+  // Rising converter clock edges so far, and the time of the last
+  int conv_edges = 0;
+  realtime conv_edge_time = 0.0;
+  always @(posedge conv_clk) begin
+    conv_edges++;
+    conv_edge_time = $realtime;
   end
 
   // DESIGN
@@ -221,6 +232,12 @@ module tektite_cem_tb;
   int burst_length = 0;
   int longest_burst = 0;
   logic [31:0] drive_taken [int];
+
+  // Words aimed at slot reads, by the converter edge that samples each at the
+  // port, and by the core edge that begins its table cycle
+  logic [35:0] aimed_words [int];
+  int aimed_table_edge [int];
+  logic [35:0] table_words [int];
 
   // Drive stimulus, from the case or made up from a seed
   bit drive_triggers_on = 1'b1;
@@ -1446,6 +1463,168 @@ module tektite_cem_tb;
       check_cavity_registers();
     endtask
 
+    // DRIVE WORDS AT THE SLOT READ
+    // Core edges up to a time, counted from the last edge seen. A time within
+    // half a nanosecond of an edge gives -1, because a crossing sampled there
+    // is a race between the two clocks.
+    static function int core_edges_at(realtime when);
+      real cycles;
+      real whole;
+      cycles = (when - core_edge_time) / core_period;
+      whole = $floor(cycles);
+      if ((cycles - whole) * core_period < 0.5 || (whole + 1.0 - cycles) * core_period < 0.5)
+        return -1;
+      return core_edges + int'(whole);
+    endfunction
+
+    // Core edge that begins the drive table read of a cavity's slot in a run frame of the phase
+    static function int read_edge(int frame, int cavity);
+      return phase_start_edge + 256 * (frame - phase_first) + 2 + 16 * cavity;
+    endfunction
+
+    // A word sampled at converter edge j is written into the drive FIFO at
+    // edge j + 1 and reaches the table in the core cycle that begins at the
+    // third core edge after that write. Of the converter edges from the
+    // earliest on, the one whose word reaches the table closest to the target
+    // core edge is picked.
+    static function void aim_word(int target_edge, int earliest, output int conv_index, output int table_edge);
+      realtime write_time;
+      int estimate;
+      int edges;
+      conv_index = -1;
+      table_edge = -1;
+      write_time = core_edge_time + (target_edge - 3 - core_edges + 0.5) * core_period;
+      estimate = conv_edges + int'($floor((write_time - conv_edge_time) / conv_period)) - 1;
+      for (int index = estimate - 2; index <= estimate + 2; index++) begin
+        if (index < earliest)
+          continue;
+        edges = core_edges_at(conv_edge_time + (index + 1 - conv_edges) * conv_period);
+        if (edges < 0)
+          continue;
+        if (conv_index < 0 || (edges + 3 - target_edge) ** 2 < (table_edge - target_edge) ** 2) begin
+          conv_index = index;
+          table_edge = edges + 3;
+        end
+      end
+    endfunction
+
+    // A word in the table goes to the first slot read after its table cycle,
+    // so one written in the read cycle itself waits for the next slot. It
+    // overruns a word still waiting for the same slot.
+    static function void plan_word(int conv_index, int table_edge, int cavity, logic [31:0] word);
+      int frame;
+      int key;
+      aimed_words[conv_index] = {4'(cavity), word};
+      aimed_table_edge[conv_index] = table_edge;
+      table_words[table_edge] = {4'(cavity), word};
+      frame = phase_first;
+      while (read_edge(frame, cavity) <= table_edge)
+        frame++;
+      if (frame > stream_last_frame)
+        fail($sformatf("drive word for cavity %0d at core edge %0d comes after the last slot", cavity, table_edge));
+      key = frame_key(frame, cavity);
+      if (drive_taken.exists(key))
+        overruns_expected++;
+      drive_taken[key] = word;
+    endfunction
+
+    // Words aimed at the slot reads of four run frames, at the cycle before
+    // the read, the read cycle and the cycle after it in turn. Slots go in
+    // groups of three, and every other group also gets a word eight cycles
+    // earlier, so that the aimed word meets a set flag. The probe words show
+    // which word each slot used, and the overrun count is read at the end.
+    static task test_drive_slot_read();
+      int earliest;
+      int slot;
+      int target;
+      int conv_index;
+      int table_edge;
+      int offset;
+      int counts [int];
+      int primed;
+      int flagged;
+      int last_index;
+      int written;
+      int seen;
+      logic [31:0] hash;
+
+      model_setup(32'h5107_2EAD);
+      drive_triggers_on = 1'b0;
+      begin_phase(6, 1'b0, 1'b0);
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+
+      // Plan from the edges seen so far, skipping slots already too close
+      earliest = conv_edges + 3;
+      primed = 0;
+      flagged = 0;
+      for (int distance = -3; distance <= 3; distance++)
+        counts[distance] = 0;
+      for (int frame = phase_first + 1; frame < stream_last_frame; frame++) begin
+        for (int cavity = 0; cavity < 16; cavity++) begin
+          slot = 16 * (frame - phase_first - 1) + cavity;
+          target = read_edge(frame, cavity) + slot % 3 - 1;
+          if ((slot / 3) % 2 == 0) begin
+            aim_word(target - 8, earliest, conv_index, table_edge);
+            if (conv_index >= 0) begin
+              hash = mix(32'h5107_0001, 32'(frame), 32'(cavity));
+              plan_word(conv_index, table_edge, cavity, {16'($signed(hash[31:16]) >>> 1), 16'($signed(hash[15:0]) >>> 1)});
+              earliest = conv_index + 2;
+              primed++;
+            end
+          end
+          aim_word(target, earliest, conv_index, table_edge);
+          if (conv_index < 0)
+            continue;
+          offset = table_edge - read_edge(frame, cavity);
+          if (offset == 0 && drive_taken.exists(frame_key(frame, cavity)))
+            flagged++;
+          if (offset >= -3 && offset <= 3)
+            counts[offset]++;
+          hash = mix(32'h5107_0002, 32'(frame), 32'(cavity));
+          plan_word(conv_index, table_edge, cavity, {16'($signed(hash[31:16]) >>> 1), 16'($signed(hash[15:0]) >>> 1)});
+          earliest = conv_index + 2;
+        end
+      end
+      if (aimed_words.size() == 0) begin
+        fail("no drive word could be aimed at a slot read");
+        return;
+      end
+
+      // Each word at its converter edge, and its FIFO write against the plan
+      void'(aimed_words.last(last_index));
+      while (conv_edges < last_index + 1) begin
+        @(negedge conv_clk);
+        if (aimed_words.exists(conv_edges + 1)) begin
+          drive_valid = 1'b1;
+          drive_cavity = aimed_words[conv_edges + 1][35:32];
+          drive_iq = aimed_words[conv_edges + 1][31:0];
+          drive_words++;
+        end else begin
+          drive_valid = 1'b0;
+          drive_cavity = 4'($urandom);
+          drive_iq = $urandom;
+        end
+        written = conv_edges - 1;
+        if (aimed_words.exists(written)) begin
+          seen = core_edges - (core_edge_time > conv_edge_time ? 1 : 0) + 3;
+          if (magnitude(core_edge_time - conv_edge_time) < 0.5 || seen != aimed_table_edge[written])
+            fail($sformatf("drive word of converter edge %0d was written into the FIFO at %0.3f ns, %0.3f ns from a core edge, for table edge %0d, planned %0d",
+                           written, conv_edge_time, core_edge_time - conv_edge_time, seen, aimed_table_edge[written]));
+        end
+      end
+      drive_last_time = $realtime;
+      drive_hold = 1'b0;
+
+      $display("drive words aimed at %0d slot reads (%0d primed): %0d in the cycle before the read, %0d in the read cycle (%0d with the flag set), %0d in the cycle after, %0d further off; %0d overruns expected",
+               aimed_words.size() - primed, primed, counts[-1], counts[0], flagged, counts[1],
+               aimed_words.size() - primed - counts[-1] - counts[0] - counts[1], overruns_expected);
+      if (counts[-1] == 0 || counts[0] == 0 || counts[1] == 0 || flagged == 0)
+        fail("the drive words missed the read cycle, a cycle beside it, or a set flag in the read cycle");
+      end_phase();
+      check_cavity_registers();
+    endtask
+
     static task test_core_reset();
       logic [1:0] write_response;
       logic [1:0] read_response;
@@ -1997,6 +2176,7 @@ module tektite_cem_tb;
         "detuning_limits": test_detuning_limits();
         "halt_clear_run": test_halt_clear_run();
         "drive_order": test_drive_order();
+        "drive_slot_read": test_drive_slot_read();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
         "conv_reset": test_conv_reset();
