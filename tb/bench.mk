@@ -26,7 +26,7 @@ verdict() { \
 }
 endef
 
-.PHONY: bench bench-verilator latency
+.PHONY: bench bench-verilator latency drive-slot
 
 $(BENCH_DIR):
 	mkdir -p $@
@@ -73,3 +73,11 @@ bench-verilator: $(BENCH_DIR)/verilator/Vtektite_cem_tb
 latency: $(BENCH_DIR)/files.f
 	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/files.f \
 	  --out $(BENCH_DIR)/latency --period $(BENCH_PERIOD_NS)
+
+# Drive words of the drive_slot_read run against the drive table, from inside the design
+drive-slot: $(BENCH_DIR)/files.f
+	$(call SIM_RUN,drive_slot_monitor) $(BENCH_DIR)/files.f tb/drive_slot_monitor.sv \
+	  +test=drive_slot_read +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/drive_slot.monitor.log 2>&1
+	@grep '^DRIVE SLOT' $(BENCH_DIR)/drive_slot.monitor.log
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/drive_slot.monitor.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/drive_slot.monitor.log \
+	  || { grep -m 5 'BENCH ERROR' $(BENCH_DIR)/drive_slot.monitor.log; exit 1; }
