@@ -143,13 +143,16 @@ Streams
 Both streams carry one word per ``conv_clk`` cycle with a valid and no ready.
 
 A drive word is written into the drive FIFO (16 words) and reaches the drive
-table within 3 ``conv_clk`` cycles plus 4 ``core_clk`` cycles. The core drains
-the FIFO every cycle, so it never fills while ``core_clk`` runs and both sides
-are out of reset. It fills only when ``core_clk`` pauses while words keep
-arriving. The FIFO then keeps the first 16 words and drops every later word
-until the core reads again, and the core takes the 16 words into the table
-when its clock resumes. The drive table keeps one word per cavity with a new
-flag:
+table within 3 ``conv_clk`` cycles plus 4 ``core_clk`` cycles. In simulation,
+where no synchronizer goes metastable, a word taken at a rising edge of
+``conv_clk`` is written into the FIFO at the next one and into the table in
+the core cycle that begins at the third rising edge of ``core_clk`` after that
+FIFO write. The core drains the FIFO every cycle, so it never fills while
+``core_clk`` runs and both sides are out of reset. It fills only when
+``core_clk`` pauses while words keep arriving. The FIFO then keeps the first
+16 words and drops every later word until the core reads again, and the core
+takes the 16 words into the table when its clock resumes. The drive table
+keeps one word per cavity with a new flag:
 
 * a word for a cavity replaces the table entry and sets its flag; if the flag
   was already set, the drive overrun counter counts one
