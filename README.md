@@ -89,8 +89,7 @@ extraction counted the kit's via resistance, on the layouts of commit
   reads the partition's views, which carry the partition's own paths. Flat
   timing checks the budgets.
 - Three top mutants and one partition mutant survive without a port-visible
-  difference (run 015). The top's bench never sends a drive word that reaches
-  the table in its slot's read cycle.
+  difference (run 015).
 - The sign-off's `rtl` check leaves 301 of its 8,737 compare points, the
   first-stage partial products of the seven multipliers, on 20,000 random
   cycles. The project's own proof (`make equiv-placed-partition`,
@@ -120,9 +119,10 @@ partition and then the top, and the project's own checks: `scan-shift`,
 `skew-insertion`, `ir-split`, `latency`, `check-floorplan`,
 `liberty-compare` and `chip-constraints`. Other targets:
 `make cases` (the test cases from the model), `make bench` and
-`make bench-verilator`, `make synth`, `make layout`, `make views` (the
-hand-off set of each level in `build/views/LEVEL/`, with the checks of its
-SDC and SPEF files),
+`make bench-verilator`, `make drive-slot` (the `drive_slot_read` run checked
+against the drive table inside the design), `make synth`, `make layout`,
+`make views` (the hand-off set of each level in `build/views/LEVEL/`, with
+the checks of its SDC and SPEF files),
 `make equiv-routed-partition` (the routed partition against the RTL), and
 `make drc-extra` and `make drc-density` (the kit's rules that the sign-off
 configurations leave out, each level in a folder of its own).
@@ -141,7 +141,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench, the latency monitor, the scan and reset harnesses |
+| `tb/` | the top-level testbench, the latency and drive slot monitors, the scan and reset harnesses |
 | `model/` | the bit-exact reference model, its case generator and tests |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
