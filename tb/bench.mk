@@ -1,6 +1,6 @@
 # TESTBENCH
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload detuning_limits halt_clear_run drive_order core_reset axi_reset conv_reset registers capture
+BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture
 BENCH_PERIOD_NS := 7.299
 VERILATOR ?= verilator
 
@@ -26,7 +26,7 @@ verdict() { \
 }
 endef
 
-.PHONY: bench bench-verilator latency
+.PHONY: bench bench-verilator latency drive-slot
 
 $(BENCH_DIR):
 	mkdir -p $@
@@ -73,3 +73,11 @@ bench-verilator: $(BENCH_DIR)/verilator/Vtektite_cem_tb
 latency: $(BENCH_DIR)/files.f
 	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/files.f \
 	  --out $(BENCH_DIR)/latency --period $(BENCH_PERIOD_NS)
+
+# Drive words of the drive_slot_read run against the drive table, from inside the design
+drive-slot: $(BENCH_DIR)/files.f
+	$(call SIM_RUN,drive_slot_monitor) $(BENCH_DIR)/files.f tb/drive_slot_monitor.sv \
+	  +test=drive_slot_read +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/drive_slot.monitor.log 2>&1
+	@grep '^DRIVE SLOT' $(BENCH_DIR)/drive_slot.monitor.log
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/drive_slot.monitor.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/drive_slot.monitor.log \
+	  || { grep -m 5 'BENCH ERROR' $(BENCH_DIR)/drive_slot.monitor.log; exit 1; }
