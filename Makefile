@@ -27,7 +27,7 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early
-ci: model-test ci-function ci-flow ci-early
+ci: model-test ci-function drive-slot ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem

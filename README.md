@@ -108,7 +108,8 @@ The test command, also run by CI:
     make ci
 
 It runs the model tests, the sign-off command's function checks at both
-levels (lock, design, bench, coverage, mutants), the partition through global
+levels (lock, design, bench, coverage, mutants), the drive slot run against
+the drive table (`make drive-slot`), the partition through global
 placement with its checks and its equivalence to the RTL, the placement of the
 top on the partition's abstract, the floorplan check and the early sign-off of
 both levels. It takes about six minutes.
