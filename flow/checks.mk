@@ -69,3 +69,16 @@ drc-extra drc-density: drc-%:
 		$(SIGNOFF) run signoff/$$level.drc-$*.toml --only drc -j $(DRC_CORES) --out $(DRC_DIR)/$$level.$* || status=1; \
 	done; \
 	exit $$status
+
+# The kit's antenna rules with a diode counted only on the layers that reach
+# it, on the filled GDS of both levels (about 15 minutes, one core each)
+ANTENNA_DIR := $(BUILD)/antenna
+
+.PHONY: antenna-strict
+antenna-strict: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
+	status=0; \
+	for level in $(PARTITION) $(TOP); do \
+		$(PYTHON) scripts/antenna_strict.py --gds $(LAYOUT_DIR)/$$level/final.gds --top $$level \
+			--out $(ANTENNA_DIR)/$$level || status=1; \
+	done; \
+	exit $$status
