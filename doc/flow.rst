@@ -86,9 +86,12 @@ The metal and Activ fill goes into the merged GDS alone, on datatype 22
 sized by the layer's space to them, is filled by shape. It is cut into 5 um
 tiles on a grid from the origin, with the fill space between them, so that
 no piece exceeds the kit's largest fill width. A piece that fails the fill
-width or space is dropped. TopMetal1 takes 10 um tiles 3 um apart, and
-Metal4 keeps the kit's 1.2 um fill space, because the partition routes
-little on Metal4 and 0.45 um took it past the 60% maximum. No fill goes over
+width or space is dropped. TopMetal1 takes 10 um tiles 3 um apart. In the
+partition Metal4 keeps the kit's 1.2 um fill space, because the partition
+routes little on Metal4 and 0.45 um took it past the 60% maximum. The top
+fills Metal4 0.45 um apart, as the other metals, since at 1.2 um its
+southwest 800 um window, which holds the empty keep-out, stayed under the
+kit's 25% (Run 027: Metal4 fill at the top). No fill goes over
 the SRAMs or the keep-out, and the top adds none over the partitions, which
 carry their own. Each block keeps the layer's own space to drawn shapes from
 its outline, at least 1 um (Run 025: fill density at the top).
