@@ -208,17 +208,14 @@ Fill and density
 The block's GDS holds Activ fill and metal fill on Metal1 to Metal5 and
 TopMetal1 (datatype 22), outside the SRAMs and the keep-out. The fill is
 drawn by shape in 5 um tiles (10 um on TopMetal1), and each partition and
-SRAM keeps the layer's own space to drawn shapes. In run 025 the kit's extra
+SRAM keeps the layer's own space to drawn shapes. In run 027 the kit's extra
 rules (fill width and space), its DRC and LVS passed on the filled GDS of
-both levels, and the density rules failed only on the following, which can
-be judged only on the chip:
+both levels. The density rules fail only on global TopMetal2 density (TM2.c)
+at both levels, because TopMetal2 is the chip's and the block draws nothing
+on it. The top's southwest 800 um window, which holds the empty keep-out,
+has 27.35% Metal4 against the kit's 25%.
 
-* global TopMetal2 density (TM2.c) at both levels, since TopMetal2 is the
-  chip's
-* Metal4 in the top's southwest 800 um window (M4Fil.h, 22.89% against a
-  25% minimum), which holds the empty keep-out until the monitor is placed
-
-.. list-table:: Global density of the top's filled GDS, run 025 (%)
+.. list-table:: Global density of the top's filled GDS, run 027 (%)
    :header-rows: 1
 
    * - Layer
@@ -229,22 +226,22 @@ be judged only on the chip:
      - 36.08
    * - GatPoly
      - 15
-     - 21.51
+     - 21.47
    * - Metal1
      - 35
-     - 47.33
+     - 47.31
    * - Metal2
      - 35
-     - 46.64
+     - 45.84
    * - Metal3
      - 35
-     - 44.39
+     - 43.47
    * - Metal4
      - 35
-     - 39.47
+     - 40.57
    * - Metal5
      - 35
-     - 47.77
+     - 46.23
    * - TopMetal1
      - 25
      - 32.19
@@ -252,10 +249,14 @@ be judged only on the chip:
      - 25
      - 0
 
-No layer reaches the kit's 60% maximum. Run 025 filled the layouts of commit
-37e2e3f. The GDS of run 024 is filled by the same script, and the sign-off's
-DRC and LVS passed on it. Of the extra and density rules, only the
-partition's extra rules have a result on it (Status).
+No layer reaches the kit's 60% maximum.
+
+Each partition input and each gate that a partition drives at the top has
+an antenna cell beside it, because the partition's abstract carries no
+antenna values. The kit's antenna deck, edited so that a diode counts only
+on the layers that reach it, finds no marker on either level's GDS (``make
+antenna-strict``, run 027). The chip's nets to the block's pins are not
+checked.
 
 Our extraction reads the DEF, so the fill is seen neither in the SPEF nor in
 the Liberty models.

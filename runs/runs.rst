@@ -435,6 +435,18 @@ standard-cell area from the placer.
      - 0
      - 0
      - 424,423
+   * - 027
+     - ee94217
+     - both
+     - the top's Metal4 fill 0.45 um apart on the layouts of run 024:
+       sign-off (PASS and OPEN, records unchanged), density, extra rules,
+       antenna rules with late diodes
+     - +1.066 / +1.235
+     - 0
+     - +0.137 / +0.105
+     - 0
+     - density: TM2.c at both levels; extra rules 0; antenna 0
+     - 
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -459,5 +471,6 @@ sign-off from a clean clone, with fill; Run 020: hand-off views of both
 levels; Run 021: the top's LEF around the process monitor's keep-out; Run
 022: the top's Liberty model against flat timing; Run 023: the top's last
 global route; Run 024: estimation values with the kit's via resistance; Run
-025: fill density at the top; Run 026: release 1.0. ``runs/signoff/``
+025: fill density at the top; Run 026: release 1.0; Run 027: Metal4 fill
+at the top. ``runs/signoff/``
 holds the sign-off report lines of run 026.
