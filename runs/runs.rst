@@ -447,6 +447,28 @@ standard-cell area from the placer.
      - 0
      - density: TM2.c at both levels; extra rules 0; antenna 0
      - 
+   * - 028
+     - 98289eb
+     - ``cem_partition``
+     - release 1.1: make signoff and make views in a clean clone, SIGNOFF
+       PASS, and PASS with ``--release``
+     - +1.066
+     - 0
+     - +0.137
+     - 0
+     - 0; density TM2.c
+     - 339,556
+   * - 028
+     - 98289eb
+     - ``tektite_cem``
+     - release 1.1: make signoff and make views in a clean clone, SIGNOFF
+       OPEN (goals), and FAIL with ``--release`` on the same goal
+     - +1.235
+     - 0
+     - +0.105
+     - 0
+     - 0; density TM2.c
+     - 424,423
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -472,5 +494,5 @@ levels; Run 021: the top's LEF around the process monitor's keep-out; Run
 022: the top's Liberty model against flat timing; Run 023: the top's last
 global route; Run 024: estimation values with the kit's via resistance; Run
 025: fill density at the top; Run 026: release 1.0; Run 027: Metal4 fill
-at the top. ``runs/signoff/``
-holds the sign-off report lines of run 026.
+at the top; Run 028: release 1.1. ``runs/signoff/`` holds the sign-off
+report lines of run 028.

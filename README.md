@@ -13,10 +13,14 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 ## Status
 
-Release 1.0 is commit be1fac3 (tags `v1.0` and `flow-1.0`). The figures
-below come from run 026, `make signoff` and `make views` in a clean clone of
+Release 1.1 is commit 98289eb (tags `v1.1` and `flow-1.1`). The figures
+below come from run 028, `make signoff` and `make views` in a clean clone of
 that commit. Commits after it change only documents, run records and
-layout pictures.
+layout pictures. Against release 1.0 (be1fac3, run 026) it fills the top's
+Metal4 0.45 um apart, so that the kit's density rules fail only on
+TopMetal2 (run 027), and adds the `drive_slot_read` bench run and the
+`antenna-strict` check. Its DEFs, netlists, Liberty, LEF and SPEF files
+are byte for byte those of release 1.0.
 
 `cem_partition` is signed off: the sign-off command gives SIGNOFF PASS in a
 full run. `tektite_cem` is not: its full run gives SIGNOFF OPEN, with every
@@ -31,48 +35,51 @@ frozen at commit 2fe9f94, and the outline is pinned in the layout settings.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.066 ns partition, +1.235 ns top | sign-off, run 026 |
-| hold at the fast corner | no negative slack | +0.137 ns partition, +0.105 ns top | sign-off, run 026 |
-| flat timing across the levels | no negative slack | setup +1.057 ns func, +3.026 ns shift; hold +0.105 ns | `make flat-timing`, run 026 |
-| partition port paths in flat timing | 2.2 ns each side | at most 0.926 ns in (partition 0), 1.026 ns out (partition 1) | `make flat-timing`, run 026 |
-| top's Liberty model against flat timing on the same parasitics, every port arc | within 50 ps | 9 ps slow, 3 ps fast | `make liberty-compare`, run 026 |
+| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.066 ns partition, +1.235 ns top | sign-off, run 028 |
+| hold at the fast corner | no negative slack | +0.137 ns partition, +0.105 ns top | sign-off, run 028 |
+| flat timing across the levels | no negative slack | setup +1.057 ns func, +3.026 ns shift; hold +0.105 ns | `make flat-timing`, run 028 |
+| partition port paths in flat timing | 2.2 ns each side | at most 0.926 ns in (partition 0), 1.026 ns out (partition 1) | `make flat-timing`, run 028 |
+| top's Liberty model against flat timing on the same parasitics, every port arc | within 50 ps | 9 ps slow, 3 ps fast | `make liberty-compare`, run 028 |
 | frame | 256 core cycles per cavity update | 256 (`FIGURE frame_cycles`) | bench workload |
-| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 026 |
-| static IR drop | 1.5% per level, 1.5% for both levels together (the chip keeps 1.5% of the 3%) | 0.051% partition, 1.092% top, 1.144% together | sign-off, `make ir-split`, run 026 |
-| clock spread at the registers, slow corner | 0.15 ns partition, 0.4 ns top `core_clk` | 0.117 ns, 0.177 ns | `make skew-insertion`, run 026 |
-| partition register against top register | 0.5 ns | 0.155 ns at most | `make skew-insertion`, run 026 |
-| setup WNS after synthesis | at least 0.7 ns | +0.855 ns partition, +0.722 ns top | `make flow-margins`, run 026 |
-| setup WNS after placement | at least 0.45 ns | +0.913 ns, +1.322 ns | `make flow-margins`, run 026 |
-| setup WNS after the clock tree | at least 0.2 ns | +1.027 ns, +1.223 ns | `make flow-margins`, run 026 |
-| setup WNS routed | no negative slack | +1.057 ns, +1.240 ns | `make flow-margins`, run 026 |
-| per-layer R and C before routing against extraction | within 10% | worst 4.2% partition (Metal5 C), 8.4% top (Metal4 C) | `make flow-correlation`, run 026 |
-| median estimated over extracted delay, nets over 100 um | within 10% | 1.088 partition, 1.045 top | `make flow-correlation`, run 026 |
-| global route overflow before detailed routing | none | none at either level (the partition's first route 1 track) | layout logs, run 026 |
-| starting utilization of the partition | 53% | 53.08% on the pinned core | `make check-floorplan`, run 026 |
-| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 026 |
-| size ceiling (sign-off) | 34,000 and 26,000 cells | 17,141 and 14,852 | sign-off size, run 026 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off, run 026 |
-| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off, run 026 |
+| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 028 |
+| static IR drop | 1.5% per level, 1.5% for both levels together (the chip keeps 1.5% of the 3%) | 0.051% partition, 1.092% top, 1.144% together | sign-off, `make ir-split`, run 028 |
+| clock spread at the registers, slow corner | 0.15 ns partition, 0.4 ns top `core_clk` | 0.117 ns, 0.177 ns | `make skew-insertion`, run 028 |
+| partition register against top register | 0.5 ns | 0.155 ns at most | `make skew-insertion`, run 028 |
+| setup WNS after synthesis | at least 0.7 ns | +0.855 ns partition, +0.722 ns top | `make flow-margins`, run 028 |
+| setup WNS after placement | at least 0.45 ns | +0.913 ns, +1.322 ns | `make flow-margins`, run 028 |
+| setup WNS after the clock tree | at least 0.2 ns | +1.027 ns, +1.223 ns | `make flow-margins`, run 028 |
+| setup WNS routed | no negative slack | +1.057 ns, +1.240 ns | `make flow-margins`, run 028 |
+| per-layer R and C before routing against extraction | within 10% | worst 4.2% partition (Metal5 C), 8.4% top (Metal4 C) | `make flow-correlation`, run 028 |
+| median estimated over extracted delay, nets over 100 um | within 10% | 1.088 partition, 1.045 top | `make flow-correlation`, run 028 |
+| global route overflow before detailed routing | none | none at either level (the partition's first route 1 track) | layout logs, run 028 |
+| starting utilization of the partition | 53% | 53.05% on the pinned core | `make check-floorplan`, run 028 |
+| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 028 |
+| size ceiling (sign-off) | 34,000 and 26,000 cells | 17,141 and 14,852 | sign-off size, run 028 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off, run 028 |
+| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off, run 028 |
 
 The estimation values before routing were refitted in two rounds once the
 extraction counted the kit's via resistance, on the layouts of commit
-8ebcdfd and of the first round (run 024). Run 024's final build, which run
-026 repeats, is the first that they were not fitted on.
+8ebcdfd and of the first round (run 024). Run 024's final build, which runs
+026 and 028 repeat, is the first that they were not fitted on.
 
 ## Open items and weaknesses
 
 - `signoff/pending`: the top's aspect-ratio goal can't be judged, because the
   locked goal names figures that the sign-off does not measure. The block is
   therefore not signed off at the top.
-- The kit's density rules (`make drc-density`) fail on TopMetal2 at both
-  levels, which is left to the chip, and at the top on Metal4 in the 800 um
-  window over the empty keep-out of the process monitor (runs 025 and 026).
-  The extra rules (`make drc-extra`) pass on the release layouts of both
-  levels (run 026). The top's extra and density runs take the partition as
-  a black box only where its sign-off passed on the same GDS file; without
-  that they check the kit's two-port SRAM inside it, whose pin shapes lie
-  off the 5 nm grid. The extraction does not see the fill, so its coupling
-  is not in the timing.
+- The kit's density rules (`make drc-density`) fail on global TopMetal2
+  density at both levels. The requirements leave TopMetal2 to the chip, so
+  the block draws nothing on it (runs 027 and 028). The extra rules (`make
+  drc-extra`) pass on the release layouts of both levels (run 028). The
+  top's extra and density runs take the partition as a black box only where
+  its sign-off passed on the same GDS file; without that they check the
+  kit's two-port SRAM inside it, whose pin shapes lie off the 5 nm grid. The
+  extraction does not see the fill, so its coupling is not in the timing.
+- The sign-off command does not judge the antenna cells beside the
+  partitions' pins. `make antenna-strict`, the kit's antenna deck with a
+  diode counted only on the layers that reach it, finds no marker on either
+  level (run 028); the chip's nets to the block's pins are not checked.
 - The top's Liberty model leaves out the reset ports' 5 ns bound and carries
   a single-cycle arc on them instead, and it does not know that the AXI pins
   run on the divided clock. The chip must add both (run 022). The views
@@ -124,9 +131,11 @@ partition and then the top, and the project's own checks: `scan-shift`,
 against the drive table inside the design), `make synth`, `make layout`,
 `make views` (the hand-off set of each level in `build/views/LEVEL/`, with
 the checks of its SDC and SPEF files),
-`make equiv-routed-partition` (the routed partition against the RTL), and
+`make equiv-routed-partition` (the routed partition against the RTL),
 `make drc-extra` and `make drc-density` (the kit's rules that the sign-off
-configurations leave out, each level in a folder of its own).
+configurations leave out, each level in a folder of its own), and
+`make antenna-strict` (the kit's antenna rules with late diodes, on both
+levels' GDS).
 
 ## Tools
 
