@@ -464,8 +464,8 @@ with one file per level:
 Release figures
 ---------------
 
-The figures below are those of release 1.0 (Run 026: release 1.0, ``make
-signoff`` from a clean clone of be1fac3), read from ``make flow-margins`` and
+The figures below are those of release 1.1 (Run 028: release 1.1, ``make
+signoff`` from a clean clone of 98289eb), read from ``make flow-margins`` and
 ``make flow-correlation`` in that run. They equal those of run 024 (Run 024:
 estimation values with the kit's via resistance), whose layouts the release
 built again byte for byte. ``make flow-margins`` also writes the full table with its
@@ -754,5 +754,7 @@ What the next block takes
   * Run 024: estimation values with the kit's via resistance
   * Run 025: fill density at the top
   * Run 026: release 1.0
+  * Run 027: Metal4 fill at the top
+  * Run 028: release 1.1
   * the tables Flow margins and Clock trees, which ``make flow-margins`` and
     ``make skew-insertion`` write

@@ -6,9 +6,10 @@ Tektite-CEM is handed to the chip as one hard block, ``tektite_cem``, of
 ``cem_partition`` and two capture SRAMs, and the chip places it as a black
 box from its views. Ports and registers are specified in the interface
 specification, and the floorplan, clocks and power grid in the
-specification. This is release 1.0, commit be1fac3. Figures in these notes
-come from run 024, whose layouts run 026 (release 1.0, from a clean clone)
-built again byte for byte, and those of the fill and density from run 025.
+specification. This is release 1.1, commit 98289eb. Figures in these notes
+come from run 024, whose layouts runs 026 and 028 (releases 1.0 and 1.1,
+each from a clean clone) built again byte for byte, and those of the fill
+and density from run 027.
 
 Placement
 ---------
@@ -587,7 +588,7 @@ those inputs must cover.
 Status
 ------
 
-In run 026, ``make signoff`` from a clean clone of be1fac3 passes at the
+In run 028, ``make signoff`` from a clean clone of 98289eb passes at the
 partition, with SIGNOFF PASS also under the release bars. The top passes
 every check and stays open only on the locked aspect-ratio goal, whose
 formula names figures that the sign-off does not measure (the die is 1.495
@@ -597,10 +598,8 @@ not signed off. Every check of our own passed in that run, as did
 LEF in a chip floorplan, and our equivalence proof of the routed partition
 netlist (991 compare points).
 
-The kit's extra DRC rules, which the sign-off leaves out at this size, ran
-in run 025 on the filled GDS of both levels and passed. That run filled the
-layouts of commit 37e2e3f with the current fill script. On the filled GDS of
-run 024, which has the release's DEF, the partition's extra rules passed,
-and the top's passed in the release clone of run 026 with the partition
-taken as a black box on its passed sign-off. The density rules fail there as
-in run 025 and nowhere else (see Fill and density).
+In the same clone the kit's extra DRC rules, which the sign-off leaves out
+at this size, passed on the filled GDS of both levels, with the partition
+taken as a black box at the top on its passed sign-off. The density rules
+fail only on TopMetal2 (see Fill and density), and the strict antenna run
+found no marker.
