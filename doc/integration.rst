@@ -493,7 +493,7 @@ partition's views serve the top's own flow, and the chip needs only those of
      - the routed layout, merged with the kit's cells and SRAMs and, at the
        top, the partition's filled GDS, with fill on datatype 22
      - TopMetal2 is empty, and density is as in Fill and density. The kit's
-       extra rules (fill width and space) pass on the filled GDS (run 025).
+       extra rules (fill width and space) pass on the filled GDS (run 028).
    * - LEF abstract
      - the routed database, with pins and supply straps; the partition's
        obstructs Metal1 to Metal5 over the whole partition and leaves
