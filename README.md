@@ -97,6 +97,14 @@ extraction counted the kit's via resistance, on the layouts of commit
   timing checks the budgets.
 - Three top mutants and one partition mutant survive without a port-visible
   difference (run 015).
+- The `drive_slot_read` bench run aims its words by the exact port-to-table
+  timing in simulation (interface specification, Streams). A design that
+  met the specification's bound with another synchronizer depth would fail
+  it; `make drive-slot` then shows which cycle is off. The run assumes that
+  the core clock does not pause while it aims.
+- The bench runs the converter clock at its specified 10 ns. Run with a
+  longer period, the runs that check probe words stop on a probe word that
+  never comes. The cause, bench or design, has not been looked into.
 - The sign-off's `rtl` check leaves 301 of its 8,737 compare points, the
   first-stage partial products of the seven multipliers, on 20,000 random
   cycles. The project's own proof (`make equiv-placed-partition`,
