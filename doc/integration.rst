@@ -321,6 +321,15 @@ first access after it, are specified in the interface specification
 * A reset held for at least 16 cycles of its own clock is released 2 cycles
   after its port rises. A shorter one has the same effect, but its release
   comes later.
+* In a four-state simulation the first reset after power-up must last at
+  least 12 cycles of each clock that it holds. The flush control of the
+  dual-clock FIFOs has a delay line and a stretch flop without reset, so a
+  shorter first reset leaves them unknown and the FIFO never leaves its
+  flush. In silicon the loop settles whatever its power-up state, because
+  the held level fills the delay line and then clears the stretch flop (a
+  reading of the RTL, not simulated). Our testbench's first reset lasts 16.5
+  core cycles, 12 converter cycles at 10 ns, and with a converter clock of
+  10.01 ns the probe stream never starts in simulation.
 * Each reset port must switch within a bound after its clock's edge, so
   that assertion reaches every synchronizer and clear in time (5 ns inside
   the block in ``func``, 30 ns in ``shift``). The chip meets it with the

@@ -102,9 +102,16 @@ extraction counted the kit's via resistance, on the layouts of commit
   met the specification's bound with another synchronizer depth would fail
   it; `make drive-slot` then shows which cycle is off. The run assumes that
   the core clock does not pause while it aims.
-- The bench runs the converter clock at its specified 10 ns. Run with a
-  longer period, the runs that check probe words stop on a probe word that
-  never comes. The cause, bench or design, has not been looked into.
+- In four-state simulation a first reset shorter than 12 cycles of a
+  FIFO's clock leaves the FIFO's flush control unknown, since its delay line
+  and stretch flop have no reset, and the stream through it never starts.
+  The bench's first reset lasts 12 converter cycles at the specified 10 ns,
+  so with a converter clock of 10.01 ns the workload run fails (also at
+  10.05, 10.5 and 12 ns); with a first reset of 24 core cycles it passed at
+  10.01, 10.5 and 12 ns (scratch copy of the bench). The interface
+  specification's claim that a shorter reset is stretched holds in four-state
+  simulation only after a first full reset. The integration notes (Resets)
+  tell the chip.
 - The sign-off's `rtl` check leaves 301 of its 8,737 compare points, the
   first-stage partial products of the seven multipliers, on 20,000 random
   cycles. The project's own proof (`make equiv-placed-partition`,
