@@ -17,8 +17,12 @@ report_cts -out_file $layout_dir/7_cts.cts.rpt
 
 # The builder left branches behind weak buffers with slews of 0.5 ns at the
 # top, which spread its registers over 0.48 ns. Evening out the built tree
-# against a slew aim halved the spread.
-repair_clock_tree -max_slew $cts_max_slew -max_skew $cts_max_skew
+# against a slew aim ($cts_max_slew, $cts_max_skew) halved the spread. The
+# router does that in a hook of its own, which the stage sources when the
+# environment names one (CTS_HOOK); without it the tree stays as built.
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
 
 # The tree builder can leave a clock of a few registers unbuffered. Its
 # source net then gets a buffer of its own.

@@ -35,7 +35,7 @@ layout_env = DESIGN=$(1) LAYOUT_DIR=$(LAYOUT_DIR)/$(1) SETTINGS=flow/settings/$(
 	MACRO_LEFS="$(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef)" \
 	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)" \
 	TRACKS_TCL=$(TECH_DIR)/tracks.tcl RC_TCL=$(call RC_FILE,$(1)) DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
-	THREADS=$(THREADS) NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=constraints/$(1).func.sdc
+	THREADS=$(THREADS) NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=constraints/$(1).func.sdc CTS_HOOK=$(CTS_HOOK)
 
 # Timing corners of the routed stages of level $(1)
 route_env = CORNER_LIBS="slow {$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)} \
@@ -88,7 +88,7 @@ $(eval $(call layout_level,$(TOP),top))
 # Both levels: clock tree with repair, global route with repair and antenna
 # cells, detailed route, fill, and the ECO stage, which writes final.def.
 define route_level
-$(call layout_stage,$(1),7_cts,6_place,flow/cts.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
+$(call layout_stage,$(1),7_cts,6_place,flow/cts.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc $(CTS_HOOK),$(call route_env,$(1)))
 $(call layout_stage,$(1),8_grt,7_cts,flow/global_route.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
 $(call layout_stage,$(1),9_drt,8_grt,flow/detail_route.tcl,$(call ROUTE_INPUTS,$(1)) constraints/$(1).func.sdc,$(call route_env,$(1)))
 $(call layout_stage,$(1),10_fill,9_drt,flow/fill.tcl)
