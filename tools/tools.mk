@@ -21,6 +21,9 @@ EQUIV_BLOCK := EQUIV="$(EQUIV)" $(PYTHON) tools/equiv.py
 # PLACE AND ROUTE
 # PNR_RUN takes the log file and the Tcl script.
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit -log
+# The clock-tree stage sources CTS_HOOK after building the tree: the router's
+# own repair of the built tree. Left empty, the tree stays as built.
+CTS_HOOK := tools/cts_hook.tcl
 
 # SIMULATION
 # $(call SIM_RUN,TOP) runs module TOP of a file list given next, followed by
