@@ -65,6 +65,6 @@ max = 6045000
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.45
 max = 1.55
