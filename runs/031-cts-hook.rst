@@ -26,8 +26,8 @@ input of the clock-tree stage, so a change to it reruns the stage.
 Results
 -------
 
-``make THREADS=8 layout views`` in the main build folder at commit 5d60ad5
-with the hook (07b0316) reran the clock-tree stage of both levels. Both
+``make THREADS=8 layout views`` in the main build folder, with the stage
+script and the hook of commit 07b0316, reran the clock-tree stage of both levels. Both
 ``7_cts.def`` files came out with the same content, so no later stage reran.
 The 66 DEF, Liberty, LEF, SPEF, netlist and SDC files of both levels'
 layout folders are byte-identical (``cmp``) to those of release 1.1's build
