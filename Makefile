@@ -40,17 +40,21 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/tektite_cem.toml --early $(BUILD)/layout/tektite_cem/6_place.def --out $(CI_DIR)/early_tektite_cem
 
 # SIGN-OFF
-# Every level from the build to GDS, the sign-off command on the partition and
-# then the top, and the project's own checks. Every step runs, and the target
-# fails if any of them failed.
+# Every level from the build to GDS and its hand-off views, the sign-off
+# command on the partition and then the top, its release bars on both, and
+# the project's own checks. Every step runs, and the target fails if any of
+# them failed.
 SIGNOFF_DIR := $(BUILD)/signoff
+RELEASE_DIR := $(BUILD)/signoff-release
 PROJECT_CHECKS := scan-shift reset-xcheck flat-timing flow-margins flow-correlation skew-insertion ir-split latency check-floorplan \
-	liberty-compare chip-constraints
+	liberty-compare chip-constraints equiv-routed-partition
 
 .PHONY: signoff
-signoff: layout
+signoff: layout views
 	status=0; \
 	$(SIGNOFF) run signoff/cem_partition.toml --out $(SIGNOFF_DIR)/cem_partition || status=1; \
 	$(SIGNOFF) run signoff/tektite_cem.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
+	$(SIGNOFF) run signoff/cem_partition.toml --release --out $(RELEASE_DIR)/cem_partition || status=1; \
+	$(SIGNOFF) run signoff/tektite_cem.toml --release --out $(RELEASE_DIR)/tektite_cem || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
