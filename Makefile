@@ -54,3 +54,9 @@ signoff: layout
 	$(SIGNOFF) run signoff/tektite_cem.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
+
+# RELEASE TAGS
+# vX.Y and flow-X.Y on each commit of the release table, in this clone only.
+.PHONY: release-tags
+release-tags:
+	$(PYTHON) scripts/release_tags.py doc/releases.rst

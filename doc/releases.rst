@@ -1,0 +1,76 @@
+Releases
+========
+
+A release is one commit of main that a release run built again from nothing,
+in a fresh clone with an empty build folder: ``make signoff``, ``make
+views``, the routed partition's proof and the sign-off command with
+``--release`` at both levels. The release's figures are those of that run,
+and its record gives them. The verdicts below are the sign-off command's
+last lines in the run, first in the full run and then under the release
+bars.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - ``cem_partition``
+     - ``tektite_cem``
+     - Changes
+   * - 1.0
+     - be1fac3b76e14584d0a17802f1153bcff972aeb3
+     - 026 (Run 026: release 1.0)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF OPEN on the locked aspect-ratio goal alone, whose formula
+       names figures that the sign-off does not measure, and FAIL under the
+       release bars on the same goal
+     - First release. The layouts of run 024 (estimation values with the
+       kit's via resistance, the partition placed at 50% density) built
+       again byte for byte, with the GDS fill by shape. The kit's density
+       rules fail on TopMetal2 at both levels and on the top's Metal4 over
+       the keep-out.
+   * - 1.1
+     - 98289eb7418dbfa0b2f6a522df528456129657e0
+     - 028 (Run 028: release 1.1)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF OPEN on the locked aspect-ratio goal alone, as in 1.0, and
+       FAIL under the release bars on the same goal
+     - The top's Metal4 fill keeps 0.45 um between shapes, so the density
+       rules fail only on TopMetal2 (Run 027: Metal4 fill at the top). The
+       bench gains the ``drive_slot_read`` run with ``make drive-slot``,
+       and ``make antenna-strict`` is added. DEFs, netlists, Liberty, LEF,
+       SPEF and SDC files are byte for byte those of 1.0.
+
+The commits are given in full, so that they stay unambiguous as the history
+grows. A release's row is added with the record of its release run, and
+never before.
+
+Tags
+----
+
+Each release has two tags on its commit: ``vX.Y`` for the block and
+``flow-X.Y`` for the flow that the next block takes (Implementation flow,
+What the next block takes). Tags travel only with a clone that has them, so
+they are made from the table above, in any clone, by:
+
+.. code-block:: sh
+
+    make release-tags
+
+The command reads the table, checks that every commit is in the clone and
+then creates the tags that are missing. Tags are lightweight, so that every
+clone gets the same tags and no tagger name or date is needed. A tag that
+already names the same commit is left as it is.
+
+The command never moves a tag. If ``vX.Y`` or ``flow-X.Y`` exists on
+another commit, it reports both commits and fails before it creates any
+tag, and the tag must be looked at and deleted by hand. It also fails
+without creating a tag on a row that it can't read (a wrong number of
+cells, a release that is not a number such as ``1.2``, a commit that is not
+7 to 40 hex digits, a release given twice), on a commit that the clone does
+not have (a shallow clone, say), and on a table with no release.
+
+``python3 scripts/release_tags.py --dry-run doc/releases.rst`` makes the
+same checks and lists the tags without creating them. The tags stay in the
+clone where they were made until they are pushed.
