@@ -39,7 +39,8 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # long (9 to 11 minutes on four cores), and a release of over 10,000 cells
 # leaves them out too. make drc-extra runs them apart, and they passed at
 # both levels on the filled layouts. The density rules (make drc-density)
-# still fail on TopMetal2, which is left to the chip, and at the top on
-# Metal4 in the window over the keep-out (Run 025: fill density at the top).
+# fail only on TopMetal2, which is left to the chip. The top's Metal4 over
+# the keep-out passes since its fill went to 0.45 um (Run 027: Metal4 fill
+# at the top).
 [decks]
 extra_rules = false
