@@ -2,8 +2,8 @@ Run 012 and 013: estimates at the slow corner, clock trees, supply and port path
 =================================================================================
 
 Runs 012 (commit ec09270) and 013 (commit f2cabfb) were whole builds with
-sign-off of both levels and the project's checks, in the shared build
-folder. Each found something that the next commit fixed.
+sign-off of both levels and the project's checks, in the working copy's
+build folder. Each found something that the next commit fixed.
 
 Estimates at the slow corner
 ----------------------------

@@ -6,7 +6,7 @@ folder and an empty HOME: synthesis, both levels to GDS, the sign-off
 command on the partition and then on the top, each in full, and the
 project's checks. It took 24 minutes and ended with exit status 0. The
 clone has no lock folder beside it, so the lock check had nothing to
-compare there; it passed in the shared build of run 014.
+compare there; it passed in the build folder of run 014.
 
 Every figure equals run 014, built at 906b16e, whose figures the clone's
 commit records in ``runs/signoff.csv``, and both record checks passed
