@@ -13,25 +13,20 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 ## Status
 
-Release 1.1 is commit 98289eb (tags `v1.1` and `flow-1.1`). The figures
-below come from run 028, `make signoff` and `make views` in a clean clone of
-that commit. Commits after it change only documents, run records and
-layout pictures. Against release 1.0 (be1fac3, run 026) it fills the top's
-Metal4 0.45 um apart, so that the kit's density rules fail only on
-TopMetal2 (run 027), and adds the `drive_slot_read` bench run and the
-`antenna-strict` check. Its DEFs, netlists, Liberty, LEF and SPEF files
-are byte for byte those of release 1.0.
+Release 1.1 is commit 98289eb. The figures below come from its release run,
+run 028, `make signoff` and `make views` in a clean clone of that commit.
+[Releases](doc/releases.rst) lists every release with its commit, run and
+verdicts, and `make release-tags` makes the release tags in a clone from
+that table. Later commits prepare release 1.2, which has had no release run.
 
 `cem_partition` is signed off: the sign-off command gives SIGNOFF PASS in a
-full run. `tektite_cem` is not: its full run gives SIGNOFF OPEN, with every
-check passed but one goal open, which `signoff/pending` lists. The locked
-aspect-ratio goal names figures (`width_um`, `height_um`) that the sign-off
-does not measure, so it can't be judged; the die is 3,005.76 x 2,010.96 um,
-1.495 wide to tall, within the goal's 1.45 to 1.55. The lock should name
-`die_width_um` and `die_height_um`. Under the release bars
-(`signoff run --release`) the partition passes and the top fails on that
-goal alone. Every project check passes. The RTL is
-frozen at commit 2fe9f94, and the outline is pinned in the layout settings.
+full run and under the release bars (`signoff run --release`). `tektite_cem`
+is not. In run 028 it passed every check but the locked aspect-ratio goal,
+which stayed open (SIGNOFF OPEN, and FAIL under the release bars) because
+its formula named `width_um` and `height_um`, figures that the sign-off does
+not measure. The die is 3,005.76 x 2,010.96 um, 1.495 wide to tall, within
+the goal's 1.45 to 1.55. Every project check passes. The RTL is frozen at
+commit 2fe9f94, and the outline is pinned in the layout settings.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,70 +53,41 @@ frozen at commit 2fe9f94, and the outline is pinned in the layout settings.
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off, run 028 |
 | coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off, run 028 |
 
-The estimation values before routing were refitted in two rounds once the
-extraction counted the kit's via resistance, on the layouts of commit
-8ebcdfd and of the first round (run 024). Run 024's final build, which runs
-026 and 028 repeat, is the first that they were not fitted on.
+Run 024's final build, which runs 026 and 028 repeat, is the first that the
+estimation values before routing were not fitted on (Implementation flow,
+Estimation values).
 
 ## Open items and weaknesses
 
-- `signoff/pending`: the top's aspect-ratio goal can't be judged, because the
-  locked goal names figures that the sign-off does not measure. The block is
-  therefore not signed off at the top.
-- The kit's density rules (`make drc-density`) fail on global TopMetal2
-  density at both levels. The requirements leave TopMetal2 to the chip, so
-  the block draws nothing on it (runs 027 and 028). The extra rules (`make
-  drc-extra`) pass on the release layouts of both levels (run 028). The
-  top's extra and density runs take the partition as a black box only where
-  its sign-off passed on the same GDS file; without that they check the
-  kit's two-port SRAM inside it, whose pin shapes lie off the 5 nm grid. The
-  extraction does not see the fill, so its coupling is not in the timing.
-- The sign-off command does not judge the antenna cells beside the
-  partitions' pins. `make antenna-strict`, the kit's antenna deck with a
-  diode counted only on the layers that reach it, finds no marker on either
-  level (run 028); the chip's nets to the block's pins are not checked.
-- The top's Liberty model leaves out the reset ports' 5 ns bound and carries
-  a single-cycle arc on them instead, and it does not know that the AXI pins
-  run on the divided clock. The chip must add both (run 022). The views
-  extract each corner with its own wire and via resistance, while the
-  sign-off prices both corners with nominal wires and the slow vias. Against
-  flat timing on the sign-off's extraction of the release layouts
-  (`make liberty-compare` with `--source signoff`), the model's arcs differ
-  by up to +42 ps at the slow corner and -94 ps at the fast one on the
-  functional ports, and +116 and -152 ps on the scan ports. At the fast
-  corner the model asks up to 45 ps less hold of the AXI inputs and 83 ps
-  less of `scan_in` than flat timing does, which the chip's 50 ps of hold
-  uncertainty does not cover on the scan inputs.
-- The top's layout is not held to the partition's port budgets: its timing
-  reads the partition's views, which carry the partition's own paths. Flat
-  timing checks the budgets.
+- The top is not signed off. The pending row for its aspect goal was dropped,
+  because the locked goal now names `die_width_um` and `die_height_um` (the
+  top's sign-off limits, commit 428f3c0), but no run has judged it since.
+- The kit's density rules fail on TopMetal2 at both levels, which the block
+  leaves to the chip (Integration notes, Fill and density).
+- The extraction does not see the fill, so its coupling is not in the timing
+  (Integration notes, Fill and density).
+- The sign-off does not judge the antenna cells at the partitions' pins.
+  `make antenna-strict` finds no marker (run 028), but the chip's nets to the
+  block's pins are not checked (Integration notes, Fill and density).
+- The top's Liberty model lacks the reset ports' bound and the AXI clock's
+  division, which the chip adds (Integration notes, Constraints the chip adds).
+- On the sign-off's extraction the model asks up to 83 ps less hold of
+  `scan_in` than flat timing, which the chip's 50 ps of hold uncertainty does
+  not cover (Integration notes, Views).
+- The top's layout is not held to the partition's port budgets, and only flat
+  timing checks them (Integration notes, Port budgets).
 - Three top mutants and one partition mutant survive without a port-visible
-  difference (run 015).
-- The `drive_slot_read` bench run aims its words by the exact port-to-table
-  timing in simulation (interface specification, Streams). A design that
-  met the specification's bound with another synchronizer depth would fail
-  it; `make drive-slot` then shows which cycle is off. The run assumes that
-  the core clock does not pause while it aims.
-- In four-state simulation a first reset shorter than 12 cycles of a
-  FIFO's clock leaves the FIFO's flush control unknown, since its delay line
-  and stretch flop have no reset, and the stream through it never starts.
-  The bench's first reset lasts 12 converter cycles at the specified 10 ns,
-  so with a converter clock of 10.01 ns the workload run fails (also at
-  10.05, 10.5 and 12 ns); with a first reset of 24 core cycles it passed at
-  10.01, 10.5 and 12 ns (scratch copy of the bench). The interface
-  specification's claim that a shorter reset is stretched holds in four-state
-  simulation only after a first full reset. The integration notes (Resets)
-  tell the chip.
-- The sign-off's `rtl` check leaves 301 of its 8,737 compare points, the
-  first-stage partial products of the seven multipliers, on 20,000 random
-  cycles. The project's own proof (`make equiv-placed-partition`,
-  `make equiv-routed-partition`) proves all 991 compare points of the
-  partition's stitched, placed and routed netlists.
-- The partition's worst path in the first round of run 024 ran through a
-  weak register output and single-drive gates with slews up to 1.2 ns, which
-  the repairs left in place, and slack fell to +0.72 ns. The release build
-  does not have it, but the constraints set no data slew limit below the
-  Liberty limits.
+  difference (Run 015: tests for the surviving mutants).
+- The `drive_slot_read` run relies on the exact port-to-table timing in
+  simulation (Tektite-CEM interface, Streams).
+- In four-state simulation a first reset shorter than 12 cycles of a FIFO's
+  clock leaves its flush control unknown, so the bench fails with a converter
+  clock of 10.01 ns (Integration notes, Resets).
+- The sign-off's `rtl` check leaves 301 of 8,737 compare points on random
+  cycles (report lines of run 028). `make equiv-routed-partition` proves all
+  991 compare points of the routed partition.
+- The constraints set no data slew limit below the Liberty limits (Run 024:
+  estimation values with the kit's via resistance).
 
 ## Use
 
@@ -130,47 +96,34 @@ The test command, also run by CI:
     make ci
 
 It runs the model tests, the sign-off command's function checks at both
-levels (lock, design, bench, coverage, mutants), the drive slot run against
-the drive table (`make drive-slot`), the partition through global
-placement with its checks and its equivalence to the RTL, the placement of the
-top on the partition's abstract, the floorplan check and the early sign-off of
-both levels. It takes about six minutes.
+levels, `make drive-slot`, the partition through global placement with its
+equivalence to the RTL, the top placed on the partition's abstract, the
+floorplan check and the early sign-off of both levels, in about six minutes.
 
-`make signoff` builds both levels to GDS and runs the sign-off command on the
-partition and then the top, and the project's own checks: `scan-shift`,
-`reset-xcheck`, `flat-timing`, `flow-margins`, `flow-correlation`,
-`skew-insertion`, `ir-split`, `latency`, `check-floorplan`,
-`liberty-compare` and `chip-constraints`. Other targets:
-`make cases` (the test cases from the model), `make bench` and
-`make bench-verilator`, `make drive-slot` (the `drive_slot_read` run checked
-against the drive table inside the design), `make synth`, `make layout`,
-`make views` (the hand-off set of each level in `build/views/LEVEL/`, with
-the checks of its SDC and SPEF files),
-`make equiv-routed-partition` (the routed partition against the RTL),
-`make drc-extra` and `make drc-density` (the kit's rules that the sign-off
-configurations leave out, each level in a folder of its own), and
-`make antenna-strict` (the kit's antenna rules with late diodes, on both
-levels' GDS).
+`make signoff` builds both levels to GDS, runs the sign-off command on the
+partition and then the top, and runs the project's own checks
+(`PROJECT_CHECKS` in the Makefile). `make views` writes each level's
+hand-off set into `build/views/LEVEL/`. `make drc-extra`, `make drc-density`
+and `make antenna-strict` run the kit's rules that the sign-off leaves out.
 
 ## Tools
 
-The machine's `signoff` command is the sign-off, and the project needs it.
-Synthesis, the router, the simulator and the equivalence checker are named only
-in `tools/`; `tools/README.rst` gives their versions and which runs each step.
-The flow also uses OpenROAD, KLayout, Verilator, Python 3 with numpy and
-pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The machine's `signoff` command is the project's sign-off, and the project
+needs it. Synthesis, the router, the simulator and the equivalence checker
+are named only in `tools/`, and `tools/README.rst` gives their versions and
+which runs each step. The flow also uses OpenROAD, KLayout, Verilator,
+Python 3 with numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, flow notes, releases |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench, the latency and drive slot monitors, the scan and reset harnesses |
-| `model/` | the bit-exact reference model, its case generator and tests |
-| `tests/cases/` | generated test cases |
+| `tb/` | testbench, monitors, scan and reset harnesses |
+| `model/`, `tests/cases/` | bit-exact reference model, its case generator and tests, generated cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | technology set-up, synthesis and layout stages, settings by level, checks |
+| `flow/` | technology set-up, synthesis and layout stages, settings by level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configuration of both levels |
 | `runs/` | run table, run records, sign-off excerpts, layout pictures |
