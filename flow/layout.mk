@@ -147,13 +147,26 @@ $(LAYOUT_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/abstract_lef.sum
 	$$(call run_layout,$(1),flow/views.tcl,$(2),$(LAYOUT_DIR)/$(1)/abstract_lef.log,$(call views_env,$(1),lef))
 
 $(LAYOUT_DIR)/$(1)/abstract_%.sum: $(3) $(call STAGE_INPUTS,$(1)) $(LAYOUT_DIR)/$(1)/$(2).def constraints/$(1).func.sdc \
-		$(if $(filter flow/views.tcl,$(3)),$(LAYOUT_DIR)/$(1)/$(1)_%.spef) \
+		$(if $(filter flow/views.tcl,$(3)),$(LAYOUT_DIR)/$(1)/$(1)_%.spef $(LAYOUT_DIR)/$(1)/signoff_extraction_%.spef \
+			flow/liberty_merge.py) \
 		$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_%.lib) FORCE
 	$$(checksum)
 
+ifeq ($(3),flow/views.tcl)
+$(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/abstract_%.sum
+	$$(call run_layout,$(1),$(3),$(2),$(LAYOUT_DIR)/$(1)/abstract_$$*.log,\
+		LIB_FILES="$$(call view_libs,$(1),$$*)" CORNER=$$* LIB_SPEF=$(LAYOUT_DIR)/$(1)/$(1)_$$*.spef \
+		LIB_OUT=$(LAYOUT_DIR)/$(1)/model_views_$$*.lib $(call views_env,$(1),lib))
+	$$(call run_layout,$(1),$(3),$(2),$(LAYOUT_DIR)/$(1)/abstract_signoff_$$*.log,\
+		LIB_FILES="$$(call view_libs,$(1),$$*)" CORNER=$$* LIB_SPEF=$(LAYOUT_DIR)/$(1)/signoff_extraction_$$*.spef \
+		LIB_OUT=$(LAYOUT_DIR)/$(1)/model_signoff_$$*.lib $(call views_env,$(1),lib))
+	$(PYTHON) flow/liberty_merge.py --views $(LAYOUT_DIR)/$(1)/model_views_$$*.lib \
+		--signoff $(LAYOUT_DIR)/$(1)/model_signoff_$$*.lib --out $$@
+else
 $(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/abstract_%.sum
 	$$(call run_layout,$(1),$(3),$(2),$(LAYOUT_DIR)/$(1)/abstract_$$*.log,\
 		LIB_FILES="$$(call view_libs,$(1),$$*)" CORNER=$$* $(call views_env,$(1),lib))
+endif
 
 .SECONDARY: $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/$(1)/abstract_$(corner).sum)
 
@@ -163,6 +176,18 @@ $(LAYOUT_DIR)/$(1)/$(1).v: $(LAYOUT_DIR)/$(1)/final.def flow/views.tcl
 $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).spef) &: $(LAYOUT_DIR)/$(1)/final.def flow/views.tcl \
 		flow/settings/$(1).tcl flow/settings/extraction.tcl $(RCX_RULES)
 	$$(call run_layout,$(1),flow/views.tcl,final,$(LAYOUT_DIR)/$(1)/views_spef.log,$(call views_env,$(1),spef))
+
+# The sign-off's extraction of the routed level, which a second Liberty
+# write of each corner reads. It runs in OpenROAD from the DEF, whose
+# extraction matched the sign-off's net for net where the router's did not
+# (Run 029: Liberty models against the sign-off).
+$(foreach corner,$(CORNERS),$(LAYOUT_DIR)/$(1)/signoff_extraction_$(corner).spef) &: $(LAYOUT_DIR)/$(1)/final.def \
+		flow/signoff_extraction.tcl flow/settings/extraction.tcl $(RCX_RULES) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+		$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef)
+	DESIGN=$(1) LAYOUT_DIR=$(LAYOUT_DIR)/$(1) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) RCX_RULES=$(RCX_RULES) \
+	MACRO_LEFS="$(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef)" \
+		openroad -threads $(THREADS) -no_init -no_splash -exit -log $(LAYOUT_DIR)/$(1)/signoff_extraction.log \
+		flow/signoff_extraction.tcl > /dev/null || (tail -n 20 $(LAYOUT_DIR)/$(1)/signoff_extraction.log; exit 1)
 
 $(LAYOUT_DIR)/$(1)/$(1).%.sdc: $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/$(1)_slow.spef flow/views.tcl constraints/$(1).%.sdc
 	$$(call run_layout,$(1),flow/views.tcl,final,$(LAYOUT_DIR)/$(1)/views_sdc_$$*.log,\

@@ -365,11 +365,11 @@ switch $view {
   }
   lib {
     # Each corner is written in a session of its own, with only that
-    # corner's libraries and parasitics loaded.
+    # corner's libraries and one extraction loaded.
     set corner $::env(CORNER)
     read_routed_constraints $::env(SDC)
-    read_spef $views_dir/${design}_$corner.spef
-    write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+    read_spef $::env(LIB_SPEF)
+    write_timing_model -library_name ${design}_$corner $::env(LIB_OUT)
   }
   default {
     error "views: no view $view"
