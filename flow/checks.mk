@@ -44,8 +44,9 @@ skew-insertion:
 ir-split:
 	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff
 
-# The top's Liberty model at the slow and fast corners against flat timing of
-# both levels, port by port
+# Each level's Liberty models against flat timing of that level, port by
+# port, on the sign-off's netlists and extraction and on the views' own. Any
+# arc on which a model is optimistic fails.
 liberty-compare:
 	$(PYTHON) scripts/liberty_compare.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/liberty_compare
 

@@ -6,15 +6,15 @@ import sys
 import time
 from pathlib import Path
 
-from flat_timing import level_source
-from layout_levels import LEVELS, PARTITION, PARTITION_INSTANCES, TOP, CheckFailed, Flow, add_flow_arguments
+from layout_levels import (KIT_CORNERS, LEVELS, PARTITION, PARTITION_INSTANCES, TOP, CheckFailed, Flow,
+                           add_flow_arguments)
 
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typ", "fast"]
 
-# A model arc may differ from the flat design's by 50 ps, the hold
-# uncertainty and so the finest margin that the chip keeps. The error does
-# not grow with the arc, so no share of the value is added.
-TOLERANCE_NS = 0.05
+# A model may be pessimistic by any amount but optimistic by no more than
+# the report's resolution: the flat values come from reports of four
+# digits in ns, which resolve a picosecond.
+TOLERANCE_NS = 0.001
 
 # Exceptions on ports, by how the model treats them. The model honours a
 # hold false path from a port (it writes no hold arc) and leaves out a
@@ -25,7 +25,10 @@ EXCEPTION = re.compile(r"^\s*(set_false_path|set_multicycle_path|set_max_delay|s
 KEPT_PORT_EXCEPTION = re.compile(r"^\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s[^\]]*\]\s*$")
 DROPPED_PORT_EXCEPTION = re.compile(r"^\s*set_max_delay\s+(-ignore_clock_latency\s+)?[\d.]+\s+-from\s+\[get_ports\s[^\]]*\]\s*$")
 
-KINDS = ["setup", "hold", "max", "min"]
+# Each kind of arc and the sign that makes its difference a pessimism: a
+# larger setup or hold requirement and a larger latest output delay are
+# pessimistic, and so is a smaller earliest output delay.
+KINDS = {"setup": 1, "hold": 1, "max": 1, "min": -1}
 CHECK_TYPES = {"setup_rising": "setup", "recovery_rising": "setup", "hold_rising": "hold", "removal_rising": "hold"}
 CLOCK_PIN_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
@@ -46,14 +49,15 @@ def liberty_tokens(path):
     text = path.read_text()
     token = re.compile(r'\s+|\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
     position = 0
+    line = 1
     while position < len(text):
         match = token.match(text, position)
         if not match:
-            line = text.count("\n", 0, position) + 1
             raise CheckFailed(f"{path}:{line}: unparsed text '{text[position:position + 30]}'")
         word = match.group(0)
         if not (word.isspace() or word.startswith("/*") or word == "\\\n"):
-            yield word, text.count("\n", 0, position) + 1
+            yield word, line
+        line += word.count("\n")
         position = match.end()
 
 
@@ -116,19 +120,42 @@ def numbers(text, path):
         raise CheckFailed(f"{path}: unparsed numbers '{text}'")
 
 
-def first_entry(table, templates, pin, path):
-    # The table's entry at zero slew on every transition index and at the
-    # pin's own load on the load index
+def along(axis, values, point):
+    # Linear between index points and beyond the outer ones
+    if len(axis) == 1:
+        return values[0]
+    segment = 0
+    while segment < len(axis) - 2 and point > axis[segment + 1]:
+        segment += 1
+    low, high = axis[segment], axis[segment + 1]
+    return values[segment] + (values[segment + 1] - values[segment]) * (point - low) / (high - low)
+
+
+def own_capacitance(pin, table, kind):
+    # The pin's capacitance for the table's edge: the top of its range for
+    # the latest delays and the bottom for the earliest, as the timer takes it
+    edge = "rise" if "rise" in table.kind else "fall"
+    found = pin.attributes.get(f"{edge}_capacitance_range")
+    if found and len(found[0]) == 2:
+        low, high = (float(value) for value in found[0])
+        return low if kind == "min" else high
+    return float(pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", "0")))
+
+
+def first_entry(table, templates, pin, path, kind=None):
+    # The table at zero slew on every transition index and at the pin's own
+    # capacitance on the load index
     where = f"{path}: pin {pin.arguments[0]}, table {table.kind}"
     if "values" not in table.attributes:
         raise CheckFailed(f"{where} has no values")
-    value = numbers(table.attributes["values"][0][0], path)[0]
+    rows = [numbers(row, path) for row in table.attributes["values"][0]]
     name = table.arguments[0] if table.arguments else "scalar"
     if name == "scalar":
-        return value
+        return rows[0][0]
     if name not in templates:
         raise CheckFailed(f"{where} names no known template {name}")
     template = templates[name]
+    axes = []
     for number in (1, 2, 3):
         variable = template.attributes.get(f"variable_{number}")
         if variable is None:
@@ -136,16 +163,23 @@ def first_entry(table, templates, pin, path):
         index_values = table.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
         if not index_values:
             raise CheckFailed(f"{where} has no index_{number}")
-        start = numbers(index_values[0][0], path)[0]
-        if variable.endswith("transition") and start != 0:
-            raise CheckFailed(f"{where}: index_{number} ({variable}) starts at {start}, not at zero slew")
-        if variable == "total_output_net_capacitance":
-            own = float(pin.attributes.get("capacitance", "0"))
-            if start > own + 0.0005:
-                raise CheckFailed(f"{where}: index_{number} starts at {start} pF, beyond the pin's {own} pF")
-        if not (variable.endswith("transition") or variable == "total_output_net_capacitance"):
+        index = numbers(index_values[0][0], path)
+        if variable.endswith("transition"):
+            if index[0] != 0:
+                raise CheckFailed(f"{where}: index_{number} ({variable}) starts at {index[0]}, not at zero slew")
+            point = 0.0
+        elif variable == "total_output_net_capacitance":
+            point = own_capacitance(pin, table, kind)
+            if index[0] > point + 0.0005:
+                raise CheckFailed(f"{where}: index_{number} starts at {index[0]} pF, beyond the pin's {point} pF")
+        else:
             raise CheckFailed(f"{where}: unknown table variable {variable}")
-    return value
+        axes.append((index, point))
+    if len(axes) == 1 and len(rows) == 1 and len(rows[0]) == len(axes[0][0]):
+        return along(axes[0][0], rows[0], axes[0][1])
+    if len(axes) == 2 and len(rows) == len(axes[0][0]) and all(len(row) == len(axes[1][0]) for row in rows):
+        return along(axes[0][0], [along(axes[1][0], row, axes[1][1]) for row in rows], axes[0][1])
+    raise CheckFailed(f"{where}: values do not fill a table of {len(axes)} indices")
 
 
 def model_arcs(path, cell_name):
@@ -187,14 +221,19 @@ def model_arcs(path, cell_name):
                 raise CheckFailed(f"{path}: pin {name} has a {timing_type} arc that is not compared")
             if not related:
                 raise CheckFailed(f"{path}: pin {name} has a {timing_type} arc without a related pin")
+            # A check may hold one edge alone, such as a reset's release
+            if not any(timing.find(table_kind) for table_kind in tables.values()):
+                raise CheckFailed(f"{path}: pin {name} {timing_type} has no table")
             for edge, table_kind in tables.items():
                 found = timing.find(table_kind)
+                if not found and kind in ("setup", "hold"):
+                    continue
                 if len(found) != 1:
                     raise CheckFailed(f"{path}: pin {name} {timing_type} has no single {table_kind}")
                 key = (name, kind, related, edge)
                 if key in arcs:
                     raise CheckFailed(f"{path}: pin {name} has two {kind} arcs from {related}")
-                arcs[key] = first_entry(found[0], templates, pin, path)
+                arcs[key] = first_entry(found[0], templates, pin, path, kind)
     return ports, arcs, clock_arcs
 
 
@@ -283,24 +322,28 @@ def arcs_of_report(report, port, clock_port, edge, side, arcs):
         arcs[key] = max(arcs.get(key, -1e9), value)
 
 
-def run_corner(flow, sources, corner, sdc, out, liberty):
-    folder = out / corner
+def run_corner(flow, level, sources, corner, sdc, folder, liberty):
+    # Flat timing of the level, the top with the partition's netlist in each
+    # of its instances, against the level's model
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*.json"):
         old.unlink()
+    own = sources[level]
+    netlists = [sources[PARTITION]["netlist"]] + ([own["netlist"]] if level == TOP else [])
     environment = flow.plain_environment(
         FLAT_LEFS=" ".join([flow.tech["TECH_LEF"], flow.tech["SC_LEF"]] + flow.tech["MACRO_LEFS"].split()),
-        FLAT_LIBS=" ".join(flow.libraries(corner)), FLAT_TOP=TOP,
-        FLAT_BLOCK_NETLIST=sources[PARTITION]["netlist"], FLAT_TOP_NETLIST=sources[TOP]["netlist"],
-        FLAT_INSTANCES=" ".join(PARTITION_INSTANCES), FLAT_BLOCK_SPEF=sources[PARTITION]["spef"][corner],
-        FLAT_TOP_SPEF=sources[TOP]["spef"][corner], COMPARE_SDC=sdc, COMPARE_OUT=folder)
+        FLAT_LIBS=" ".join(flow.libraries(corner)), FLAT_TOP=level, FLAT_NETLISTS=" ".join(map(str, netlists)),
+        FLAT_INSTANCES=" ".join(PARTITION_INSTANCES) if level == TOP else "",
+        FLAT_BLOCK_SPEF=sources[PARTITION]["spef"][corner] if level == TOP else "",
+        FLAT_TOP_SPEF=own["spef"][corner], COMPARE_SDC=sdc, COMPARE_OUT=folder)
+    log = folder.parent / f"{corner}.log"
     started = time.time()
-    output = flow.run("scripts/liberty_compare.tcl", out / f"{corner}.log", environment)
+    output = flow.run("scripts/liberty_compare.tcl", log, environment)
     seconds = time.time() - started
 
     lines = [line for line in output.splitlines() if line.startswith("compare ")]
     if "compare done" not in lines:
-        raise CheckFailed(f"the {corner} session did not finish, see {out / f'{corner}.log'}")
+        raise CheckFailed(f"the {level} session at {corner} did not finish, see {log}")
     ports = {}
     outputs = {}
     for line in lines:
@@ -311,19 +354,20 @@ def run_corner(flow, sources, corner, sdc, out, liberty):
             if words[5] != "none":
                 outputs[(words[2], words[4], words[3])] = float(words[5])
         elif line != "compare done":
-            raise CheckFailed(f"unparsed line of the {corner} session: {line}")
+            raise CheckFailed(f"unparsed line of the {level} session at {corner}: {line}")
     inputs = flat_inputs(folder, [name for name, kind in ports.items() if kind == "input"],
                          [name for name, kind in ports.items() if kind == "clock"])
 
-    model_ports, arcs, clock_arcs = model_arcs(liberty, TOP)
+    model_ports, arcs, clock_arcs = model_arcs(liberty, level)
+    where = f"{level} at {corner}"
     misses = []
     for name in sorted(set(ports) | set(model_ports)):
         if name not in model_ports:
-            misses.append(f"{corner}: port {name} is not in the model")
+            misses.append(f"{where}: port {name} is not in the model")
         elif name not in ports:
-            misses.append(f"{corner}: the model has a pin {name} that the design lacks")
+            misses.append(f"{where}: the model has a pin {name} that the design lacks")
         elif (model_ports[name] == "output") != (ports[name] == "output"):
-            misses.append(f"{corner}: port {name} is an {ports[name]} but the model's pin is an {model_ports[name]}")
+            misses.append(f"{where}: port {name} is an {ports[name]} but the model's pin is an {model_ports[name]}")
 
     # Pairs of model and flat values by port, kind, clock and edge
     rows = []
@@ -331,13 +375,14 @@ def run_corner(flow, sources, corner, sdc, out, liberty):
     for (name, kind, edge), value in outputs.items():
         clocks = {arc[2] for arc in arcs if arc[0] == name and arc[1] == kind}
         if len(clocks) > 1:
-            raise CheckFailed(f"{name} has {kind} arcs from {', '.join(sorted(clocks))}, which one arrival can't split")
+            raise CheckFailed(f"{where}: {name} has {kind} arcs from {', '.join(sorted(clocks))}, "
+                              f"which one arrival can't split")
         flat[(name, kind, clocks.pop() if clocks else "a clock the model does not name", edge)] = value
     for key in sorted(set(arcs) | set(flat)):
         if key not in flat:
-            misses.append(f"{corner}: {key[0]} has a {key[1]} arc from {key[2]} ({key[3]}) that the flat design lacks")
+            misses.append(f"{where}: {key[0]} has a {key[1]} arc from {key[2]} ({key[3]}) that the flat design lacks")
         elif key not in arcs:
-            misses.append(f"{corner}: {key[0]} has a {key[1]} path from {key[2]} ({key[3]}) that the model lacks")
+            misses.append(f"{where}: {key[0]} has a {key[1]} path from {key[2]} ({key[3]}) that the model lacks")
         else:
             rows.append((*key, arcs[key], flat[key]))
     silent = [name for name, kind in ports.items()
@@ -345,16 +390,31 @@ def run_corner(flow, sources, corner, sdc, out, liberty):
     return rows, misses, clock_arcs, silent, seconds
 
 
-def views_source(flow, level):
-    # The level's hand-off netlist and per-corner parasitics, which the model
-    # of the top and the partition's models were written from
-    folder = flow.build / "layout" / level
-    database = flow.stage_path(level, "final")
-    found = {"stage": "final", "extracted": True, "origin": "hand-off views, extracted per corner",
-             "netlist": folder / f"{level}.v", "spef": {corner: folder / f"{level}_{corner}.spef" for corner in CORNERS}}
-    for path in [found["netlist"], *found["spef"].values()]:
-        if not path.is_file() or path.stat().st_mtime < database.stat().st_mtime:
-            raise CheckFailed(f"{path} is missing or older than {database}; make views writes it")
+def level_sources(flow, source):
+    # Each level's netlist and per-corner parasitics of its final layout:
+    # the hand-off views, which the views' model was written from, or the
+    # sign-off's own
+    found = {}
+    for level in LEVELS:
+        database = flow.stage_path(level, "final")
+        if not database.is_file():
+            raise CheckFailed(f"{level} has no final layout at {database}")
+        if source == "views":
+            folder = flow.build / "layout" / level
+            netlist = folder / f"{level}.v"
+            spef = {corner: folder / f"{level}_{corner}.spef" for corner in CORNERS}
+            origin = "hand-off netlist and per-corner extraction"
+            remedy = "make views writes it"
+        else:
+            folder = flow.build / "signoff" / level
+            netlist = folder / "layout" / "final.v"
+            spef = {corner: folder / "parasitics" / f"{KIT_CORNERS[corner]}.spef" for corner in CORNERS}
+            origin = "sign-off's netlist and extraction"
+            remedy = "a sign-off run of the final layout writes it"
+        for path in [netlist, *spef.values()]:
+            if not path.is_file() or path.stat().st_mtime < database.stat().st_mtime:
+                raise CheckFailed(f"{path} is missing or older than {database}; {remedy}")
+        found[level] = {"netlist": netlist, "spef": spef, "origin": origin}
     return found
 
 
@@ -362,77 +422,90 @@ def port_group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def report(corner, rows):
+def report(source, level, corner, rows):
+    # One line per port group and clock: for each kind the least and the
+    # largest pessimism over the group's bits
     misses = []
     groups = {}
     for name, kind, clock, edge, model, flat in rows:
         groups.setdefault((port_group(name), clock), []).append((name, kind, edge, model, flat))
+    summary = {}
     for (group, clock), members in sorted(groups.items()):
         bits = len({member[0] for member in members})
         fields = []
-        for kind in KINDS:
-            found = [member for member in members if member[1] == kind]
+        for kind, sign in KINDS.items():
+            found = [(sign * (model - flat), name, edge, model, flat)
+                     for name, member_kind, edge, model, flat in members if member_kind == kind]
             if not found:
-                fields.append(f"{kind} {'-':>21s}")
+                fields.append(f"{kind} {'-':>13s}")
                 continue
-            name, _, edge, model, flat = max(found, key=lambda member: abs(member[3] - member[4]))
-            fields.append(f"{kind} {model:6.3f} {flat:6.3f} {model - flat:+7.3f}")
-            for name, _, edge, model, flat in found:
-                if abs(model - flat) > TOLERANCE_NS:
-                    misses.append(f"{corner}: {name} {kind} ({edge}) from {clock}: model {model:.3f} ns, "
-                                  f"flat {flat:.3f} ns, {model - flat:+.3f} ns")
-        print(f"  {corner:5s} {group:14s} {bits:3d} {clock:9s} " + "  ".join(fields))
-    return misses
+            least, most = min(found)[0], max(found)[0]
+            summary[(group, clock, kind)] = (least, most)
+            fields.append(f"{kind} {least:+6.3f} {most:+6.3f}")
+            optimistic = [member for member in found if member[0] < -TOLERANCE_NS]
+            if optimistic:
+                pessimism, name, edge, model, flat = min(optimistic)
+                misses.append(f"{source} {level} {corner}: {group} {kind} from {clock}, {len(optimistic)} arcs "
+                              f"optimistic, the worst {name} ({edge}) by {-pessimism * 1000:.0f} ps "
+                              f"(model {model:.3f} ns, flat {flat:.3f} ns)")
+        print(f"  {source:7s} {level:13s} {corner:4s} {group:14s} {bits:3d} {clock:9s} " + "  ".join(fields))
+    return misses, summary
 
 
 def main():
     parser = argparse.ArgumentParser()
     add_flow_arguments(parser)
     parser.add_argument("--out", type=Path, default=Path("build/checks/liberty_compare"))
-    parser.add_argument("--constraints", type=Path, default=Path(f"constraints/{TOP}.func.sdc"),
-                        help="the constraints that the model was written from")
-    parser.add_argument("--liberty", default=f"build/layout/{TOP}/{TOP}_{{corner}}.lib",
-                        help="the top's model, with {corner} for the corner")
-    parser.add_argument("--source", choices=["views", "auto", "signoff", "flow"], default="views",
-                        help="parasitics of the flat session: the views' per-corner extraction, from which "
-                             "the models were written, or sign-off's or the flow's extraction")
-    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--constraints", default="constraints/{level}.func.sdc",
+                        help="the constraints that the models were written from, with {level} for the level")
+    parser.add_argument("--liberty", default="build/layout/{level}/{level}_{corner}.lib",
+                        help="the models, with {level} and {corner}")
+    parser.add_argument("--sources", nargs="+", choices=["signoff", "views"], default=["signoff", "views"],
+                        help="parasitics of the flat sessions: the sign-off's extraction, or the views' own "
+                             "per-corner extraction")
+    parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
+    results = []
     try:
         flow = Flow(arguments)
-        sdc, dropped = model_constraints(arguments.constraints, arguments.out)
-        if arguments.source == "views":
-            sources = {level: views_source(flow, level) for level in LEVELS}
-        else:
-            sources = {level: level_source(flow, level, arguments.out, arguments.source) for level in LEVELS}
-        for level, source in sources.items():
-            if not source["extracted"] or source["stage"] != "final":
-                raise CheckFailed(f"{level} has no extraction of its final layout ({source['origin']})")
-        results = {}
-        for corner in arguments.corners:
-            liberty = Path(arguments.liberty.replace("{corner}", corner))
-            if not liberty.is_file():
-                raise CheckFailed(f"no model at {liberty}")
-            results[corner] = (liberty, *run_corner(flow, sources, corner, sdc, arguments.out, liberty))
+        for source in arguments.sources:
+            sources = level_sources(flow, source)
+            for level in arguments.levels:
+                out = arguments.out / source / level
+                out.mkdir(parents=True, exist_ok=True)
+                sdc, dropped = model_constraints(Path(arguments.constraints.replace("{level}", level)), out)
+                for corner in arguments.corners:
+                    liberty = Path(arguments.liberty.replace("{level}", level).replace("{corner}", corner))
+                    if not liberty.is_file():
+                        raise CheckFailed(f"no model at {liberty}")
+                    results.append((source, level, corner, liberty, sources, dropped,
+                                    *run_corner(flow, level, sources, corner, sdc, out / corner, liberty)))
     except CheckFailed as error:
         sys.exit(f"liberty-compare: {error}")
 
-    print(f"the model of {TOP} against flat timing of {TOP} with {PARTITION} at {', '.join(PARTITION_INSTANCES)}")
-    for level, source in sources.items():
-        print(f"  {level:14s} {source['origin']}, {source['netlist']}")
-    for statement in dropped:
-        print(f"  left out by the model and so by the flat session: {statement}")
-    print(f"  values in ns at zero slew and no external load; model, flat and difference of the bit that "
-          f"differs most; tolerance {TOLERANCE_NS * 1000:.0f} ps")
-    print(f"  {'corner':5s} {'group':14s} {'bits':>3s} {'clock':9s}")
+    print("the models against flat timing of their level, the top's with the partition's netlist at "
+          f"{', '.join(PARTITION_INSTANCES)}")
+    shown = set()
+    for source, level, corner, liberty, sources, dropped, *_ in results:
+        if (source, level) in shown:
+            continue
+        shown.add((source, level))
+        print(f"  {source:7s} {level:13s} {sources[level]['origin']}, {sources[level]['netlist']}")
+        for statement in dropped:
+            print(f"  {source:7s} {level:13s} left out by the model and so by the flat session: {statement}")
+    print(f"  values in ns at zero slew and no external load; for each kind the least and the largest pessimism "
+          f"over the group's bits, the model less flat timing, and flat timing less the model for min; "
+          f"optimism beyond {TOLERANCE_NS * 1000:.0f} ps fails")
+    print(f"  {'source':7s} {'level':13s} {'corner':4s} {'group':14s} {'bits':>3s} {'clock':9s}")
     misses = []
-    for corner, (liberty, rows, corner_misses, clock_arcs, silent, seconds) in results.items():
+    for source, level, corner, liberty, sources, dropped, rows, corner_misses, clock_arcs, silent, seconds in results:
         misses += corner_misses
-        misses += report(corner, rows)
-    for corner, (liberty, rows, corner_misses, clock_arcs, silent, seconds) in results.items():
-        print(f"  {corner}: {liberty}, {len(rows)} arcs compared in {seconds:.0f} s; "
+        misses += report(source, level, corner, rows)[0]
+    for source, level, corner, liberty, sources, dropped, rows, corner_misses, clock_arcs, silent, seconds in results:
+        print(f"  {source} {level} {corner}: {liberty}, {len(rows)} arcs compared in {seconds:.0f} s; "
               f"no arcs in either at {', '.join(silent) if silent else 'no port'}; "
               f"not compared: {', '.join(sorted({f'{pin} {kind}' for pin, kind in clock_arcs}))}")
     for miss in misses:

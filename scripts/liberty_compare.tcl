@@ -5,11 +5,13 @@ foreach lef $::env(FLAT_LEFS) {
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(FLAT_BLOCK_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
 link_design -hier $::env(FLAT_TOP)
 
 # PARASITICS
+# At the top, the partition's extraction goes into each of its instances.
 foreach instance $::env(FLAT_INSTANCES) {
   read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
