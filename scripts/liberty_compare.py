@@ -390,12 +390,12 @@ def run_corner(flow, level, sources, corner, sdc, folder, liberty):
     return rows, misses, clock_arcs, silent, seconds
 
 
-def level_sources(flow, source):
-    # Each level's netlist and per-corner parasitics of its final layout:
-    # the hand-off views, which the views' model was written from, or the
-    # sign-off's own
+def level_sources(flow, source, levels):
+    # The netlist and per-corner parasitics of each level's final layout, and
+    # at the top of the partition's too: the hand-off views, which the views'
+    # model was written from, or the sign-off's own
     found = {}
-    for level in LEVELS:
+    for level in [level for level in LEVELS if level in levels or (TOP in levels and level == PARTITION)]:
         database = flow.stage_path(level, "final")
         if not database.is_file():
             raise CheckFailed(f"{level} has no final layout at {database}")
@@ -472,7 +472,7 @@ def main():
     try:
         flow = Flow(arguments)
         for source in arguments.sources:
-            sources = level_sources(flow, source)
+            sources = level_sources(flow, source, arguments.levels)
             for level in arguments.levels:
                 out = arguments.out / source / level
                 out.mkdir(parents=True, exist_ok=True)
