@@ -469,6 +469,29 @@ standard-cell area from the placer.
      - 0
      - 0; density TM2.c
      - 424,423
+   * - 029
+     - 40aadba
+     - ``cem_partition``
+     - Liberty models as the worse of two writes, layout of release 1.1;
+       sign-off in the build, SIGNOFF PASS
+     - +1.066
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 339,556
+   * - 029
+     - 40aadba
+     - ``tektite_cem``
+     - laid out again on the new partition models; sign-off in the build,
+       SIGNOFF FAIL on ``record`` alone (a figure of the aspect goal not yet
+       recorded)
+     - +1.169
+     - 0
+     - +0.106
+     - 1 track
+     - 0
+     - 428,021
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -494,5 +517,6 @@ levels; Run 021: the top's LEF around the process monitor's keep-out; Run
 022: the top's Liberty model against flat timing; Run 023: the top's last
 global route; Run 024: estimation values with the kit's via resistance; Run
 025: fill density at the top; Run 026: release 1.0; Run 027: Metal4 fill
-at the top; Run 028: release 1.1. ``runs/signoff/`` holds the sign-off
+at the top; Run 028: release 1.1; Run 029: Liberty models against the
+sign-off. ``runs/signoff/`` holds the sign-off
 report lines of run 028.
