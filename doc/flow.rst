@@ -70,7 +70,8 @@ file times, but it takes seconds.
      - ``flow/eco.tcl``
      - repair on extracted wires, ECO edits, incremental route, fill
    * - views
-     - ``flow/views.tcl``
+     - ``flow/views.tcl``, ``flow/signoff_extraction.tcl``,
+       ``flow/liberty_merge.py``
      - LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC
    * - GDS
      - ``flow/gds.py``, ``flow/fill_gds.py``
@@ -243,7 +244,7 @@ vias take the kit's resistance per cut at that corner
 (``flow/settings/extraction.tcl``, derived in the specification, section
 Extraction corners). The sign-off's own extraction keeps the nominal wire
 resistance and the slow vias at every corner and scales only the
-capacitance.
+capacitance. The Liberty views are written on both (see Views).
 
 Cell lists
 ----------
@@ -702,10 +703,27 @@ Power grid and floorplan
 Views
 ~~~~~
 
-* Each corner's Liberty view is written in a session of its own, with only
-  that corner's libraries and parasitics loaded. With several corners loaded,
-  the fast view takes the slow clock-to-output, which hides hold misses at
-  the top.
+* Each corner's Liberty view is written twice, each time in a session of
+  its own with only that corner's libraries and one extraction loaded. With
+  several corners loaded, the fast view takes the slow clock-to-output, which
+  hides hold misses at the top.
+* The first write reads the corner's SPEF view, the second the sign-off's
+  extraction of the same corner (``signoff_extraction_CORNER.spef`` in the
+  layout folder, not handed off). OpenROAD makes the second from the DEF,
+  because the router's own extraction differs from the sign-off's by up to
+  a factor of two on single nets (Team tools, section Place and route).
+* ``flow/liberty_merge.py`` writes the view from the two. Each setup, hold
+  and pulse-width table, each latest delay and the longer clock tree path
+  take the larger value, and each earliest delay (the groups with an
+  ``sdf_cond``) and the shorter tree path the smaller, over both writes and
+  over the early and late twins of an arc. Pin capacitance takes the larger
+  value and its range widens, while the slew and load limits take the
+  smaller. Where the two tables' index points differ, both are evaluated
+  on the union of the points. Each delay and check table then moves 2 ps
+  further out, since the top's writes time the partitions by their models,
+  which give one scan path 1.2 ps more than the partition's netlist (Run
+  029: Liberty models against the sign-off). The script stops on any pin,
+  arc, table or attribute that the two writes do not share.
 * The views are written from a copy of the constraints without
   ``set_driving_cell``, which would count the clock port's driver into each
   arc.
@@ -716,12 +734,14 @@ Views
 * A change of the partition's tree moves its insertion delay, which reaches
   the top only through the timing views. The partition's views must be
   written again before the top's tree is built.
-* The Liberty comparison reads the views' own netlists and per-corner
-  parasitics, so that it measures the model alone, and it must run after
-  ``make views``. In run 024 it stopped when it ran first, because the
-  partition's views were older than its layout. Against the sign-off's
-  extraction (``--source signoff``) it measures the difference between the
-  two extractions as well (Integration notes, section Views).
+* The Liberty comparison times each level flat at every corner, the top
+  with the partition's netlist in each of its instances, once on the
+  sign-off's netlists and extraction and once on the views' own, and fails
+  on any port arc on which a model is optimistic by more than 1 ps. It must
+  run after ``make views`` and after the sign-off runs of the final layouts,
+  as in ``make signoff``, and stops on outputs older than the layout. In run
+  024 it stopped when it ran first, because the partition's views were
+  older than its layout.
 
 What the next block takes
 -------------------------
@@ -756,5 +776,6 @@ What the next block takes
   * Run 026: release 1.0
   * Run 027: Metal4 fill at the top
   * Run 028: release 1.1
+  * Run 029: Liberty models against the sign-off
   * the tables Flow margins and Clock trees, which ``make flow-margins`` and
     ``make skew-insertion`` write

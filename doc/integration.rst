@@ -512,17 +512,17 @@ partition's views serve the top's own flow, and the chip needs only those of
        x = 633 um is in 13.9 um pieces below y = 507 um, where a chip strap
        needs 1.9 um of overlap with a piece for a via
    * - Liberty, slow, typical and fast
-     - the routed netlist with the SPEF of the same corner, the ``func``
-       constraints with propagated clocks, the kit's cell and SRAM models
-       of that corner and, at the top, the partition's Liberty of that
-       corner, each corner written in a session of its own
+     - the routed netlist, the ``func`` constraints with propagated clocks,
+       the kit's cell and SRAM models of the corner and, at the top, the
+       partition's Liberty of the corner, written once on the corner's SPEF
+       view and once on the sign-off's extraction, each in a session of its
+       own, and merged table by table to the worse of the two
      - ``func`` mode only; the reset ports' bound and the AXI clock's
        division are left out (see Constraints the chip adds), the FIFO
        crossings' bounds lie inside and touch no port arc, and there is no
-       power data. Port arcs agree with flat timing on the views' own
-       parasitics within 9 ps slow and 3 ps fast, and differ from flat
-       timing on the sign-off's extraction by up to +116 ps slow and
-       -152 ps fast (run 024, see below).
+       power data. No port arc is optimistic against flat timing on either
+       extraction, and arcs are up to 164 ps pessimistic (run 029, see
+       below).
    * - netlist
      - the routed database with the scan chains, fill cells left out
      - no supply connections, and the partition is a module of its own
@@ -557,42 +557,65 @@ Figures that rest on an abstract or on typical models are estimates:
 Our flat timing links both levels from their netlists and SPEF, and gives
 setup +1.057 ns and hold +0.105 ns in run 024.
 
-The Liberty models are written from the views' own extraction of each
-corner, and on those parasitics they agree with flat timing within 9 ps at
-the slow corner and 3 ps at the fast corner (run 024). The sign-off extracts
-every corner with the nominal wire resistance and the slow vias. On its
-parasitics the models' arcs differ from flat timing as follows.
+Each corner's Liberty model is written twice, once on the views' own
+extraction of that corner and once on the sign-off's, which keeps the
+nominal wire resistance and the slow vias at every corner and scales only
+the capacitance. Every table of the handed-off model holds the worse of the
+two writes: the larger setup and hold requirement, the larger latest delay
+and the smaller earliest delay. Each delay and check table then moves 2 ps
+further out. On either extraction the models are therefore not optimistic
+at any port arc against flat timing of the block, and the chip's timing by
+the models is pessimistic at the ports by the amounts below.
 
-.. list-table:: Liberty models less flat timing on the sign-off's extraction (ps, run 024)
+.. list-table:: Pessimism of the top's models against flat timing on the sign-off's extraction (ps, run 029)
    :header-rows: 1
 
    * - Arcs
      - Slow corner
+     - Typical corner
      - Fast corner
    * - input setup, functional ports
-     - -27 to +14
-     - -7 to +46
+     - +1 to +6
+     - +2 to +31
+     - +2 to +46
    * - input setup, ``scan_in``
-     - -69 to +11
-     - -16 to +74
+     - +2 to +26
+     - +2 to +48
+     - +2 to +84
    * - input hold, functional ports
-     - +7 to +30
-     - -45 to -10
+     - +2 to +44
+     - +1 to +10
+     - +2
    * - input hold, ``scan_in``
-     - -8 to +74
-     - -83 to +9
-   * - output delay, functional ports
-     - -24 to +42
-     - -94 to -36
-   * - output delay, ``scan_out``
-     - +16 to +116
-     - -152 to -62
+     - +2 to +92
+     - +2 to +54
+     - +2 to +61
+   * - output latest delay, functional ports
+     - +7 to +81
+     - +2 to +8
+     - +2 to +6
+   * - output latest delay, ``scan_out``
+     - +6 to +164
+     - +3 to +9
+     - +2 to +7
+   * - output earliest delay, functional ports
+     - +2 to +36
+     - +18 to +75
+     - +39 to +126
+   * - output earliest delay, ``scan_out``
+     - +2 to +21
+     - +17 to +98
+     - +40 to +149
 
-A positive figure means that the model gives the larger value. The chip must
-allow for these differences in its own margins at the block's ports. Note
-that the models give the fast input hold requirements up to 83 ps smaller
-than flat timing (45 ps on the AXI inputs), which the chip's hold margin at
-those inputs must cover.
+A figure is the model's value less flat timing's, and for the earliest
+delays flat timing's less the model's, so that a positive figure is
+pessimistic. ``make liberty-compare`` fails on any port arc of either level
+that is optimistic by more than 1 ps. The models of release 1.1 were written
+on the views' extraction alone, and at the fast corner they asked up to
+83 ps less hold of ``scan_in`` and 45 ps less of the AXI inputs than flat
+timing on the sign-off's extraction (Run 029: Liberty models against the
+sign-off). A chip that integrated release 1.1 must cover those amounts in
+its hold margin at those inputs.
 
 Status
 ------

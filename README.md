@@ -82,16 +82,14 @@ extraction counted the kit's via resistance, on the layouts of commit
   level (run 028); the chip's nets to the block's pins are not checked.
 - The top's Liberty model leaves out the reset ports' 5 ns bound and carries
   a single-cycle arc on them instead, and it does not know that the AXI pins
-  run on the divided clock. The chip must add both (run 022). The views
-  extract each corner with its own wire and via resistance, while the
-  sign-off prices both corners with nominal wires and the slow vias. Against
-  flat timing on the sign-off's extraction of the release layouts
-  (`make liberty-compare` with `--source signoff`), the model's arcs differ
-  by up to +42 ps at the slow corner and -94 ps at the fast one on the
-  functional ports, and +116 and -152 ps on the scan ports. At the fast
-  corner the model asks up to 45 ps less hold of the AXI inputs and 83 ps
-  less of `scan_in` than flat timing does, which the chip's 50 ps of hold
-  uncertainty does not cover on the scan inputs.
+  run on the divided clock. The chip must add both (run 022). Since run 029
+  each model is the worse of two writes, on the views' extraction and on
+  the sign-off's, so no port arc is optimistic against flat timing on
+  either, and `make liberty-compare` fails where a model of either level is
+  more than 1 ps optimistic. The price is pessimism at the ports of up to 164 ps (`scan_out`,
+  slow corner) and 149 ps (`scan_out`, fast corner). The release 1.1 models
+  asked up to 83 ps less hold of `scan_in` and 45 ps less of the AXI inputs
+  than flat timing on the sign-off's extraction.
 - The top's layout is not held to the partition's port budgets: its timing
   reads the partition's views, which carry the partition's own paths. Flat
   timing checks the budgets.
