@@ -429,7 +429,6 @@ def report(source, level, corner, rows):
     groups = {}
     for name, kind, clock, edge, model, flat in rows:
         groups.setdefault((port_group(name), clock), []).append((name, kind, edge, model, flat))
-    summary = {}
     for (group, clock), members in sorted(groups.items()):
         bits = len({member[0] for member in members})
         fields = []
@@ -440,7 +439,6 @@ def report(source, level, corner, rows):
                 fields.append(f"{kind} {'-':>13s}")
                 continue
             least, most = min(found)[0], max(found)[0]
-            summary[(group, clock, kind)] = (least, most)
             fields.append(f"{kind} {least:+6.3f} {most:+6.3f}")
             optimistic = [member for member in found if member[0] < -TOLERANCE_NS]
             if optimistic:
@@ -449,7 +447,7 @@ def report(source, level, corner, rows):
                               f"optimistic, the worst {name} ({edge}) by {-pessimism * 1000:.0f} ps "
                               f"(model {model:.3f} ns, flat {flat:.3f} ns)")
         print(f"  {source:7s} {level:13s} {corner:4s} {group:14s} {bits:3d} {clock:9s} " + "  ".join(fields))
-    return misses, summary
+    return misses
 
 
 def main():
@@ -503,7 +501,7 @@ def main():
     misses = []
     for source, level, corner, liberty, sources, dropped, rows, corner_misses, clock_arcs, silent, seconds in results:
         misses += corner_misses
-        misses += report(source, level, corner, rows)[0]
+        misses += report(source, level, corner, rows)
     for source, level, corner, liberty, sources, dropped, rows, corner_misses, clock_arcs, silent, seconds in results:
         print(f"  {source} {level} {corner}: {liberty}, {len(rows)} arcs compared in {seconds:.0f} s; "
               f"no arcs in either at {', '.join(silent) if silent else 'no port'}; "
