@@ -71,9 +71,10 @@ Estimation values).
   block's pins are not checked (Integration notes, Fill and density).
 - The top's Liberty model lacks the reset ports' bound and the AXI clock's
   division, which the chip adds (Integration notes, Constraints the chip adds).
-- On the sign-off's extraction the model asks up to 83 ps less hold of
-  `scan_in` than flat timing, which the chip's 50 ps of hold uncertainty does
-  not cover (Integration notes, Views).
+- Each level's Liberty models are the worse of a write on the views'
+  extraction and one on the sign-off's, so no port arc is optimistic. The
+  price is up to 164 ps of pessimism at `scan_out` (Run 029: Liberty models
+  against the sign-off).
 - The top's layout is not held to the partition's port budgets, and only flat
   timing checks them (Integration notes, Port budgets).
 - Three top mutants and one partition mutant survive without a port-visible
