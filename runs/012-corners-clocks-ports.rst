@@ -82,8 +82,9 @@ clock-tree targets)::
 
 The latest registers were 20 of the probe FIFO's memory flops at 2.42 ns,
 behind a ``sg13g2_buf_2`` of the tree that drove 0.18 pF with a slew of
-0.57 ns and a delay of 0.51 ns. ``repair_clock_tree`` with a slew aim of
-0.15 ns on the built tree now evens out such branches, at both levels.
+0.57 ns and a delay of 0.51 ns. The router's repair of the built tree, with
+a slew aim of 0.15 ns, now evens out such branches at both levels (the
+clock-tree hook in ``tools/``).
 
 .. list-table:: Clock spread at the slow corner, final layout (ns)
    :header-rows: 1
