@@ -88,17 +88,18 @@ set_output_delay {*}$core_reference -max 1.5 [get_ports axi_clk_out]
 set_output_delay {*}$core_reference -min 1.5 [get_ports axi_clk_out]
 
 # RESET PORTS
-# The resets are asynchronous: each reaches only its domain's reset
-# synchronizer and a two-flop synchronizer of its level, and its assertion
-# passes through the reset synchronizer to every clear of the domain. Each
-# port is referred to the clock of its own domain with no delay, so that its
-# paths start on a clock edge, and the bound of 5 ns below is what times them.
-set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
-set_input_delay {*}$conv_reference 0.0 [get_ports conv_rst_n]
-set_input_delay {*}$axi_reference 0.0 [get_ports axi_rst_n]
-# Asynchronous reset ports: 5 ns from the clock edge to every synchronizer and clear.
+# The resets may switch at any time. Here each one reaches only the two-flop
+# reset synchronizer and the level synchronizer of its domain, since
+# test_mode holds the test muxes on the synchronized resets. The input delays
+# give the timer an origin and no reference pin, and the bound ignores clock
+# latency, so it is a plain delay from the pin (specification, Reset
+# exceptions).
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock conv_clk 0.0 [get_ports conv_rst_n]
+set_input_delay -clock axi_clk_out 0.0 [get_ports axi_rst_n]
+# Asynchronous reset ports: both edges reach both synchronizers within 5 ns, under every clock period.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
-# Asynchronous reset ports: no hold or removal check, since they are asserted at any time and released through synchronizers.
+# Asynchronous reset ports: no hold or removal check, since both synchronizers take either edge at any time.
 set_false_path -hold -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS

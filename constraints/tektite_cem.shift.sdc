@@ -72,24 +72,15 @@ set_output_delay {*}$core_reference -max 10.0 [get_ports axi_clk_out]
 set_output_delay {*}$core_reference -min 1.5 [get_ports axi_clk_out]
 
 # RESET PORTS
-# In shift each reset port drives the clears of its whole domain through the
-# test muxes. The ports are asynchronous and held inactive while shifting.
-# The tester drives them a quarter period after the edge of their domain's
-# clock, like the scan data.
-set_input_delay {*}$core_reference -max 10.0 [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
+# In shift the test muxes hand each reset port to every clear of its domain,
+# the partitions' included. The tester drives the resets like the scan data,
+# a quarter period after the rising edge of the shift clock that clocks the
+# domain, so recovery and removal are timed at every clear. The AXI flops
+# shift on core_clk, so axi_rst_n is timed against it too.
+set_input_delay {*}$core_reference -max 10.0 [get_ports {core_rst_n axi_rst_n}]
+set_input_delay {*}$core_reference -min 0.0 [get_ports {core_rst_n axi_rst_n}]
 set_input_delay {*}$conv_reference -max 10.0 [get_ports conv_rst_n]
 set_input_delay {*}$conv_reference -min 0.0 [get_ports conv_rst_n]
-set_input_delay {*}$axi_reference -max 10.0 [get_ports axi_rst_n]
-set_input_delay {*}$axi_reference -min 0.0 [get_ports axi_rst_n]
-# Asynchronous reset ports: three quarters of the shift period from the clock
-# edge to every clear and synchronizer, which leaves the last quarter before
-# the next shift edge for the 1.2 ns setup uncertainty. The input delay counts
-# from the registers' mean clock arrival (2.2 ns at the slow corner) and the
-# bound ignores clock latency, so the reset tree gets about 17.5 ns.
-set_max_delay -ignore_clock_latency 30.0 -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
-# Asynchronous reset ports: no hold check, since they are asserted at any time and held while shifting.
-set_false_path -hold -from [get_ports {core_rst_n conv_rst_n axi_rst_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # The crossings of the functional mode keep their bounds, and hold is not

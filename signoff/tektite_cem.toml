@@ -94,12 +94,6 @@ from = ["core_rst_n", "conv_rst_n", "axi_rst_n"]
 to = ["u_core_hold_sync.meta", "u_conv_hold_sync.meta", "u_axi_hold_sync.meta"]
 reason = "reset levels sampled by two-flop synchronizers for the FIFO flushes and the divider"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "conv_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the test muxes pass each reset port straight to the clears of its domain, and the ports are held inactive while shifting"
-
 # With the kit's extra DRC rules the drc check takes two to four times as
 # long (9 to 11 minutes on four cores), and a release of over 10,000 cells
 # leaves them out too. make drc-extra runs them apart, and they passed at
