@@ -19,21 +19,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered inside. Partition 1 to 3 find the top's launch and
-# capture registers beside their pins, but partition 0's pins lie beside the
-# keep-out, and its registers stand up to 900 um of wire away. An input takes
-# the top's clock-to-output (0.6 ns at the slow corner), up to 1 mm of wire
-# with its repeaters (1.1 ns) and 0.5 ns for the clock skew between the
-# levels: 2.2 ns after the edge. Outputs keep the same 2.2 ns before the next
-# edge for the top's side. The least input delay is the top's fast
-# clock-to-output alone. The static test inputs get the same budget, so that
-# the reset mux behind test_mode is timed.
+# Every port is registered inside, and the budgets are derived in the
+# specification (Port budgets): 2.2 ns at most on each side, and at least
+# -0.5 ns on the inputs and -0.6 ns on the outputs, which cover the 0.5 ns
+# that a top register may be clocked apart from the partition's. The static
+# test inputs get the same budget, so that the reset mux behind test_mode is
+# timed.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set core_inputs [list core_rst_n frame_start ctrl_run ctrl_clear slot_valid slot_cavity* slot_drive_new slot_drive_iq* \
                      noise_sample* cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in* scan_en test_mode]
 set core_outputs [list cfg_rvalid cfg_rdata* cfg_error field_valid field_cavity* field_iq* field_detuning* scan_out*]
 set_input_delay {*}$core_reference -max 2.2 [get_ports $core_inputs]
-set_input_delay {*}$core_reference -min 0.1 [get_ports $core_inputs]
+set_input_delay {*}$core_reference -min -0.5 [get_ports $core_inputs]
 set_output_delay {*}$core_reference -max 2.2 [get_ports $core_outputs]
-set_output_delay {*}$core_reference -min 0.0 [get_ports $core_outputs]
+set_output_delay {*}$core_reference -min -0.6 [get_ports $core_outputs]

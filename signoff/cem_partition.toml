@@ -14,12 +14,12 @@ sdc = ["constraints/cem_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/cem_partition.shift.sdc"]
 
-# Budgets of the partition ports, derived in the constraints from the top's
-# registers beside the pins.
+# Budgets of the partition ports, as derived in the specification (Port
+# budgets), in both modes.
 [[timing.port]]
 name = "*"
-input_ns = [0.1, 1.5]
-output_ns = [0.0, 1.5]
+input_ns = [-0.5, 2.2]
+output_ns = [-0.6, 2.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
