@@ -20,14 +20,15 @@ include flow/layout.mk
 include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks at both levels, the partition through placement with its
-# checks and equivalence, the top placed on the partition's abstract, the
-# floorplan check, and the early sign-off of both placed levels.
+# The function checks at both levels, the drive slot and synchronizer runs
+# from inside the design, the partition through placement with its checks and
+# equivalence, the top placed on the partition's abstract, the floorplan
+# check, and the early sign-off of both placed levels.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early
-ci: model-test ci-function drive-slot ci-flow ci-early
+ci: model-test ci-function drive-slot reset-sync ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem

@@ -26,7 +26,7 @@ verdict() { \
 }
 endef
 
-.PHONY: bench bench-verilator latency drive-slot
+.PHONY: bench bench-verilator latency drive-slot reset-sync
 
 $(BENCH_DIR):
 	mkdir -p $@
@@ -81,3 +81,26 @@ drive-slot: $(BENCH_DIR)/files.f
 	@grep '^DRIVE SLOT' $(BENCH_DIR)/drive_slot.monitor.log
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/drive_slot.monitor.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/drive_slot.monitor.log \
 	  || { grep -m 5 'BENCH ERROR' $(BENCH_DIR)/drive_slot.monitor.log; exit 1; }
+
+# The top's reset and level synchronizers at every edge of their clocks, from
+# inside the design, under the runs that reset each domain. Every run must
+# pass and see each synchronizer release or change.
+RESET_SYNC_TESTS := core_reset axi_reset conv_reset capture
+
+reset-sync: $(BENCH_DIR)/files.f
+	@status=0; \
+	for test in $(RESET_SYNC_TESTS); do \
+	  log=$(BENCH_DIR)/reset_sync.$$test.log; \
+	  $(call SIM_RUN,reset_sync_monitor) $(BENCH_DIR)/files.f tb/reset_sync_monitor.sv \
+	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  run=$$?; \
+	  counts=$$(grep '^RESET SYNC' $$log | sed 's/^RESET SYNC //' | paste -sd, -); \
+	  if [ $$run = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	      && [ $$(grep -c '^RESET SYNC [a-z]* releases [1-9]' $$log) = 3 ] \
+	      && [ $$(grep -c '^RESET SYNC [a-z]* level changes [1-9]' $$log) = 3 ]; then \
+	    echo "reset-sync $$test PASS: $$counts"; \
+	  else \
+	    echo "reset-sync $$test FAIL: $$counts"; grep -m 5 'BENCH ERROR' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
