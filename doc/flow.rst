@@ -653,6 +653,15 @@ Placement and clock tree
   constraints again with the tree marked as built and the clocks propagated.
 * After the tree, ``scan_en`` is left free so that hold is also repaired on
   the shift paths, which the functional case analysis would hide.
+* In ``shift`` the test muxes open paths from the reset ports to every
+  clear, which the functional constraints hold shut, and the flow repairs
+  hold in ``func`` only. Removal fell short there in run 030, by up to
+  0.35 ns in the partition, whose ``core_rst_n`` has a least input delay of
+  -0.5 ns (specification, Port budgets), and by 0.02 ns at the top's AXI
+  reset synchronizer. Each hold repair from the clock tree on therefore
+  runs a second time under the shift constraints. The functional
+  exceptions on the ports and the generated clocks are removed first,
+  because a second read of constraints adds to the first.
 * Automatic port buffering skips ports under case analysis. Those ports get
   their buffer one by one.
 * Hold repair keeps a margin of 0.1 ns, for the SRAMs' hold at the slow

@@ -50,6 +50,7 @@ report_corner_timing 7_cts_tree
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $hold_margin
+repair_shift_hold $hold_margin
 join_groups
 detailed_placement
 check_placement -verbose

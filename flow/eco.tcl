@@ -14,6 +14,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $hold_margin
+repair_shift_hold $hold_margin
 foreach edit $eco_edits {
   puts "eco: $edit"
   eval $edit

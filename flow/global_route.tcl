@@ -103,6 +103,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $hold_margin
+repair_shift_hold $hold_margin
 join_groups
 detailed_placement
 if {[info exists strip_blockage]} {

@@ -35,13 +35,15 @@ layout_env = DESIGN=$(1) LAYOUT_DIR=$(LAYOUT_DIR)/$(1) SETTINGS=flow/settings/$(
 	MACRO_LEFS="$(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION).lef)" \
 	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)" \
 	TRACKS_TCL=$(TECH_DIR)/tracks.tcl RC_TCL=$(call RC_FILE,$(1)) DONT_USE_FILE=$(TECH_DIR)/dont_use.txt \
-	THREADS=$(THREADS) NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=constraints/$(1).func.sdc CTS_HOOK=$(CTS_HOOK)
+	THREADS=$(THREADS) NETLIST=$(BUILD)/synth/$(1)/synth.v SDC=constraints/$(1).func.sdc \
+	SHIFT_SDC=constraints/$(1).shift.sdc CTS_HOOK=$(CTS_HOOK)
 
 # Timing corners of the routed stages of level $(1)
 route_env = CORNER_LIBS="slow {$(SLOW_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_slow.lib)} \
 	fast {$(FAST_LIB_FILES) $(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_fast.lib)}" \
 	HOLD_CELLS_FILE=$(TECH_DIR)/hold_cells.txt RCX_RULES=$(RCX_RULES)
 ROUTE_INPUTS = flow/timing.tcl flow/settings/extraction.tcl $(TECH_DIR)/hold_cells.txt $(FAST_LIB_FILES) $(RCX_RULES) \
+	constraints/$(1).shift.sdc \
 	$(if $(filter $(TOP),$(1)),$(PART_DIR)/$(PARTITION)_fast.lib)
 
 # Runs script $(2) of level $(1) from stage $(3), logging to $(4), with the

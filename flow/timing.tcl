@@ -51,6 +51,26 @@ proc repair_hold {margin} {
   }
 }
 
+# SHIFT HOLD
+# In shift the test muxes open paths that the functional constraints hold
+# shut, from the reset ports to every clear. Hold is repaired once more under
+# the shift constraints, which the functional ones then replace again. A
+# second read adds to what the session holds, so the functional exceptions
+# on the ports and the generated clocks, which the shift constraints lack,
+# go first.
+proc repair_shift_hold {margin} {
+  unset_path_exceptions -from [all_inputs]
+  foreach clock [all_clocks] {
+    if {[$clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  repair_hold $margin
+  read_constraints
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. buffer_ports leaves out
 # the ports under case analysis, which switch in the shift mode, so any port
