@@ -30,8 +30,8 @@ def chip_clock_name(name):
 # FLAT SESSION
 def mode_constraints(sdc, out, mode):
     # The mode's constraints without the driving cells, so that the ports
-    # take the zero slew set in the session. The reset ports' bound is
-    # returned by port.
+    # take the zero slew set in the session. The reset ports' bound, where
+    # the mode gives one, is returned by port.
     if not sdc.is_file():
         raise CheckFailed(f"no constraints at {sdc}")
     kept = []
@@ -44,20 +44,18 @@ def mode_constraints(sdc, out, mode):
             for port in match.group(2).split():
                 bounds[port] = float(match.group(1))
         kept.append(statement)
-    if not bounds:
-        raise CheckFailed(f"{sdc} bounds no reset port with set_max_delay -ignore_clock_latency -from [get_ports ...]")
     copy = out / f"{TOP}.{mode}.flat.sdc"
     copy.write_text("\n".join(kept) + "\n")
     return copy, bounds
 
 
-def run_session(flow, sources, mode, corner, sdc, bounds, out):
+def run_session(flow, sources, mode, corner, sdc, reset_ports, bounds, out):
     environment = flow.plain_environment(
         FLAT_LEFS=" ".join([flow.tech["TECH_LEF"], flow.tech["SC_LEF"]] + flow.tech["MACRO_LEFS"].split()),
         FLAT_LIBS=" ".join(flow.libraries(corner)), FLAT_TOP=TOP,
         FLAT_BLOCK_NETLIST=sources[PARTITION]["netlist"], FLAT_TOP_NETLIST=sources[TOP]["netlist"],
         FLAT_INSTANCES=" ".join(PARTITION_INSTANCES), FLAT_BLOCK_SPEF=sources[PARTITION]["spef"][corner],
-        FLAT_TOP_SPEF=sources[TOP]["spef"][corner], CHIP_SDC=sdc, CHIP_RESETS=" ".join(sorted(bounds)))
+        FLAT_TOP_SPEF=sources[TOP]["spef"][corner], CHIP_SDC=sdc, CHIP_RESETS=" ".join(reset_ports))
     log = out / f"{mode}.{corner}.log"
     output = flow.run("scripts/chip_constraints.tcl", log, environment)
 
@@ -68,6 +66,8 @@ def run_session(flow, sources, mode, corner, sdc, bounds, out):
     outputs = set()
     paths = {}
     resets = {}
+    earliest = {}
+    holds = set()
     for line in lines:
         words = line.split()
         if words[1] == "clock" and len(words) == 8:
@@ -79,23 +79,43 @@ def run_session(flow, sources, mode, corner, sdc, bounds, out):
         elif words[1] == "path" and len(words) == 6:
             port, direction, inside, outside = words[2:]
             paths.setdefault(port, {"direction": direction, "pairs": set()})["pairs"].add((inside, outside))
-        elif words[1] == "reset" and len(words) == 5 and words[4] == "none":
-            raise CheckFailed(f"{mode} at {corner}: no path from {words[2]} ({words[3]}), see {log}")
+        elif words[1] in ("reset", "reset_min") and len(words) == 5 and words[4] == "none":
+            if words[1] == "reset" or words[2] not in bounds:
+                raise CheckFailed(f"{mode} at {corner}: no {'hold ' if words[1] == 'reset_min' else ''}path from "
+                                  f"{words[2]} ({words[3]}), see {log}")
         elif words[1] == "reset" and len(words) == 11:
             port, edge, endpoint, is_bound, arrival, slack, required, margin, _ = words[2:]
-            bound = bounds[port]
-            if is_bound != "1" or abs(float(required) + float(margin) - bound) > EPSILON_NS * 2:
-                raise CheckFailed(f"{mode} at {corner}: the worst path from {port} ({edge}) to {endpoint} is not "
-                                  f"timed by the bound of {bound} ns, see {log}")
-            latest = float(arrival) + float(slack)
+            if port in bounds:
+                # An asynchronous port: every worst path is timed by the mode's bound
+                if is_bound != "1" or abs(float(required) + float(margin) - bounds[port]) > EPSILON_NS * 2:
+                    raise CheckFailed(f"{mode} at {corner}: the worst path from {port} ({edge}) to {endpoint} is not "
+                                      f"timed by the bound of {bounds[port]} ns, see {log}")
+                latest = float(arrival) + float(slack)
+            else:
+                # A port timed like data: its latest switching is its own input delay
+                if is_bound == "1":
+                    raise CheckFailed(f"{mode} at {corner}: a path from {port} ({edge}) to {endpoint} carries a "
+                                      f"bound that the mode does not give it, see {log}")
+                latest = float(arrival)
             if (port, edge) not in resets or latest < resets[(port, edge)]["latest"]:
                 resets[(port, edge)] = {"latest": latest, "endpoint": endpoint}
+        elif words[1] == "reset_min" and len(words) == 7:
+            port, edge, endpoint, arrival, _ = words[2:]
+            if port in bounds:
+                raise CheckFailed(f"{mode} at {corner}: {port} ({edge}) keeps a hold path to {endpoint}, "
+                                  f"although the mode bounds it as asynchronous, see {log}")
+            earliest[(port, edge)] = max(earliest.get((port, edge), float(arrival)), float(arrival))
+            holds.add((port, edge))
         elif line != "chip done":
             raise CheckFailed(f"unparsed line of the {mode} session at {corner}: {line}")
-    for port in bounds:
+    for port in reset_ports:
         for edge in ("rise", "fall"):
             if (port, edge) not in resets:
-                raise CheckFailed(f"{mode} at {corner}: no bound path from {port} ({edge}), see {log}")
+                raise CheckFailed(f"{mode} at {corner}: no path from {port} ({edge}), see {log}")
+            if port not in bounds:
+                if (port, edge) not in holds:
+                    raise CheckFailed(f"{mode} at {corner}: no hold path from {port} ({edge}), see {log}")
+                resets[(port, edge)]["earliest"] = earliest[(port, edge)]
     for clock in clocks.values():
         clock["output"] = [source for source in clock["sources"] if source in outputs]
     return clocks, paths, resets
@@ -142,7 +162,7 @@ def separation(launch, capture):
 
 
 # CHIP LINES
-def mode_lines(mode, sessions, models, bounds):
+def mode_lines(mode, sessions, models, reset_ports, bounds):
     # Clocks and ports are read at the check corner, and the reset values at
     # every corner
     clocks, paths, _ = sessions[CHECK_CORNER]
@@ -226,11 +246,15 @@ def mode_lines(mode, sessions, models, bounds):
             lines.append(f"set_multicycle_path -hold -start {cycles - 1} -through ${variable} -to [get_clocks {chip}]")
         notes.append(f"{len(members)} {direction} pins on {outside}: {cycles} cycles of the model's clock")
 
-    # Reset pins: the latest switching that the block's bound allows plus the
-    # model's setup value, at the corner and edge that give the least
+    # Reset pins. A port that the mode bounds as asynchronous has no timing
+    # against the chip's clocks. One that the mode times like data gets the
+    # latest switching of its input delay plus the model's setup value, at
+    # the corner and edge that give the least, and its earliest switching less
+    # any hold value of the model, at the corner and edge that give the most.
     resets = []
-    for port in sorted(bounds):
+    for port in reset_ports:
         candidates = []
+        earliest = []
         for corner, (_, _, found) in sessions.items():
             _, corner_arcs, _ = models[corner]
             clock_pins = {key[2] for key in corner_arcs if key[0] == port and key[1] == "setup"}
@@ -242,12 +266,25 @@ def mode_lines(mode, sessions, models, bounds):
                 latest = found[(port, edge)]
                 candidates.append((latest["latest"] + setup, corner, edge, latest["latest"], setup,
                                    latest["endpoint"], clock_pin))
-        value, corner, edge, latest, setup, endpoint, clock_pin = min(candidates)
-        written = math.floor(value * 1000 + 1e-6) / 1000
-        lines.append(f"set_max_delay {written:.3f} -to [get_pins $cem/{port}] ;# {corner} corner, {edge}")
-        resets.append({"port": port, "value": written, "corner": corner, "edge": edge, "latest": latest,
-                       "setup": setup, "endpoint": endpoint, "clock_pin": clock_pin, "bound": bounds[port],
-                       "candidates": candidates})
+                if port not in bounds:
+                    hold = corner_arcs.get((port, "hold", clock_pin, edge), 0.0)
+                    earliest.append((latest["earliest"] - hold, corner, edge, latest["earliest"], hold))
+        reset = {"port": port, "clock_pin": candidates[0][6], "candidates": candidates}
+        if port in bounds:
+            lines.append(f"set_false_path -to [get_pins $cem/{port}]")
+            reset |= {"bound": bounds[port]}
+        else:
+            value, corner, edge, latest, setup, endpoint, clock_pin = min(candidates)
+            written = math.floor(value * 1000 + 1e-6) / 1000
+            lines.append(f"set_max_delay {written:.3f} -to [get_pins $cem/{port}] ;# {corner} corner, {edge}")
+            least, least_corner, least_edge, _, _ = max(earliest)
+            least_written = math.ceil(least * 1000 - 1e-6) / 1000
+            lines.append(f"set_min_delay {least_written:.3f} -to [get_pins $cem/{port}] ;# {least_corner} corner, "
+                         f"{least_edge}")
+            reset |= {"value": written, "corner": corner, "edge": edge, "latest": latest, "setup": setup,
+                      "endpoint": endpoint, "least": least_written, "least_corner": least_corner,
+                      "least_edge": least_edge, "earliest": earliest}
+        resets.append(reset)
     return lines, notes, resets, generated, checked
 
 
@@ -284,7 +321,8 @@ def write_chip_sdc(path, target, by_mode):
         text.append(f"  {mode} {{")
         clock_lines = [line for line in lines if line.startswith("create_generated_clock")]
         pin_lines = [line for line in lines if line.startswith(("set cem_", "set_multicycle_path"))]
-        reset_lines = [line for line in lines if line.startswith("set_max_delay")]
+        false_lines = [line for line in lines if line.startswith("set_false_path")]
+        delay_lines = [line for line in lines if line.startswith(("set_max_delay", "set_min_delay"))]
         if clock_lines:
             text.append("    # FORWARDED CLOCK")
             text += [f"    {line}" for line in clock_lines]
@@ -300,11 +338,17 @@ def write_chip_sdc(path, target, by_mode):
         else:
             text.append("    # The pins on the forwarded clock take single cycles of the model's clock.")
         text.append("")
-        bounds = sorted({f"{reset['bound']:g}" for reset in resets})
         text.append("    # RESET PINS")
-        text.append(f"    # The latest switching that the block's own bound of {' and '.join(bounds)} ns allows at the pin,")
-        text.append("    # plus the model's setup value, at the corner and edge that give the least")
-        text += [f"    {line}" for line in reset_lines]
+        if false_lines:
+            text.append("    # Asynchronous: the block's synchronizers take either edge at any time, and the block")
+            text.append("    # bounds its own paths from the pin. Each pin stays low for at least two cycles of")
+            text.append("    # core_clk, or of conv_clk for conv_rst_n.")
+            text += [f"    {line}" for line in false_lines]
+        if delay_lines:
+            text.append("    # Timed like the scan data: the latest switching of the block's input delay plus the")
+            text.append("    # model's setup value, at the corner and edge that give the least, and the earliest")
+            text.append("    # switching, at the corner and edge that give the most")
+            text += [f"    {line}" for line in delay_lines]
         text.append("  }")
     text.append("  default {")
     text.append('    error "cem_mode must be func or shift, not $cem_mode"')
@@ -350,22 +394,28 @@ def run_wrapper(flow, mode, liberty, netlist, chip_sdc, sessions, resets, genera
                              f"{clocks[port_clock(clocks, name)]['fall']:.6f}"
                              for name in sorted({reset["clock_pin"] for reset in resets}
                                                 | {item["source"] for item in generated.values()}))
+    timed = [reset for reset in resets if "bound" not in reset]
     reset_drive = " ".join(f"{reset['port']} {reset['clock_pin']} {found[(reset['port'], 'rise')]['latest']:.6f} "
-                           f"{found[(reset['port'], 'fall')]['latest']:.6f}" for reset in resets)
+                           f"{found[(reset['port'], 'fall')]['latest']:.6f}" for reset in timed)
+    reset_min_drive = " ".join(f"{reset['port']} {reset['clock_pin']} {found[(reset['port'], 'rise')]['earliest']:.6f} "
+                               f"{found[(reset['port'], 'fall')]['earliest']:.6f}" for reset in timed)
+    reset_async = " ".join(f"{reset['port']} {reset['clock_pin']}" for reset in resets if "bound" in reset)
     environment = flow.plain_environment(
         CHECK_LIBS=" ".join(flow.libraries(CHECK_CORNER) + [str(liberty)]), CHECK_NETLIST=netlist,
         CHECK_CHIP_SDC=chip_sdc, CHECK_MODE=mode, CHECK_CLOCKS=clock_periods, CHECK_RESETS=reset_drive,
-        CHECK_PIN_GROUPS=groups_sdc)
+        CHECK_RESETS_MIN=reset_min_drive, CHECK_RESETS_ASYNC=reset_async, CHECK_PIN_GROUPS=groups_sdc)
     log = out / f"check.{mode}.{label}.log"
     output = flow.run("scripts/chip_constraints_check.tcl", log, environment)
     lines = [line for line in output.splitlines() if line.startswith("check ")]
     if "check done" not in lines:
         raise CheckFailed(f"the wrapper check of {mode} did not finish, see {log}")
-    results = {"reset": {}, "pins": {}}
+    results = {"reset": {}, "reset_min": {}, "async": {}, "pins": {}}
     for line in lines:
         words = line.split()
-        if words[1] == "reset" and len(words) == 5:
-            results["reset"][(words[2], words[3])] = float(words[4])
+        if words[1] in ("reset", "reset_min") and len(words) == 5:
+            results[words[1]][(words[2], words[3])] = float(words[4])
+        elif words[1] == "async" and len(words) == 5 and words[4] in ("timed", "none"):
+            results["async"][(words[2], words[3])] = words[4]
         elif words[1] == "pins" and len(words) == 6:
             results["pins"][(words[2], words[3])] = (float(words[4]), words[5])
         elif line != "check done":
@@ -399,14 +449,20 @@ def main():
         for corner in CORNERS:
             libraries[corner] = Path(arguments.liberty.replace("{corner}", corner))
             models[corner] = model_arcs(libraries[corner], TOP)
+        # The reset ports are those that some mode bounds as asynchronous
+        constraints = {mode: mode_constraints(arguments.constraints / f"{TOP}.{mode}.sdc", arguments.out, mode)
+                       for mode in MODES}
+        reset_ports = sorted({port for _, bounds in constraints.values() for port in bounds})
+        if not reset_ports:
+            raise CheckFailed("no mode bounds a reset port with set_max_delay -ignore_clock_latency "
+                              "-from [get_ports ...]")
         by_mode = {}
         all_sessions = {}
-        for mode in MODES:
-            sdc, bounds = mode_constraints(arguments.constraints / f"{TOP}.{mode}.sdc", arguments.out, mode)
-            sessions = {corner: run_session(flow, sources, mode, corner, sdc, bounds, arguments.out)
+        for mode, (sdc, bounds) in constraints.items():
+            sessions = {corner: run_session(flow, sources, mode, corner, sdc, reset_ports, bounds, arguments.out)
                         for corner in CORNERS}
             all_sessions[mode] = sessions
-            by_mode[mode] = mode_lines(mode, sessions, models, bounds)
+            by_mode[mode] = mode_lines(mode, sessions, models, reset_ports, bounds)
         draft = arguments.out / f"{TOP}.chip.draft.sdc"
         write_chip_sdc(draft, arguments.target, by_mode)
 
@@ -436,36 +492,56 @@ def main():
         print(f"  {mode}:")
         for note in notes:
             print(f"    {note}")
-        print(f"    {'pin':11s} {'corner':6s} {'edge':4s} {'latest':>8s} {'setup':>7s} {'value':>8s}  endpoint")
-        for reset in resets:
-            for total, corner, edge, latest, setup, endpoint, clock_pin in sorted(reset["candidates"]):
-                print(f"    {reset['port']:11s} {corner:6s} {edge:4s} {latest:8.3f} {setup:7.3f} {total:8.3f}  "
-                      f"{endpoint}")
-            print(f"    {reset['port']:11s} written {reset['value']:.3f} ns against {reset['clock_pin']}")
-
-        # Reset pins driven at their latest switching: the slack is the
-        # written value less the setup value and the drive, close to zero at
-        # the edge that sets the value
         written = checks[mode]["written"]
-        print(f"    wrapper of the {CHECK_CORNER} model, each reset edge driven at its latest switching "
-              f"(slack zero at the edge that sets the value)")
         _, arcs, _ = models[CHECK_CORNER]
         found = all_sessions[mode][CHECK_CORNER][2]
         for reset in resets:
+            port = reset["port"]
+            if "bound" in reset:
+                # Asynchronous: the pin leaves no timed path in the wrapper
+                print(f"    {port:11s} asynchronous, bounded to {reset['bound']:g} ns inside the block, "
+                      f"false path at the pin")
+                for key in ("max_rise", "max_fall", "min_rise", "min_fall"):
+                    state = written["async"].get((port, key))
+                    print(f"      {port:11s} {key:8s} {state}")
+                    if state != "none":
+                        misses.append(f"{mode}: {port} ({key}) is {state or 'not reported'} in the wrapper, "
+                                      f"although the lines make it asynchronous")
+                continue
+
+            print(f"    {'pin':11s} {'corner':6s} {'edge':4s} {'latest':>8s} {'setup':>7s} {'value':>8s}  endpoint")
+            for total, corner, edge, latest, setup, endpoint, clock_pin in sorted(reset["candidates"]):
+                print(f"    {port:11s} {corner:6s} {edge:4s} {latest:8.3f} {setup:7.3f} {total:8.3f}  {endpoint}")
+            print(f"    {port:11s} {'corner':6s} {'edge':4s} {'earliest':>8s} {'hold':>7s} {'value':>8s}")
+            for total, corner, edge, earliest, hold in sorted(reset["earliest"]):
+                print(f"    {port:11s} {corner:6s} {edge:4s} {earliest:8.3f} {hold:7.3f} {total:8.3f}")
+            print(f"    {port:11s} written {reset['value']:.3f} ns at most and {reset['least']:.3f} ns at least "
+                  f"against {reset['clock_pin']}")
+
+            # Each edge driven at its latest and at its earliest switching:
+            # the slack is close to zero at the edge that sets the value
+            print(f"    wrapper of the {CHECK_CORNER} model, each edge driven at its latest and its earliest "
+                  f"switching (slack zero at the edge that sets the value)")
             for edge in ("rise", "fall"):
-                slack = written["reset"].get((reset["port"], edge))
-                if slack is None:
-                    misses.append(f"{mode}: no wrapper slack on {reset['port']} ({edge})")
-                    continue
-                expected = (reset["value"] - arcs[(reset["port"], "setup", reset["clock_pin"], edge)]
-                            - found[(reset["port"], edge)]["latest"])
-                print(f"      {reset['port']:11s} {edge:4s} slack {slack:7.4f} expected {expected:7.4f}")
-                if abs(slack - expected) > CHECK_TOLERANCE_NS or expected > CHECK_TOLERANCE_NS:
-                    misses.append(f"{mode}: {reset['port']} ({edge}) slack {slack:.4f} ns in the wrapper, "
-                                  f"expected {expected:.4f} ns")
-            binding = written["reset"].get((reset["port"], reset["edge"]))
-            if reset["corner"] == CHECK_CORNER and binding is not None and abs(binding) > CHECK_TOLERANCE_NS:
-                misses.append(f"{mode}: {reset['port']} is not at its limit in the wrapper ({binding:.4f} ns)")
+                hold = arcs.get((port, "hold", reset["clock_pin"], edge), 0.0)
+                for check, expected in (
+                        ("reset", reset["value"] - arcs[(port, "setup", reset["clock_pin"], edge)]
+                         - found[(port, edge)]["latest"]),
+                        ("reset_min", found[(port, edge)]["earliest"] - hold - reset["least"])):
+                    slack = written[check].get((port, edge))
+                    if slack is None:
+                        misses.append(f"{mode}: no wrapper slack on {port} ({edge}, {check})")
+                        continue
+                    print(f"      {port:11s} {edge:4s} {'max' if check == 'reset' else 'min'} "
+                          f"slack {slack:7.4f} expected {expected:7.4f}")
+                    if abs(slack - expected) > CHECK_TOLERANCE_NS or expected > CHECK_TOLERANCE_NS:
+                        misses.append(f"{mode}: {port} ({edge}, {check}) slack {slack:.4f} ns in the wrapper, "
+                                      f"expected {expected:.4f} ns")
+            for check, corner, edge in (("reset", reset["corner"], reset["edge"]),
+                                        ("reset_min", reset["least_corner"], reset["least_edge"])):
+                binding = written[check].get((port, edge))
+                if corner == CHECK_CORNER and binding is not None and abs(binding) > CHECK_TOLERANCE_NS:
+                    misses.append(f"{mode}: {port} is not at its {check} limit in the wrapper ({binding:.4f} ns)")
 
         # Forwarded-clock pins: the multicycle paths must move each setup by
         # the cycles they name and leave each hold where it was

@@ -73,9 +73,11 @@ foreach port [all_outputs] {
   }
 }
 
-# RESET BOUND
+# RESET PORTS
 # The worst path from each reset port and edge, with the port's own arrival,
-# which is where the port switches against the clock edge at its clock pin
+# which is where the port switches against the clock edge at its clock pin.
+# A port that the mode bounds has no hold path; one that it times like data
+# has the earliest switching of its least input delay.
 foreach port $resets {
   set name [get_full_name $port]
   foreach edge {rise fall} {
@@ -95,6 +97,16 @@ foreach port $resets {
     }
     if {!$found} {
       puts "chip reset $name $edge none"
+    }
+    set found 0
+    foreach path_end [find_timing_paths -path_delay min -${edge}_from $port -group_path_count 1] {
+      set start [lindex [get_property $path_end points] 0]
+      puts [format "chip reset_min %s %s %s %.6f %.6f" $name $edge \
+        [get_full_name [get_property $path_end endpoint]] [get_property $start arrival] [get_property $path_end slack]]
+      incr found
+    }
+    if {!$found} {
+      puts "chip reset_min $name $edge none"
     }
   }
 }

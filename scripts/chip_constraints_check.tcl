@@ -21,18 +21,36 @@ set_input_transition 0 [all_inputs]
 set_load 0 [all_outputs]
 
 # RESET PINS
-# Each edge at the latest switching that the block's bound allows
+# Each edge of a timed pin at the latest and at the earliest switching that
+# the block's input delays allow
 foreach {name clock rise fall} $::env(CHECK_RESETS) {
   set_input_delay -max -rise $rise -clock chip_$clock [get_ports $name]
   set_input_delay -max -fall $fall -clock chip_$clock -add_delay [get_ports $name]
 }
-foreach {name clock rise fall} $::env(CHECK_RESETS) {
-  foreach edge {rise fall} {
-    set path_ends [find_timing_paths -path_delay max -${edge}_from [get_ports $name] -group_path_count 1]
-    if {[llength $path_ends] != 1 || ![[lindex $path_ends 0] is_path_delay]} {
-      error "check: no single maximum delay path from $name ($edge)"
+foreach {name clock rise fall} $::env(CHECK_RESETS_MIN) {
+  set_input_delay -min -rise $rise -clock chip_$clock -add_delay [get_ports $name]
+  set_input_delay -min -fall $fall -clock chip_$clock -add_delay [get_ports $name]
+}
+foreach {check side variable} {reset max CHECK_RESETS reset_min min CHECK_RESETS_MIN} {
+  foreach {name clock rise fall} $::env($variable) {
+    foreach edge {rise fall} {
+      set path_ends [find_timing_paths -path_delay $side -${edge}_from [get_ports $name] -group_path_count 1]
+      if {[llength $path_ends] != 1 || ![[lindex $path_ends 0] is_path_delay]} {
+        error "check: no single $side delay path from $name ($edge)"
+      }
+      puts [format "check %s %s %s %.6f" $check $name $edge [get_property [lindex $path_ends 0] slack]]
     }
-    puts [format "check reset %s %s %.6f" $name $edge [get_property [lindex $path_ends 0] slack]]
+  }
+}
+
+# An asynchronous pin, driven on its clock, must leave no timed path.
+foreach {name clock} $::env(CHECK_RESETS_ASYNC) {
+  set_input_delay 0 -clock chip_$clock [get_ports $name]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set timed [llength [find_timing_paths -path_delay $side -${edge}_from [get_ports $name] -group_path_count 1]]
+      puts [format "check async %s %s %s" $name ${side}_$edge [expr {$timed ? "timed" : "none"}]]
+    }
   }
 }
 
