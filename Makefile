@@ -45,7 +45,7 @@ ci-early: ci-flow
 # then the top, and the project's own checks. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_DIR := $(BUILD)/signoff
-PROJECT_CHECKS := scan-shift reset-xcheck flat-timing flow-margins flow-correlation skew-insertion ir-split latency check-floorplan \
+PROJECT_CHECKS := scan-shift reset-xcheck reset-paths flat-timing flow-margins flow-correlation skew-insertion ir-split latency check-floorplan \
 	liberty-compare chip-constraints
 
 .PHONY: signoff

@@ -8,7 +8,7 @@ CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_
 	--partition-lef $(PART_DIR)/$(PARTITION).lef --partition-lib $(PART_DIR)/$(PARTITION)_{corner}.lib
 
 .PHONY: scan-shift reset-xcheck flat-timing flow-margins flow-correlation skew-insertion ir-split liberty-compare \
-	chip-constraints
+	chip-constraints reset-paths
 
 # Every chain of both levels, on netlists written from the latest database
 scan-shift:
@@ -29,6 +29,12 @@ reset-xcheck:
 # the hierarchy
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/flat_timing
+
+# What each mode times and excepts from the reset ports, across the
+# hierarchy: in func only the synchronizers, in shift every clear with no
+# exception
+reset-paths:
+	$(PYTHON) scripts/reset_paths.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/reset_paths
 
 flow-margins:
 	$(PYTHON) scripts/flow_margins.py --build $(BUILD) --table runs/flow_margins.rst
