@@ -9,7 +9,9 @@ specification, and the floorplan, clocks and power grid in the
 specification. This is release 1.1, commit 98289eb. Figures in these notes
 come from run 024, whose layouts runs 026 and 028 (releases 1.0 and 1.1,
 each from a clean clone) built again byte for byte, and those of the fill
-and density from run 027.
+and density from run 027. The reset rule and the partition's port budgets
+changed after the release, and the figures that name run 030 come from its
+layouts, which are not a release.
 
 Placement
 ---------
@@ -311,31 +313,56 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are on the north edge and ``conv_rst_n`` on
-the west edge. All three are active low and asynchronous, and each is
-released inside the block through a two-flop synchronizer of its own domain
-(``axi_clk_out`` for ``axi_rst_n``). What each reset alone does, and the
-first access after it, are specified in the interface specification
-(Resets).
+the west edge. All three are active low. In ``func`` each is asynchronous
+and reaches only a two-flop reset synchronizer and a two-flop level
+synchronizer of its own domain inside the block (``axi_clk_out`` for
+``axi_rst_n``, whose level synchronizer runs on ``core_clk``). In ``shift``
+the test muxes hand each pin straight to every clear of its domain. What
+each reset alone does, and the first access after it, are specified in the
+interface specification (Resets), and the paths that the block's constraints
+time or except in the specification (Reset timing).
 
-* Each reset may be asserted at any time and in any order with the others.
-* A reset held for at least 16 cycles of its own clock is released 2 cycles
-  after its port rises. A shorter one has the same effect, but its release
-  comes later.
-* In a four-state simulation the first reset after power-up must last at
-  least 12 cycles of each clock that it holds. The flush control of the
-  dual-clock FIFOs has a delay line and a stretch flop without reset, so a
-  shorter first reset leaves them unknown and the FIFO never leaves its
-  flush. In silicon the loop settles whatever its power-up state, because
-  the held level fills the delay line and then clears the stretch flop (a
-  reading of the RTL, not simulated). Our testbench's first reset lasts 16.5
-  core cycles, 12 converter cycles at 10 ns, and with a converter clock of
-  10.01 ns the probe stream never starts in simulation.
-* Each reset port must switch within a bound after its clock's edge, so
-  that assertion reaches every synchronizer and clear in time (5 ns inside
-  the block in ``func``, 30 ns in ``shift``). The chip meets it with the
-  maximum delays in Constraints the chip adds.
-* In scan shift each reset port drives the clears of its domain directly,
-  and the tester holds all three high while shifting.
+.. list-table:: Reset rule for each pin, ``core_rst_n``, ``conv_rst_n`` and ``axi_rst_n`` alike
+   :header-rows: 1
+
+   * - Mode and edge
+     - The chip guarantees
+     - The block guarantees
+   * - ``func``, assertion
+     - any time, in any order with the other resets, held low for at least
+       two cycles of ``core_clk`` (``conv_clk`` for ``conv_rst_n``), so that
+       the level synchronizer samples it
+     - every register of the domain is cleared through the reset
+       synchronizer at once, and the level synchronizer shows the
+       assertion two or three edges later
+   * - ``func``, release
+     - any time, with no relation to any clock
+     - the pin's edge reaches both synchronizers within 5 ns, so the domain
+       leaves reset on the second or third rising edge of its clock after
+       the pin rises, and the release of every clear is timed from the
+       synchronizer's second flop
+   * - ``shift``, both edges
+     - the pin switches between 0 and 10 ns after the rising edge of the
+       shift clock at the block's registers (``core_clk`` for ``core_rst_n``
+       and ``axi_rst_n``, ``conv_clk`` for ``conv_rst_n``), like the scan
+       data, and stays high while ``scan_en`` is high
+     - recovery and removal are met at every clear of the domain, the
+       partitions' included, for any switching within that window
+
+A reset shorter than 16 cycles of its own clock has the same effect as a
+longer one, but its release comes later. In ``func`` the chip's constraints
+take the three pins out of timing, and in ``shift`` they hold them to the
+window above (Constraints the chip adds).
+
+In a four-state simulation the first reset after power-up must last at
+least 12 cycles of each clock that it holds. The flush control of the
+dual-clock FIFOs has a delay line and a stretch flop without reset, so a
+shorter first reset leaves them unknown and the FIFO never leaves its flush.
+In silicon the loop settles whatever its power-up state, because the held
+level fills the delay line and then clears the stretch flop (a reading of
+the RTL, not simulated). Our testbench's first reset lasts 16.5 core cycles,
+12 converter cycles at 10 ns, and with a converter clock of 10.01 ns the
+probe stream never starts in simulation.
 
 Port budgets
 ------------
@@ -375,9 +402,9 @@ needs a buffer near the pin.
      - ``core_clk``
      - 1.5 and 1.5
      - 10.0 and 1.5
-   * - ``core_rst_n``, ``conv_rst_n``, ``axi_rst_n``
-     - own domain
-     - asynchronous
+   * - ``core_rst_n``, ``axi_rst_n``; ``conv_rst_n``
+     - ``core_clk``; ``conv_clk``
+     - asynchronous (Resets)
      - 10.0 and 0.0
 
 In ``func`` the clocks run as above. In ``shift`` ``test_mode`` and
@@ -388,10 +415,11 @@ The ``axi_clk_out`` row asks nothing of the chip. It holds the block's own
 forwarded clock close to the clock of its core registers, and the least
 delay lets the forwarded clock lead them by up to 1.45 ns.
 
-Inside the block each partition port has 2.2 ns outside the partition. In
-``func`` our flat timing of run 024 shows the partitions using at most
-0.926 ns on their inputs (partition 0, whose pins lie beside the keep-out)
-and 1.026 ns on their outputs (partition 1).
+Inside the block each partition port has 2.2 ns at most and -0.5 ns (inputs)
+or -0.6 ns (outputs) at least outside the partition, as derived in the
+specification (Port budgets). In ``func`` our flat timing of run 030 shows
+the partitions using at most 1.003 ns on their inputs and 0.933 ns on their
+outputs, both at partition 0, whose pins lie beside the keep-out.
 
 Constraints the chip adds
 -------------------------
@@ -410,34 +438,37 @@ the file.
   ``core_clk`` (edges 1, 2 and 5 in ``func``, 1, 2 and 3 in ``shift``) and
   gives the AXI pins two core cycles in ``func``. The chip's AXI master is
   constrained on that clock.
-* The models leave out the reset ports' bound and carry a single-cycle
-  setup arc on each instead. The file gives each reset pin a maximum delay
-  whose value is the latest switching time that the bound allows at the pin
-  plus the model's setup value, the least over the slow and fast corners
-  and both edges.
+* The models carry a single-cycle setup arc on each reset pin, from the
+  ``func`` constraints. In ``func`` the file takes the three pins out of
+  timing (``set_false_path -to``), since the chip may switch them at any
+  time. In ``shift`` it gives each pin a maximum delay, the latest switching
+  that the block's input delay allows at the pin plus the model's setup
+  value, the least over the slow and fast corners and both edges, and a
+  minimum delay, the earliest switching that its least input delay allows,
+  the most over corners and edges. The model has no hold arc on these pins.
 
-.. list-table:: Reset pins' maximum delays in the chip (ns, run 024)
+.. list-table:: Reset pins' delays in the chip in ``shift`` (ns, run 030)
    :header-rows: 1
 
    * - Pin
-     - ``func``
-     - ``shift``
+     - Maximum
+     - Minimum
    * - ``core_rst_n``
-     - 3.103
-     - 22.624
+     - 10.659
+     - 2.062
    * - ``conv_rst_n``
-     - 3.627
-     - 23.365
+     - 10.448
+     - 0.758
    * - ``axi_rst_n``
-     - 3.053
-     - 25.678
+     - 10.507
+     - 2.062
 
 The values follow the layout, so the chip takes them from the file of the
-build it integrates. In run 024 the falling edge set every ``func`` value and
-the rising edge every ``shift`` value, all at the slow corner. One value
-serves both edges of a pin, so in ``shift`` the falling edges give up 2.38 ns
-(``axi_rst_n``) to 5.86 ns (``conv_rst_n``) that separate ``-rise_to`` and
-``-fall_to`` values would keep.
+build it integrates. In run 030 the fast corner set every maximum and the
+slow corner every minimum, because the block's clock arrives later at the
+slow corner. One value serves both corners, so at the slow corner the chip
+gives up as much as 1.31 ns of the latest switching, and at the fast corner
+as much as 1.19 ns of the earliest (``core_rst_n`` and ``axi_rst_n``).
 
 Test
 ----
@@ -516,7 +547,7 @@ partition's views serve the top's own flow, and the chip needs only those of
        constraints with propagated clocks, the kit's cell and SRAM models
        of that corner and, at the top, the partition's Liberty of that
        corner, each corner written in a session of its own
-     - ``func`` mode only; the reset ports' bound and the AXI clock's
+     - ``func`` mode only; the reset pins' rule and the AXI clock's
        division are left out (see Constraints the chip adds), the FIFO
        crossings' bounds lie inside and touch no port arc, and there is no
        power data. Port arcs agree with flat timing on the views' own

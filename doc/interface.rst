@@ -204,19 +204,25 @@ Resets
        is dropped. The slave accepts no new access until that access has
        completed.
 
-A reset held for at least 16 cycles of its own clock (``axi_clk_out`` for
-``axi_rst_n``) is released 2 cycles after its port rises. A shorter reset has
-the same effect, since the block stretches it, but its release comes later.
-After a core reset, frame cycle 0 of the first frame begins at the second
-rising edge of ``core_clk`` after ``core_rst_n`` rises, and a frame begins
-every 256 cycles from there. ``STATUS`` shows this phase, because running
-rises in frame cycle 0 of a run frame.
-Each reset is released through its own synchronizer. The first transfer that
-a port accepts after a release is handled normally, even in its first cycle:
-the drive port drops words on the first two rising edges of ``conv_clk``
-after ``conv_rst_n`` rises, while its synchronizer still holds the converter
-side in reset, and takes the word presented on the third; an AXI access whose ``VALID`` is high in the first cycle in which
-``READY`` rises is accepted.
+Each reset may be asserted and released at any time, and is released
+through its own two-flop synchronizer. A reset held for at least 16 cycles of
+its own clock (``axi_clk_out`` for ``axi_rst_n``) is released at the second
+rising edge of that clock after its port rises. When the port rises less
+than 5 ns before the first of these edges, the release may come one edge
+later, because the synchronizer's first flop can miss a release within its
+recovery time. A shorter reset has the same effect, since the block
+stretches it, but its release comes later. What the chip must guarantee of
+each reset pin, in each mode, is in the integration notes (Resets).
+
+After a core reset, frame cycle 0 of the first frame begins at the rising
+edge of ``core_clk`` that releases the core, and a frame begins every 256
+cycles from there. ``STATUS`` shows this phase, because running rises in
+frame cycle 0 of a run frame. The first transfer that a port accepts after a
+release is handled normally, even in its first cycle. The drive port drops
+words on the rising edges of ``conv_clk`` up to the one that releases the
+converter side, two edges after ``conv_rst_n`` rises (or three, as above),
+and takes the word presented on the next. An AXI access whose ``VALID`` is
+high in the first cycle in which ``READY`` rises is accepted.
 
 AXI4-Lite slave
 ---------------

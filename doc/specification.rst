@@ -389,6 +389,85 @@ blocks its side of the crossing, and only then are the sender's crossing flops
 (the FIFO pointers and the AXI request registers) cleared, synchronously to
 their own clock. No crossing is ever sampled while it is being cleared.
 
+Reset timing
+~~~~~~~~~~~~
+
+The chip may assert and release each reset at any time, with no relation to
+any clock. In ``func`` each reset pin reaches two synchronizers of its own
+domain and nothing else, because ``test_mode`` holds the test muxes on the
+synchronized resets:
+
+* the reset synchronizer (``u_core_reset_sync``, ``u_conv_reset_sync``,
+  ``u_axi_reset_sync``), whose two flops the pin clears and whose second
+  flop drives every clear of the domain
+* the level synchronizer (``u_core_hold_sync``, ``u_conv_hold_sync``,
+  ``u_axi_hold_sync``), two flops that sample the pin
+
+An assertion clears the reset synchronizer, and through it every register of
+the domain, at once. A release reaches the synchronizer's first flop, which
+takes it at the next rising edge of its clock, or one edge later when it
+comes within the flop's recovery time. The second flop then releases the
+domain at the following edge. Every clear of the domain is thus released
+from a flop of its own clock, and those paths are timed as recovery and
+removal like any other. The level synchronizer shows the pin two or three
+edges late in the same way.
+
+In ``func`` the constraints bound both edges from each pin to the three
+synchronizer flops to 5 ns. The input delays carry no reference pin and the
+bound ignores clock latency, so it is a plain delay from the pin. 5 ns is
+less than the shortest period (7.299 ns), so each synchronizer sees an edge
+by the second rising edge of its clock after the pin switches, and the
+domain leaves reset two or three edges after its pin rises. Neither
+synchronizer needs a hold or removal check. Its first flop may take an edge
+late, or go metastable, and the second flop takes the first flop's value a
+full cycle later.
+
+.. list-table:: Exceptions on the reset pins in ``func`` (per pin, run 030)
+   :header-rows: 1
+
+   * - Exception
+     - Paths it covers
+     - Why it is safe
+   * - ``set_max_delay -ignore_clock_latency 5.0``
+     - recovery at the two reset synchronizer flops and setup at the level
+       synchronizer's first flop, both edges; the inputs of the test muxes
+       that ``test_mode`` holds (five for ``core_rst_n``, one for each other
+       pin), where the path ends
+     - the synchronizers take an edge at any time, and the bound sets only
+       how soon they see it
+   * - ``set_false_path -hold``
+     - removal at the two reset synchronizer flops and hold at the level
+       synchronizer's first flop
+     - the second flop of each synchronizer takes the first flop's value a
+       cycle after it settles
+
+Both exceptions stand inside one clock, so they rest on a testbench
+assertion. ``make reset-sync`` runs ``core_reset``, ``axi_reset``,
+``conv_reset`` and ``capture`` with a monitor inside the design that checks,
+at every rising edge of each synchronizer's clock, that the domain leaves
+reset only when the first flop was set at the edge before, and that the
+level synchronizer shows the pin exactly two edges late. It fails on a copy
+of the RTL with either synchronizer cut to one flop. ``make reset-paths``
+times both modes across the two levels and fails where a reset exception
+covers anything but these flops and held test mux inputs, where ``func``
+leaves a hold or removal check on a reset pin, or where ``shift`` excepts a
+reset path.
+
+In ``shift`` the test muxes hand each pin to every clear of its domain,
+those of the partitions included, and the tester drives the pins like the
+scan data (integration notes, Resets). The constraints time them against the shift clock with no
+exception, so recovery and removal are checked at every clear (11,489 across
+both levels, run 030). ``axi_rst_n`` is timed against ``core_clk``, since the
+AXI flops shift on it.
+
+The timer does not follow a register's clear-to-output arc unless told to,
+so the asserting edge beyond the reset synchronizer is not a timed path in
+either mode. ``make reset-paths`` also lists where that edge goes when the
+arcs are followed. In run 030 it reached, besides the clears, data and scan
+data pins of registers in the pin's own domain, scan data pins of the AXI
+flops from ``core_rst_n``, 22 pins of the capture SRAMs, 94 clock gate
+enables and output ports, and no functional data pin on another clock.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -402,10 +481,10 @@ after the port and the partitions' registers are clocked together with the
 top's. Each partition has its own tree from its clock pin. ``conv_clk`` has a
 tree of its own from the west pins to the FIFOs' converter side.
 
-The partition's port budgets assume that no partition register is clocked
-more than 0.5 ns from a top register. We split that as follows, with the
-spread of a clock being the difference between its latest and earliest
-register, at the nominal arrival (midway between early and late):
+The partition's port budgets (Port budgets) assume that no partition register
+is clocked more than 0.5 ns from a top register. We split that as follows,
+with the spread of a clock being the difference between its latest and
+earliest register, at the nominal arrival (midway between early and late):
 
 .. list-table:: Clock tree targets (slow corner, final layout)
    :header-rows: 1
@@ -424,7 +503,8 @@ register, at the nominal arrival (midway between early and late):
        within 0.5 ns
    * - any partition register against any top register
      - 0.5 ns
-     - the partition's port budgets
+     - the partition's port budgets, and ``make skew-insertion`` holds the
+       layout to it at both corners
    * - ``conv_clk`` and ``axi_clk`` spread
      - 0.20 ns and 0.29 ns
      - 2% of their periods
@@ -437,6 +517,57 @@ register, at the nominal arrival (midway between early and late):
 The spread at the fast corner is smaller in every case. A partition's
 insertion delay enters the top only through its timing views, so a change of
 the partition's tree needs new views before the top's tree is built.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered inside the partition. At the top, the
+launch and capture registers of partitions 1 to 3 stand beside their pins,
+but partition 0's pins lie beside the keep-out and its registers stand up to
+900 um of wire away. The budgets count from the mean clock arrival at the
+partition's registers, and a top register may be clocked up to 0.5 ns before
+or after any partition register (Clock trees).
+
+.. list-table:: Partition port budgets, both modes
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - input, most
+     - 2.2 ns after the edge
+     - the top's clock-to-output at the slow corner (0.6 ns), up to 1 mm of
+       wire with its repeaters (1.1 ns) and the 0.5 ns spread
+   * - output, most
+     - 2.2 ns before the next edge
+     - the same wire and spread, and 0.6 ns for the top register's setup
+       time, as the input side keeps for its clock-to-output
+   * - input, least
+     - -0.5 ns
+     - the top register or port that drives the pin may switch at its own
+       clock edge, 0.5 ns before the partition's registers; we give no
+       credit for its clock-to-output or wire, since in ``shift`` the scan
+       inputs come from the top's ports
+   * - output, least
+     - -0.6 ns
+     - the top register that captures the pin may be clocked 0.5 ns after the
+       partition's registers and needs up to 0.1 ns of hold at the fast
+       corner (0.099 ns, the largest hold time of ``sg13g2_sdfrbpq_1`` in the
+       kit's fast tables)
+
+The scan ports in ``shift`` take a quarter of the 40 ns period as their most,
+and the least delays above.
+
+The least delays make the partition cover the whole spread budget on its
+own. On the routed partition of run 028 they left all 203 port paths short
+of hold by up to 0.456 ns, 72 ns in all, which hold repair covers with delay
+cells at the ports. The port paths had at least 2.96 ns of setup slack at the
+slow corner, so the repair costs area and no setup. We keep the 0.5 ns
+budget rather than narrowing it to the measured spread (0.155 ns, run 028)
+and a margin, because the partition's views would then hold only for the
+top's present clock tree. In run 030 the repair added 2.4% to the
+partition's cell area, and its port paths kept at least 1.2 ns of setup slack
+at the slow corner.
 
 Modes
 -----

@@ -12,9 +12,10 @@ CHECKS = [("setup", "max", "slow"), ("hold", "min", "fast")]
 RESULT = re.compile(r"^flat slack: wns (\S+) tns (\S+) failing (\d+) crossing (\d+) unannotated (\d+)$", re.M)
 PORTS = re.compile(r"^flat ports: (\S+) inputs (\S+) outputs (\S+) clock (\S+)$", re.M)
 
-# The partition's port budgets: an input arrives at most 2.2 ns after the mean
-# clock at the partition's registers, and an output leaves 2.2 ns before the
-# next edge for the top's side.
+# The partition's port budgets, as the specification (Port budgets) derives
+# them: an input arrives at most 2.2 ns after the mean clock at the
+# partition's registers, and an output leaves 2.2 ns before the next edge for
+# the top's side.
 PORT_BUDGET_NS = 2.2
 
 
