@@ -35,28 +35,36 @@ frozen at commit 2fe9f94, and the outline is pinned in the layout settings.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.066 ns partition, +1.235 ns top | sign-off, run 028 |
-| hold at the fast corner | no negative slack | +0.137 ns partition, +0.105 ns top | sign-off, run 028 |
-| flat timing across the levels | no negative slack | setup +1.057 ns func, +3.026 ns shift; hold +0.105 ns | `make flat-timing`, run 028 |
-| partition port paths in flat timing | 2.2 ns each side | at most 0.926 ns in (partition 0), 1.026 ns out (partition 1) | `make flat-timing`, run 028 |
-| top's Liberty model against flat timing on the same parasitics, every port arc | within 50 ps | 9 ps slow, 3 ps fast | `make liberty-compare`, run 028 |
+| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +0.953 ns partition, +0.875 ns top | sign-off, run 030 |
+| hold at the fast corner | no negative slack | +0.140 ns partition, +0.103 ns top | sign-off, run 030 |
+| flat timing across the levels | no negative slack | setup +0.795 ns func, +3.028 ns shift; hold +0.103 ns | `make flat-timing`, run 030 |
+| partition port paths in flat timing | the specification's port budgets, 2.2 ns at most each side | at most 1.003 ns in, 0.933 ns out (partition 0) | `make flat-timing`, run 030 |
+| top's Liberty model against flat timing on the same parasitics, every port arc | within 50 ps | 24 ps slow, 6 ps fast | `make liberty-compare`, run 030 |
 | frame | 256 core cycles per cavity update | 256 (`FIGURE frame_cycles`) | bench workload |
-| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 028 |
-| static IR drop | 1.5% per level, 1.5% for both levels together (the chip keeps 1.5% of the 3%) | 0.051% partition, 1.092% top, 1.144% together | sign-off, `make ir-split`, run 028 |
-| clock spread at the registers, slow corner | 0.15 ns partition, 0.4 ns top `core_clk` | 0.117 ns, 0.177 ns | `make skew-insertion`, run 028 |
-| partition register against top register | 0.5 ns | 0.155 ns at most | `make skew-insertion`, run 028 |
+| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 030 |
+| static IR drop | 1.5% per level, 1.5% for both levels together (the chip keeps 1.5% of the 3%) | 0.036% partition, 0.977% top, 1.013% together | sign-off, `make ir-split`, run 030 |
+| clock spread at the registers, slow corner | 0.15 ns partition, 0.4 ns top `core_clk` | 0.098 ns, 0.179 ns | `make skew-insertion`, run 030 |
+| partition register against top register | 0.5 ns | 0.188 ns at most | `make skew-insertion`, run 030 |
 | setup WNS after synthesis | at least 0.7 ns | +0.855 ns partition, +0.722 ns top | `make flow-margins`, run 028 |
-| setup WNS after placement | at least 0.45 ns | +0.913 ns, +1.322 ns | `make flow-margins`, run 028 |
-| setup WNS after the clock tree | at least 0.2 ns | +1.027 ns, +1.223 ns | `make flow-margins`, run 028 |
-| setup WNS routed | no negative slack | +1.057 ns, +1.240 ns | `make flow-margins`, run 028 |
-| per-layer R and C before routing against extraction | within 10% | worst 4.2% partition (Metal5 C), 8.4% top (Metal4 C) | `make flow-correlation`, run 028 |
-| median estimated over extracted delay, nets over 100 um | within 10% | 1.088 partition, 1.045 top | `make flow-correlation`, run 028 |
+| setup WNS after placement | at least 0.45 ns | +0.913 ns, +0.868 ns | `make flow-margins`, run 030 |
+| setup WNS after the clock tree | at least 0.2 ns | +0.979 ns, +0.472 ns | `make flow-margins`, run 030 |
+| setup WNS routed | no negative slack | +0.897 ns, +0.683 ns | `make flow-margins`, run 030 |
+| per-layer R and C before routing against extraction | within 10% | worst 2.5% partition (Metal4 C), 10.0% top (Metal4 C) | `make flow-correlation`, run 030 |
+| median estimated over extracted delay, nets over 100 um | within 10% | 1.073 partition, 1.062 top | `make flow-correlation`, run 030 |
 | global route overflow before detailed routing | none | none at either level (the partition's first route 1 track) | layout logs, run 028 |
 | starting utilization of the partition | 53% | 53.05% on the pinned core | `make check-floorplan`, run 028 |
 | channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 028 |
 | size ceiling (sign-off) | 34,000 and 26,000 cells | 17,141 and 14,852 | sign-off size, run 028 |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off, run 028 |
 | coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off, run 028 |
+
+Run 030, after the release, gives the reset pins one rule in each mode and
+the partition ports one set of budgets, whose least delays cover the clock
+spread between the levels. Both levels were laid out again, with hold
+repaired under the shift constraints as well, and both give SIGNOFF PASS in
+full runs. The rows that name run 030 come from those layouts. The top's
+Metal4 capacitance before routing now lies 10.0% from extraction, at the
+limit.
 
 The estimation values before routing were refitted in two rounds once the
 extraction counted the kit's via resistance, on the layouts of commit
@@ -80,9 +88,10 @@ extraction counted the kit's via resistance, on the layouts of commit
   partitions' pins. `make antenna-strict`, the kit's antenna deck with a
   diode counted only on the layers that reach it, finds no marker on either
   level (run 028); the chip's nets to the block's pins are not checked.
-- The top's Liberty model leaves out the reset ports' 5 ns bound and carries
-  a single-cycle arc on them instead, and it does not know that the AXI pins
-  run on the divided clock. The chip must add both (run 022). The views
+- The top's Liberty model carries a single-cycle setup arc on the reset
+  pins, which are asynchronous in `func` and timed like the scan data in
+  `shift`, and it does not know that the AXI pins run on the divided clock.
+  The chip must add both (`make chip-constraints`, runs 022 and 030). The views
   extract each corner with its own wire and via resistance, while the
   sign-off prices both corners with nominal wires and the slow vias. Against
   flat timing on the sign-off's extraction of the release layouts
@@ -95,6 +104,23 @@ extraction counted the kit's via resistance, on the layouts of commit
 - The top's layout is not held to the partition's port budgets: its timing
   reads the partition's views, which carry the partition's own paths. Flat
   timing checks the budgets.
+- The timer does not follow a register's clear-to-output arc, so a reset's
+  asserting edge beyond its synchronizer is timed in neither mode. When the
+  arcs are followed (`make reset-paths`), the core reset's assertion also
+  reaches data pins of registers on `axi_clk` and `conv_clk`, the capture
+  SRAMs' enables and the output ports, at any time against their clocks.
+  Whether each of them tolerates that is not shown; the interface's claim
+  that a core reset keeps the SRAM contents assumes that no capture write
+  is under way (run 030).
+- The bench releases every reset half a cycle after a clock edge, and its
+  exact-cycle runs expect the release on the second edge. An asynchronous
+  release may come one edge later. In a scratch copy with the reset
+  synchronizers one flop longer, `core_reset`, `conv_reset` and
+  `drive_slot_read` passed only once the bench expected the later edge, and
+  `capture` still failed, since it aims its reads by the AXI clock's phase
+  at the release (run 030). The `workload` run pulses `axi_rst_n` for one
+  core cycle, under the two cycles that the integration notes (Resets) ask
+  of the chip.
 - Three top mutants and one partition mutant survive without a port-visible
   difference (run 015).
 - The `drive_slot_read` bench run aims its words by the exact port-to-table
@@ -131,14 +157,15 @@ The test command, also run by CI:
 
 It runs the model tests, the sign-off command's function checks at both
 levels (lock, design, bench, coverage, mutants), the drive slot run against
-the drive table (`make drive-slot`), the partition through global
+the drive table (`make drive-slot`), the synchronizer runs (`make
+reset-sync`), the partition through global
 placement with its checks and its equivalence to the RTL, the placement of the
 top on the partition's abstract, the floorplan check and the early sign-off of
 both levels. It takes about six minutes.
 
 `make signoff` builds both levels to GDS and runs the sign-off command on the
 partition and then the top, and the project's own checks: `scan-shift`,
-`reset-xcheck`, `flat-timing`, `flow-margins`, `flow-correlation`,
+`reset-xcheck`, `reset-paths`, `flat-timing`, `flow-margins`, `flow-correlation`,
 `skew-insertion`, `ir-split`, `latency`, `check-floorplan`,
 `liberty-compare` and `chip-constraints`. Other targets:
 `make cases` (the test cases from the model), `make bench` and
@@ -166,7 +193,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench, the latency and drive slot monitors, the scan and reset harnesses |
+| `tb/` | the top-level testbench, the latency, drive slot and synchronizer monitors, the scan and reset harnesses |
 | `model/` | the bit-exact reference model, its case generator and tests |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
