@@ -469,6 +469,28 @@ standard-cell area from the placer.
      - 0
      - 0; density TM2.c
      - 424,423
+   * - 030
+     - 9b96d92
+     - ``cem_partition``
+     - reset rule and port budgets, least delays -0.5 and -0.6 ns, hold also
+       repaired in shift; sign-off in the build, SIGNOFF PASS
+     - +0.953
+     - 0
+     - +0.140
+     - 0 (first route 4 tracks)
+     - 0
+     - 347,811
+   * - 030
+     - 9b96d92
+     - ``tektite_cem``
+     - reset rule and port budgets, laid out again on the new partition;
+       sign-off in the build, SIGNOFF PASS
+     - +0.875
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 425,633
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -494,5 +516,6 @@ levels; Run 021: the top's LEF around the process monitor's keep-out; Run
 022: the top's Liberty model against flat timing; Run 023: the top's last
 global route; Run 024: estimation values with the kit's via resistance; Run
 025: fill density at the top; Run 026: release 1.0; Run 027: Metal4 fill
-at the top; Run 028: release 1.1. ``runs/signoff/`` holds the sign-off
-report lines of run 028.
+at the top; Run 028: release 1.1; Run 030: one reset rule and one set of
+partition port budgets. ``runs/signoff/`` holds the sign-off report lines of
+run 028.
