@@ -73,9 +73,11 @@ extraction counted the kit's via resistance, on the layouts of commit
 
 ## Open items and weaknesses
 
-- `signoff/pending`: the top's aspect-ratio goal can't be judged, because the
-  locked goal names figures that the sign-off does not measure. The block is
-  therefore not signed off at the top.
+- `signoff/pending`: at release 1.1 the top's aspect-ratio goal could not be
+  judged, because the locked goal named figures that the sign-off does not
+  measure, so the release is not signed off at the top. The lock now names
+  `die_width_um` and `die_height_um`, and in run 030 the goal passes
+  (1.495).
 - The kit's density rules (`make drc-density`) fail on global TopMetal2
   density at both levels. The requirements leave TopMetal2 to the chip, so
   the block draws nothing on it (runs 027 and 028). The extra rules (`make
