@@ -59,9 +59,9 @@ Estimation values).
 
 ## Open items and weaknesses
 
-- The top is not signed off. The pending row for its aspect goal was dropped,
-  because the locked goal now names `die_width_um` and `die_height_um` (the
-  top's sign-off limits, commit 428f3c0), but no run has judged it since.
+- The top's aspect goal, open at release 1.1, names `die_width_um` and
+  `die_height_um` since commit 428f3c0, and the pending list is empty. It
+  passed in runs 029 and 030 (1.495).
 - The kit's density rules fail on TopMetal2 at both levels, which the block
   leaves to the chip (Integration notes, Fill and density).
 - The extraction does not see the fill, so its coupling is not in the timing
@@ -69,7 +69,7 @@ Estimation values).
 - The sign-off does not judge the antenna cells at the partitions' pins.
   `make antenna-strict` finds no marker (run 028), but the chip's nets to the
   block's pins are not checked (Integration notes, Fill and density).
-- The top's Liberty model lacks the reset ports' bound and the AXI clock's
+- The top's Liberty model lacks the reset rule and the AXI clock's
   division, which the chip adds (Integration notes, Constraints the chip adds).
 - Each level's Liberty models are the worse of a write on the views'
   extraction and one on the sign-off's, so no port arc is optimistic. The
@@ -77,6 +77,14 @@ Estimation values).
   against the sign-off).
 - The top's layout is not held to the partition's port budgets, and only flat
   timing checks them (Integration notes, Port budgets).
+- Beyond its synchronizer a reset's assertion is timed in neither mode.
+  `make reset-paths` follows it. The core reset reaches the capture SRAMs
+  and 94 clock-gate enables, so a core reset during a capture write may
+  corrupt the SRAM contents (Run 030: one reset rule and one set of partition port budgets).
+- The bench releases each reset so that it takes effect on the second edge,
+  and a release that comes an edge later fails the exact-cycle runs. The
+  `workload` run pulses `axi_rst_n` for one core cycle, under the two that
+  the integration notes (Resets) ask of the chip (run 030).
 - Three top mutants and one partition mutant survive without a port-visible
   difference (Run 015: tests for the surviving mutants).
 - The `drive_slot_read` run relies on the exact port-to-table timing in
