@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 and a second time later from the requirements and the plan alone. Each row is
 a fault shown with a concrete case. Rows 14 to 16 were found while the
-specification was written. The last column names the bench run (``+test=``),
-model test or flow run that covers the row.
+specification was written, and rows 17 to 23 in a reading of release 1.1.
+The last column names the bench run (``+test=``), model test, check or flow
+run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,72 @@ model test or flow run that covers the row.
      - Each generator steps once per cycle of a run frame only, so the update
        of address a in run frame j uses sample 256 j + a + 1.
      - bench ``workload`` with noise on, against the model
+   * - 17
+     - The top's locked aspect goal names ``width_um / height_um``, figures
+       that the sign-off does not measure, so the goal can't be judged and
+       releases 1.0 and 1.1 stay SIGNOFF OPEN at the top although the die is
+       1.495 wide to tall.
+     - serious
+     - The locked limits name ``die_width_um / die_height_um``, and the
+       pending list is empty.
+     - sign-off ``goals`` and ``record`` of the top, release 1.2 (Releases)
+   * - 18
+     - A checkout of main carries no tags, so the tags ``v1.1`` and
+       ``flow-1.1`` that the README named can't be found by the team that
+       takes the block or the flow.
+     - minor
+     - The release table (Releases) gives each release's commit, run and
+       verdicts, and ``make release-tags`` makes the tags from it in any
+       clone. The documents cite commits.
+     - ``make release-tags`` in a scratch clone, which fails on a moved tag,
+       a missing commit or an unread row
+   * - 19
+     - ``flow/cts.tcl`` calls the router's own repair of the built tree,
+       which OpenROAD does not have, so the layout's scripts do not keep to
+       OpenROAD's commands.
+     - minor
+     - The clock-tree stage sources a hook under ``tools/`` when the make
+       include names one.
+     - Run 031 (routed DEFs byte-identical to release 1.1)
+   * - 20
+     - On the sign-off's extraction the top's fast model asks 83 ps less hold
+       of ``scan_in`` and 45 ps less of the AXI inputs than flat timing, more
+       than the chip's 50 ps of hold uncertainty.
+     - serious
+     - Each model of both levels is the worse of a write on the views'
+       extraction and one on the sign-off's, 2 ps further out.
+     - ``make liberty-compare`` in ``make signoff`` (Run 029), which fails on
+       the release 1.1 models
+   * - 21
+     - The integration notes said that each reset may be asserted at any time
+       and also that each reset pin must switch within a bound after its
+       clock's edge. The functional constraints referred the pins to their
+       clocks and bounded them by 5 ns that ignored clock latency, which left
+       about 2.9 ns, and the shift constraints excepted 11,406 endpoints of
+       ``core_rst_n``.
+     - serious
+     - One rule per pin and mode (Integration notes, Resets). In ``func`` the
+       pins are asynchronous, bounded as a plain 5 ns delay to their two
+       synchronizers, and in ``shift`` they are timed like the scan data with
+       no exception. The specification (Reset timing) says what each
+       exception covers and why it is safe.
+     - ``make reset-sync`` (in CI, fails on a one-flop synchronizer) and
+       ``make reset-paths`` (Run 030)
+   * - 22
+     - The partition's port budgets stood as 0.1 / 1.5 ns in the sign-off
+       configuration and 2.2 ns in the constraints, and least delays of 0.1
+       and 0.0 ns left the 0.5 ns clock spread between partition and top
+       registers uncovered on the hold side.
+     - serious
+     - The specification (Port budgets) derives the figures once, at least
+       -0.5 ns in and -0.6 ns out and at most 2.2 ns, and every other file
+       cites it. The partition's layout repairs hold against them in both
+       modes.
+     - partition sign-off and ``make flat-timing`` (Run 030)
+   * - 23
+     - The README ran to about 11,000 characters, and notes on density and
+       on the build folder were stale.
+     - minor
+     - The README keeps its opening, picture, status and targets and gives
+       each open item a line or two with a pointer. The notes are corrected.
+     - none (documents)
