@@ -118,6 +118,15 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# ROWS ON THE DIE EDGE
+# The rows reach the die's north and south edges, where a cell's lowest pins
+# lie within 0.4 um of the edge. The router found no access there to the A
+# pin of an and2_1 in the north row, so neither edge row takes cells.
+set edge_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die_box [$block getDieArea]
+odb::dbBlockage_create $block [$die_box xMin] [expr {[$die_box yMax] - $edge_row_height}] [$die_box xMax] [$die_box yMax]
+odb::dbBlockage_create $block [$die_box xMin] [$die_box yMin] [$die_box xMax] [expr {[$die_box yMin] + $edge_row_height}]
+
 # PINS
 set y [expr {$keepout + $west_pin_start}]
 set west_pin_first $y
