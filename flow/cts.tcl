@@ -10,6 +10,20 @@ buffer_every_port
 join_groups
 detailed_placement
 
+# REGIONS
+# The regions hold each interface's logic beside its pins through placement.
+# Legalization keeps every cell of no group out of them, so the tree's
+# buffers were pushed onto the regions' edges, up to 300 um from their
+# registers, and the converter tree's spread reached 0.41 ns. The regions go
+# before the tree is built, and later cells are legalized beside their
+# neighbours.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # CLOCK TREE
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -max_skew $cts_max_skew
@@ -51,7 +65,6 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $hold_margin
 repair_shift_hold $hold_margin
-join_groups
 detailed_placement
 check_placement -verbose
 

@@ -19,7 +19,6 @@ foreach edit $eco_edits {
   puts "eco: $edit"
   eval $edit
 }
-join_groups
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

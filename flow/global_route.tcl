@@ -27,10 +27,6 @@ if {[info exists block_antenna_cell]} {
       set diode_pin [$mterm getName]
     }
   }
-  # A diode that stands in a placement region joins the region's group.
-  # Outside the group, legalization pushed the diodes of partitions 1 to 3
-  # out of the port regions into a line along their west edge, where the
-  # routes after the repairs overflowed.
   set diodes {}
   proc add_diode {net x y} {
     global block diode_master diode_pin diodes
@@ -40,14 +36,6 @@ if {[info exists block_antenna_cell]} {
     $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus PLACED
     [$inst findITerm $diode_pin] connect $net
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x_dbu >= [$box xMin] && $x_dbu < [$box xMax] && $y_dbu >= [$box yMin] && $y_dbu < [$box yMax]
-            && [$inst getGroup] == "NULL"} {
-          [$block findGroup [$region getName]] addInst $inst
-        }
-      }
-    }
     lappend diodes $inst
   }
   foreach inst [$block getInsts] {
@@ -104,7 +92,6 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $hold_margin
 repair_shift_hold $hold_margin
-join_groups
 detailed_placement
 if {[info exists strip_blockage]} {
   odb::dbBlockage_destroy $strip_blockage
