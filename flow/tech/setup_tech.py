@@ -46,13 +46,15 @@ Y_PITCH = 0.42
 
 # Estimation values before routing by level, in ohm/um and fF/um, fitted to
 # the extraction of each routed level with the kit's rules (record "Run 009:
-# estimation values per level"). They are the flow's own estimates, not rules
+# estimation values per level"). The top's capacitances were refitted in run
+# 032, once its tree no longer crowded Metal4, between the fits before and
+# after. They are the flow's own estimates, not rules
 # of the kit, and replace the platform's correlation values. The top fills
 # over 40% of its Metal4 and the partition 16%, so no one set fits both.
 # Metal1 carries no signal wire to fit and takes the rules' resistance at its
 # least width.
 LEVELS = ["cem_partition", "tektite_cem"]
-RECORD = "Run 024: estimation values with the kit's via resistance"
+RECORD = "Run 032: release 1.2"
 FITTED_LAYERS = {
     "cem_partition": {
         "Metal1": (0.6875, None),
@@ -63,10 +65,10 @@ FITTED_LAYERS = {
     },
     "tektite_cem": {
         "Metal1": (0.6875, None),
-        "Metal2": (0.44, 0.158),
-        "Metal3": (0.44, 0.177),
-        "Metal4": (0.44, 0.181),
-        "Metal5": (0.44, 0.125),
+        "Metal2": (0.44, 0.155),
+        "Metal3": (0.44, 0.170),
+        "Metal4": (0.44, 0.165),
+        "Metal5": (0.44, 0.126),
     },
 }
 # Placement estimates price a net by its Steiner length, so these values
