@@ -14,16 +14,16 @@ cem_partition,timed_endpoints,16668
 cem_partition,wire_length_um,1.31602e+06
 tektite_cem,aspect_ratio,1.49469
 tektite_cem,bench_frame_cycles,256
-tektite_cem,cell_area_um2,425633
+tektite_cem,cell_area_um2,422285
 tektite_cem,core_area_um2,1.30696e+06
 tektite_cem,die_area_um2,6.04446e+06
 tektite_cem,excepted_endpoints,420
 tektite_cem,exceptions,46
-tektite_cem,hold_slack_ns,0.102537
+tektite_cem,hold_slack_ns,0.142149
 tektite_cem,max_delays_ns,5
 tektite_cem,period_ns,7.299
-tektite_cem,power_mw,51.182
-tektite_cem,setup_slack_ns,0.874714
+tektite_cem,power_mw,50.1776
+tektite_cem,setup_slack_ns,1.08911
 tektite_cem,synth_cells,14852
 tektite_cem,timed_endpoints,21377
-tektite_cem,wire_length_um,1.80304e+06
+tektite_cem,wire_length_um,1.64839e+06
