@@ -233,3 +233,13 @@ run that covers the row.
      - The README keeps its opening, picture, status and targets and gives
        each open item a line or two with a pointer. The notes are corrected.
      - none (documents)
+   * - 24
+     - The specification's mean insertion targets, 1.6 ns for the partition
+       and 2.3 ns for the top, are not both reachable with a tree that
+       balances the top's registers with the partitions' (about 0.8 ns of
+       top trunk to the partitions' pins plus the partition's 1.52 ns): the
+       top reads 2.315 ns in run 032.
+     - open
+     - Not fixed: a shorter partition tree or top trunk needs a new layout of
+       both levels. The target stands and the miss is listed.
+     - ``make skew-insertion`` (Run 032)

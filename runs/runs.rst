@@ -526,6 +526,29 @@ standard-cell area from the placer.
      - 
      - 
      - 
+   * - 032
+     - dd00bc2
+     - ``cem_partition``
+     - sign-off with the record check in the build and in a clean clone,
+       SIGNOFF PASS, and PASS under the release bars
+     - +0.953
+     - 0
+     - +0.140
+     - 4 tracks over the adjusted capacity, free tracks left
+     - 0
+     - 347,811
+   * - 032
+     - dd00bc2
+     - ``tektite_cem``
+     - edge rows blocked, regions dropped before the tree, estimates refitted;
+       SIGNOFF PASS, and PASS under the release bars; core_clk insertion
+       2.315 ns over the 2.3 ns target
+     - +1.089
+     - 0
+     - +0.142
+     - 0 (first route 272 tracks)
+     - 0
+     - 422,285
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -553,5 +576,6 @@ global route; Run 024: estimation values with the kit's via resistance; Run
 025: fill density at the top; Run 026: release 1.0; Run 027: Metal4 fill
 at the top; Run 028: release 1.1; Run 029: Liberty models against the
 sign-off; Run 030: one reset rule and one set of partition port budgets;
-Run 031: clock-tree repair as a hook. ``runs/signoff/`` holds the sign-off
-report lines of run 028.
+Run 031: clock-tree repair as a hook; Run 032: both levels signed off, and
+the top's clock insertion over its target. ``runs/signoff/`` holds the
+sign-off report lines of run 032.
