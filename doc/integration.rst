@@ -651,18 +651,15 @@ its hold margin at those inputs.
 Status
 ------
 
-In run 028, ``make signoff`` from a clean clone of 98289eb passes at the
-partition, with SIGNOFF PASS also under the release bars. The top passes
-every check and stays open only on the locked aspect-ratio goal, whose
-formula names figures that the sign-off does not measure (the die is 1.495
-times as wide as tall), so the release bars fail it. The block is therefore
-not signed off. Every check of our own passed in that run, as did
-``make views``, with its checks of the SDC and SPEF views and of the top's
-LEF in a chip floorplan, and our equivalence proof of the routed partition
-netlist (991 compare points).
+In run 032, ``make signoff`` from a clean clone of dd00bc2 gives SIGNOFF
+PASS at both levels, in full runs with the record check and under the
+release bars. The top's aspect goal now names the die's width and height
+and passes (1.4947), and no item is pending. Every check of our own passed
+in that run but ``make skew-insertion``, on the top's mean ``core_clk``
+insertion (2.315 ns against the specification's 2.3 ns), so release 1.1
+stays the block's last release. ``make views`` passed, and the routed
+partition's netlist was proved equivalent (991 compare points).
 
-In the same clone the kit's extra DRC rules, which the sign-off leaves out
-at this size, passed on the filled GDS of both levels, with the partition
-taken as a black box at the top on its passed sign-off. The density rules
-fail only on TopMetal2 (see Fill and density), and the strict antenna run
-found no marker.
+In the same clone the density rules fail only on TopMetal2 (see Fill and
+density), and the strict antenna run found no marker. The kit's extra DRC
+rules were not run on this layout; they passed on release 1.1's (run 028).
