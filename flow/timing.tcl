@@ -74,15 +74,23 @@ proc repair_shift_hold {margin} {
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. buffer_ports leaves out
 # the ports under case analysis, which switch in the shift mode, so any port
-# still without one gets it by insert_buffer. Clock ports feed the tree's
-# root buffer.
+# still without one gets it by insert_buffer. Clock ports get none: each
+# feeds its tree's root buffer. A buffer there stood ahead of the tree, which
+# the builder wrapped in a tree of one sink, and cost 0.45 ns of insertion in
+# the partition and 0.55 ns at the top (run 032).
 proc buffer_every_port {} {
   set block [ord::get_db_block]
   buffer_ports -buffer_cell $::port_buffer_cell
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getName] in $clock_ports} {
       continue
     }
     if {[$bterm getIoType] == "INPUT"} {
