@@ -197,7 +197,8 @@ run that covers the row.
        than the chip's 50 ps of hold uncertainty.
      - serious
      - Each model of both levels is the worse of a write on the views'
-       extraction and one on the sign-off's, 2 ps further out.
+       extraction and one on the sign-off's, 5 ps further out (2 ps until
+       run 033).
      - ``make liberty-compare`` in ``make signoff`` (Run 029), which fails on
        the release 1.1 models
    * - 21

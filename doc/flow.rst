@@ -664,7 +664,11 @@ Placement and clock tree
   exceptions on the ports and the generated clocks are removed first,
   because a second read of constraints adds to the first.
 * Automatic port buffering skips ports under case analysis. Those ports get
-  their buffer one by one.
+  their buffer one by one. Clock ports get none: each feeds its tree's root
+  buffer. Until run 033 the one-by-one buffering also caught the clock
+  ports, and the tree builder wrapped each such buffer in a tree of one
+  sink, which cost about 0.45 ns of insertion in the partition and 0.55 ns
+  at the top (Run 033: clock ports without buffers).
 * Hold repair keeps a margin of 0.1 ns, for the SRAMs' hold at the slow
   corner.
 * The partition is placed at 50% density. At 55% the field engine's
@@ -728,10 +732,12 @@ Views
   over the early and late twins of an arc. Pin capacitance takes the larger
   value and its range widens, while the slew and load limits take the
   smaller. Where the two tables' index points differ, both are evaluated
-  on the union of the points. Each delay and check table then moves 2 ps
+  on the union of the points. Each delay and check table then moves 5 ps
   further out, since the top's writes time the partitions by their models,
-  which give one scan path 1.2 ps more than the partition's netlist (Run
-  029: Liberty models against the sign-off). The script stops on any pin,
+  which gave one scan path 1.2 ps more than the partition's netlist (Run
+  029: Liberty models against the sign-off) and, once the clock ports had
+  no buffer, a top scan_in setup 4 ps less than flat timing (Run 033: clock
+  ports without buffers). The script stops on any pin,
   arc, table or attribute that the two writes do not share.
 * The views are written from a copy of the constraints without
   ``set_driving_cell``, which would count the clock port's driver into each

@@ -593,7 +593,7 @@ extraction of that corner and once on the sign-off's, which keeps the
 nominal wire resistance and the slow vias at every corner and scales only
 the capacitance. Every table of the handed-off model holds the worse of the
 two writes: the larger setup and hold requirement, the larger latest delay
-and the smaller earliest delay. Each delay and check table then moves 2 ps
+and the smaller earliest delay. Each delay and check table then moves 5 ps
 further out. On either extraction the models are therefore not optimistic
 at any port arc against flat timing of the block, and the chip's timing by
 the models is pessimistic at the ports by the amounts below.

@@ -281,8 +281,11 @@ TABLE_KINDS = {"cell_rise", "cell_fall", "rise_transition", "fall_transition", "
 # was written from: the top's writes time the partition by its model, which
 # gives the earliest scan_out[11] fall at the slow corner 1.2 ps later than
 # the partition's netlist does (Run 029: Liberty models against the
-# sign-off).
-GUARD_NS = 0.002
+# sign-off). Once the partition's clock pin fed its tree's root buffer with
+# no port buffer between, the top's slow scan_in[7] setup came out 4 ps under
+# flat timing and scan_out[7]'s earliest fall 3 ps over it before this guard
+# (Run 033: clock ports without buffers), so it is 5 ps.
+GUARD_NS = 0.005
 
 # Pin attributes: larger is worse, smaller is worse, and ranges that widen
 LARGER = {"capacitance", "rise_capacitance", "fall_capacitance"}
