@@ -1,29 +1,29 @@
 name,figure,value
 cem_partition,bench_frame_cycles,256
-cem_partition,cell_area_um2,347811
+cem_partition,cell_area_um2,349971
 cem_partition,core_area_um2,1.1215e+06
 cem_partition,die_area_um2,1.14384e+06
 cem_partition,excepted_endpoints,0
 cem_partition,exceptions,4
-cem_partition,hold_slack_ns,0.140168
+cem_partition,hold_slack_ns,0.13951
 cem_partition,period_ns,7.299
-cem_partition,power_mw,5.94662
-cem_partition,setup_slack_ns,0.95258
+cem_partition,power_mw,5.95513
+cem_partition,setup_slack_ns,1.03383
 cem_partition,synth_cells,17141
 cem_partition,timed_endpoints,16668
-cem_partition,wire_length_um,1.31602e+06
+cem_partition,wire_length_um,1.32217e+06
 tektite_cem,aspect_ratio,1.49469
 tektite_cem,bench_frame_cycles,256
-tektite_cem,cell_area_um2,422285
+tektite_cem,cell_area_um2,424766
 tektite_cem,core_area_um2,1.30696e+06
 tektite_cem,die_area_um2,6.04446e+06
 tektite_cem,excepted_endpoints,420
 tektite_cem,exceptions,46
-tektite_cem,hold_slack_ns,0.142149
+tektite_cem,hold_slack_ns,0.138953
 tektite_cem,max_delays_ns,5
 tektite_cem,period_ns,7.299
-tektite_cem,power_mw,50.1776
-tektite_cem,setup_slack_ns,1.08911
+tektite_cem,power_mw,51.6309
+tektite_cem,setup_slack_ns,1.05943
 tektite_cem,synth_cells,14852
 tektite_cem,timed_endpoints,21377
-tektite_cem,wire_length_um,1.64839e+06
+tektite_cem,wire_length_um,1.64845e+06
