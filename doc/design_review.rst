@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 and a second time later from the requirements and the plan alone. Each row is
 a fault shown with a concrete case. Rows 14 to 16 were found while the
-specification was written, and rows 17 to 23 in a reading of release 1.1.
+specification was written, rows 17 to 23 in a reading of release 1.1, and
+row 24 in run 032, which missed a clock target.
 The last column names the bench run (``+test=``), model test, check or flow
 run that covers the row.
 
@@ -235,12 +236,15 @@ run that covers the row.
        each open item a line or two with a pointer. The notes are corrected.
      - none (documents)
    * - 24
-     - The specification's mean insertion targets, 1.6 ns for the partition
-       and 2.3 ns for the top, are not both reachable with a tree that
-       balances the top's registers with the partitions' (about 0.8 ns of
-       top trunk to the partitions' pins plus the partition's 1.52 ns): the
-       top reads 2.315 ns in run 032.
-     - open
-     - Not fixed: a shorter partition tree or top trunk needs a new layout of
-       both levels. The target stands and the miss is listed.
-     - ``make skew-insertion`` (Run 032)
+     - The top's mean ``core_clk`` insertion read 2.315 ns in run 032,
+       over the specification's 2.3 ns, and the partition's 1.522 ns. Each
+       clock port had a port buffer ahead of its tree, which the tree
+       builder wrapped in a tree of one sink, about 0.45 ns in the
+       partition and 0.55 ns at the top.
+     - serious
+     - Clock ports get no port buffer and drive their tree's root; the
+       models' guard goes from 2 to 5 ps, since the top's models then came
+       out up to 4 ps optimistic at ``scan_in`` before it. The targets stand:
+       1.359 ns and 2.026 ns in run 033.
+     - ``make skew-insertion`` and ``make liberty-compare`` (Run 033: clock
+       ports without buffers)
