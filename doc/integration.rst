@@ -277,18 +277,18 @@ Clocks
    * - ``core_clk``
      - north, input
      - 7.299 ns (137 MHz)
-     - 2.09 ns and 0.87 ns, mean arrival at its registers
+     - 2.03 ns and 0.88 ns, mean arrival at its registers
    * - ``conv_clk``
      - west, input
      - 10.0 ns (100 MHz)
-     - 0.86 ns and 0.39 ns, mean arrival at its registers
+     - 0.58 ns and 0.27 ns, mean arrival at its registers
    * - ``axi_clk_out``
      - north, output
      - 14.598 ns (68.5 MHz)
-     - 2.15 ns and 0.83 ns from the ``core_clk`` pin
+     - 2.04 ns and 0.81 ns from the ``core_clk`` pin
 
-The arrivals at the registers come from the sign-off's timing of run 024,
-and the Liberty models give the clock pins' tree paths for the chip's own
+The arrivals at the registers come from ``make skew-insertion`` in run 034,
+midway between the early and late arrival, and the Liberty models give the clock pins' tree paths for the chip's own
 timing. The delay of ``axi_clk_out`` is the Liberty models' rising arc at the
 least input slew and load. The chip's clock tree should treat the block's clock
 pins as sinks with these delays, to clock the chip's registers at the
@@ -552,7 +552,7 @@ partition's views serve the top's own flow, and the chip needs only those of
        division are left out (see Constraints the chip adds), the FIFO
        crossings' bounds lie inside and touch no port arc, and there is no
        power data. No port arc is optimistic against flat timing on either
-       extraction, and arcs are up to 164 ps pessimistic (run 029, see
+       extraction, and arcs are up to 201 ps pessimistic (run 034, see
        below).
    * - netlist
      - the routed database with the scan chains, fill cells left out
@@ -598,7 +598,7 @@ further out. On either extraction the models are therefore not optimistic
 at any port arc against flat timing of the block, and the chip's timing by
 the models is pessimistic at the ports by the amounts below.
 
-.. list-table:: Pessimism of the top's models against flat timing on the sign-off's extraction (ps, run 029)
+.. list-table:: Pessimism of the top's models against flat timing on the sign-off's extraction (ps, run 034)
    :header-rows: 1
 
    * - Arcs
@@ -606,37 +606,37 @@ the models is pessimistic at the ports by the amounts below.
      - Typical corner
      - Fast corner
    * - input setup, functional ports
-     - +1 to +6
-     - +2 to +31
-     - +2 to +46
+     - +4 to +8
+     - +5 to +62
+     - +14 to +92
    * - input setup, ``scan_in``
-     - +2 to +26
-     - +2 to +48
-     - +2 to +84
+     - +4 to +37
+     - +5 to +72
+     - +5 to +145
    * - input hold, functional ports
-     - +2 to +44
-     - +1 to +10
-     - +2
+     - +10 to +54
+     - +4 to +11
+     - +5
    * - input hold, ``scan_in``
-     - +2 to +92
-     - +2 to +54
-     - +2 to +61
+     - +5 to +116
+     - +5 to +27
+     - +5 to +38
    * - output latest delay, functional ports
-     - +7 to +81
-     - +2 to +8
-     - +2 to +6
+     - +14 to +65
+     - +5 to +11
+     - +5 to +8
    * - output latest delay, ``scan_out``
-     - +6 to +164
-     - +3 to +9
-     - +2 to +7
+     - +12 to +183
+     - +6 to +25
+     - +5 to +19
    * - output earliest delay, functional ports
-     - +2 to +36
-     - +18 to +75
-     - +39 to +126
+     - +5 to +13
+     - +21 to +50
+     - +41 to +91
    * - output earliest delay, ``scan_out``
-     - +2 to +21
-     - +17 to +98
-     - +40 to +149
+     - +5 to +10
+     - +30 to +103
+     - +55 to +201
 
 A figure is the model's value less flat timing's, and for the earliest
 delays flat timing's less the model's, so that a positive figure is
@@ -651,15 +651,18 @@ its hold margin at those inputs.
 Status
 ------
 
-In run 032, ``make signoff`` from a clean clone of dd00bc2 gives SIGNOFF
-PASS at both levels, in full runs with the record check and under the
-release bars. The top's aspect goal now names the die's width and height
-and passes (1.4947), and no item is pending. Every check of our own passed
-in that run but ``make skew-insertion``, on the top's mean ``core_clk``
-insertion (2.315 ns against the specification's 2.3 ns), so release 1.1
-stays the block's last release. ``make views`` passed, and the routed
-partition's netlist was proved equivalent (991 compare points).
+Release 1.2 is commit 69b1e41. In run 034, ``make signoff`` from a clean
+clone of it gives SIGNOFF PASS at both levels, in full runs with the record
+check and under the release bars, and every check of our own passes,
+``make skew-insertion`` and the one-sided Liberty comparison included. The
+top's aspect goal names the die's width and height and passes (1.4947), and
+no item is pending. ``make views`` passed, and the routed partition's
+netlist was proved equivalent (991 compare points). The clock ports now
+drive their trees' roots with no port buffer, which brought the mean slow
+``core_clk`` insertion to 1.359 ns in the partition and 2.026 ns at the top
+(Run 033: clock ports without buffers); a chip that takes release 1.2 reads
+the new insertion from its Liberty views.
 
 In the same clone the density rules fail only on TopMetal2 (see Fill and
-density), and the strict antenna run found no marker. The kit's extra DRC
-rules were not run on this layout; they passed on release 1.1's (run 028).
+density), the kit's extra DRC rules pass at both levels, and the strict
+antenna run found no marker.

@@ -41,6 +41,21 @@ bars.
        bench gains the ``drive_slot_read`` run with ``make drive-slot``,
        and ``make antenna-strict`` is added. DEFs, netlists, Liberty, LEF,
        SPEF and SDC files are byte for byte those of 1.0.
+   * - 1.2
+     - 69b1e41f0f84bc6253900767a19e89f42603b7c9
+     - 034 (Run 034: release 1.2)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF PASS, and PASS under the release bars
+     - The lock's aspect goal names the die's width and height. Release
+       table and ``make release-tags``; the tree repair in a hook under
+       ``tools/``; hand-off models the worse of the views' and the
+       sign-off's extraction, 5 ps further out, with ``make
+       liberty-compare`` in ``make signoff``; one reset rule per port and
+       mode, with ``make reset-sync``; one set of partition port budgets, with least delays -0.5 ns
+       in and -0.6 ns out; both levels laid out again: the top's edge rows
+       blocked, placement regions dropped before the tree, top estimation
+       values refitted, clock ports without port buffers (Runs 029 to 033).
+       RTL unchanged since 1.0.
 
 The commits are given in full, so that they stay unambiguous as the history
 grows. A release's row is added with the record of its release run, and

@@ -549,6 +549,41 @@ standard-cell area from the placer.
      - 0 (first route 272 tracks)
      - 0
      - 422,285
+   * - 033
+     - 1399454
+     - ``cem_partition``
+     - clock ports without port buffers, models 5 ps further out; sign-off
+       with the record check in the build, SIGNOFF PASS; mean insertion
+       1.359 ns
+     - +1.034
+     - 0
+     - +0.140
+     - 2 tracks over the adjusted capacity, none short of tracks
+     - 0
+     - 349,970
+   * - 033
+     - 1399454
+     - ``tektite_cem``
+     - laid out again on the new partition views; sign-off with the record
+       check in the build, SIGNOFF PASS; mean insertion 2.026 ns
+     - +1.059
+     - 0
+     - +0.139
+     - 0 (first route 302 tracks)
+     - 0
+     - 424,770
+   * - 034
+     - 69b1e41
+     - both
+     - release 1.2: ``make signoff`` in a clean clone, SIGNOFF PASS at both
+       levels and under the release bars, every project check passed;
+       figures and DEFs equal to run 033's
+     - +1.034 / +1.059
+     - 0
+     - +0.140 / +0.139
+     - as run 033
+     - 0
+     - 349,970 / 424,770
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -577,5 +612,6 @@ global route; Run 024: estimation values with the kit's via resistance; Run
 at the top; Run 028: release 1.1; Run 029: Liberty models against the
 sign-off; Run 030: one reset rule and one set of partition port budgets;
 Run 031: clock-tree repair as a hook; Run 032: both levels signed off, and
-the top's clock insertion over its target. ``runs/signoff/`` holds the
-sign-off report lines of run 032.
+the top's clock insertion over its target; Run 033: clock ports without
+buffers; Run 034: release 1.2. ``runs/signoff/`` holds the sign-off report
+lines of run 034.

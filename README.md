@@ -13,65 +13,61 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 ## Status
 
-Release 1.1 (commit 98289eb) is the last release ([Releases](doc/releases.rst),
-where `make release-tags` makes the release tags in a clone). Release 1.2 is
-not made: in run 032, `make signoff` in a clean clone of commit dd00bc2
-gave SIGNOFF PASS at both levels in full runs with the record check and
-under the release bars (`signoff run --release`), `make views` passed, and
-every project check passed but one, `make skew-insertion`: the top's mean
-`core_clk` insertion delay is 2.315 ns against the specification's 2.3 ns.
-The figures below come from that run (Run 032: both levels signed off, and
-the top's clock insertion over its target). The lock is the current one,
-with the top's aspect goal on the die's width and height, and no item is
-pending. The RTL is frozen at commit 2fe9f94.
+Release 1.2 (commit 69b1e41) is the last release ([Releases](doc/releases.rst),
+where `make release-tags` makes the release tags in a clone). In run 034,
+`make signoff` in a clean clone of that commit gave SIGNOFF PASS at both
+levels in full runs with the record check and under the release bars
+(`signoff run --release`), and every project check passed; `make views`
+passed too. The figures below come from that run (Run 034: release 1.2).
+The lock is the current one, with the top's aspect goal on the die's width
+and height, and no item is pending. The RTL is frozen at commit 2fe9f94.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +0.953 ns partition, +1.089 ns top | sign-off, run 032 |
-| hold at the fast corner | no negative slack | +0.140 ns partition, +0.142 ns top | sign-off, run 032 |
-| top's aspect, die width over height | 1.45 to 1.55 | 1.4947 | sign-off goals, run 032 |
-| flat timing across the levels | no negative slack | setup +0.941 ns func, +3.156 ns shift; hold +0.140 ns | `make flat-timing`, run 032 |
-| partition port paths in flat timing | 2.2 ns each side (least -0.5 in, -0.6 out) | at most 1.019 ns in (partition 0), 0.859 ns out (partition 0) | `make flat-timing`, run 032 |
-| each level's Liberty models against flat timing, on the views' and on the sign-off's extraction | never optimistic | no optimistic arc at either level | `make liberty-compare`, run 032 |
+| core clock, setup at the slow corner with OCV | 7.299 ns, no negative slack | +1.034 ns partition, +1.059 ns top | sign-off, run 034 |
+| hold at the fast corner | no negative slack | +0.140 ns partition, +0.139 ns top | sign-off, run 034 |
+| top's aspect, die width over height | 1.45 to 1.55 | 1.4947 | sign-off goals, run 034 |
+| flat timing across the levels | no negative slack | setup +0.865 ns func, +3.087 ns shift; hold +0.139 ns | `make flat-timing`, run 034 |
+| partition port paths in flat timing | 2.2 ns each side (least -0.5 in, -0.6 out) | at most 1.158 ns in (partition 0), 0.774 ns out (partition 0) | `make flat-timing`, run 034 |
+| each level's Liberty models against flat timing, on the views' and on the sign-off's extraction | never optimistic | no optimistic arc at either level | `make liberty-compare`, run 034 |
 | frame | 256 core cycles per cavity update | 256 (`FIGURE frame_cycles`) | bench workload |
-| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 032 |
-| static IR drop | 1.5% per level, 1.5% for both levels together | 0.036% partition, 0.341% top, 0.375% together (VSS) | sign-off, `make ir-split`, run 032 |
-| clock spread at the registers, slow corner | 0.15 ns partition; top 0.4 `core_clk`, 0.2 `conv_clk`, 0.29 `axi_clk` | 0.098 ns; 0.089, 0.034, 0.037 ns | `make skew-insertion`, run 032 |
-| mean clock insertion, slow corner | 1.6 ns partition, 2.3 ns top | 1.522 ns, **2.315 ns (missed)** | `make skew-insertion`, run 032 |
-| partition register against top register | 0.5 ns | 0.102 ns at most | `make skew-insertion`, run 032 |
-| setup WNS after synthesis | at least 0.7 ns | +0.855 ns partition, +0.722 ns top | `make flow-margins`, run 032 |
-| setup WNS after placement | at least 0.45 ns | +0.913 ns, +0.956 ns | `make flow-margins`, run 032 |
-| setup WNS after the clock tree | at least 0.2 ns | +0.979 ns, +0.640 ns | `make flow-margins`, run 032 |
-| setup WNS routed | no negative slack | +0.897 ns, +0.912 ns | `make flow-margins`, run 032 |
-| per-layer R and C before routing against extraction | within 10% | worst -2.5% partition, +4.6% top (Metal4 C) | `make flow-correlation`, run 032 |
-| median estimated over extracted delay, nets over 100 um | within 10% | 1.073 partition, 1.086 top | `make flow-correlation`, run 032 |
-| global route overflow before detailed routing | none | top none; partition 4 tracks over the adjusted capacity, with free tracks left | layout logs, run 032 |
-| starting utilization of the partition | 53% | 53.05% on the pinned core | `make check-floorplan`, run 032 |
-| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 032 |
-| size ceiling (sign-off) | 34,000 and 26,000 cells | 17,141 and 14,852 | sign-off size, run 032 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off mutants, run 032 |
-| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off coverage, run 032 |
+| drive-to-probe latency | at most 15 core cycles | 13 on all 160 slots | `make latency`, run 034 |
+| static IR drop | 1.5% per level, 1.5% for both levels together | 0.042% partition, 0.315% top, 0.357% together (VSS) | sign-off, `make ir-split`, run 034 |
+| clock spread at the registers, slow corner | 0.15 ns partition; top 0.4 `core_clk`, 0.2 `conv_clk`, 0.29 `axi_clk` | 0.125 ns; 0.110, 0.029, 0.046 ns | `make skew-insertion`, run 034 |
+| mean clock insertion, slow corner | 1.6 ns partition, 2.3 ns top | 1.359 ns, 2.026 ns | `make skew-insertion`, run 034 |
+| partition register against top register | 0.5 ns | 0.226 ns at most | `make skew-insertion`, run 034 |
+| setup WNS after synthesis | at least 0.7 ns | +0.855 ns partition, +0.722 ns top | `make flow-margins`, run 034 |
+| setup WNS after placement | at least 0.45 ns | +0.913 ns, +0.837 ns | `make flow-margins`, run 034 |
+| setup WNS after the clock tree | at least 0.2 ns | +0.994 ns, +0.625 ns | `make flow-margins`, run 034 |
+| setup WNS routed | no negative slack | +1.028 ns, +0.899 ns | `make flow-margins`, run 034 |
+| per-layer R and C before routing against extraction | within 10% | worst +7.2% partition (Metal5 C), +4.7% top (Metal4 C) | `make flow-correlation`, run 034 |
+| median estimated over extracted delay, nets over 100 um | within 10% | 1.071 partition, 1.087 top | `make flow-correlation`, run 034 |
+| global route overflow before detailed routing | none | top none (first routes 302 tracks); partition 2 tracks over the adjusted capacity, no edge short of tracks | layout logs, run 034 |
+| starting utilization of the partition | 53% | 53.05% on the pinned core | `make check-floorplan`, run 034 |
+| channels between partitions | at most 40 um | 20.16 um | `make check-floorplan`, run 034 |
+| size ceiling (sign-off) | 34,000 and 26,000 cells | 17,141 and 14,852 | sign-off size, run 034 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | top 29 and 17, partition 29 and 20 | sign-off mutants, run 034 |
+| coverage of lines and branches | 90% | top 99.9% and 99.0%, partition 100% and 99.4% | sign-off coverage, run 034 |
 
 The top's estimation capacitances were refitted on the layout of run 032
-(Run 032, Fixes to the top's layout), so that layout is not one that they
-were never fitted on.
+(Run 032, Fixes to the top's layout); the layouts of run 034 differ from it
+in their clock trees (Run 033: clock ports without buffers).
 
 ## Open items and weaknesses
 
-- The top's mean `core_clk` insertion delay, 2.315 ns, misses the
-  specification's 2.3 ns (Clock trees): a balanced tree puts the top's
-  registers at the partitions' pin arrival plus the partition's 1.52 ns.
-  Release 1.2 waits for it (Run 032).
 - The kit's density rules fail on TopMetal2 at both levels, which the block
   leaves to the chip, and the extraction does not see the fill (Integration
   notes, Fill and density).
+- The partition's last global route ends 2 tracks over the adjusted
+  capacity on 2 gcell edges, with free tracks on each; detailed routing
+  ends with no violation (Run 034).
 - The sign-off does not judge the antenna cells at the partitions' pins;
   `make antenna-strict` covers the block's GDS, not the chip's nets
   (Integration notes, Fill and density).
 - The top's Liberty model lacks the reset rule and the AXI clock's division,
   which the chip adds (Integration notes, Constraints the chip adds). The
-  models are the worse of two writes, up to 164 ps pessimistic at
-  `scan_out` (Run 029). The comparison reads each table's first entry only.
+  models are the worse of two writes and 5 ps further out, up to 201 ps
+  pessimistic (Run 034). The comparison reads each table's first entry only.
 - The top's layout is not held to the partition's port budgets; flat timing
   checks them (Integration notes, Port budgets).
 - Beyond its synchronizer a reset's assertion is timed in neither mode; the
