@@ -104,3 +104,42 @@ reset-sync: $(BENCH_DIR)/files.f
 	  fi; \
 	done; \
 	exit $$status
+
+# RESET RUNS
+# A first reset of two cycles of the slower clock in one domain from unknown
+# state, and the workload with converter clocks slow enough that the usual
+# first reset lasts under 12 of their cycles. These are not in BENCH_TESTS,
+# because the FIFOs' flush control has no reset and they fail until it gets one.
+RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
+
+# $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
+# prints one line for each, with the first error of a failed run.
+define RESET_RUNS
+@$(BENCH_VERDICT); \
+failed=0; \
+for run in $(2); do \
+  test=$${run%%:*}; \
+  conv=$${run#*:}; \
+  options=""; \
+  if [ "$$conv" != "$$run" ]; then options="+conv_period_ns=$$conv"; fi; \
+  log=$(BENCH_DIR)/$(1).$${run/:/_}.log; \
+  start=$$(date +%s%N); \
+  $(call SIM_RUN,tektite_cem_tb) $(BENCH_DIR)/files.f \
+    +test=$$test +period_ns=$(BENCH_PERIOD_NS) $$options > $$log 2>&1; \
+  status=$$?; \
+  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+  result=$$(verdict $$log $$status); \
+  printf '$(1) %-24s %s %4d.%d s\n' $$run $$result $$((tenths / 10)) $$((tenths % 10)); \
+  if [ $$result != PASS ]; then \
+    grep -m 1 'BENCH ERROR' $$log || tail -n 3 $$log; \
+    failed=1; \
+  fi; \
+done; \
+exit $$failed
+endef
+
+.PHONY: reset-first
+
+reset-first: $(BENCH_DIR)/files.f
+	$(call RESET_RUNS,reset-first,$(RESET_FIRST_RUNS))
+

@@ -1295,20 +1295,59 @@ module tektite_cem_tb;
     endtask
 
     // RESETS
+    // A first_reset_* run releases the named reset early and the others as usual.
     static task first_reset();
+      string short_domain;
+      short_domain = "";
+      if (test_name.len() > 12 && test_name.substr(0, 11) == "first_reset_")
+        short_domain = test_name.substr(12, test_name.len() - 1);
       core_rst_n = 1'b0;
       conv_rst_n = 1'b0;
       axi_rst_n = 1'b0;
+      if (short_domain != "")
+        fork
+          short_first_reset(short_domain);
+        join_none
       repeat (16) @(posedge core_clk);
       #(core_period / 2.0);
-      conv_rst_n = 1'b1;
-      core_rst_n = 1'b1;
-      axi_rst_n = 1'b1;
-      core_release_edges = core_edges;
+      if (short_domain != "conv")
+        conv_rst_n = 1'b1;
+      if (short_domain != "core") begin
+        core_rst_n = 1'b1;
+        core_release_edges = core_edges;
+      end
+      if (short_domain != "axi")
+        axi_rst_n = 1'b1;
       repeat (12) @(posedge core_clk);
       model_core_reset();
       probe_checks_on = 1'b1;
       axi_checks_on = 1'b1;
+    endtask
+
+    // Releases one reset from power-up after two cycles of the slower clock
+    // behind it, mid-cycle. The core and converter resets each reach both
+    // sides of the FIFOs, and the AXI reset's clock is half the core clock.
+    static task short_first_reset(string domain);
+      if (domain == "axi") begin
+        repeat (4) @(posedge core_clk);
+        #(core_period / 2.0);
+      end else if (conv_period > core_period) begin
+        repeat (2) @(posedge conv_clk);
+        #(conv_period / 2.0);
+      end else begin
+        repeat (2) @(posedge core_clk);
+        #(core_period / 2.0);
+      end
+      $display("first %s reset released at %0.3f ns", domain, $realtime);
+      case (domain)
+        "core": begin
+          core_rst_n = 1'b1;
+          core_release_edges = core_edges;
+        end
+        "conv": conv_rst_n = 1'b1;
+        "axi": axi_rst_n = 1'b1;
+        default: fail($sformatf("no reset domain '%s'", domain));
+      endcase
     endtask
 
     // The AXI clock is the core clock divided by two.
@@ -2172,7 +2211,7 @@ module tektite_cem_tb;
       first_reset();
       check_axi_clock(4);
       case (test_name)
-        "workload": test_workload();
+        "workload", "first_reset_core", "first_reset_conv", "first_reset_axi": test_workload();
         "detuning_limits": test_detuning_limits();
         "halt_clear_run": test_halt_clear_run();
         "drive_order": test_drive_order();
