@@ -112,6 +112,9 @@ reset-sync: $(BENCH_DIR)/files.f
 # because the FIFOs' flush control has no reset and they fail until it gets one.
 RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
 
+# The runs that reset one domain alone in mid-traffic
+RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset
+
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.
 define RESET_RUNS
@@ -138,8 +141,11 @@ done; \
 exit $$failed
 endef
 
-.PHONY: reset-first
+.PHONY: reset-first reset-alone
 
 reset-first: $(BENCH_DIR)/files.f
 	$(call RESET_RUNS,reset-first,$(RESET_FIRST_RUNS))
+
+reset-alone: $(BENCH_DIR)/files.f
+	$(call RESET_RUNS,reset-alone,$(RESET_ALONE_RUNS))
 

@@ -1771,6 +1771,72 @@ module tektite_cem_tb;
       check_cavity_registers();
     endtask
 
+    // A write and a read that the core completed before the core reset keep
+    // their OKAY responses, held across the reset while BREADY and RREADY are low.
+    static task test_core_reset_response();
+      logic [1:0] response;
+      logic [31:0] data;
+      longint decay [16];
+      longint coupling [16];
+
+      model_setup(32'hC0DE_4E5B);
+      decay = model_decay;
+      coupling = model_coupling;
+      begin_phase(6, 1'b1, 1'b0);
+
+      // Write completed in the core, response not yet taken
+      wait_word(4, phase_first + 1);
+      fork
+        send_write_address(noise_seed_low_address(1), 0);
+        send_write_data(32'h5EED_0101, 0);
+      join
+      repeat (8) axi_cycle();
+      if (pre_bvalid !== 1'b1)
+        fail("write response not ready eight AXI cycles after the handshake");
+      fork
+        core_reset_pulse(7);
+        begin
+          repeat (4) axi_cycle();
+          receive_write_response(response);
+        end
+      join
+      if (response !== OKAY)
+        fail($sformatf("write completed before the core reset: response %b, expected OKAY", response));
+      check_reset_values();
+
+      // Read completed in the core, data not yet taken
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(4, 1'b1, 1'b0);
+      wait_word(10, phase_first + 1);
+      send_read_address(ID_ADDRESS, 0);
+      repeat (8) axi_cycle();
+      if (pre_rvalid !== 1'b1)
+        fail("read data not ready eight AXI cycles after the handshake");
+      fork
+        core_reset_pulse(11);
+        begin
+          repeat (4) axi_cycle();
+          receive_read_data(data, response);
+        end
+      join
+      if (response !== OKAY || data !== ID_VALUE)
+        fail($sformatf("read completed before the core reset: response %b data %h, expected OKAY with %h",
+                       response, data, ID_VALUE));
+      read_check(noise_seed_low_address(1), 32'd0);
+
+      // Traffic again after both resets
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(3, 1'b0, 1'b0);
+      end_phase();
+      check_cavity_registers();
+    endtask
+
     static task test_axi_reset();
       logic [31:0] seeds [4];
       logic [23:0] sum;
@@ -2217,6 +2283,7 @@ module tektite_cem_tb;
         "drive_order": test_drive_order();
         "drive_slot_read": test_drive_slot_read();
         "core_reset": test_core_reset();
+        "core_reset_response": test_core_reset_response();
         "axi_reset": test_axi_reset();
         "conv_reset": test_conv_reset();
         "registers": test_registers();
