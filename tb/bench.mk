@@ -149,3 +149,35 @@ reset-first: $(BENCH_DIR)/files.f
 reset-alone: $(BENCH_DIR)/files.f
 	$(call RESET_RUNS,reset-alone,$(RESET_ALONE_RUNS))
 
+# The hand-off netlists of both levels from unknown state, with a first reset
+# of 2 cycles and, for reference, of 16. The netlists are read as they stand
+# and are not rebuilt here.
+RESET_GATES_CYCLES := 2 16
+RESET_GATES_DIR := $(BENCH_DIR)/reset_first_gates
+RESET_GATES_NETLISTS = $(HANDOFF_DIR)/tektite_cem/tektite_cem.v $(HANDOFF_DIR)/cem_partition/cem_partition.v
+
+.PHONY: reset-first-gates
+
+reset-first-gates:
+	@mkdir -p $(RESET_GATES_DIR)
+	@for netlist in $(RESET_GATES_NETLISTS); do \
+	  [ -f $$netlist ] || { echo "reset-first-gates FAIL: $$netlist is missing"; exit 1; }; \
+	done
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(RESET_GATES_NETLISTS) \
+	  rtl/cem_pkg.sv tb/cem_bench_pkg.sv tb/xcheck/first_reset_gates_tb.sv > $(RESET_GATES_DIR)/files.f
+	@$(BENCH_VERDICT); \
+	failed=0; \
+	for cycles in $(RESET_GATES_CYCLES); do \
+	  log=$(RESET_GATES_DIR)/reset_$$cycles.log; \
+	  start=$$(date +%s%N); \
+	  $(call SIM_NETLIST_RUN,first_reset_gates_tb) $(RESET_GATES_DIR)/files.f +reset_cycles=$$cycles > $$log 2>&1; \
+	  status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  result=$$(verdict $$log $$status); \
+	  printf 'reset-first-gates %2d cycles %s %4d.%d s\n' $$cycles $$result $$((tenths / 10)) $$((tenths % 10)); \
+	  if [ $$result != PASS ]; then \
+	    grep -m 1 'BENCH ERROR' $$log || tail -n 3 $$log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
