@@ -1295,20 +1295,59 @@ module tektite_cem_tb;
     endtask
 
     // RESETS
+    // A first_reset_* run releases the named reset early and the others as usual.
     static task first_reset();
+      string short_domain;
+      short_domain = "";
+      if (test_name.len() > 12 && test_name.substr(0, 11) == "first_reset_")
+        short_domain = test_name.substr(12, test_name.len() - 1);
       core_rst_n = 1'b0;
       conv_rst_n = 1'b0;
       axi_rst_n = 1'b0;
+      if (short_domain != "")
+        fork
+          short_first_reset(short_domain);
+        join_none
       repeat (16) @(posedge core_clk);
       #(core_period / 2.0);
-      conv_rst_n = 1'b1;
-      core_rst_n = 1'b1;
-      axi_rst_n = 1'b1;
-      core_release_edges = core_edges;
+      if (short_domain != "conv")
+        conv_rst_n = 1'b1;
+      if (short_domain != "core") begin
+        core_rst_n = 1'b1;
+        core_release_edges = core_edges;
+      end
+      if (short_domain != "axi")
+        axi_rst_n = 1'b1;
       repeat (12) @(posedge core_clk);
       model_core_reset();
       probe_checks_on = 1'b1;
       axi_checks_on = 1'b1;
+    endtask
+
+    // Releases one reset from power-up after two cycles of the slower clock
+    // behind it, mid-cycle. The core and converter resets each reach both
+    // sides of the FIFOs, and the AXI reset's clock is half the core clock.
+    static task short_first_reset(string domain);
+      if (domain == "axi") begin
+        repeat (4) @(posedge core_clk);
+        #(core_period / 2.0);
+      end else if (conv_period > core_period) begin
+        repeat (2) @(posedge conv_clk);
+        #(conv_period / 2.0);
+      end else begin
+        repeat (2) @(posedge core_clk);
+        #(core_period / 2.0);
+      end
+      $display("first %s reset released at %0.3f ns", domain, $realtime);
+      case (domain)
+        "core": begin
+          core_rst_n = 1'b1;
+          core_release_edges = core_edges;
+        end
+        "conv": conv_rst_n = 1'b1;
+        "axi": axi_rst_n = 1'b1;
+        default: fail($sformatf("no reset domain '%s'", domain));
+      endcase
     endtask
 
     // The AXI clock is the core clock divided by two.
@@ -1729,6 +1768,72 @@ module tektite_cem_tb;
       begin_phase(3, 1'b0, 1'b1);
       end_phase();
       check_states_x();
+      check_cavity_registers();
+    endtask
+
+    // A write and a read that the core completed before the core reset keep
+    // their OKAY responses, held across the reset while BREADY and RREADY are low.
+    static task test_core_reset_response();
+      logic [1:0] response;
+      logic [31:0] data;
+      longint decay [16];
+      longint coupling [16];
+
+      model_setup(32'hC0DE_4E5B);
+      decay = model_decay;
+      coupling = model_coupling;
+      begin_phase(6, 1'b1, 1'b0);
+
+      // Write completed in the core, response not yet taken
+      wait_word(4, phase_first + 1);
+      fork
+        send_write_address(noise_seed_low_address(1), 0);
+        send_write_data(32'h5EED_0101, 0);
+      join
+      repeat (8) axi_cycle();
+      if (pre_bvalid !== 1'b1)
+        fail("write response not ready eight AXI cycles after the handshake");
+      fork
+        core_reset_pulse(7);
+        begin
+          repeat (4) axi_cycle();
+          receive_write_response(response);
+        end
+      join
+      if (response !== OKAY)
+        fail($sformatf("write completed before the core reset: response %b, expected OKAY", response));
+      check_reset_values();
+
+      // Read completed in the core, data not yet taken
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(4, 1'b1, 1'b0);
+      wait_word(10, phase_first + 1);
+      send_read_address(ID_ADDRESS, 0);
+      repeat (8) axi_cycle();
+      if (pre_rvalid !== 1'b1)
+        fail("read data not ready eight AXI cycles after the handshake");
+      fork
+        core_reset_pulse(11);
+        begin
+          repeat (4) axi_cycle();
+          receive_read_data(data, response);
+        end
+      join
+      if (response !== OKAY || data !== ID_VALUE)
+        fail($sformatf("read completed before the core reset: response %b data %h, expected OKAY with %h",
+                       response, data, ID_VALUE));
+      read_check(noise_seed_low_address(1), 32'd0);
+
+      // Traffic again after both resets
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(3, 1'b0, 1'b0);
+      end_phase();
       check_cavity_registers();
     endtask
 
@@ -2172,12 +2277,13 @@ module tektite_cem_tb;
       first_reset();
       check_axi_clock(4);
       case (test_name)
-        "workload": test_workload();
+        "workload", "first_reset_core", "first_reset_conv", "first_reset_axi": test_workload();
         "detuning_limits": test_detuning_limits();
         "halt_clear_run": test_halt_clear_run();
         "drive_order": test_drive_order();
         "drive_slot_read": test_drive_slot_read();
         "core_reset": test_core_reset();
+        "core_reset_response": test_core_reset_response();
         "axi_reset": test_axi_reset();
         "conv_reset": test_conv_reset();
         "registers": test_registers();
