@@ -584,6 +584,32 @@ standard-cell area from the placer.
      - as run 033
      - 0
      - 349,970 / 424,770
+   * - 035
+     - abddf3e
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone of the commit
+       that records release 1.2: exit 0, SIGNOFF PASS at both levels and
+       under the release bars, every project check passed, DEFs and figures
+       equal to run 034's
+     - +1.034 / +1.059
+     - 0
+     - +0.140 / +0.139
+     - as run 033
+     - 0
+     - 349,970 / 424,770
+   * - 036
+     - cd076ea
+     - both
+     - reset runs on release 1.2: first resets of two cycles and slow
+       converter clocks fail (5 of 6, and the 2-cycle gate-level run), resets
+       of one domain in mid-traffic pass; sign-off bench, coverage, mutants
+       and gate simulation rerun, figures of run 034
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -613,5 +639,6 @@ at the top; Run 028: release 1.1; Run 029: Liberty models against the
 sign-off; Run 030: one reset rule and one set of partition port budgets;
 Run 031: clock-tree repair as a hook; Run 032: both levels signed off, and
 the top's clock insertion over its target; Run 033: clock ports without
-buffers; Run 034: release 1.2. ``runs/signoff/`` holds the sign-off report
+buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2.
+``runs/signoff/`` holds the sign-off report
 lines of run 034.

@@ -76,8 +76,12 @@ in their clock trees (Run 033: clock ports without buffers).
   `workload` run pulses `axi_rst_n` for one core cycle, under the two that
   the integration notes (Resets) ask (Run 030).
 - In four-state simulation a first reset shorter than 12 cycles of a FIFO's
-  clock leaves its flush control unknown, so the bench fails with a
-  converter clock of 10.01 ns (Integration notes, Resets).
+  clock leaves its flush control unknown and the stream never starts. `make
+  reset-first` (5 of 6 runs fail, converter clocks of 10.01 to 12 ns
+  included) and `make reset-first-gates` (the 2-cycle run fails on the
+  routed netlists) show it, and the interface specification's "a shorter
+  reset is stretched" does not hold from power-up (Run 036). These runs are
+  kept out of `make ci` and the sign-off bench until the RTL is fixed.
 - Three top mutants and one partition mutant survive without a
   port-visible difference (Run 015); `drive_slot_read` relies on exact
   port-to-table timing in simulation (Tektite-CEM interface, Streams).
@@ -97,10 +101,11 @@ levels, `make drive-slot`, the partition through global placement with its
 equivalence to the RTL, the top placed on the partition's abstract, the
 floorplan check and the early sign-off of both levels, in about six minutes.
 
-`make signoff` builds both levels to GDS, runs the sign-off command on the
-partition and then the top, and runs the project's own checks
-(`PROJECT_CHECKS` in the Makefile). `make views` writes each level's
-hand-off set into `build/views/LEVEL/`. `make drc-extra`, `make drc-density`
+`make reset-first`, `make reset-alone` and `make reset-first-gates` run the
+reset cases of Run 036. `make signoff` builds both levels to GDS, runs the
+sign-off command on the partition and then the top, and runs the project's
+own checks (`PROJECT_CHECKS` in the Makefile). `make views` writes each
+level's hand-off set into `build/views/LEVEL/`. `make drc-extra`, `make drc-density`
 and `make antenna-strict` run the kit's rules that the sign-off leaves out.
 
 ## Tools
