@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 and a second time later from the requirements and the plan alone. Each row is
 a fault shown with a concrete case. Rows 14 to 16 were found while the
-specification was written, rows 17 to 23 in a reading of release 1.1, and
-row 24 in run 032, which missed a clock target.
-The last column names the bench run (``+test=``), model test, check or flow
+specification was written, rows 17 to 23 in a reading of release 1.1, row
+24 in run 032, which missed a clock target, and row 25 in the reset runs of
+run 036. The last column names the bench run (``+test=``), model test, check or flow
 run that covers the row.
 
 .. list-table::
@@ -248,3 +248,16 @@ run that covers the row.
        1.359 ns and 2.026 ns in run 033.
      - ``make skew-insertion`` and ``make liberty-compare`` (Run 033: clock
        ports without buffers)
+   * - 25
+     - A first reset shorter than 12 cycles of a FIFO's clock leaves the
+       flush control unknown in four-state simulation and the stream never
+       starts, and a converter clock of 10.01 ns fails the workload.
+     - serious
+     - Open. The flush flops are reset-only scan flops. Reset to zero, the
+       delay line holds through a long reset and every release comes 12
+       cycles late, which ``conv_reset`` failed in a scratch copy. Reset to
+       the state of a long reset (delay full, flush set) needs set flops or
+       inverted storage, and by reading the RTL it may clear a pointer
+       before the other side has blocked, since the delay then no longer
+       counts from the assertion.
+     - ``make reset-first`` and ``make reset-first-gates`` (Run 036)
