@@ -18,6 +18,7 @@ include tb/bench.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks at both levels, the drive slot and synchronizer runs
