@@ -49,3 +49,45 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.sum
 	cat $(@D)/summary.txt
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# EDIT LIST
+# The register pins whose logic differs between the release's synthesis and
+# that of the patched copy, and the new netlist's cells for them
+$(ECO_TOP_DIR)/edits.tcl: $(SYNTH_DIR)/$(TOP)/synth.v $(ECO_SYNTH_DIR)/synth.v eco/cones.py $(TECH_DIR)/tech.mk \
+    $(PART_DIR)/$(PARTITION)_slow.lib
+	mkdir -p $(@D)
+	$(PYTHON) eco/cones.py --old $(SYNTH_DIR)/$(TOP)/synth.v --new $(ECO_SYNTH_DIR)/synth.v \
+	  --liberty $(SLOW_LIB_FILES) $(PART_DIR)/$(PARTITION)_slow.lib --tcl $@ --report $(@D)/cones.txt
+
+# ECO STAGE
+# The start is the release's routed top, checked against the release build's
+# checksums before the stage runs.
+$(ECO_TOP_DIR)/final.sum: eco/functional_eco.tcl eco/start.sha1 $(ECO_TOP_DIR)/edits.tcl $(TOP_DIR)/final.def \
+    $(call STAGE_INPUTS,$(TOP)) $(call ROUTE_INPUTS,$(TOP)) constraints/$(TOP).func.sdc FORCE
+	$(checksum)
+
+$(ECO_TOP_DIR)/final.def: private THREADS = $(ROUTE_THREADS)
+$(ECO_TOP_DIR)/final.def: $(ECO_TOP_DIR)/final.sum
+	cd $(TOP_DIR) && sha1sum --check --quiet $(CURDIR)/eco/start.sha1
+	cp $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/start.odb
+	$(call layout_env,$(TOP)) $(call route_env,$(TOP)) LAYOUT_DIR=$(ECO_TOP_DIR) FROM_STAGE=start \
+	  ECO_EDITS=$(ECO_TOP_DIR)/edits.tcl $(PNR_RUN) $(ECO_TOP_DIR)/final.log eco/functional_eco.tcl > /dev/null \
+	  || (tail -n 20 $(ECO_TOP_DIR)/final.log; exit 1)
+
+# GDS
+# As the release's top: the merge, then metal and Activ fill outside the
+# macros and partitions
+$(ECO_TOP_DIR)/merged.gds: $(ECO_TOP_DIR)/final.def flow/gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $(MACRO_GDS) \
+    $(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION).gds
+	$(PYTHON) flow/gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(PART_DIR)/$(PARTITION).lef \
+	  --gds $(SC_GDS) $(MACRO_GDS) $(PART_DIR)/$(PARTITION).gds \
+	  > $(ECO_TOP_DIR)/gds.log || (tail -n 5 $(ECO_TOP_DIR)/gds.log; exit 1)
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merged.gds $(ECO_TOP_DIR)/final.def flow/fill_gds.py
+	$(PYTHON) flow/fill_gds.py --gds $< --def $(ECO_TOP_DIR)/final.def --top $(TOP) --jobs $(THREADS) \
+	  --blocks $(notdir $(basename $(MACRO_LEFS))) $(PARTITION) --space Metal4=0.45 \
+	  --out $@ > $(ECO_TOP_DIR)/fill_gds.log || (tail -n 5 $(ECO_TOP_DIR)/fill_gds.log; exit 1)
+
+.PHONY: eco
+eco: $(ECO_TOP_DIR)/final.gds

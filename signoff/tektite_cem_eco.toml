@@ -15,7 +15,7 @@ gds = "$layout/final.gds"
 # ECO
 # The release's routed top, rebuilt by make from the frozen RTL and scripts
 [frozen]
-start = "build/layout/tektite_cem/final.odb"
+start = "build/layout/tektite_cem/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the FIFO flush control's registers take their new logic on the routed top, with the new cells in free sites, and nothing else changes"
 
@@ -110,3 +110,24 @@ reason = "reset levels sampled by two-flop synchronizers for the FIFO flushes an
 # at the top).
 [decks]
 extra_rules = false
+
+# ECO TARGETS
+# Every start cell stays as it was; the new cells and the rerouted nets are
+# recorded.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
