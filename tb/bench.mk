@@ -113,7 +113,7 @@ reset-sync: $(BENCH_DIR)/files.f
 RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
 
 # The runs that reset one domain alone in mid-traffic
-RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset
+RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets
 
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.
@@ -148,6 +148,21 @@ reset-first: $(BENCH_DIR)/files.f
 
 reset-alone: $(BENCH_DIR)/files.f
 	$(call RESET_RUNS,reset-alone,$(RESET_ALONE_RUNS))
+
+# ECO RUNS
+# The bench, first-reset and reset-alone runs on the patched copy of the RTL,
+# each in a folder of its own. These variables use = because the ECO's make
+# include, which defines ECO_DIR and ECO_RTL_FILES, is read after this file.
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+ECO_BENCH_RTL = $(ECO_RTL_FILES)
+
+.PHONY: eco-bench eco-reset-first eco-reset-alone
+
+# The copy is brought up to date here, and the inner make is told to leave its
+# checksum alone, so that two of these targets under -j do not race on it.
+eco-bench eco-reset-first eco-reset-alone: eco-rtl
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl.sum $(@:eco-%=%) \
+	  BENCH_RTL="$(ECO_BENCH_RTL)" BENCH_DIR=$(ECO_BENCH_DIR)/$(@:eco-%=%)
 
 # The hand-off netlists of both levels from unknown state, with a first reset
 # of 2 cycles and, for reference, of 16. The netlists are read as they stand

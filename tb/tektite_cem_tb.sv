@@ -1971,6 +1971,62 @@ module tektite_cem_tb;
       check_cavity_registers();
     endtask
 
+    // A reset of each domain alone in mid-traffic, held for two cycles of its
+    // clock, the least that the chip guarantees. The block stretches it, so
+    // both FIFOs must be emptied as by a long reset.
+    static task test_short_resets();
+      longint decay [16];
+      longint coupling [16];
+
+      model_setup(32'h5407_4E5E);
+      decay = model_decay;
+      coupling = model_coupling;
+      begin_phase(8, 1'b1, 1'b0);
+
+      // Converter reset of two cycles
+      wait_word(5, phase_first + 1);
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      stream_resync = 1'b1;
+      @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      #(2.0 * conv_period);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+      drive_triggers_on = 1'b1;
+      end_phase();
+      check_cavity_registers();
+
+      // Core reset of two cycles
+      begin_phase(6, 1'b1, 1'b0);
+      wait_word(10, phase_first + 1);
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      stream_deadline = $realtime + 3.0 * conv_period;
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      #(2.0 * core_period);
+      core_rst_n = 1'b1;
+      core_release_edges = core_edges;
+      repeat (40) @(negedge conv_clk);
+      stream_open = 1'b0;
+      model_core_reset();
+      read_check(CONTROL_ADDRESS, 32'd0);
+      read_check(FRAME_COUNT_ADDRESS, 32'd0);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+
+      // Traffic again after both resets
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(4, 1'b0, 1'b0);
+      end_phase();
+      check_cavity_registers();
+    endtask
+
     static task test_registers();
       logic [1:0] write_response;
       logic [1:0] read_response;
@@ -2286,6 +2342,7 @@ module tektite_cem_tb;
         "core_reset_response": test_core_reset_response();
         "axi_reset": test_axi_reset();
         "conv_reset": test_conv_reset();
+        "short_resets": test_short_resets();
         "registers": test_registers();
         "capture": test_capture();
         default: fail($sformatf("unknown test '%s'", test_name));
