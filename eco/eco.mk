@@ -91,3 +91,10 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merged.gds $(ECO_TOP_DIR)/final.def flo
 
 .PHONY: eco
 eco: $(ECO_TOP_DIR)/final.gds
+
+# PARTITION
+# The ECO leaves the partitions alone, so their hand-off set must equal
+# release 1.2's, GDS dates aside.
+.PHONY: partition-unchanged
+partition-unchanged: $(addprefix $(HANDOFF_DIR)/$(PARTITION)/,$(call handoff_names,$(PARTITION))) scripts/release_digest.py
+	$(PYTHON) scripts/release_digest.py check --manifest eco/partition_release_1.2.sha1 --folder $(HANDOFF_DIR)/$(PARTITION)
