@@ -253,11 +253,17 @@ run that covers the row.
        flush control unknown in four-state simulation and the stream never
        starts, and a converter clock of 10.01 ns fails the workload.
      - serious
-     - Open. The flush flops are reset-only scan flops. Reset to zero, the
-       delay line holds through a long reset and every release comes 12
-       cycles late, which ``conv_reset`` failed in a scratch copy. Reset to
-       the state of a long reset (delay full, flush set) needs set flops or
-       inverted storage, and by reading the RTL it may clear a pointer
-       before the other side has blocked, since the delay then no longer
-       counts from the assertion.
-     - ``make reset-first`` and ``make reset-first-gates`` (Run 036)
+     - Fixed in release 1.3 by an ECO on the routed top, for the failing
+       runs of Run 036. Each side's flush flag is set as its own reset
+       asserts, so the other side sees it from any state. While a side sees
+       the other's flag, its delay line is loaded full and its stretch
+       flag cleared, since the other side is then blocked and its own delay
+       covers the wait, and this also gives both a known value early in a
+       first reset. The flag starts the stretch too, so that a reset the
+       level synchronizer misses still clears the own pointer. The delay
+       line and the stretch flag get no reset of their own: held through
+       the release, they would make every release either 12 cycles late or
+       never stretched. The peer synchronizer keeps no reset, since holding
+       it would hide the other side's flag for two cycles after a release.
+     - ``make eco-reset-first``, ``make reset-first-gates`` and bench
+       ``short_resets`` (Run 037)

@@ -354,15 +354,14 @@ longer one, but its release comes later. In ``func`` the chip's constraints
 take the three pins out of timing, and in ``shift`` they hold them to the
 window above (Constraints the chip adds).
 
-In a four-state simulation the first reset after power-up must last at
-least 12 cycles of each clock that it holds. The flush control of the
-dual-clock FIFOs has a delay line and a stretch flop without reset, so a
-shorter first reset leaves them unknown and the FIFO never leaves its flush.
-In silicon the loop settles whatever its power-up state, because the held
-level fills the delay line and then clears the stretch flop (a reading of
-the RTL, not simulated). Our testbench's first reset lasts 16.5 core cycles,
-12 converter cycles at 10 ns, and with a converter clock of 10.01 ns the
-probe stream never starts in simulation.
+At power-up the chip asserts the three resets in any order, each for at
+least the two cycles above. No longer first reset is needed, in silicon or in
+a four-state simulation of the RTL or of the netlists. Each side of a
+dual-clock FIFO raises its flush flag as its reset asserts, and while it sees
+the other side's flag its flush control is known, so a first reset of two
+cycles in each domain leaves both FIFOs empty and their streams running
+(Run 037). A FIFO side whose other clock domain has never been reset stays
+unknown in simulation until that domain is reset.
 
 Port budgets
 ------------

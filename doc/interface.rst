@@ -211,8 +211,12 @@ rising edge of that clock after its port rises. When the port rises less
 than 5 ns before the first of these edges, the release may come one edge
 later, because the synchronizer's first flop can miss a release within its
 recovery time. A shorter reset has the same effect, since the block
-stretches it, but its release comes later. What the chip must guarantee of
-each reset pin, in each mode, is in the integration notes (Resets).
+stretches it, but its release comes later. This also holds from power-up,
+for a first reset of any length that the chip's rules allow: each FIFO side
+raises its flush flag as its reset asserts, and takes a known state from
+the other side's flag, so both FIFOs come out of their first resets empty.
+What the chip must guarantee of each reset pin, in each mode, is in the
+integration notes (Resets).
 
 After a core reset, frame cycle 0 of the first frame begins at the rising
 edge of ``core_clk`` that releases the core, and a frame begins every 256
