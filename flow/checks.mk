@@ -2,8 +2,9 @@
 CHECKS_DIR := $(BUILD)/checks
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Levels, technology and the router for the scripts that load a layout
-CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
+# Levels, technology and the router for the scripts that load a layout. The
+# top is the ECO'd top, whose stages before the ECO are the release's.
+CHECK_FLOW_ARGS = --build $(BUILD) --top-folder $(ECO_TOP_DIR) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
 	--router "$(PNR_RUN)" --threads $(THREADS) \
 	--partition-lef $(PART_DIR)/$(PARTITION).lef --partition-lib $(PART_DIR)/$(PARTITION)_{corner}.lib
 
@@ -17,10 +18,11 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_FLOW_ARGS) --simulator "$(call SIM_NETLIST_RUN,scan_shift_tb)" \
 		--models $(CHECKS_DIR)/scan_shift/models.f --out $(CHECKS_DIR)/scan_shift
 
-# Control outputs of the top's RTL after its resets, from unknown state
-reset-xcheck:
+# Control outputs of the top's RTL after its resets, from unknown state, on
+# the ECO's patched copy
+reset-xcheck: eco-rtl
 	mkdir -p $(CHECKS_DIR)/reset_xcheck
-	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) tb/xcheck/reset_xcheck_tb.sv \
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(ECO_RTL_FILES) tb/xcheck/reset_xcheck_tb.sv \
 		> $(CHECKS_DIR)/reset_xcheck/files.f
 	$(PYTHON) scripts/reset_xcheck.py --simulator "$(call SIM_RUN,reset_xcheck_tb)" --files $(CHECKS_DIR)/reset_xcheck/files.f \
 		--out $(CHECKS_DIR)/reset_xcheck
@@ -47,8 +49,11 @@ skew-insertion:
 	$(PYTHON) scripts/skew_insertion.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/skew_insertion \
 		--table runs/clock_trees.rst
 
+# The drops of the partition's and the ECO'd top's sign-off runs, each of
+# which must have read the layout that stands now
 ir-split:
-	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff
+	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff \
+		--layout $(PARTITION)=$(PART_DIR)/final.def --layout $(TOP)=$(ECO_TOP_DIR)/final.def
 
 # Each level's Liberty models against flat timing of that level, port by
 # port, on the sign-off's netlists and extraction and on the views' own. Any

@@ -428,8 +428,8 @@ def main():
     add_flow_arguments(parser)
     parser.add_argument("--out", type=Path, default=Path("build/checks/chip_constraints"))
     parser.add_argument("--constraints", type=Path, default=Path("constraints"), help="folder of the top's SDC files")
-    parser.add_argument("--liberty", default=f"build/layout/{TOP}/{TOP}_{{corner}}.lib",
-                        help="the top's model, with {corner} for the corner")
+    parser.add_argument("--liberty", help="the top's model, with {corner} for the corner (default in the folder "
+                                           "of the top's final layout)")
     parser.add_argument("--source", choices=["auto", "signoff", "flow"], default="auto",
                         help="parasitics: sign-off's or the flow's extraction of the final layouts")
     parser.add_argument("--target", default="chip-constraints", help="the make target named in the file")
@@ -447,7 +447,8 @@ def main():
         libraries = {}
         models = {}
         for corner in CORNERS:
-            libraries[corner] = Path(arguments.liberty.replace("{corner}", corner))
+            libraries[corner] = (Path(arguments.liberty.replace("{corner}", corner)) if arguments.liberty
+                                 else flow.folder(TOP) / f"{TOP}_{corner}.lib")
             models[corner] = model_arcs(libraries[corner], TOP)
         # The reset ports are those that some mode bounds as asynchronous
         constraints = {mode: mode_constraints(arguments.constraints / f"{TOP}.{mode}.sdc", arguments.out, mode)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -21,14 +22,21 @@ class Missing(Exception):
     pass
 
 
-def level_drops(path):
-    # Drop of each supply net, and the worst, from one sign-off report
+def level_drops(path, layout=None):
+    # Drop of each supply net, and the worst, from one sign-off report, which
+    # must have judged LAYOUT as it stands where one is given
     if not path.is_file():
         raise Missing(f"no sign-off report at {path}")
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise Missing(f"{path} is not readable JSON: {error}")
+    if layout:
+        digest = report.get("inputs", {}).get(str(layout))
+        if digest is None:
+            raise Missing(f"the sign-off run in {path} did not read {layout}")
+        if not layout.is_file() or hashlib.sha256(layout.read_bytes()).hexdigest() != digest:
+            raise Missing(f"{layout} is missing or has changed since the sign-off run in {path}")
     check = report.get("checks", {}).get("ir")
     if check is None:
         ran = "was left out of the run" if "ir" in report.get("not_run", []) else "is not in the report"
@@ -53,12 +61,15 @@ def level_drops(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="folder of the sign-off runs")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
+                        help="the layout that the level's sign-off run must have read")
     arguments = parser.parse_args()
+    layouts = {level: Path(path) for level, path in (item.split("=", 1) for item in arguments.layout)}
 
     drops = {}
     for level in LEVELS:
         try:
-            drops[level], verdict = level_drops(arguments.signoff / level / "report.json")
+            drops[level], verdict = level_drops(arguments.signoff / level / "report.json", layouts.get(level))
         except Missing as error:
             sys.exit(f"ir-split: {error}")
         print(f"{level:14s} " + ", ".join(f"{net} {value:.3f}%" for net, value in sorted(drops[level].items()))

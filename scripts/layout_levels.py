@@ -50,43 +50,58 @@ def liberty_units(path):
 
 
 class Layout:
-    def __init__(self, build):
+    def __init__(self, build, top_folder=None):
         self.build = Path(build)
+        self.release_top = self.build / "layout" / TOP
+        self.top_folder = Path(top_folder) if top_folder else self.release_top
+        self.eco = self.top_folder.resolve() != self.release_top.resolve()
 
-    def folder(self, level):
+    def folder(self, level, stage="final"):
+        # An ECO folder holds the top's final stage alone. The earlier stages,
+        # and what they wrote, are the release's.
+        if level == TOP and stage == "final":
+            return self.top_folder
         return self.build / "layout" / level
 
     def stage_path(self, level, stage, suffix=".odb"):
-        return self.folder(level) / f"{stage}{suffix}"
+        return self.folder(level, stage) / f"{stage}{suffix}"
 
-    def current(self, level, stage, previous):
+    def current(self, database, before):
         # The flow records the checksums of a stage's inputs in STAGE.sum
         # before it runs the stage. A database older than that record, or a
-        # record of another previous stage than the one on disk, belongs to an
-        # earlier run.
-        record = self.stage_path(level, stage, ".sum")
+        # record of another previous database than the one on disk, belongs to
+        # an earlier run.
+        record = database.with_suffix(".sum")
         if not record.is_file():
             return True
-        if record.stat().st_mtime > self.stage_path(level, stage).stat().st_mtime:
+        if record.stat().st_mtime > database.stat().st_mtime:
             return False
-        before = self.stage_path(level, previous, ".def")
         for line in record.read_text().splitlines():
             words = line.split()
-            if len(words) == 2 and Path(words[1]).name == before.name:
-                return before.is_file() and hashlib.sha1(before.read_bytes()).hexdigest() == words[0]
+            for path in (before.with_suffix(".def"), before.with_suffix(".odb")):
+                if len(words) == 2 and Path(words[1]).name == path.name:
+                    return path.is_file() and hashlib.sha1(path.read_bytes()).hexdigest() == words[0]
         return True
 
     def stages(self, level, among=STAGES):
-        # Stages of the current run, up to the first that is missing or stale
+        # Stages of the current run, up to the first that is missing or stale.
+        # An ECO's final database is made from the release's, which it
+        # replaces, and a top without a current one has nothing to check.
+        chain = [(stage, self.stage_path(level, stage)) for stage in STAGES]
+        if level == TOP and self.eco:
+            chain.insert(-1, ("release", self.release_top / "final.odb"))
         found = []
-        previous = "5_stitch"
-        for stage in STAGES:
-            if not self.stage_path(level, stage).is_file():
+        previous = self.stage_path(level, "5_stitch")
+        for stage, database in chain:
+            if not database.is_file():
                 continue
-            if not self.current(level, stage, previous):
+            if not self.current(database, previous):
                 break
             found.append(stage)
-            previous = stage
+            previous = database
+        if level == TOP and self.eco and found[-2:] != ["release", "final"]:
+            raise CheckFailed(f"no current ECO database of {TOP} at {self.stage_path(TOP, 'final')} "
+                              f"made from the release's at {self.release_top / 'final.odb'}")
         return [stage for stage in found if stage in among]
 
     def latest(self, level, among=STAGES):
@@ -98,7 +113,7 @@ class Layout:
 
 class Flow(Layout):
     def __init__(self, arguments):
-        super().__init__(arguments.build)
+        super().__init__(arguments.build, arguments.top_folder)
         self.tech = make_variables(arguments.tech_mk)
         self.tech_dir = Path(arguments.tech_mk).parent
         self.rc_pattern = arguments.rc
@@ -143,7 +158,7 @@ class Flow(Layout):
             libraries.append(self.partition_view(corner))
         return self.plain_environment(**{
             "DESIGN": level,
-            "LAYOUT_DIR": str(self.folder(level)),
+            "LAYOUT_DIR": str(self.folder(level, stage)),
             "SETTINGS": f"flow/settings/{level}.tcl",
             "TECH_LEF": self.tech["TECH_LEF"],
             "SC_LEF": self.tech["SC_LEF"],
@@ -178,6 +193,8 @@ class Flow(Layout):
 
 def add_flow_arguments(parser):
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top-folder", help="the top's final layout, such as an ECO's, whose earlier stages are "
+                                             f"the release's (default BUILD/layout/{TOP})")
     parser.add_argument("--tech-mk", default="build/tech/tech.mk", help="make variables of the technology set-up")
     parser.add_argument("--rc", default="build/tech/rc/{level}.tcl",
                         help="estimation values before routing, with {level} for the level")

@@ -400,7 +400,7 @@ def level_sources(flow, source, levels):
         if not database.is_file():
             raise CheckFailed(f"{level} has no final layout at {database}")
         if source == "views":
-            folder = flow.build / "layout" / level
+            folder = flow.folder(level)
             netlist = folder / f"{level}.v"
             spef = {corner: folder / f"{level}_{corner}.spef" for corner in CORNERS}
             origin = "hand-off netlist and per-corner extraction"
@@ -456,8 +456,8 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/checks/liberty_compare"))
     parser.add_argument("--constraints", default="constraints/{level}.func.sdc",
                         help="the constraints that the models were written from, with {level} for the level")
-    parser.add_argument("--liberty", default="build/layout/{level}/{level}_{corner}.lib",
-                        help="the models, with {level} and {corner}")
+    parser.add_argument("--liberty", help="the models, with {level} and {corner} "
+                                           "(default each level's final layout folder)")
     parser.add_argument("--sources", nargs="+", choices=["signoff", "views"], default=["signoff", "views"],
                         help="parasitics of the flat sessions: the sign-off's extraction, or the views' own "
                              "per-corner extraction")
@@ -476,7 +476,8 @@ def main():
                 out.mkdir(parents=True, exist_ok=True)
                 sdc, dropped = model_constraints(Path(arguments.constraints.replace("{level}", level)), out)
                 for corner in arguments.corners:
-                    liberty = Path(arguments.liberty.replace("{level}", level).replace("{corner}", corner))
+                    liberty = (Path(arguments.liberty.replace("{level}", level).replace("{corner}", corner))
+                               if arguments.liberty else flow.folder(level) / f"{level}_{corner}.lib")
                     if not liberty.is_file():
                         raise CheckFailed(f"no model at {liberty}")
                     results.append((source, level, corner, liberty, sources, dropped,

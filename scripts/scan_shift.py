@@ -48,10 +48,10 @@ def read_chains(path):
 
 def level_chains(flow, level):
     # Chain index (scan port bit) to the hierarchical names of its flops
-    own = read_chains(flow.folder(level) / "scan_chains.json")
+    own = read_chains(flow.folder(level, "5_stitch") / "scan_chains.json")
     if level == PARTITION:
         return {index: [[cell] for cell in cells] for index, cells in own.items()}
-    block = read_chains(flow.folder(PARTITION) / "scan_chains.json")
+    block = read_chains(flow.folder(PARTITION, "5_stitch") / "scan_chains.json")
     chains = {index: [[cell] for cell in cells] for index, cells in own.items()}
     for number, instance in enumerate(PARTITION_INSTANCES):
         for index, cells in block.items():

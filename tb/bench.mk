@@ -69,9 +69,12 @@ bench-verilator: $(BENCH_DIR)/verilator/Vtektite_cem_tb
 	done; \
 	exit $$failed
 
-# Drive-to-probe latency of the workload, from inside the design
-latency: $(BENCH_DIR)/files.f
-	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/files.f \
+# Drive-to-probe latency of the workload, from inside the design, on the
+# ECO's patched copy of the RTL
+latency: eco-rtl | $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(ECO_RTL_FILES) $(BENCH_SOURCES) \
+	  > $(BENCH_DIR)/eco_files.f
+	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/eco_files.f \
 	  --out $(BENCH_DIR)/latency --period $(BENCH_PERIOD_NS)
 
 # Drive words of the drive_slot_read run against the drive table, from inside the design
