@@ -523,6 +523,13 @@ monitor). A view that can't be made or checked fails the target. The
 partition's views serve the top's own flow, and the chip needs only those of
 ``tektite_cem``.
 
+The top's set is made from the ECO'd top in ``build/eco/layout/tektite_cem``
+with the same recipes as the release's, which ``make views-top`` still
+writes into ``build/layout/tektite_cem``. ``make eco-views-compare`` lists
+the views that differ between the two and fails unless the LEF and every
+port's timing arcs at each corner are unchanged, so the chip's floorplan and
+timing of the block stay as they were.
+
 .. list-table::
    :header-rows: 1
 

@@ -67,6 +67,16 @@ liberty-compare:
 chip-constraints:
 	$(PYTHON) scripts/chip_constraints.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/chip_constraints
 
+# The ECO'd top's hand-off views against the release's views of the top:
+# which files changed, and a failure unless the LEF and every port's timing
+# arcs at each corner stay exactly as released
+ECO_HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP)/,$(call handoff_names,$(TOP)))
+
+.PHONY: eco-views-compare
+eco-views-compare: $(ECO_HANDOFF) $(TOP_VIEWS) $(TOP_DIR)/final.gds
+	$(PYTHON) scripts/compare_views.py --top $(TOP) --release $(TOP_DIR) --release-gds $(TOP_DIR)/final.gds \
+		--eco $(HANDOFF_DIR)/$(TOP) --corners $(CORNERS) --modes $(MODES)
+
 # KIT RULES LEFT OUT OF SIGN-OFF
 # The kit's extra DRC rules and its density rules, on both levels, each run
 # in a folder of its own. The top's run takes the partition as a black box,
