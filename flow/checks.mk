@@ -78,14 +78,15 @@ eco-views-compare: $(ECO_HANDOFF) $(TOP_VIEWS) $(TOP_DIR)/final.gds
 		--eco $(HANDOFF_DIR)/$(TOP) --corners $(CORNERS) --modes $(MODES)
 
 # KIT RULES LEFT OUT OF SIGN-OFF
-# The kit's extra DRC rules and its density rules, on both levels, each run
-# in a folder of its own. The top's run takes the partition as a black box,
-# so it needs the partition's passing sign-off run under build/signoff.
+# The kit's extra DRC rules and its density rules, on the partition and the
+# ECO'd top, each run in a folder of its own. The top's run takes the
+# partition as a black box, so it needs the partition's passing sign-off run
+# under build/signoff, and it names the ECO's patched RTL as its design.
 DRC_DIR := $(BUILD)/drc
 DRC_CORES ?= 4
 
 .PHONY: drc-extra drc-density
-drc-extra drc-density: drc-%:
+drc-extra drc-density: drc-%: eco-rtl
 	status=0; \
 	for level in $(PARTITION) $(TOP); do \
 		$(SIGNOFF) run signoff/$$level.drc-$*.toml --only drc -j $(DRC_CORES) --out $(DRC_DIR)/$$level.$* || status=1; \
@@ -93,14 +94,15 @@ drc-extra drc-density: drc-%:
 	exit $$status
 
 # The kit's antenna rules with a diode counted only on the layers that reach
-# it, on the filled GDS of both levels (about 15 minutes, one core each)
+# it, on the filled GDS of the partition and of the ECO'd top (about 15
+# minutes, one core each)
 ANTENNA_DIR := $(BUILD)/antenna
 
 .PHONY: antenna-strict
-antenna-strict: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
+antenna-strict: $(PART_DIR)/final.gds $(ECO_TOP_DIR)/final.gds
 	status=0; \
-	for level in $(PARTITION) $(TOP); do \
-		$(PYTHON) scripts/antenna_strict.py --gds $(LAYOUT_DIR)/$$level/final.gds --top $$level \
-			--out $(ANTENNA_DIR)/$$level || status=1; \
+	for level in $(PARTITION):$(PART_DIR) $(TOP):$(ECO_TOP_DIR); do \
+		$(PYTHON) scripts/antenna_strict.py --gds $${level#*:}/final.gds --top $${level%%:*} \
+			--out $(ANTENNA_DIR)/$${level%%:*} || status=1; \
 	done; \
 	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/tektite_cem.toml"
+include = "signoff/tektite_cem_eco.toml"
 
 [decks]
 density = true
