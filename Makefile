@@ -21,19 +21,23 @@ include flow/checks.mk
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks at both levels, the drive slot and synchronizer runs
-# from inside the design, the partition through placement with its checks and
-# equivalence, the top placed on the partition's abstract, the floorplan
-# check, and the early sign-off of both placed levels.
+# The function checks at both levels and of the ECO's patched top, the drive
+# slot and synchronizer runs from inside the design, the partition through
+# placement with its checks and equivalence, the top placed on the
+# partition's abstract, the floorplan check, and the early sign-off of both
+# placed levels.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early
-ci: model-test ci-function drive-slot reset-sync ci-flow ci-early
+.PHONY: ci ci-function ci-function-eco ci-flow ci-early
+ci: model-test ci-function ci-function-eco drive-slot reset-sync ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem
 	$(SIGNOFF) run signoff/cem_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/cem_partition
+
+ci-function-eco: eco-rtl
+	$(SIGNOFF) run signoff/tektite_cem_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem_eco
 
 ci-flow: ci-place-partition equiv-placed-partition place-partition abstract-partition place-top check-floorplan
 
@@ -42,22 +46,22 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/tektite_cem.toml --early $(BUILD)/layout/tektite_cem/6_place.def --out $(CI_DIR)/early_tektite_cem
 
 # SIGN-OFF
-# Every level from the build to GDS and its hand-off views, the sign-off
-# command on the partition and then the top, its release bars on both, and
-# the project's own checks. Every step runs, and the target fails if any of
-# them failed.
+# Every level from the build to GDS, the ECO on the routed top, the hand-off
+# views, the sign-off command on the partition and then the ECO'd top, its
+# release bars on both, and the project's own checks. Every step runs, and
+# the target fails if any of them failed.
 SIGNOFF_DIR := $(BUILD)/signoff
 RELEASE_DIR := $(BUILD)/signoff-release
 PROJECT_CHECKS := scan-shift reset-xcheck reset-paths flat-timing flow-margins flow-correlation skew-insertion ir-split latency \
-	check-floorplan liberty-compare chip-constraints equiv-routed-partition
+	check-floorplan liberty-compare chip-constraints equiv-routed-partition eco-views-compare
 
 .PHONY: signoff
-signoff: layout views
+signoff: layout eco views
 	status=0; \
 	$(SIGNOFF) run signoff/cem_partition.toml --out $(SIGNOFF_DIR)/cem_partition || status=1; \
-	$(SIGNOFF) run signoff/tektite_cem.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
+	$(SIGNOFF) run signoff/tektite_cem_eco.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
 	$(SIGNOFF) run signoff/cem_partition.toml --release --out $(RELEASE_DIR)/cem_partition || status=1; \
-	$(SIGNOFF) run signoff/tektite_cem.toml --release --out $(RELEASE_DIR)/tektite_cem || status=1; \
+	$(SIGNOFF) run signoff/tektite_cem_eco.toml --release --out $(RELEASE_DIR)/tektite_cem || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 

@@ -97,16 +97,22 @@ The test command, also run by CI:
     make ci
 
 It runs the model tests, the sign-off command's function checks at both
-levels, `make drive-slot`, the partition through global placement with its
-equivalence to the RTL, the top placed on the partition's abstract, the
-floorplan check and the early sign-off of both levels, in about six minutes.
+levels and on the ECO's patched RTL (`eco/`), `make drive-slot`, the
+partition through global placement with its equivalence to the RTL, the top
+placed on the partition's abstract, the floorplan check and the early
+sign-off of both levels.
 
 `make reset-first`, `make reset-alone` and `make reset-first-gates` run the
-reset cases of Run 036. `make signoff` builds both levels to GDS, runs the
-sign-off command on the partition and then the top, and runs the project's
-own checks (`PROJECT_CHECKS` in the Makefile). `make views` writes each
-level's hand-off set into `build/views/LEVEL/`. `make drc-extra`, `make drc-density`
-and `make antenna-strict` run the kit's rules that the sign-off leaves out.
+reset cases of Run 036. `make signoff` builds both levels to GDS as
+released, applies the ECO to the routed top (`make eco`, into
+`build/eco/layout/tektite_cem/`), runs the sign-off command on the partition
+and then on the ECO'd top (`signoff/tektite_cem_eco.toml`), and runs the
+project's own checks (`PROJECT_CHECKS` in the Makefile), which read the
+ECO'd top. `make views` writes each level's hand-off set into
+`build/views/LEVEL/`, the top's from the ECO'd top; `make views-top` still
+writes the release's views of the top, and `make eco-views-compare` holds
+the two sets against each other. `make drc-extra`, `make drc-density` and
+`make antenna-strict` run the kit's rules that the sign-off leaves out.
 
 ## Tools
 
