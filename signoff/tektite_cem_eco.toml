@@ -15,7 +15,7 @@ gds = "$layout/final.gds"
 # ECO
 # The release's routed top, rebuilt by make from the frozen RTL and scripts
 [frozen]
-start = "build/layout/tektite_cem/final.odb"
+start = "build/layout/tektite_cem/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the FIFO flush control's registers take their new logic on the routed top, with the new cells in free sites, and nothing else changes"
 
