@@ -2,8 +2,9 @@
 CHECKS_DIR := $(BUILD)/checks
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Levels, technology and the router for the scripts that load a layout
-CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
+# Levels, technology and the router for the scripts that load a layout. The
+# top is the ECO'd top, whose stages before the ECO are the release's.
+CHECK_FLOW_ARGS = --build $(BUILD) --top-folder $(ECO_TOP_DIR) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
 	--router "$(PNR_RUN)" --threads $(THREADS) \
 	--partition-lef $(PART_DIR)/$(PARTITION).lef --partition-lib $(PART_DIR)/$(PARTITION)_{corner}.lib
 
@@ -17,10 +18,11 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_FLOW_ARGS) --simulator "$(call SIM_NETLIST_RUN,scan_shift_tb)" \
 		--models $(CHECKS_DIR)/scan_shift/models.f --out $(CHECKS_DIR)/scan_shift
 
-# Control outputs of the top's RTL after its resets, from unknown state
-reset-xcheck:
+# Control outputs of the top's RTL after its resets, from unknown state, on
+# the ECO's patched copy
+reset-xcheck: eco-rtl
 	mkdir -p $(CHECKS_DIR)/reset_xcheck
-	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(BENCH_RTL) tb/xcheck/reset_xcheck_tb.sv \
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(ECO_RTL_FILES) tb/xcheck/reset_xcheck_tb.sv \
 		> $(CHECKS_DIR)/reset_xcheck/files.f
 	$(PYTHON) scripts/reset_xcheck.py --simulator "$(call SIM_RUN,reset_xcheck_tb)" --files $(CHECKS_DIR)/reset_xcheck/files.f \
 		--out $(CHECKS_DIR)/reset_xcheck
@@ -47,8 +49,11 @@ skew-insertion:
 	$(PYTHON) scripts/skew_insertion.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/skew_insertion \
 		--table runs/clock_trees.rst
 
+# The drops of the partition's and the ECO'd top's sign-off runs, each of
+# which must have read the layout that stands now
 ir-split:
-	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff
+	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff \
+		--layout $(PARTITION)=$(PART_DIR)/final.def --layout $(TOP)=$(ECO_TOP_DIR)/final.def
 
 # Each level's Liberty models against flat timing of that level, port by
 # port, on the sign-off's netlists and extraction and on the views' own. Any
@@ -62,15 +67,26 @@ liberty-compare:
 chip-constraints:
 	$(PYTHON) scripts/chip_constraints.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/chip_constraints
 
+# The ECO'd top's hand-off views against the release's views of the top:
+# which files changed, and a failure unless the LEF and every port's timing
+# arcs at each corner stay exactly as released
+ECO_HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP)/,$(call handoff_names,$(TOP)))
+
+.PHONY: eco-views-compare
+eco-views-compare: $(ECO_HANDOFF) $(TOP_VIEWS) $(TOP_DIR)/final.gds
+	$(PYTHON) scripts/compare_views.py --top $(TOP) --release $(TOP_DIR) --release-gds $(TOP_DIR)/final.gds \
+		--eco $(HANDOFF_DIR)/$(TOP) --corners $(CORNERS) --modes $(MODES)
+
 # KIT RULES LEFT OUT OF SIGN-OFF
-# The kit's extra DRC rules and its density rules, on both levels, each run
-# in a folder of its own. The top's run takes the partition as a black box,
-# so it needs the partition's passing sign-off run under build/signoff.
+# The kit's extra DRC rules and its density rules, on the partition and the
+# ECO'd top, each run in a folder of its own. The top's run takes the
+# partition as a black box, so it needs the partition's passing sign-off run
+# under build/signoff, and it names the ECO's patched RTL as its design.
 DRC_DIR := $(BUILD)/drc
 DRC_CORES ?= 4
 
 .PHONY: drc-extra drc-density
-drc-extra drc-density: drc-%:
+drc-extra drc-density: drc-%: eco-rtl
 	status=0; \
 	for level in $(PARTITION) $(TOP); do \
 		$(SIGNOFF) run signoff/$$level.drc-$*.toml --only drc -j $(DRC_CORES) --out $(DRC_DIR)/$$level.$* || status=1; \
@@ -78,14 +94,15 @@ drc-extra drc-density: drc-%:
 	exit $$status
 
 # The kit's antenna rules with a diode counted only on the layers that reach
-# it, on the filled GDS of both levels (about 15 minutes, one core each)
+# it, on the filled GDS of the partition and of the ECO'd top (about 15
+# minutes, one core each)
 ANTENNA_DIR := $(BUILD)/antenna
 
 .PHONY: antenna-strict
-antenna-strict: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
+antenna-strict: $(PART_DIR)/final.gds $(ECO_TOP_DIR)/final.gds
 	status=0; \
-	for level in $(PARTITION) $(TOP); do \
-		$(PYTHON) scripts/antenna_strict.py --gds $(LAYOUT_DIR)/$$level/final.gds --top $$level \
-			--out $(ANTENNA_DIR)/$$level || status=1; \
+	for level in $(PARTITION):$(PART_DIR) $(TOP):$(ECO_TOP_DIR); do \
+		$(PYTHON) scripts/antenna_strict.py --gds $${level#*:}/final.gds --top $${level%%:*} \
+			--out $(ANTENNA_DIR)/$${level%%:*} || status=1; \
 	done; \
 	exit $$status
