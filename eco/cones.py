@@ -171,7 +171,7 @@ class Netlist:
         return values[net]
 
 
-def exhaustive_equal(first, first_net, second, second_net, support, first_leaf, second_leaf):
+def exhaustive_equal(first, first_net, second, second_net, support, first_leaf, second_leaf, inverted=False):
     # Both cones on every assignment of their common leaves
     variables = sorted(support)
     size = 1 << len(variables)
@@ -189,7 +189,7 @@ def exhaustive_equal(first, first_net, second, second_net, support, first_leaf, 
     mask = (1 << size) - 1
     first_value = first.value(first_net, leaf(first_leaf), {})[0] & mask
     second_value = second.value(second_net, leaf(second_leaf), {})[0] & mask
-    return first_value == second_value
+    return first_value == (second_value ^ mask if inverted else second_value)
 
 
 def tcl_word(text):
@@ -241,14 +241,15 @@ def main():
                 return variables[key], frozenset([key])
             return value
 
-        def same_function(old_net, new_net):
+        def same_function(old_net, new_net, inverted=False):
             old_result = old.value(old_net, old_value)
             new_result = new.value(new_net, new_value)
-            if old_result != new_result:
+            new_bits = new_result[0] ^ MASK if inverted else new_result[0]
+            if old_result != (new_bits, new_result[1]):
                 return False
             if len(new_result[1]) <= EXHAUSTIVE_SUPPORT:
-                return exhaustive_equal(old, old_net, new, new_net, new_result[1], old_value, new_value)
-            return True
+                return exhaustive_equal(old, old_net, new, new_net, new_result[1], old_value, new_value, inverted)
+            return not inverted
 
         old_value, new_value = leaf_value("old"), leaf_value("new")
         changed = sorted(key for key in new_endpoints if not same_function(old_endpoints[key], new_endpoints[key]))
@@ -289,20 +290,28 @@ def main():
                 return created[net]
             if cell.startswith("sg13g2_tie"):
                 sys.exit(f"cones: a tie cell ({name}) in a changed cone is not handled")
-        if net in unchanged_pins:
-            anchors = " ".join(f"{{{tcl_word(owner)} {pin}}}" for owner, pin in unchanged_pins[net][:16])
-            created[net] = f"[pin_net {{{anchors}}}]"
-            reused.append(net)
-            return created[net]
         if net not in new.driver:
             if net not in new.inputs:
                 sys.exit(f"cones: net {net} of the new netlist has no driver")
             created[net] = f"[port_net {tcl_word(net)}]"
             return created[net]
-        match = next((old_net for old_net in old_by_value.get(new.value(net, new_value), [])
-                      if same_function(old_net, net)), None)
-        if match is not None:
-            created[net] = f"[named_net {tcl_word(match)}]"
+
+        # Candidates in the database: release nets of the same function, the
+        # pins of unchanged registers that read it, and release nets of its
+        # complement. The ECO stage takes the nearest, with an inverter for a
+        # complement.
+        value, support = new.value(net, new_value)
+        same = [old_net for old_net in old_by_value.get((value, support), []) if same_function(old_net, net)]
+        pins = unchanged_pins.get(net, [])
+        complements = [old_net for old_net in old_by_value.get((value ^ MASK, support), [])
+                       if same_function(old_net, net, inverted=True)]
+        if same or pins or complements:
+            direct = [f"{{net {tcl_word(old_net)}}}" for old_net in same]
+            direct += [f"{{pin {tcl_word(owner)} {pin}}}" for owner, pin in pins]
+            inverse = [f"{{net {tcl_word(old_net)}}}" for old_net in complements]
+            variable = f"eco_source_{len(reused)}"
+            lines.append(f"set {variable} [eco_source {{{' '.join(direct)}}} {{{' '.join(inverse)}}}]")
+            created[net] = f"${variable}"
             reused.append(net)
             return created[net]
         name, pin = new.driver[net]

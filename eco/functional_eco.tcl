@@ -58,27 +58,60 @@ proc register_net {name pin} {
   return $net
 }
 
-# Of the unchanged register pins that read the net, the nearest to the
-# register being changed gives it, since every one reads the same function.
-proc pin_net {anchors} {
-  lassign [$::eco_target getLocation] x y
+# Of the database nets that give the function, the nearest to the register
+# being changed is taken, or the nearest of its complement through a new
+# inverter where that is more than 20 um nearer, so that the new wires stay
+# short.
+proc net_distance {net x y} {
   set best {}
-  foreach anchor $anchors {
-    lassign $anchor name pin
-    set inst [register_inst $name]
-    set net [[pin_of $inst $pin] getNet]
-    if {$net == "NULL"} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] == "NONE"} {
       continue
     }
     set cost [distance $inst $x $y]
-    if {$best == {} || $cost < [lindex $best 0]} {
+    if {$best == {} || $cost < $best} {
+      set best $cost
+    }
+  }
+  return $best
+}
+
+proc candidate_net {candidate} {
+  lassign $candidate kind name pin
+  if {$kind == "net"} {
+    return [named_net $name]
+  }
+  set net [[pin_of [register_inst $name] $pin] getNet]
+  if {$net == "NULL"} {
+    error "eco: $name/$pin has no net"
+  }
+  return $net
+}
+
+proc nearest_net {candidates x y} {
+  set best {}
+  foreach candidate $candidates {
+    set net [candidate_net $candidate]
+    set cost [net_distance $net $x $y]
+    if {$cost != {} && ($best == {} || $cost < [lindex $best 0])} {
       set best [list $cost $net]
     }
   }
-  if {$best == {}} {
-    error "eco: none of the pins $anchors has a net"
+  return $best
+}
+
+proc eco_source {direct inverse} {
+  lassign [$::eco_target getLocation] x y
+  set same [nearest_net $direct $x $y]
+  set complement [nearest_net $inverse $x $y]
+  if {$same == {} && $complement == {}} {
+    error "eco: no placed net among $direct $inverse"
   }
-  return [lindex $best 1]
+  if {$same != {} && ($complement == {} || [lindex $same 0] <= [lindex $complement 0] + [microns 20])} {
+    return [lindex $same 1]
+  }
+  return [eco_cell sg13g2_inv_1 Y [list A [lindex $complement 1]]]
 }
 
 proc named_net {name} {
