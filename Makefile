@@ -53,7 +53,7 @@ ci-early: ci-flow
 SIGNOFF_DIR := $(BUILD)/signoff
 RELEASE_DIR := $(BUILD)/signoff-release
 PROJECT_CHECKS := scan-shift reset-xcheck reset-paths flat-timing flow-margins flow-correlation skew-insertion ir-split latency \
-	check-floorplan liberty-compare chip-constraints equiv-routed-partition eco-views-compare
+	check-floorplan liberty-compare chip-constraints equiv-routed-partition eco-views-compare partition-unchanged
 
 .PHONY: signoff
 signoff: layout eco views

@@ -9,8 +9,6 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth/$(TOP)
-ECO_LAYOUT_DIR ?= $(BUILD)/eco/layout
-ECO_TOP_DIR := $(ECO_LAYOUT_DIR)/$(TOP)
 
 # RTL
 # The patches are applied in name order to a fresh copy of rtl/. A patch
@@ -98,3 +96,12 @@ eco: $(ECO_TOP_DIR)/final.gds
 .PHONY: partition-unchanged
 partition-unchanged: $(addprefix $(HANDOFF_DIR)/$(PARTITION)/,$(call handoff_names,$(PARTITION))) scripts/release_digest.py
 	$(PYTHON) scripts/release_digest.py check --manifest eco/partition_release_1.2.sha1 --folder $(HANDOFF_DIR)/$(PARTITION)
+
+# PICTURE
+# The ECO'd top, drawn as the release's routed levels are
+runs/$(TOP)_eco_route.png: $(ECO_TOP_DIR)/final.def flow/route_image.tcl
+	$(call image_env,$(TOP)) IMAGE_DEF=$< IMAGE_FILE=$@ \
+		openroad -no_init -no_splash -exit flow/route_image.tcl > $(ECO_TOP_DIR)/route_image.log
+
+.PHONY: eco-image
+eco-image: runs/$(TOP)_eco_route.png
