@@ -13,8 +13,12 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth/$(TOP)
 # RTL
 # The patches are applied in name order to a fresh copy of rtl/. A patch
 # that does not apply cleanly fails the step.
+# Targets that run side by side (the DRC runs) each ask for the copy, so the
+# record is written under a name of each make's own before it replaces the
+# old one.
 $(ECO_DIR)/rtl.sum: $(RTL_FILES) $(ECO_PATCHES) FORCE
-	$(checksum)
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha1sum $(filter-out FORCE,$^) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(ECO_RTL_FILES) &: $(ECO_DIR)/rtl.sum
 	rm -rf $(ECO_RTL_DIR).new
