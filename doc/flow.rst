@@ -97,6 +97,21 @@ the SRAMs or the keep-out, and the top adds none over the partitions, which
 carry their own. Each block keeps the layer's own space to drawn shapes from
 its outline, at least 1 um (Run 025: fill density at the top).
 
+A functional change after release is made on the routed database, not by a
+new layout. The RTL in ``rtl/`` and the stages above stay as released, so
+make rebuilds the release's databases, and ``eco/*.patch`` changes a copy of
+the RTL (``make eco-rtl``), which synthesis turns into a new netlist
+(``make eco-synth``). ``eco/cones.py`` finds the register pins whose logic
+differs between the two netlists, by random, biased and exhaustive
+simulation of each cone, and writes the new netlist's cells for them.
+``eco/functional_eco.tcl`` checks the start database against
+``eco/start.sha1``, connects the new cones by register name, places each new
+cell in the nearest run of fill, buffers any net that passes the fanout
+limit, and routes the touched nets incrementally; the ECO'd top goes to
+``build/eco/layout/``, its GDS is made as above, and its own sign-off
+configuration holds it against the release's DEF with a ``[frozen]`` table
+(Run 037: release 1.3).
+
 Technology set-up
 -----------------
 

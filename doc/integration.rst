@@ -6,12 +6,12 @@ Tektite-CEM is handed to the chip as one hard block, ``tektite_cem``, of
 ``cem_partition`` and two capture SRAMs, and the chip places it as a black
 box from its views. Ports and registers are specified in the interface
 specification, and the floorplan, clocks and power grid in the
-specification. This is release 1.1, commit 98289eb. Figures in these notes
-come from run 024, whose layouts runs 026 and 028 (releases 1.0 and 1.1,
-each from a clean clone) built again byte for byte, and those of the fill
-and density from run 027. The reset rule and the partition's port budgets
-changed after the release, and the figures that name run 030 come from its
-layouts, which are not a release.
+specification. This is release 1.3, commit aae31a7, which is release 1.2's
+layout with an ECO on the routed top (Status). Figures in these notes name
+the run that made them: run 024 for the layouts of releases 1.0 and 1.1,
+run 027 for the fill and density, run 030 for the reset rule and the
+partition's port budgets, run 034 for release 1.2 and run 037 for release
+1.3.
 
 Placement
 ---------
@@ -657,17 +657,20 @@ its hold margin at those inputs.
 Status
 ------
 
-Release 1.2 is commit 69b1e41. In run 034, ``make signoff`` from a clean
-clone of it gives SIGNOFF PASS at both levels, in full runs with the record
-check and under the release bars, and every check of our own passes,
-``make skew-insertion`` and the one-sided Liberty comparison included. The
-top's aspect goal names the die's width and height and passes (1.4947), and
-no item is pending. ``make views`` passed, and the routed partition's
-netlist was proved equivalent (991 compare points). The clock ports now
-drive their trees' roots with no port buffer, which brought the mean slow
-``core_clk`` insertion to 1.359 ns in the partition and 2.026 ns at the top
-(Run 033: clock ports without buffers); a chip that takes release 1.2 reads
-the new insertion from its Liberty views.
+Release 1.3 is commit aae31a7. It is release 1.2's layout with one ECO on
+the routed top: the FIFO flush control's registers take their new logic
+(Resets), in 71 new cells placed in the fill, with no start cell moved,
+resized or removed and the partition's hand-off set unchanged. In run 037,
+``make signoff`` from a clean clone of it gives SIGNOFF PASS at both levels,
+in full runs with the record check and under the release bars, the top with
+the ECO's ``frozen`` check. Every check of our own passes except ``make
+eco-views-compare``: the top's LEF is that of release 1.2, but the new
+wires couple into the long nets behind the ``drive_iq`` and ``drive_cavity``
+ports, whose setup and hold arcs move by up to 28 ps at the slow corner, and
+``conv_clk``'s minimum period and ``conv_rst_n``'s recovery arcs change with
+the new logic (Run 037). A chip that takes release 1.3 must read its
+Liberty views again; its floorplan is unchanged. The top's aspect (1.4947),
+clock insertion, spreads and flat timing are those of release 1.2.
 
 In the same clone the density rules fail only on TopMetal2 (see Fill and
 density), the kit's extra DRC rules pass at both levels, and the strict

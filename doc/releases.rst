@@ -56,6 +56,23 @@ bars.
        blocked, placement regions dropped before the tree, top estimation
        values refitted, clock ports without port buffers (Runs 029 to 033).
        RTL unchanged since 1.0.
+   * - 1.3
+     - aae31a72387259632aee4c0c2cdcafc2e69f8db9
+     - 037 (Run 037: release 1.3, the flush control's reset as an ECO on the routed top)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF PASS, and PASS under the release bars, with the ``frozen``
+       check of the ECO's own configuration
+     - A functional ECO on release 1.2's routed top: each dual-clock FIFO's
+       flush flag is set by its side's reset and its stretch takes a known
+       state from the other side's flag, so a first reset of any length that
+       the reset rule allows starts the streams (design review row 25). The
+       RTL change is a patch in ``eco/`` that make applies to a copy; the
+       frozen RTL and layout scripts rebuild release 1.2's databases. 71
+       cells added in the fill, no start cell moved, resized or removed; the
+       partition's hand-off set is release 1.2's. The top's LEF is
+       unchanged, but its Liberty port arcs moved (``drive_iq`` by up to
+       28 ps), so ``make eco-views-compare`` fails and ``make signoff`` ends
+       with exit 2.
 
 The commits are given in full, so that they stay unambiguous as the history
 grows. A release's row is added with the record of its release run, and

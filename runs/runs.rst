@@ -610,6 +610,21 @@ standard-cell area from the placer.
      - 
      - 
      - 
+   * - 037
+     - aae31a7
+     - both
+     - release 1.3: the ECO on the routed top (71 cells, no start cell
+       moved, resized or removed); ``make signoff`` in a clean clone, SIGNOFF
+       PASS at both levels and under the release bars, ``frozen`` included;
+       every project check passed but ``eco-views-compare`` (the top's
+       Liberty port arcs moved by up to 28 ps), so exit 2; partition DEF and
+       views equal to run 034's
+     - +1.034 / +1.059
+     - 0
+     - +0.140 / +0.139
+     - as run 033
+     - 0
+     - 349,970 / 425,359
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -639,6 +654,7 @@ at the top; Run 028: release 1.1; Run 029: Liberty models against the
 sign-off; Run 030: one reset rule and one set of partition port budgets;
 Run 031: clock-tree repair as a hook; Run 032: both levels signed off, and
 the top's clock insertion over its target; Run 033: clock ports without
-buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2.
+buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
+037: release 1.3, the flush control's reset as an ECO on the routed top.
 ``runs/signoff/`` holds the sign-off report
-lines of run 034.
+lines of run 037.
