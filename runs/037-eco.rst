@@ -234,7 +234,10 @@ The first two lines are the full runs, the last two the release bars. The
 top is signed off by ``signoff/tektite_cem_eco.toml``, with the locked limits
 of ``tektite_cem``, the ``[frozen]`` table and its own goals (no cell
 removed, moved or resized; cells added and nets rerouted recorded). Its
-record check passed against ``runs/signoff.csv`` unchanged.
+record check passed against ``runs/signoff.csv`` unchanged. Run 038, a
+clean clone of b6d00e6, which records this release, repeated ``make
+signoff``, ``make views`` and the ECO runs with the same verdicts, the same
+DEFs of both levels and of the ECO'd top, and the same figures.
 
 Not checked
 -----------

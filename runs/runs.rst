@@ -625,6 +625,20 @@ standard-cell area from the placer.
      - as run 033
      - 0
      - 349,970 / 425,359
+   * - 038
+     - b6d00e6
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone of the commit
+       that records release 1.3: SIGNOFF PASS at both levels and under the
+       release bars, the project checks as in run 037 (exit 2 on
+       ``eco-views-compare`` alone), the ECO runs pass; DEFs and figures
+       equal to run 037's
+     - +1.034 / +1.059
+     - 0
+     - +0.140 / +0.139
+     - as run 033
+     - 0
+     - 349,970 / 425,359
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the

@@ -22,7 +22,9 @@ top). Both levels give SIGNOFF PASS in full runs with the record check and
 under the release bars (`signoff run --release`), the top with the ECO's
 `frozen` check; `make views` passed. Every project check passed except
 `make eco-views-compare`, which is listed under the open items, so `make
-signoff` ended with exit 2. The lock is the current one, and no item is
+signoff` ended with exit 2. Run 038, a clean clone of b6d00e6 (the commit
+that records the release), gave the same verdicts, DEFs and figures, and
+CI (`.ci/run` with an empty HOME) passed on it. The lock is the current one, and no item is
 pending. The frozen RTL in `rtl/` is that of commit 2fe9f94; release 1.3's
 RTL is that copy with `eco/fifo_flush_reset.patch` applied.
 
