@@ -64,7 +64,7 @@ $(ECO_TOP_DIR)/edits.tcl: $(SYNTH_DIR)/$(TOP)/synth.v $(ECO_SYNTH_DIR)/synth.v e
 # ECO STAGE
 # The start is the release's routed top, checked against the release build's
 # checksums before the stage runs.
-$(ECO_TOP_DIR)/final.sum: eco/functional_eco.tcl eco/start.sha1 $(ECO_TOP_DIR)/edits.tcl $(TOP_DIR)/final.def \
+$(ECO_TOP_DIR)/final.sum: eco/functional_eco.tcl eco/eco_cells.tcl eco/start.sha1 $(ECO_TOP_DIR)/edits.tcl $(TOP_DIR)/final.def \
     $(call STAGE_INPUTS,$(TOP)) $(call ROUTE_INPUTS,$(TOP)) constraints/$(TOP).func.sdc FORCE
 	$(checksum)
 
