@@ -109,3 +109,43 @@ runs/$(TOP)_eco_route.png: $(ECO_TOP_DIR)/final.def flow/route_image.tcl
 
 .PHONY: eco-image
 eco-image: runs/$(TOP)_eco_route.png
+
+# TRIAL WITH EVERY OTHER WIRE HELD
+# The ECO's cells placed as the stage places them, and its nets routed with
+# every other net's wiring held as fixed shapes. A net that only lost pins
+# keeps its wiring less the branches to those pins, and nets whose metal
+# covers a pin to reach are routed again, except those on the ports' paths.
+# The ports' path nets of both layouts are then compared with the release's
+# by nominal extraction. The trial changes no hand-off file.
+ECO_TRIAL_DIR := $(ECO_DIR)/held_trial
+TRIAL_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(PART_DIR)/$(PARTITION).lef
+trial_env = SETTINGS=flow/settings/$(TOP).tcl TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	MACRO_LEFS="$(MACRO_LEFS) $(PART_DIR)/$(PARTITION).lef" THREADS=$(THREADS)
+
+.PHONY: eco-held-trial
+eco-held-trial: $(ECO_TOP_DIR)/edits.tcl $(ECO_TOP_DIR)/final.def $(TOP_DIR)/final.def $(TOP_DIR)/$(TOP)_slow.spef
+	rm -rf $(ECO_TRIAL_DIR)
+	mkdir -p $(ECO_TRIAL_DIR)
+	cp $(TOP_DIR)/final.odb $(ECO_TRIAL_DIR)/start.odb
+	$(call layout_env,$(TOP)) $(call route_env,$(TOP)) LAYOUT_DIR=$(ECO_TRIAL_DIR) FROM_STAGE=start ECO_EDITS=$(ECO_TOP_DIR)/edits.tcl \
+	  ECO_PLACED_DEF=$(ECO_TRIAL_DIR)/placed.def $(PNR_RUN) $(ECO_TRIAL_DIR)/placed.log eco/held_trial.tcl > /dev/null
+	$(trial_env) LIB_FILES="$(SLOW_LIB_FILES) $(PART_DIR)/$(PARTITION)_slow.lib" PATHS_DEF=$(TOP_DIR)/final.def \
+	  PATHS_SPEF=$(TOP_DIR)/$(TOP)_slow.spef PATHS_SDC=$(TOP_DIR)/views.sdc PATHS_REPORT=$(ECO_TRIAL_DIR)/port_paths.rpt \
+	  $(PNR_RUN) $(ECO_TRIAL_DIR)/port_paths.log eco/port_paths.tcl > /dev/null
+	$(PYTHON) eco/held_route.py scratch --start $(TOP_DIR)/final.def --eco $(ECO_TRIAL_DIR)/placed.def --lef $(TRIAL_LEFS) \
+	  --pin-margin 0.1 --pin-layers Metal2 --paths $(ECO_TRIAL_DIR)/port_paths.rpt \
+	  --out $(ECO_TRIAL_DIR)/scratch.def --nets $(ECO_TRIAL_DIR)/route_nets.txt
+	$(trial_env) SCRATCH_DEF=$(ECO_TRIAL_DIR)/scratch.def ROUTED_DEF=$(ECO_TRIAL_DIR)/routed.def \
+	  ROUTED_DRC=$(ECO_TRIAL_DIR)/routed.drc.rpt $(PNR_RUN) $(ECO_TRIAL_DIR)/route.log eco/route_held.tcl > /dev/null
+	$(PYTHON) eco/held_route.py splice --start $(TOP_DIR)/final.def --eco $(ECO_TRIAL_DIR)/placed.def --lef $(TRIAL_LEFS) \
+	  --pin-margin 0.1 --pin-layers Metal2 --paths $(ECO_TRIAL_DIR)/port_paths.rpt \
+	  --routed $(ECO_TRIAL_DIR)/routed.def --out $(ECO_TRIAL_DIR)/final.def
+	for layout in release:$(TOP_DIR)/final.def eco:$(ECO_TOP_DIR)/final.def trial:$(ECO_TRIAL_DIR)/final.def; do \
+	  $(trial_env) RCX_RULES=$(RCX_RULES) EXTRACT_DEF=$${layout#*:} EXTRACT_SPEF=$(ECO_TRIAL_DIR)/$${layout%%:*}.spef \
+	    $(PNR_RUN) $(ECO_TRIAL_DIR)/extract_$${layout%%:*}.log eco/extract.tcl > /dev/null || exit 1; \
+	done
+	$(PYTHON) eco/held_route.py compare --paths $(ECO_TRIAL_DIR)/port_paths.rpt --before $(ECO_TRIAL_DIR)/release.spef \
+	  --after eco=$(ECO_TRIAL_DIR)/eco.spef trial=$(ECO_TRIAL_DIR)/trial.spef \
+	  --start $(TOP_DIR)/final.def --eco $(ECO_TRIAL_DIR)/placed.def --lef $(TRIAL_LEFS) > $(ECO_TRIAL_DIR)/compare.txt \
+	  || { cat $(ECO_TRIAL_DIR)/compare.txt; exit 1; }
+	cat $(ECO_TRIAL_DIR)/compare.txt
