@@ -77,6 +77,14 @@ eco-views-compare: $(ECO_HANDOFF) $(TOP_VIEWS) $(TOP_DIR)/final.gds
 	$(PYTHON) scripts/compare_views.py --top $(TOP) --release $(TOP_DIR) --release-gds $(TOP_DIR)/final.gds \
 		--eco $(HANDOFF_DIR)/$(TOP) --corners $(CORNERS) --modes $(MODES)
 
+# The release's models of the top against flat timing of the ECO'd top, on
+# both extractions: whether a chip that keeps the release's models would
+# stay safe. It reads the sign-off run of the ECO'd top, as liberty-compare.
+.PHONY: eco-release-models
+eco-release-models:
+	$(PYTHON) scripts/liberty_compare.py $(CHECK_FLOW_ARGS) --levels $(TOP) --liberty "$(TOP_DIR)/$(TOP)_{corner}.lib" \
+		--out $(CHECKS_DIR)/eco_release_models
+
 # KIT RULES LEFT OUT OF SIGN-OFF
 # The kit's extra DRC rules and its density rules, on the partition and the
 # ECO'd top, each run in a folder of its own. The top's run takes the
