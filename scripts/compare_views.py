@@ -218,6 +218,25 @@ def arc_differences(release, eco):
     return lines
 
 
+def without_values(arcs):
+    # Each port's timing groups with their tables' values left out
+    return {pin: sorted((attributes, tuple((kind, indexes, other) for kind, indexes, values, other in tables))
+                        for attributes, tables in groups)
+            for pin, groups in arcs.items()}
+
+
+def value_moves(release, eco):
+    # The largest change of a table value over the ports
+    largest = (0.0, "")
+    for pin in release:
+        for old, new in zip(release[pin], eco.get(pin, [])):
+            for old_table, new_table in zip(old[1], new[1]):
+                for x, y in zip(old_table[2], new_table[2]):
+                    if isinstance(x, float) and isinstance(y, float) and abs(x - y) > largest[0]:
+                        largest = (abs(x - y), f"{pin} {arc_name(new)}")
+    return largest
+
+
 def gds_without_dates(path):
     # The stream with the dates of the library and of each structure zeroed,
     # since the writer stamps them with the time it ran
@@ -288,6 +307,13 @@ def main():
                 print(f"    {line}")
             if len(lines) > SHOWN_DIFFERENCES:
                 print(f"    and {len(lines) - SHOWN_DIFFERENCES} more ports")
+            if lines:
+                # Whether the arcs differ only in their tables' values
+                before, after = without_values(release), without_values(eco)
+                kinds = [pin for pin in set(before) | set(after) if before.get(pin) != after.get(pin)]
+                largest, where = value_moves(release, eco)
+                print(f"    {len(kinds)} ports with other timing groups or table indexes; the values move by up to "
+                      f"{largest * 1000:.1f} ps ({where})")
             if lines:
                 misses.append(f"{len(lines)} ports have other timing arcs at {corner} than the release's")
     except CompareFailed as error:
