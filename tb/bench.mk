@@ -116,7 +116,7 @@ reset-sync: $(BENCH_DIR)/files.f
 RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
 
 # The runs that reset one domain alone in mid-traffic
-RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets
+RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets conv_reset_between_edges
 
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.

@@ -301,6 +301,7 @@ module tektite_cem_tb;
   logic [31:0] probe_seen [int];
   realtime cavity0_time [int];
   int conv_reset_samples = 0;
+  bit conv_reset_event = 1'b0;
   logic [36:0] probe_held = '0;   // cavity and word shown while probe_valid is low
 
   // PHASE STATE
@@ -2027,6 +2028,42 @@ module tektite_cem_tb;
       check_cavity_registers();
     endtask
 
+    // A converter reset shorter than a cycle in mid-traffic, asserted and
+    // released inside the high phase of conv_clk, so that no edge of the clock
+    // samples the pin. The reset rule of the integration notes asks the chip
+    // for two cycles, but the interface specification (Resets) allows a reset
+    // at any time and has the block stretch a short one. Both FIFOs must be
+    // emptied and no stale word may follow on either stream. The pulse is
+    // given twice, because a side that misses the flush shows only while its
+    // FIFO pointer is away from zero.
+    static task test_conv_reset_between_edges();
+      model_setup(32'hED6E_5E70);
+      begin_phase(8, 1'b1, 1'b0);
+      wait_word(5, phase_first + 1);
+      conv_reset_between_edges();
+      end_phase();
+      check_cavity_registers();
+
+      begin_phase(6, 1'b1, 1'b0);
+      wait_word(12, phase_first + 2);
+      conv_reset_between_edges();
+      end_phase();
+      check_cavity_registers();
+    endtask
+
+    static task conv_reset_between_edges();
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      stream_resync = 1'b1;
+      @(posedge conv_clk);
+      #(conv_period / 8.0);
+      conv_rst_n = 1'b0;
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+      drive_triggers_on = 1'b1;
+    endtask
+
     static task test_registers();
       logic [1:0] write_response;
       logic [1:0] read_response;
@@ -2343,6 +2380,7 @@ module tektite_cem_tb;
         "axi_reset": test_axi_reset();
         "conv_reset": test_conv_reset();
         "short_resets": test_short_resets();
+        "conv_reset_between_edges": test_conv_reset_between_edges();
         "registers": test_registers();
         "capture": test_capture();
         default: fail($sformatf("unknown test '%s'", test_name));
@@ -2529,13 +2567,18 @@ module tektite_cem_tb;
     end
   end
 
+  // A converter reset between two samples still clears the probe port.
+  always @(negedge conv_rst_n)
+    conv_reset_event = 1'b1;
+
   // PROBE MONITOR
   // Between words the port holds the last word, and zero after a converter
   // reset. The sample that sees the reset asserted may race it, so it is not judged.
   always @(negedge conv_clk) begin
     conv_reset_samples = conv_rst_n ? 0 : conv_reset_samples + 1;
-    if (conv_reset_samples > 0)
+    if (conv_reset_samples > 0 || conv_reset_event)
       probe_held = '0;
+    conv_reset_event = 1'b0;
     if (probe_checks_on) begin
       if ($isunknown(probe_valid))
         bench::fail("probe_valid unknown");
