@@ -167,6 +167,56 @@ eco-bench eco-reset-first eco-reset-alone: eco-rtl
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl.sum $(@:eco-%=%) \
 	  BENCH_RTL="$(ECO_BENCH_RTL)" BENCH_DIR=$(ECO_BENCH_DIR)/$(@:eco-%=%)
 
+# FLUSH CONTROL FAULT
+# The patched flush control against a copy whose stretch flag no longer ends
+# when the other side's flag is seen, the first fault listed under Not
+# checked in Run 037. No run of the testbench tells them apart. Sequential
+# equivalence of two RTL variants is a step that the equivalence checker does
+# not take, so the open formal tools (SymbiYosys with Yosys and ABC) stand in
+# for it.
+# The control task proves that both sides' flush controls agree at every
+# step, and the fifo task that the FIFOs they drive then agree at their read
+# ports. Both proofs are unbounded and hold under the rules written in
+# tb/formal/flush_fault_miter.sv, which include resets of 16 edges or more.
+# The reach task shows that those rules leave room for a word read after a
+# full-length reset of each side. The short task, which make does not run,
+# finds the two FIFOs apart within 20 steps when resets last two edges.
+# ABC can hang when TMPDIR is a long path, so the runs use /tmp.
+SBY ?= sby
+FLUSH_FAULT_DIR = $(ECO_DIR)/flush_fault
+FLUSH_FAULT_TASKS := control fifo reach
+FLUSH_FAULT_RTL = $(addprefix $(ECO_RTL_DIR)/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
+
+.PHONY: eco-flush-fault
+
+# The faulty copy must differ from the patched files in the module names, the
+# instance names and the one line, or the run stops.
+eco-flush-fault: eco-rtl
+	@rm -rf $(FLUSH_FAULT_DIR)
+	@mkdir -p $(FLUSH_FAULT_DIR)
+	@cp tb/formal/* $(FLUSH_FAULT_RTL) $(FLUSH_FAULT_DIR)/
+	@sed -e 's/^module cem_fifo_flush /module cem_fifo_flush_fault /' \
+	  -e 's/pending <= (own | flush) & ~&delay & ~peer_seen;/pending <= (own | flush) \& ~\&delay;/' \
+	  $(ECO_RTL_DIR)/cem_fifo_flush.sv > $(FLUSH_FAULT_DIR)/cem_fifo_flush_fault.sv
+	@sed -e 's/^module cem_async_fifo /module cem_async_fifo_fault /' -e 's/^  cem_fifo_flush /  cem_fifo_flush_fault /' \
+	  $(ECO_RTL_DIR)/cem_async_fifo.sv > $(FLUSH_FAULT_DIR)/cem_async_fifo_fault.sv
+	@cd $(FLUSH_FAULT_DIR); \
+	[ $$(diff cem_fifo_flush.sv cem_fifo_flush_fault.sv | grep -c '^[<>]') = 4 ] \
+	  && [ $$(diff cem_async_fifo.sv cem_async_fifo_fault.sv | grep -c '^[<>]') = 6 ] \
+	  || { echo "eco-flush-fault FAIL: the faulty copy does not differ as planned"; exit 1; }
+	@cd $(FLUSH_FAULT_DIR); \
+	failed=0; \
+	for task in $(FLUSH_FAULT_TASKS); do \
+	  start=$$(date +%s%N); \
+	  TMPDIR=/tmp timeout 600 $(SBY) -f flush_fault.sby $$task > $$task.log 2>&1; \
+	  status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  if [ $$status = 0 ] && grep -q 'DONE (PASS, rc=0)' $$task.log; then result=PASS; else result=FAIL; fi; \
+	  printf 'eco-flush-fault %-8s %s %4d.%d s\n' $$task $$result $$((tenths / 10)) $$((tenths % 10)); \
+	  if [ $$result != PASS ]; then grep -m 5 'summary: \|ERROR' $$task.log || tail -n 3 $$task.log; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # The hand-off netlists of both levels from unknown state, with a first reset
 # of 2 cycles and, for reference, of 16. The netlists are read as they stand
 # and are not rebuilt here.
