@@ -112,6 +112,13 @@ limit, and routes the touched nets incrementally; the ECO'd top goes to
 configuration holds it against the release's DEF with a ``[frozen]`` table
 (Run 037: release 1.3).
 
+The cell edits and their placement stand in ``eco/eco_cells.tcl``, which the
+stage sources. ``make eco-held-trial`` places them the same way and routes
+the ECO's nets with every other net's wiring held as fixed shapes, then
+compares the nets on the ports' paths with the release's. On release 1.3 it
+changed more of those nets than the stage's own route, so the stage keeps
+its incremental route (Run 039).
+
 Technology set-up
 -----------------
 

@@ -668,7 +668,10 @@ eco-views-compare``: the top's LEF is that of release 1.2, but the new
 wires couple into the long nets behind the ``drive_iq`` and ``drive_cavity``
 ports, whose setup and hold arcs move by up to 28 ps at the slow corner, and
 ``conv_clk``'s minimum period and ``conv_rst_n``'s recovery arcs change with
-the new logic (Run 037). A chip that takes release 1.3 must read its
+the new logic (Run 037). The arcs themselves, their related pins, senses
+and table indexes, are those of release 1.2, but release 1.2's models would
+be optimistic on the ECO'd top at a few ``drive_iq`` and ``drive_cavity``
+arcs, by up to 18 ps (Run 039). A chip that takes release 1.3 must read its
 Liberty views again; its floorplan is unchanged. The top's aspect (1.4947),
 clock insertion, spreads and flat timing are those of release 1.2.
 

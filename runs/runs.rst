@@ -639,6 +639,32 @@ standard-cell area from the placer.
      - as run 033
      - 0
      - 349,970 / 425,359
+   * - 039
+     - f3c59fa
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone, the ECO stage's
+       cell edits in a file of their own (ECO'd DEF unchanged): verdicts as
+       run 037; the held-wire trial (37 port-path nets changed, against 29
+       for the ECO) and release 1.2's models on the ECO'd top (optimistic by
+       up to 18 ps)
+     - +1.034 / +1.059
+     - 0
+     - +0.140 / +0.139
+     - as run 033
+     - 0
+     - 349,970 / 425,359
+   * - 040
+     - c05947d
+     - both
+     - as run 039, with ``conv_reset_between_edges`` in the reset-alone runs
+       and the formal comparison of the flush control's fault
+       (``eco-flush-fault``)
+     - +1.034 / +1.059
+     - 0
+     - +0.140 / +0.139
+     - as run 033
+     - 0
+     - 349,970 / 425,359
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -669,6 +695,8 @@ sign-off; Run 030: one reset rule and one set of partition port budgets;
 Run 031: clock-tree repair as a hook; Run 032: both levels signed off, and
 the top's clock insertion over its target; Run 033: clock ports without
 buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
-037: release 1.3, the flush control's reset as an ECO on the routed top.
+037: release 1.3, the flush control's reset as an ECO on the routed top; Run
+039: the ECO's port arcs, a trial with held wires, the flush control's
+faults.
 ``runs/signoff/`` holds the sign-off report
 lines of run 037.

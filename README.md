@@ -24,7 +24,13 @@ under the release bars (`signoff run --release`), the top with the ECO's
 `make eco-views-compare`, which is listed under the open items, so `make
 signoff` ended with exit 2. Run 038, a clean clone of b6d00e6 (the commit
 that records the release), gave the same verdicts, DEFs and figures, and
-CI (`.ci/run` with an empty HOME) passed on it. The lock is the current one, and no item is
+CI (`.ci/run` with an empty HOME) passed on it. Runs 039 and 040 (Run 039:
+the ECO's port arcs, a trial with held wires, the flush control's faults)
+repeated `make signoff` and `make views` in clean clones of f3c59fa and
+c05947d, whose code is that of this commit, with the same verdicts, the
+same ECO'd DEF and the same sign-off figures, and added the held-wire
+trial, the check of release 1.2's models on the ECO'd top and the new
+fault runs. The lock is the current one, and no item is
 pending. The frozen RTL in `rtl/` is that of commit 2fe9f94; release 1.3's
 RTL is that copy with `eco/fifo_flush_reset.patch` applied.
 
@@ -52,6 +58,9 @@ the new cells are placed in the fill and routed incrementally.
 | top's port arcs | moved, by up to 28 ps (`drive_iq` setup, slow) | `make eco-views-compare`, run 037 |
 | two-cycle first resets, slow converter clocks | 6 of 6 pass (5 failed on 1.2) | `make eco-reset-first`, run 037 |
 | gate-level run from unknown state, two-cycle first reset | passes (failed on 1.2) | `make reset-first-gates`, run 037 |
+| top's port arcs, kinds | same timing groups, related pins, senses and table indexes at every corner | `make eco-views-compare`, run 040 |
+| release 1.2's models on the ECO'd top | optimistic at a few `drive_iq` and `drive_cavity` arcs, by up to 18 ps (`drive_iq[1]` hold, slow) | `make eco-release-models`, run 040 |
+| ECO route with every other wire held | 37 port-path nets changed, against 29 for the ECO | `make eco-held-trial`, run 040 |
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -109,18 +118,30 @@ those of release 1.2.
 - The bench releases each reset to take effect on the second edge, and its
   `workload` run pulses `axi_rst_n` for one core cycle, under the two that
   the integration notes (Resets) ask (Run 030).
-- `make eco-views-compare` fails: the top's LEF is unchanged, but the ECO's
-  new wires couple into the long nets from the `drive_iq` and
-  `drive_cavity` ports to their input registers, and those ports' setup and
-  hold arcs move by up to 28 ps and 7.5 ps at the slow corner; `conv_clk`'s
-  minimum period moves by 63 ps and `conv_rst_n`'s recovery arcs by 1.3 ps
-  with the new logic. The chip must read release 1.3's Liberty views again
-  (Run 037).
-- In the flush control's patch, two hand-made faults survive every run:
-  dropping the other side's flag from the stretch flag's clear, and dropping
-  the own flag from the stretch's start. By reading, the first only delays
-  a known value by one cycle, and the second matters only for a reset that
-  spans no clock edge, which the reset rule excludes (Run 037).
+- `make eco-views-compare` fails: the top's LEF is unchanged and its ports
+  keep the same arcs, but their values move. The ECO's wires couple into
+  the long nets from the `drive_iq` and `drive_cavity` ports to their input
+  registers, which run past the drive FIFO's flush registers, and those
+  ports' setup and hold arcs move by up to 28 ps and 7.5 ps at the slow
+  corner; `conv_clk`'s minimum period moves by 63 ps and `conv_rst_n`'s
+  recovery arcs by 1.3 ps with the new logic (Run 037). A route that holds
+  every other wire changed more port-path nets, not fewer, and release
+  1.2's models would be optimistic on the ECO'd top by up to 18 ps, so the
+  chip must read release 1.3's Liberty views (Run 039). Unchanged values
+  would need the flush or the port registers to move, which the ECO
+  forbids.
+- In the flush control's patch, dropping the other side's flag from the
+  stretch flag's clear survives every run. `make eco-flush-fault` proves it
+  equal to the patch for resets of 16 cycles or more; after two overlapping
+  resets of two cycles it drops the first word that the patch takes, and
+  the interface specification bounds no short reset's release (Run 039).
+  Dropping the own flag from the stretch's start is now caught by
+  `conv_reset_between_edges`.
+- A core reset that spans no edge of `core_clk` would not reset the
+  partitions, whose reset is launched from the level synchronizer (found by
+  reading). A converter reset while `core_clk` is stopped let the drive
+  FIFO's held words reach the core in a scratch simulation; the bench has
+  no run with a stopped clock (Run 039).
 - A FIFO side whose other clock domain has never been reset stays unknown
   in simulation until that domain is reset. The sign-off's bench is
   two-state, so its `first_reset_core` run passes on release 1.2 too; the
@@ -160,8 +181,12 @@ project's own checks (`PROJECT_CHECKS` in the Makefile), which read the
 ECO'd top. `make views` writes each level's hand-off set into
 `build/views/LEVEL/`, the top's from the ECO'd top; `make views-top` still
 writes the release's views of the top, and `make eco-views-compare` holds
-the two sets against each other. `make drc-extra`, `make drc-density` and
-`make antenna-strict` run the kit's rules that the sign-off leaves out.
+the two sets against each other. `make eco-release-models` holds release
+1.2's models against flat timing of the ECO'd top, `make eco-held-trial`
+routes the ECO with every other wire held and compares the ports' path
+nets, and `make eco-flush-fault` compares the patched flush control with a
+faulty one by formal proof. `make drc-extra`, `make drc-density` and `make
+antenna-strict` run the kit's rules that the sign-off leaves out.
 
 ## Tools
 
@@ -169,7 +194,8 @@ The machine's `signoff` command is the project's sign-off, and the project
 needs it. Synthesis, the router, the simulator and the equivalence checker
 are named only in `tools/`, and `tools/README.rst` gives their versions and
 which runs each step. The flow also uses OpenROAD, KLayout, Verilator,
-Python 3 with numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Python 3 with numpy and pytest, SymbiYosys with Yosys and ABC for `make
+eco-flush-fault`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Repository
 
@@ -177,12 +203,12 @@ Python 3 with numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, flow notes, releases |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, monitors, scan and reset harnesses |
+| `tb/` | testbench, monitors, scan and reset harnesses, formal comparison of the flush control |
 | `model/`, `tests/cases/` | bit-exact reference model, its case generator and tests, generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up, synthesis and layout stages, settings by level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configuration of both levels, and of the ECO'd top |
-| `eco/` | the ECO of release 1.3: RTL patch, cone comparison, ECO stage, checksums of release 1.2 |
+| `eco/` | the ECO of release 1.3: RTL patch, cone comparison, ECO stage, held-wire trial, checksums of release 1.2 |
 | `runs/` | run table, run records, sign-off excerpts, layout pictures |
 | `tools/` | everything that names the team's tools |
