@@ -18,26 +18,22 @@ include tb/bench.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
-include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks at both levels and of the ECO's patched top, the drive
-# slot and synchronizer runs from inside the design, the partition through
-# placement with its checks and equivalence, the top placed on the
-# partition's abstract, the floorplan check, and the early sign-off of both
-# placed levels.
+# The function checks at both levels, the drive slot and synchronizer runs
+# and the first-reset and reset-alone runs from inside the design, the
+# partition through placement with its checks and equivalence, the top
+# placed on the partition's abstract, the floorplan check, and the early
+# sign-off of both placed levels.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-function-eco ci-flow ci-early
-ci: model-test ci-function ci-function-eco drive-slot reset-sync ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early
+ci: model-test ci-function drive-slot reset-sync reset-first reset-alone ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem
 	$(SIGNOFF) run signoff/cem_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/cem_partition
-
-ci-function-eco: eco-rtl
-	$(SIGNOFF) run signoff/tektite_cem_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem_eco
 
 ci-flow: ci-place-partition equiv-placed-partition place-partition abstract-partition place-top check-floorplan
 
@@ -46,22 +42,24 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/tektite_cem.toml --early $(BUILD)/layout/tektite_cem/6_place.def --out $(CI_DIR)/early_tektite_cem
 
 # SIGN-OFF
-# Every level from the build to GDS, the ECO on the routed top, the hand-off
-# views, the sign-off command on the partition and then the ECO'd top, its
-# release bars on both, and the project's own checks. Every step runs, and
-# the target fails if any of them failed.
+# Every level from the build to GDS, the hand-off views, the sign-off
+# command on the partition and then the top, its release bars on both, and
+# the project's own checks, with the first-reset runs on the RTL and on the
+# hand-off netlists and the flush control's fault comparison. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_DIR := $(BUILD)/signoff
 RELEASE_DIR := $(BUILD)/signoff-release
 PROJECT_CHECKS := scan-shift reset-xcheck reset-paths flat-timing flow-margins flow-correlation skew-insertion ir-split latency \
-	check-floorplan liberty-compare chip-constraints equiv-routed-partition eco-views-compare partition-unchanged
+	check-floorplan liberty-compare chip-constraints equiv-routed-partition views-compare partition-unchanged \
+	reset-first reset-alone reset-first-gates flush-fault
 
 .PHONY: signoff
-signoff: layout eco views
+signoff: layout views
 	status=0; \
 	$(SIGNOFF) run signoff/cem_partition.toml --out $(SIGNOFF_DIR)/cem_partition || status=1; \
-	$(SIGNOFF) run signoff/tektite_cem_eco.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
+	$(SIGNOFF) run signoff/tektite_cem.toml --out $(SIGNOFF_DIR)/tektite_cem || status=1; \
 	$(SIGNOFF) run signoff/cem_partition.toml --release --out $(RELEASE_DIR)/cem_partition || status=1; \
-	$(SIGNOFF) run signoff/tektite_cem_eco.toml --release --out $(RELEASE_DIR)/tektite_cem || status=1; \
+	$(SIGNOFF) run signoff/tektite_cem.toml --release --out $(RELEASE_DIR)/tektite_cem || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 

@@ -76,7 +76,9 @@
       "+test=axi_reset",
       "+test=conv_reset",
       "+test=registers",
-      "+test=capture"
+      "+test=capture",
+      "+test=first_reset_core",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/specification.rst",

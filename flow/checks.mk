@@ -2,9 +2,8 @@
 CHECKS_DIR := $(BUILD)/checks
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Levels, technology and the router for the scripts that load a layout. The
-# top is the ECO'd top, whose stages before the ECO are the release's.
-CHECK_FLOW_ARGS = --build $(BUILD) --top-folder $(ECO_TOP_DIR) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
+# Levels, technology and the router for the scripts that load a layout
+CHECK_FLOW_ARGS = --build $(BUILD) --tech-mk $(TECH_DIR)/tech.mk --rc $(call RC_FILE,{level}) \
 	--router "$(PNR_RUN)" --threads $(THREADS) \
 	--partition-lef $(PART_DIR)/$(PARTITION).lef --partition-lib $(PART_DIR)/$(PARTITION)_{corner}.lib
 
@@ -18,11 +17,10 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_FLOW_ARGS) --simulator "$(call SIM_NETLIST_RUN,scan_shift_tb)" \
 		--models $(CHECKS_DIR)/scan_shift/models.f --out $(CHECKS_DIR)/scan_shift
 
-# Control outputs of the top's RTL after its resets, from unknown state, on
-# the ECO's patched copy
-reset-xcheck: eco-rtl
+# Control outputs of the top's RTL after its resets, from unknown state
+reset-xcheck:
 	mkdir -p $(CHECKS_DIR)/reset_xcheck
-	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(ECO_RTL_FILES) tb/xcheck/reset_xcheck_tb.sv \
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(RTL_FILES) tb/xcheck/reset_xcheck_tb.sv \
 		> $(CHECKS_DIR)/reset_xcheck/files.f
 	$(PYTHON) scripts/reset_xcheck.py --simulator "$(call SIM_RUN,reset_xcheck_tb)" --files $(CHECKS_DIR)/reset_xcheck/files.f \
 		--out $(CHECKS_DIR)/reset_xcheck
@@ -49,11 +47,11 @@ skew-insertion:
 	$(PYTHON) scripts/skew_insertion.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/skew_insertion \
 		--table runs/clock_trees.rst
 
-# The drops of the partition's and the ECO'd top's sign-off runs, each of
+# The drops of the partition's and the top's sign-off runs, each of
 # which must have read the layout that stands now
 ir-split:
 	$(PYTHON) scripts/ir_split.py --signoff $(BUILD)/signoff \
-		--layout $(PARTITION)=$(PART_DIR)/final.def --layout $(TOP)=$(ECO_TOP_DIR)/final.def
+		--layout $(PARTITION)=$(PART_DIR)/final.def --layout $(TOP)=$(TOP_DIR)/final.def
 
 # Each level's Liberty models against flat timing of that level, port by
 # port, on the sign-off's netlists and extraction and on the views' own. Any
@@ -67,34 +65,30 @@ liberty-compare:
 chip-constraints:
 	$(PYTHON) scripts/chip_constraints.py $(CHECK_FLOW_ARGS) --out $(CHECKS_DIR)/chip_constraints
 
-# The ECO'd top's hand-off views against the release's views of the top:
-# which files changed, and a failure unless the LEF and every port's timing
-# arcs at each corner stay exactly as released
-ECO_HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP)/,$(call handoff_names,$(TOP)))
+# The top's hand-off views against release 1.3's, of which the outline, the
+# pins and the port arcs at each corner are kept in views/release-1.3: the
+# outline and the pins' names, directions, uses and shapes must be the same,
+# and so must each port's timing groups, related pins, senses and table
+# indexes. The tables' values and the pins' antenna figures are compared
+# and reported, and may move.
+RELEASE_VIEWS := views/release-1.3
 
-.PHONY: eco-views-compare
-eco-views-compare: $(ECO_HANDOFF) $(TOP_VIEWS) $(TOP_DIR)/final.gds
-	$(PYTHON) scripts/compare_views.py --top $(TOP) --release $(TOP_DIR) --release-gds $(TOP_DIR)/final.gds \
-		--eco $(HANDOFF_DIR)/$(TOP) --corners $(CORNERS) --modes $(MODES)
-
-# The release's models of the top against flat timing of the ECO'd top, on
-# both extractions: whether a chip that keeps the release's models would
-# stay safe. It reads the sign-off run of the ECO'd top, as liberty-compare.
-.PHONY: eco-release-models
-eco-release-models:
-	$(PYTHON) scripts/liberty_compare.py $(CHECK_FLOW_ARGS) --levels $(TOP) --liberty "$(TOP_DIR)/$(TOP)_{corner}.lib" \
-		--out $(CHECKS_DIR)/eco_release_models
+.PHONY: views-compare
+views-compare: $(addprefix $(HANDOFF_DIR)/$(TOP)/,$(TOP).lef $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib)) \
+    scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py compare --top $(TOP) --reference $(RELEASE_VIEWS) \
+		--views $(HANDOFF_DIR)/$(TOP) --corners $(CORNERS)
 
 # KIT RULES LEFT OUT OF SIGN-OFF
 # The kit's extra DRC rules and its density rules, on the partition and the
-# ECO'd top, each run in a folder of its own. The top's run takes the
-# partition as a black box, so it needs the partition's passing sign-off run
-# under build/signoff, and it names the ECO's patched RTL as its design.
+# top, each run in a folder of its own. The top's run takes the partition as
+# a black box, so it needs the partition's passing sign-off run under
+# build/signoff.
 DRC_DIR := $(BUILD)/drc
 DRC_CORES ?= 4
 
 .PHONY: drc-extra drc-density
-drc-extra drc-density: drc-%: eco-rtl
+drc-extra drc-density: drc-%:
 	status=0; \
 	for level in $(PARTITION) $(TOP); do \
 		$(SIGNOFF) run signoff/$$level.drc-$*.toml --only drc -j $(DRC_CORES) --out $(DRC_DIR)/$$level.$* || status=1; \
@@ -102,15 +96,22 @@ drc-extra drc-density: drc-%: eco-rtl
 	exit $$status
 
 # The kit's antenna rules with a diode counted only on the layers that reach
-# it, on the filled GDS of the partition and of the ECO'd top (about 15
+# it, on the filled GDS of the partition and of the top (about 15
 # minutes, one core each)
 ANTENNA_DIR := $(BUILD)/antenna
 
 .PHONY: antenna-strict
-antenna-strict: $(PART_DIR)/final.gds $(ECO_TOP_DIR)/final.gds
+antenna-strict: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
 	status=0; \
-	for level in $(PARTITION):$(PART_DIR) $(TOP):$(ECO_TOP_DIR); do \
+	for level in $(PARTITION):$(PART_DIR) $(TOP):$(TOP_DIR); do \
 		$(PYTHON) scripts/antenna_strict.py --gds $${level#*:}/final.gds --top $${level%%:*} \
 			--out $(ANTENNA_DIR)/$${level%%:*} || status=1; \
 	done; \
 	exit $$status
+
+# PARTITION
+# Release 1.4 leaves the partition as it was, so its hand-off set must equal
+# release 1.2's, GDS dates aside.
+.PHONY: partition-unchanged
+partition-unchanged: $(addprefix $(HANDOFF_DIR)/$(PARTITION)/,$(call handoff_names,$(PARTITION))) scripts/release_digest.py
+	$(PYTHON) scripts/release_digest.py check --manifest views/partition_release_1.2.sha1 --folder $(HANDOFF_DIR)/$(PARTITION)

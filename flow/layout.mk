@@ -4,8 +4,6 @@ PARTITION := cem_partition
 TOP := tektite_cem
 PART_DIR := $(LAYOUT_DIR)/$(PARTITION)
 TOP_DIR := $(LAYOUT_DIR)/$(TOP)
-ECO_LAYOUT_DIR ?= $(BUILD)/eco/layout
-ECO_TOP_DIR := $(ECO_LAYOUT_DIR)/$(TOP)
 CORNERS := slow typ fast
 IMAGE_WIDTH ?= 900
 
@@ -127,9 +125,7 @@ $(eval $(call route_level,$(TOP)))
 # constraints. The partition's LEF and Liberty come from the routed
 # partition, or with PARTITION_VIEWS=placed from the placed one. The top's
 # come from its routed database and are timed against the partition's
-# models of the same corner. The top is handed off after its ECO, from the
-# ECO stage's final database in $(ECO_TOP_DIR); the release's views of the
-# top stay buildable in $(TOP_DIR) for comparison.
+# models of the same corner.
 ifeq ($(PARTITION_VIEWS),placed)
 PART_VIEW_STAGE := 6_place
 PART_LIB_SCRIPT := flow/abstract.tcl
@@ -202,32 +198,19 @@ endef
 $(eval $(call level_views,$(PARTITION),$(PART_VIEW_STAGE),$(PART_LIB_SCRIPT)))
 $(eval $(call level_views,$(TOP),final,flow/views.tcl))
 
-# The ECO'd top's views: the same rules made once more with LAYOUT_DIR on
-# the ECO folder. Their recipes expand LAYOUT_DIR when they run, so the
-# targets carry the ECO folder too, as a private value, which the
-# partition's views that they depend on do not inherit.
-RELEASE_LAYOUT_DIR := $(LAYOUT_DIR)
-LAYOUT_DIR := $(ECO_LAYOUT_DIR)
-$(eval $(call level_views,$(TOP),final,flow/views.tcl))
-LAYOUT_DIR := $(RELEASE_LAYOUT_DIR)
-
-$(ECO_TOP_DIR)/$(TOP).lef $(ECO_TOP_DIR)/$(TOP).v: private LAYOUT_DIR := $(ECO_LAYOUT_DIR)
-$(ECO_TOP_DIR)/$(TOP)_%.lib $(ECO_TOP_DIR)/$(TOP)_%.spef $(ECO_TOP_DIR)/$(TOP).%.sdc: private LAYOUT_DIR := $(ECO_LAYOUT_DIR)
-
 MODES := func shift
 PART_HANDOFF = $(PART_DIR)/$(PARTITION).v $(foreach corner,$(CORNERS),$(PART_DIR)/$(PARTITION)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(PART_DIR)/$(PARTITION).$(mode).sdc) $(PART_DIR)/$(PARTITION).gds
 top_views = $(1)/$(TOP).lef $(foreach corner,$(CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef) \
 	$(1)/$(TOP).v $(foreach mode,$(MODES),$(1)/$(TOP).$(mode).sdc)
 TOP_VIEWS = $(call top_views,$(TOP_DIR))
-ECO_TOP_VIEWS = $(call top_views,$(ECO_TOP_DIR))
 
 $(PART_DIR)/$(PARTITION).gds: $(PART_DIR)/final.gds
 	cp $< $@
 
 # HAND-OFF SET
 # Each level's views in a folder of its own, the top's GDS under the
-# design's name, and the top's set from the ECO'd top. Each SDC view is then
+# design's name. Each SDC view is then
 # read alone with the netlist and the Liberty of every corner, and the SPEF
 # files are held to the extraction corners and read back.
 HANDOFF_DIR := $(BUILD)/views
@@ -248,9 +231,7 @@ $(HANDOFF_DIR)/$(1)/%: $(LAYOUT_DIR)/$(1)/%
 	cp $$< $$@
 endef
 $(eval $(call handoff_level,$(PARTITION)))
-LAYOUT_DIR := $(ECO_LAYOUT_DIR)
 $(eval $(call handoff_level,$(TOP)))
-LAYOUT_DIR := $(RELEASE_LAYOUT_DIR)
 
 VIEWS_CHECK = $(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --tech-mk $(TECH_DIR)/tech.mk --sta $(STA) \
 	--out $(VIEWS_CHECK_DIR)
@@ -302,7 +283,7 @@ runs/%_congestion.png: $(LAYOUT_DIR)/%/8_grt.def flow/route_image.tcl
 		openroad -no_init -no_splash -exit flow/route_image.tcl > $(LAYOUT_DIR)/$*/congestion_image.log
 
 # TARGETS
-.PHONY: place-partition abstract-partition abstract-partition-placed views-partition place-top views-top views-eco-top
+.PHONY: place-partition abstract-partition abstract-partition-placed views-partition place-top views-top
 .PHONY: route-partition route-top layout layout-images route-images check-floorplan ci-place-partition
 place-partition: $(PART_DIR)/6_place.def
 abstract-partition: $(PART_VIEWS) $(foreach corner,typ fast,$(PART_DIR)/$(PARTITION)_$(corner).lib)
@@ -313,7 +294,6 @@ route-partition: $(PART_DIR)/final.gds
 views-partition: abstract-partition $(PART_HANDOFF)
 route-top: $(TOP_DIR)/final.gds
 views-top: $(TOP_VIEWS)
-views-eco-top: $(ECO_TOP_VIEWS)
 layout: views-partition route-top views-top
 layout-images: runs/$(PARTITION)_place.png runs/$(TOP)_place.png
 route-images: runs/$(PARTITION)_route.png runs/$(TOP)_route.png runs/$(TOP)_congestion.png
@@ -335,15 +315,15 @@ ci-place-partition: $(PART_DIR)/5_stitch.def
 FORCE:
 
 # CHIP CHECK
-# The ECO'd top's LEF read back in a chip floorplan of the block alone, with
+# The top's LEF read back in a chip floorplan of the block alone, with
 # a stand-in for the process monitor in the keep-out
 CHIP_CHECK_DIR := $(BUILD)/chip_check
 
 .PHONY: views-check-top
-views-check-top: $(ECO_TOP_DIR)/$(TOP).lef $(PART_DIR)/$(PARTITION).lef flow/chip_check.tcl
+views-check-top: $(TOP_DIR)/$(TOP).lef $(PART_DIR)/$(PARTITION).lef flow/chip_check.tcl
 	mkdir -p $(CHIP_CHECK_DIR)
 	CHECK_DIR=$(CHIP_CHECK_DIR) BLOCK=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-	BLOCK_LEFS="$(PART_DIR)/$(PARTITION).lef $(ECO_TOP_DIR)/$(TOP).lef" TRACKS_TCL=$(TECH_DIR)/tracks.tcl \
+	BLOCK_LEFS="$(PART_DIR)/$(PARTITION).lef $(TOP_DIR)/$(TOP).lef" TRACKS_TCL=$(TECH_DIR)/tracks.tcl \
 		$(PNR_RUN) $(CHIP_CHECK_DIR)/chip_check.log flow/chip_check.tcl > /dev/null \
 		|| (grep "^chip check" $(CHIP_CHECK_DIR)/chip_check.log; exit 1)
 	grep "^chip check" $(CHIP_CHECK_DIR)/chip_check.log

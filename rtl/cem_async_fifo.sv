@@ -5,6 +5,7 @@ module cem_async_fifo #(
 ) (
   // WRITE SIDE
   input  logic             wr_clk,
+  input  logic             wr_rst_n,
   input  logic             wr_hold,     // write-side reset, synchronous level
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
@@ -44,6 +45,7 @@ module cem_async_fifo #(
   // FLUSH ON A RESET OF EITHER SIDE
   cem_fifo_flush u_wr_flush (
     .clk       (wr_clk),
+    .rst_n     (wr_rst_n),
     .hold      (wr_hold),
     .peer_flush(rd_flush),
     .flush     (wr_flush),
@@ -53,6 +55,7 @@ module cem_async_fifo #(
 
   cem_fifo_flush u_rd_flush (
     .clk       (rd_clk),
+    .rst_n     (rd_rst_n),
     .hold      (rd_hold),
     .peer_flush(wr_flush),
     .flush     (rd_flush),

@@ -223,6 +223,7 @@ module tektite_cem (
 
   cem_async_fifo #(.DEPTH(16), .WIDTH(36)) u_drive_fifo (
     .wr_clk  (conv_clk),
+    .wr_rst_n(conv_rst_n_sync),
     .wr_hold (conv_hold),
     .wr_valid(drive_valid_in),
     .wr_data ({drive_cavity_in, drive_iq_in}),
@@ -474,6 +475,7 @@ module tektite_cem (
 
   cem_async_fifo #(.DEPTH(16), .WIDTH(37)) u_probe_fifo (
     .wr_clk  (core_clk),
+    .wr_rst_n(core_rst_n_sync),
     .wr_hold (core_hold),
     .wr_valid(probe_write),
     .wr_data ({probe_write_cavity, probe_write_iq}),

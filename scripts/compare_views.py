@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import difflib
-import filecmp
+import gzip
 import re
 import sys
 from pathlib import Path
 
 TOKEN = re.compile(r'\s+|\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
 SHOWN_DIFFERENCES = 10
-BEGIN_LIBRARY = 0x01
-BEGIN_STRUCTURE = 0x05
 
 
 class CompareFailed(Exception):
@@ -45,10 +42,7 @@ def unquote(token):
 
 def parse_liberty(path):
     # The file as nested groups, each with its simple and complex attributes
-    path = Path(path)
-    if not path.is_file():
-        raise CompareFailed(f"no Liberty file at {path}")
-    text = path.read_text(errors="replace")
+    text = read_view(path)
     words = tokens(text, path)
     root = Group("file", [])
     stack = [root]
@@ -200,7 +194,7 @@ def arc_differences(release, eco):
             lines.append(f"{pin}: in the release only")
             continue
         if pin not in release:
-            lines.append(f"{pin}: in the ECO only")
+            lines.append(f"{pin}: new")
             continue
         gone = [arc for arc in release[pin] if arc not in eco[pin]]
         new = [arc for arc in eco[pin] if arc not in release[pin]]
@@ -237,91 +231,142 @@ def value_moves(release, eco):
     return largest
 
 
-def gds_without_dates(path):
-    # The stream with the dates of the library and of each structure zeroed,
-    # since the writer stamps them with the time it ran
-    data = bytearray(path.read_bytes())
-    position = 0
-    while position + 4 <= len(data):
-        length = int.from_bytes(data[position:position + 2], "big")
-        if length < 4:
-            break
-        if data[position + 2] in (BEGIN_LIBRARY, BEGIN_STRUCTURE):
-            data[position + 4:position + length] = bytes(length - 4)
-        position += length
-    return data
+def read_view(path):
+    # A view as text, from a plain file or one compressed with gzip
+    path = Path(path)
+    if not path.is_file():
+        raise CompareFailed(f"no view at {path}")
+    if path.suffix == ".gz":
+        return gzip.decompress(path.read_bytes()).decode(errors="replace")
+    return path.read_text(errors="replace")
 
 
-def same_view(release, eco):
-    if release.suffix == ".gds":
-        return gds_without_dates(release) == gds_without_dates(eco)
-    return filecmp.cmp(release, eco, shallow=False)
+def view_path(folder, name):
+    # The view of that name in a folder, plain or compressed
+    for path in (folder / name, folder / f"{name}.gz"):
+        if path.is_file():
+            return path
+    raise CompareFailed(f"no view {name} in {folder}")
 
 
-def lef_difference(release, eco):
-    before = release.read_text(errors="replace").splitlines()
-    after = eco.read_text(errors="replace").splitlines()
-    diff = list(difflib.unified_diff(before, after, str(release), str(eco), n=0, lineterm=""))
-    return diff[2:2 + SHOWN_DIFFERENCES]
+LEF_OUTLINE = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
+LEF_PIN = ("DIRECTION", "USE", "SHAPE")
+
+
+def parse_lef(path, top):
+    # The macro's outline statements, and each pin's kind, shapes and antenna
+    # figures; the obstructions as lines
+    lines = [line.strip() for line in read_view(path).splitlines()]
+    lines = [line for line in lines if line and not line.startswith("#")]
+    try:
+        first = lines.index(f"MACRO {top}")
+        last = lines.index(f"END {top}", first)
+    except ValueError:
+        raise CompareFailed(f"{path}: no macro {top}")
+    outline, pins, obstructions = [], {}, []
+    index = first + 1
+    while index < last:
+        line = lines[index]
+        word = line.split()[0]
+        if word == "PIN":
+            name = line.split()[1]
+            if name in pins:
+                raise CompareFailed(f"{path}: pin {name} stands twice")
+            kind, shapes, antenna = [], [], []
+            index += 1
+            while lines[index] != f"END {name}":
+                inner = lines[index]
+                key = inner.split()[0]
+                if key in LEF_PIN:
+                    kind.append(inner)
+                elif key.startswith("ANTENNA"):
+                    antenna.append(inner)
+                elif key in ("PORT", "END", "LAYER", "RECT", "POLYGON", "VIA", "CLASS"):
+                    shapes.append(inner)
+                else:
+                    raise CompareFailed(f"{path}: unparsed line in pin {name}: {inner}")
+                index += 1
+                if index >= last:
+                    raise CompareFailed(f"{path}: pin {name} is not closed")
+            pins[name] = (tuple(kind), tuple(shapes), tuple(antenna))
+        elif word == "OBS":
+            index += 1
+            while lines[index] != "END":
+                obstructions.append(lines[index])
+                index += 1
+        elif word in LEF_OUTLINE:
+            outline.append(line)
+        else:
+            raise CompareFailed(f"{path}: unparsed line in macro {top}: {line}")
+        index += 1
+    if not pins:
+        raise CompareFailed(f"{path}: macro {top} has no pins")
+    return outline, pins, obstructions
+
+
+def compare_lef(reference, views, top, misses):
+    old_outline, old_pins, old_obstructions = parse_lef(reference, top)
+    new_outline, new_pins, new_obstructions = parse_lef(views, top)
+    print(f"  LEF: {len(new_pins)} pins, outline {' '.join(line.rstrip(' ;') for line in new_outline if line.startswith('SIZE'))}")
+    if old_outline != new_outline:
+        misses.append("the LEF outline differs from the release's")
+        print(f"    outline: release {old_outline}, now {new_outline}")
+    gone = sorted(set(old_pins) - set(new_pins))
+    added = sorted(set(new_pins) - set(old_pins))
+    moved = sorted(pin for pin in set(old_pins) & set(new_pins) if old_pins[pin][:2] != new_pins[pin][:2])
+    antenna = sorted(pin for pin in set(old_pins) & set(new_pins) if old_pins[pin][2] != new_pins[pin][2])
+    for label, names in (("pins gone", gone), ("pins added", added), ("pins with another direction, use or shape", moved)):
+        print(f"    {len(names)} {label}" + (f": {', '.join(names[:SHOWN_DIFFERENCES])}" if names else ""))
+        if names:
+            misses.append(f"{len(names)} {label} in the LEF")
+    print(f"    {len(antenna)} pins with other antenna figures (reported, may move)")
+    print(f"    obstructions: {'same' if old_obstructions == new_obstructions else 'changed'} "
+          f"({len(old_obstructions)} lines in the release, {len(new_obstructions)} now; reported, may move)")
+
+
+def compare_arcs(reference, views, top, corner, misses):
+    release = port_arcs(reference, top)
+    now = port_arcs(views, top)
+    groups = sum(len(arcs) for arcs in now.values())
+    before, after = without_values(release), without_values(now)
+    kinds = sorted(pin for pin in set(before) | set(after) if before.get(pin) != after.get(pin))
+    lines = arc_differences(release, now)
+    largest, where = value_moves(release, now) if not kinds else (0.0, "")
+    print(f"  {corner} timing arcs: {len(now)} ports and buses, {groups} timing groups; "
+          f"{len(kinds)} ports with other timing groups, related pins, senses or table indexes")
+    for pin in kinds[:SHOWN_DIFFERENCES]:
+        detail = [line for line in lines if line.startswith(f"{pin}:")]
+        print(f"    {detail[0] if detail else pin}")
+    if kinds:
+        misses.append(f"{len(kinds)} ports have other kinds of timing arcs at {corner} than the release's")
+    else:
+        print(f"    {len(lines)} ports whose table values moved; the largest move is {largest * 1000:.1f} ps ({where}) "
+              f"(reported, may move)")
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="The top's hand-off views against those of a release")
+    parser.add_argument("command", choices=["compare"])
     parser.add_argument("--top", default="tektite_cem")
-    parser.add_argument("--release", type=Path, required=True, help="folder of the release's views of the top")
-    parser.add_argument("--release-gds", type=Path, required=True)
-    parser.add_argument("--eco", type=Path, required=True, help="folder of the ECO'd top's hand-off views")
+    parser.add_argument("--reference", type=Path, required=True, help="folder of the release's LEF and Liberty, plain or gzip")
+    parser.add_argument("--views", type=Path, required=True, help="folder of the hand-off views")
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
 
     top = arguments.top
-    names = [f"{top}.lef", f"{top}.v"] + [f"{top}_{corner}.lib" for corner in arguments.corners] \
-        + [f"{top}_{corner}.spef" for corner in arguments.corners] + [f"{top}.{mode}.sdc" for mode in arguments.modes]
-    pairs = [(arguments.release / name, arguments.eco / name) for name in names]
-    pairs.append((arguments.release_gds, arguments.eco / f"{top}.gds"))
-
     misses = []
-    print(f"hand-off views of {top}: the ECO's in {arguments.eco} against the release's in {arguments.release}")
+    print(f"hand-off views of {top} in {arguments.views} against the release's in {arguments.reference}")
     try:
-        for release, eco in pairs:
-            for path in (release, eco):
-                if not path.is_file():
-                    raise CompareFailed(f"no view at {path}")
-        for release, eco in pairs:
-            same = same_view(release, eco)
-            print(f"  {eco.name:24s} {'same' if same else 'changed'}")
-            if eco.suffix == ".lef" and not same:
-                misses.append("the LEF differs from the release's")
-                for line in lef_difference(release, eco):
-                    print(f"    {line}")
-
+        compare_lef(view_path(arguments.reference, f"{top}.lef"), view_path(arguments.views, f"{top}.lef"), top, misses)
         for corner in arguments.corners:
-            release = port_arcs(arguments.release / f"{top}_{corner}.lib", top)
-            eco = port_arcs(arguments.eco / f"{top}_{corner}.lib", top)
-            lines = arc_differences(release, eco)
-            groups = sum(len(arcs) for arcs in eco.values())
-            print(f"  {corner} timing arcs: {len(eco)} ports and buses, {groups} timing groups, "
-                  f"{len(lines)} ports with other arcs than the release's")
-            for line in lines[:SHOWN_DIFFERENCES]:
-                print(f"    {line}")
-            if len(lines) > SHOWN_DIFFERENCES:
-                print(f"    and {len(lines) - SHOWN_DIFFERENCES} more ports")
-            if lines:
-                # Whether the arcs differ only in their tables' values
-                before, after = without_values(release), without_values(eco)
-                kinds = [pin for pin in set(before) | set(after) if before.get(pin) != after.get(pin)]
-                largest, where = value_moves(release, eco)
-                print(f"    {len(kinds)} ports with other timing groups or table indexes; the values move by up to "
-                      f"{largest * 1000:.1f} ps ({where})")
-            if lines:
-                misses.append(f"{len(lines)} ports have other timing arcs at {corner} than the release's")
+            name = f"{top}_{corner}.lib"
+            compare_arcs(view_path(arguments.reference, name), view_path(arguments.views, name), top, corner, misses)
     except CompareFailed as error:
-        sys.exit(f"eco-views-compare: {error}")
+        sys.exit(f"views-compare: {error}")
 
     for miss in misses:
         print(f"FAIL {miss}")
-    print(f"eco-views-compare: {'FAIL' if misses else 'PASS'}")
+    print(f"views-compare: {'FAIL' if misses else 'PASS'}")
     return 1 if misses else 0
 
 

@@ -50,17 +50,10 @@ def liberty_units(path):
 
 
 class Layout:
-    def __init__(self, build, top_folder=None):
+    def __init__(self, build):
         self.build = Path(build)
-        self.release_top = self.build / "layout" / TOP
-        self.top_folder = Path(top_folder) if top_folder else self.release_top
-        self.eco = self.top_folder.resolve() != self.release_top.resolve()
 
     def folder(self, level, stage="final"):
-        # An ECO folder holds the top's final stage alone. The earlier stages,
-        # and what they wrote, are the release's.
-        if level == TOP and stage == "final":
-            return self.top_folder
         return self.build / "layout" / level
 
     def stage_path(self, level, stage, suffix=".odb"):
@@ -84,12 +77,8 @@ class Layout:
         return True
 
     def stages(self, level, among=STAGES):
-        # Stages of the current run, up to the first that is missing or stale.
-        # An ECO's final database is made from the release's, which it
-        # replaces, and a top without a current one has nothing to check.
+        # Stages of the current run, up to the first that is missing or stale
         chain = [(stage, self.stage_path(level, stage)) for stage in STAGES]
-        if level == TOP and self.eco:
-            chain.insert(-1, ("release", self.release_top / "final.odb"))
         found = []
         previous = self.stage_path(level, "5_stitch")
         for stage, database in chain:
@@ -99,9 +88,6 @@ class Layout:
                 break
             found.append(stage)
             previous = database
-        if level == TOP and self.eco and found[-2:] != ["release", "final"]:
-            raise CheckFailed(f"no current ECO database of {TOP} at {self.stage_path(TOP, 'final')} "
-                              f"made from the release's at {self.release_top / 'final.odb'}")
         return [stage for stage in found if stage in among]
 
     def latest(self, level, among=STAGES):
@@ -113,7 +99,7 @@ class Layout:
 
 class Flow(Layout):
     def __init__(self, arguments):
-        super().__init__(arguments.build, arguments.top_folder)
+        super().__init__(arguments.build)
         self.tech = make_variables(arguments.tech_mk)
         self.tech_dir = Path(arguments.tech_mk).parent
         self.rc_pattern = arguments.rc
@@ -193,8 +179,6 @@ class Flow(Layout):
 
 def add_flow_arguments(parser):
     parser.add_argument("--build", default="build")
-    parser.add_argument("--top-folder", help="the top's final layout, such as an ECO's, whose earlier stages are "
-                                             f"the release's (default BUILD/layout/{TOP})")
     parser.add_argument("--tech-mk", default="build/tech/tech.mk", help="make variables of the technology set-up")
     parser.add_argument("--rc", default="build/tech/rc/{level}.tcl",
                         help="estimation values before routing, with {level} for the level")

@@ -1,4 +1,4 @@
-include = "signoff/tektite_cem_eco.toml"
+include = "signoff/tektite_cem.toml"
 
 [decks]
 density = true

@@ -1,12 +1,11 @@
 include = "signoff/tektite_cem.limits.toml"
-design = "designs/tektite_cem_eco.json"
+design = "designs/tektite_cem.json"
 
-# The layout and macros of tektite_cem_eco.toml, the ECO'd top, which this
-# file must follow. That file can't be included, because its
+# The layout and macros of tektite_cem.toml, which this file must follow. That file can't be included, because its
 # decks.extra_rules can't be overridden by an including file.
 [files]
-def = "build/eco/layout/tektite_cem/final.def"
-gds = "build/eco/layout/tektite_cem/final.gds"
+def = "build/layout/tektite_cem/final.def"
+gds = "build/layout/tektite_cem/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

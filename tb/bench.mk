@@ -69,12 +69,9 @@ bench-verilator: $(BENCH_DIR)/verilator/Vtektite_cem_tb
 	done; \
 	exit $$failed
 
-# Drive-to-probe latency of the workload, from inside the design, on the
-# ECO's patched copy of the RTL
-latency: eco-rtl | $(BENCH_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) -v $(BENCH_CELLS) $(ECO_RTL_FILES) $(BENCH_SOURCES) \
-	  > $(BENCH_DIR)/eco_files.f
-	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/eco_files.f \
+# Drive-to-probe latency of the workload, from inside the design
+latency: $(BENCH_DIR)/files.f
+	$(PYTHON) scripts/latency.py --simulator "$(call SIM_RUN,latency_monitor)" --files $(BENCH_DIR)/files.f \
 	  --out $(BENCH_DIR)/latency --period $(BENCH_PERIOD_NS)
 
 # Drive words of the drive_slot_read run against the drive table, from inside the design
@@ -112,7 +109,7 @@ reset-sync: $(BENCH_DIR)/files.f
 # A first reset of two cycles of the slower clock in one domain from unknown
 # state, and the workload with converter clocks slow enough that the usual
 # first reset lasts under 12 of their cycles. These are not in BENCH_TESTS,
-# because the FIFOs' flush control has no reset and they fail until it gets one.
+# which the sign-off command's bench mirrors, but make signoff runs them.
 RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
 
 # The runs that reset one domain alone in mid-traffic
@@ -152,25 +149,10 @@ reset-first: $(BENCH_DIR)/files.f
 reset-alone: $(BENCH_DIR)/files.f
 	$(call RESET_RUNS,reset-alone,$(RESET_ALONE_RUNS))
 
-# ECO RUNS
-# The bench, first-reset and reset-alone runs on the patched copy of the RTL,
-# each in a folder of its own. These variables use = because the ECO's make
-# include, which defines ECO_DIR and ECO_RTL_FILES, is read after this file.
-ECO_BENCH_DIR = $(ECO_DIR)/bench
-ECO_BENCH_RTL = $(ECO_RTL_FILES)
-
-.PHONY: eco-bench eco-reset-first eco-reset-alone
-
-# The copy is brought up to date here, and the inner make is told to leave its
-# checksum alone, so that two of these targets under -j do not race on it.
-eco-bench eco-reset-first eco-reset-alone: eco-rtl
-	$(MAKE) --no-print-directory -o $(ECO_DIR)/rtl.sum $(@:eco-%=%) \
-	  BENCH_RTL="$(ECO_BENCH_RTL)" BENCH_DIR=$(ECO_BENCH_DIR)/$(@:eco-%=%)
-
 # FLUSH CONTROL FAULT
-# The patched flush control against a copy whose stretch flag no longer ends
-# when the other side's flag is seen, the first fault listed under Not
-# checked in Run 037. No run of the testbench tells them apart. Sequential
+# The flush control against a copy whose stretch flag no longer ends when
+# the other side's flag is seen, the first fault listed under Not checked in
+# Run 037. No run of the testbench tells them apart. Sequential
 # equivalence of two RTL variants is a step that the equivalence checker does
 # not take, so the open formal tools (SymbiYosys with Yosys and ABC) stand in
 # for it.
@@ -183,27 +165,27 @@ eco-bench eco-reset-first eco-reset-alone: eco-rtl
 # finds the two FIFOs apart within 20 steps when resets last two edges.
 # ABC can hang when TMPDIR is a long path, so the runs use /tmp.
 SBY ?= sby
-FLUSH_FAULT_DIR = $(ECO_DIR)/flush_fault
+FLUSH_FAULT_DIR := $(BUILD)/formal/flush_fault
 FLUSH_FAULT_TASKS := control fifo reach
-FLUSH_FAULT_RTL = $(addprefix $(ECO_RTL_DIR)/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
+FLUSH_FAULT_RTL := $(addprefix rtl/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
 
-.PHONY: eco-flush-fault
+.PHONY: flush-fault
 
-# The faulty copy must differ from the patched files in the module names, the
+# The faulty copy must differ from the design's files in the module names, the
 # instance names and the one line, or the run stops.
-eco-flush-fault: eco-rtl
+flush-fault: $(FLUSH_FAULT_RTL) $(wildcard tb/formal/*)
 	@rm -rf $(FLUSH_FAULT_DIR)
 	@mkdir -p $(FLUSH_FAULT_DIR)
 	@cp tb/formal/* $(FLUSH_FAULT_RTL) $(FLUSH_FAULT_DIR)/
 	@sed -e 's/^module cem_fifo_flush /module cem_fifo_flush_fault /' \
 	  -e 's/pending <= (own | flush) & ~&delay & ~peer_seen;/pending <= (own | flush) \& ~\&delay;/' \
-	  $(ECO_RTL_DIR)/cem_fifo_flush.sv > $(FLUSH_FAULT_DIR)/cem_fifo_flush_fault.sv
+	  rtl/cem_fifo_flush.sv > $(FLUSH_FAULT_DIR)/cem_fifo_flush_fault.sv
 	@sed -e 's/^module cem_async_fifo /module cem_async_fifo_fault /' -e 's/^  cem_fifo_flush /  cem_fifo_flush_fault /' \
-	  $(ECO_RTL_DIR)/cem_async_fifo.sv > $(FLUSH_FAULT_DIR)/cem_async_fifo_fault.sv
+	  rtl/cem_async_fifo.sv > $(FLUSH_FAULT_DIR)/cem_async_fifo_fault.sv
 	@cd $(FLUSH_FAULT_DIR); \
 	[ $$(diff cem_fifo_flush.sv cem_fifo_flush_fault.sv | grep -c '^[<>]') = 4 ] \
 	  && [ $$(diff cem_async_fifo.sv cem_async_fifo_fault.sv | grep -c '^[<>]') = 6 ] \
-	  || { echo "eco-flush-fault FAIL: the faulty copy does not differ as planned"; exit 1; }
+	  || { echo "flush-fault FAIL: the faulty copy does not differ as planned"; exit 1; }
 	@cd $(FLUSH_FAULT_DIR); \
 	failed=0; \
 	for task in $(FLUSH_FAULT_TASKS); do \
@@ -212,7 +194,7 @@ eco-flush-fault: eco-rtl
 	  status=$$?; \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  if [ $$status = 0 ] && grep -q 'DONE (PASS, rc=0)' $$task.log; then result=PASS; else result=FAIL; fi; \
-	  printf 'eco-flush-fault %-8s %s %4d.%d s\n' $$task $$result $$((tenths / 10)) $$((tenths % 10)); \
+	  printf 'flush-fault %-8s %s %4d.%d s\n' $$task $$result $$((tenths / 10)) $$((tenths % 10)); \
 	  if [ $$result != PASS ]; then grep -m 5 'summary: \|ERROR' $$task.log || tail -n 3 $$task.log; failed=1; fi; \
 	done; \
 	exit $$failed
