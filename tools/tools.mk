@@ -17,6 +17,10 @@ SYNTH_LOG_CHECK := ! grep -H "Warning: \[SDC-"
 # EQUIVALENCE
 # EQUIV_BLOCK takes --top, --synth, --tech, --out, --clock and --threads.
 EQUIV_BLOCK := EQUIV="$(EQUIV)" $(PYTHON) tools/equiv.py
+# EQUIV_RTL takes --top, --golden RTL files, --netlist, --hints, --blackbox,
+# --tech, --out, --clock, --const and --threads: a netlist against another
+# RTL variant of its design.
+EQUIV_RTL := EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" $(PYTHON) tools/equiv_rtl.py
 
 # PLACE AND ROUTE
 # PNR_RUN takes the log file and the Tcl script.
