@@ -91,3 +91,24 @@ equiv-placed-partition: $(PLACED_DB).def $(SYNTH_DIR)/cem_partition/synth.v flow
 .PHONY: equiv-routed-partition
 equiv-routed-partition:
 	$(MAKE) EQUIV_STAGE=final equiv-placed-partition
+
+# CLOCK GATES OF THE TOP'S MEMORIES
+# The top's synthesized netlist, whose FIFO memories and drive table load
+# through clock gates, against the RTL with those gates switched off, in
+# which each word loads through its enable as in release 1.3. The golden copy
+# differs from rtl/tektite_cem.sv in the three GATED switches alone, or the
+# run stops. The proof holds with scan_en and test_mode low; in test mode the
+# gates stand open, as every gate of the design does.
+GATING_DIR := $(EQUIV_DIR)/gating
+
+.PHONY: gating-equiv
+gating-equiv: $(SYNTH_DIR)/tektite_cem/synth.v $(RTL_FILES) tools/equiv_rtl.py
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)/golden
+	sed "s/\.GATED(1'b1)/.GATED(1'b0)/" rtl/tektite_cem.sv > $(GATING_DIR)/golden/tektite_cem.sv
+	[ $$(diff rtl/tektite_cem.sv $(GATING_DIR)/golden/tektite_cem.sv | grep -c '^[<>]') = 6 ] \
+	  || { echo "gating-equiv FAIL: the golden copy does not differ in the three switches alone"; exit 1; }
+	$(EQUIV_RTL) --top tektite_cem --golden $(filter-out rtl/tektite_cem.sv,$(RTL_FILES)) $(GATING_DIR)/golden/tektite_cem.sv \
+	  --netlist $(SYNTH_DIR)/tektite_cem/synth.v --hints $(SYNTH_DIR)/tektite_cem/hints --blackbox cem_partition \
+	  --tech $(TECH_DIR) --out $(GATING_DIR)/run --clock core_clk --clock conv_clk --const scan_en=0 --const test_mode=0 \
+	  --threads $(THREADS)

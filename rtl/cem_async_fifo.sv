@@ -1,8 +1,11 @@
 // Dual-clock FIFO in flops with Gray-coded pointers.
 module cem_async_fifo #(
   parameter int DEPTH = 16,
-  parameter int WIDTH = 36
+  parameter int WIDTH = 36,
+  // Each word of the memory gets a clock gate that opens only for its write
+  parameter bit GATED = 1'b0
 ) (
+  input  logic             test_mode,   // opens the memory's clock gates
   // WRITE SIDE
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -20,7 +23,9 @@ module cem_async_fifo #(
   localparam int ADDR_WIDTH = $clog2(DEPTH);
   localparam int POINTER_WIDTH = ADDR_WIDTH + 1;
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // Packed, so that each word is plain registers, also when words load on
+  // clocks of their own
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
 
   logic wr_flush;
   logic wr_block;
@@ -93,9 +98,29 @@ module cem_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept)
-      memory[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+  // A word loads only in the cycle that writes it. Gated, its clock runs
+  // only then, so an idle FIFO's memory takes no clock; the gate opens on
+  // the same condition as the enable that it replaces.
+  if (GATED) begin : g_gated
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+      logic word_clk;
+
+      cem_clock_gate u_gate (
+        .clk        (wr_clk),
+        .enable     (wr_accept && wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(word)),
+        .test_enable(test_mode),
+        .gated_clk  (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        memory[word] <= wr_data;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge wr_clk) begin
+      if (wr_accept)
+        memory[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+    end
   end
 
   // READ

@@ -1,7 +1,11 @@
 // Drive table holding the newest word of each cavity with its new flag.
-module cem_drive_table (
+module cem_drive_table #(
+  // Each cavity's word gets a clock gate that opens only for its write
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,     // opens the table's clock gates
   // WORDS FROM THE DRIVE FIFO
   input  logic        word_valid,
   input  logic [3:0]  word_cavity,
@@ -16,7 +20,9 @@ module cem_drive_table (
   output logic [31:0] slot_iq
 );
 
-  logic [31:0] drive [16];
+  // Packed, so that each word is plain registers, also when words load on
+  // clocks of their own
+  logic [15:0][31:0] drive;
   logic [15:0] fresh;
 
   // TABLE
@@ -35,9 +41,29 @@ module cem_drive_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      drive[word_cavity] <= word_iq;
+  // A word loads only in the cycle that writes it. Gated, its clock runs
+  // only then; the gate opens on the same condition as the enable that it
+  // replaces.
+  if (GATED) begin : g_gated
+    for (genvar cavity = 0; cavity < 16; cavity++) begin : g_cavity
+      logic cavity_clk;
+
+      cem_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (word_valid && word_cavity == 4'(cavity)),
+        .test_enable(test_mode),
+        .gated_clk  (cavity_clk)
+      );
+
+      always_ff @(posedge cavity_clk) begin
+        drive[cavity] <= word_iq;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (word_valid)
+        drive[word_cavity] <= word_iq;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -221,7 +221,8 @@ module tektite_cem (
     drive_iq_in <= drive_iq;
   end
 
-  cem_async_fifo #(.DEPTH(16), .WIDTH(36)) u_drive_fifo (
+  cem_async_fifo #(.DEPTH(16), .WIDTH(36), .GATED(1'b1)) u_drive_fifo (
+    .test_mode(test_mode),
     .wr_clk  (conv_clk),
     .wr_rst_n(conv_rst_n_sync),
     .wr_hold (conv_hold),
@@ -234,9 +235,10 @@ module tektite_cem (
     .rd_data (drive_word)
   );
 
-  cem_drive_table u_drive_table (
+  cem_drive_table #(.GATED(1'b1)) u_drive_table (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .test_mode  (test_mode),
     .word_valid (drive_word_valid),
     .word_cavity(drive_word[35:32]),
     .word_iq    (drive_word[31:0]),
@@ -473,7 +475,8 @@ module tektite_cem (
     .probe_write_iq    (probe_write_iq)
   );
 
-  cem_async_fifo #(.DEPTH(16), .WIDTH(37)) u_probe_fifo (
+  cem_async_fifo #(.DEPTH(16), .WIDTH(37), .GATED(1'b1)) u_probe_fifo (
+    .test_mode(test_mode),
     .wr_clk  (core_clk),
     .wr_rst_n(core_rst_n_sync),
     .wr_hold (core_hold),
