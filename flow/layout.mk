@@ -79,12 +79,19 @@ define layout_level
 $(call layout_stage,$(1),1_floorplan,,flow/$(2)_floorplan.tcl,$(BUILD)/synth/$(1)/synth.v)
 $(call layout_stage,$(1),2_scan_swap,1_floorplan,flow/scan_swap.tcl)
 $(call layout_stage,$(1),3_pdn,2_scan_swap,flow/$(2)_pdn.tcl)
-$(call layout_stage,$(1),4_gpl,3_pdn,flow/global_place.tcl,constraints/$(1).func.sdc $(SLOW_LIB_FILES))
+$(call layout_stage,$(1),4_gpl,$(if $(filter $(TOP),$(1)),3_ties,3_pdn),flow/global_place.tcl,constraints/$(1).func.sdc $(SLOW_LIB_FILES))
 $(call layout_stage,$(1),5_stitch,4_gpl,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),6_place,5_stitch,flow/place.tcl,constraints/$(1).func.sdc $(SLOW_LIB_FILES))
 endef
 $(eval $(call layout_level,$(PARTITION),partition))
 $(eval $(call layout_level,$(TOP),top))
+
+# The top's constant nets are split into nets within the fan-out limit,
+# each with a tie cell of its own, before global placement, which would
+# otherwise buffer them. The partition's tie cells each drive one or two
+# pins and need no such stage.
+TIE_FANOUT := 8
+$(eval $(call layout_stage,$(TOP),3_ties,3_pdn,flow/ties.tcl,,TIE_FANOUT=$(TIE_FANOUT)))
 
 # ROUTING
 # Both levels: clock tree with repair, global route with repair and antenna
