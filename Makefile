@@ -51,7 +51,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 RELEASE_DIR := $(BUILD)/signoff-release
 PROJECT_CHECKS := scan-shift reset-xcheck reset-paths flat-timing flow-margins flow-correlation skew-insertion ir-split latency \
 	check-floorplan liberty-compare chip-constraints equiv-routed-partition views-compare partition-unchanged \
-	reset-first reset-alone reset-first-gates flush-fault gating-equiv
+	reset-first reset-alone reset-first-gates flush-fault gating-equiv power-area
 
 .PHONY: signoff
 signoff: layout views

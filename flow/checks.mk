@@ -115,3 +115,18 @@ antenna-strict: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
 .PHONY: partition-unchanged
 partition-unchanged: $(addprefix $(HANDOFF_DIR)/$(PARTITION)/,$(call handoff_names,$(PARTITION))) scripts/release_digest.py
 	$(PYTHON) scripts/release_digest.py check --manifest views/partition_release_1.2.sha1 --folder $(HANDOFF_DIR)/$(PARTITION)
+
+# POWER AND AREA
+# Each level's power by unit and by group, and its cells by role and cause,
+# from the sign-off's power table and the routed DEF; it needs the sign-off
+# runs under build/signoff.
+POWER_AREA_DIR := $(CHECKS_DIR)/power_area
+
+.PHONY: power-area
+power-area: scripts/power_area.py
+	$(PYTHON) scripts/power_area.py --level $(PARTITION) --def $(PART_DIR)/final.def --lef $(SC_LEF) \
+		--power $(SIGNOFF_DIR)/$(PARTITION)/power/instances.tsv --report $(SIGNOFF_DIR)/$(PARTITION)/report.json \
+		--out $(POWER_AREA_DIR)/$(PARTITION).txt
+	$(PYTHON) scripts/power_area.py --level $(TOP) --def $(TOP_DIR)/final.def --lef $(SC_LEF) \
+		--power $(SIGNOFF_DIR)/$(TOP)/power/instances.tsv --report $(SIGNOFF_DIR)/$(TOP)/report.json \
+		--block-report $(PARTITION)=$(SIGNOFF_DIR)/$(PARTITION)/report.json --out $(POWER_AREA_DIR)/$(TOP).txt
