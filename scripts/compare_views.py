@@ -117,7 +117,8 @@ def numbers(values):
 
 def canonical(group, templates):
     # A timing group as comparable data: its attributes, and each table with
-    # the indexes of its template where it gives none of its own
+    # its template's variables and the indexes of its template where it gives
+    # none of its own
     attributes = tuple(sorted((name, value if isinstance(value, str) else numbers(value))
                               for name, value in group.attributes))
     tables = []
@@ -125,8 +126,9 @@ def canonical(group, templates):
         own = {name: numbers(value) for name, value in table.attributes if not isinstance(value, str)}
         template = templates.get(table.args[0] if table.args else "", {})
         indexes = tuple(own.get(name, template.get(name, ())) for name in ("index_1", "index_2", "index_3"))
+        variables = tuple(template.get(name, "") for name in ("variable_1", "variable_2", "variable_3"))
         other = tuple(sorted((name, value) for name, value in table.attributes if isinstance(value, str)))
-        tables.append((table.kind, indexes, own.get("values", ()), other))
+        tables.append((table.kind, indexes, own.get("values", ()), other + (("variables", variables),)))
     return attributes, tuple(sorted(tables, key=repr))
 
 
@@ -137,7 +139,8 @@ def port_arcs(path, top):
     if len(libraries) != 1:
         raise CompareFailed(f"{path}: {len(libraries)} library groups")
     library = libraries[0]
-    templates = {group.args[0]: {name: numbers(value) for name, value in group.attributes if not isinstance(value, str)}
+    templates = {group.args[0]: {name: value if isinstance(value, str) else numbers(value)
+                                 for name, value in group.attributes}
                  for group in library.groups if group.kind.endswith("_template") and group.args}
     cells = [group for group in library.groups if group.kind == "cell" and group.args == [top]]
     if len(cells) != 1:
@@ -213,21 +216,89 @@ def arc_differences(release, eco):
 
 
 def without_values(arcs):
-    # Each port's timing groups with their tables' values left out
-    return {pin: sorted((attributes, tuple((kind, indexes, other) for kind, indexes, values, other in tables))
+    # Each port's timing groups with their tables' kinds and index variables,
+    # and without the tables' values and index points: the model writer
+    # takes index points from the layout, such as a pin's own load, the slew
+    # at the registers and the pins' slew limits, so that their number and
+    # values move with it.
+    return {pin: sorted((attributes, tuple((kind, other) for kind, indexes, values, other in tables))
                         for attributes, tables in groups)
             for pin, groups in arcs.items()}
 
 
-def value_moves(release, eco):
-    # The largest change of a table value over the ports
+def index_moves(release, now):
+    # Ports whose index points differ in number, ports whose points differ in
+    # value, and the largest move of a point that keeps its place on an axis
+    # of the same length
+    largest = (0.0, "")
+    counts, values = set(), set()
+    for pin in release:
+        for old, new in zip(release[pin], now.get(pin, [])):
+            for old_table, new_table in zip(old[1], new[1]):
+                for old_axis, new_axis in zip(old_table[1], new_table[1]):
+                    if len(old_axis) != len(new_axis):
+                        counts.add(pin)
+                        continue
+                    for x, y in zip(old_axis, new_axis):
+                        if isinstance(x, float) and isinstance(y, float) and x != y:
+                            values.add(pin)
+                            if abs(x - y) > largest[0]:
+                                largest = (abs(x - y), f"{pin} {arc_name(new)} {new_table[0]}")
+    return largest, len(counts), len(values)
+
+
+def table_value(indexes, values, point):
+    # A table's value at a point, bilinear between its index points; a point
+    # outside the table's span gives None
+    axes = [axis for axis in indexes if axis]
+    if not axes:
+        return values[0] if values else None
+    position = []
+    for axis, x in zip(axes, point):
+        if x < axis[0] - 1e-12 or x > axis[-1] + 1e-12:
+            return None
+        low = max(0, min(len(axis) - 2, next((n for n in range(len(axis) - 1) if x <= axis[n + 1]), len(axis) - 2)))
+        span = axis[low + 1] - axis[low] if len(axis) > 1 else 1.0
+        position.append((low, (x - axis[low]) / span if len(axis) > 1 and span else 0.0))
+    width = len(axes[1]) if len(axes) > 1 else 1
+
+    def at(row, column):
+        return values[row * width + column]
+
+    if len(axes) == 1:
+        (low, t), = position
+        if len(axes[0]) == 1:
+            return at(0, 0)
+        return values[low] * (1 - t) + values[low + 1] * t
+    (row, u), (column, v) = position
+    rows = [row, row + 1] if len(axes[0]) > 1 else [row, row]
+    columns = [column, column + 1] if len(axes[1]) > 1 else [column, column]
+    return (at(rows[0], columns[0]) * (1 - u) * (1 - v) + at(rows[1], columns[0]) * u * (1 - v)
+            + at(rows[0], columns[1]) * (1 - u) * v + at(rows[1], columns[1]) * u * v)
+
+
+def value_moves(release, now):
+    # The largest change of a table value over the ports, with both tables
+    # read at the release's index points that lie in the new table's span
     largest = (0.0, "")
     for pin in release:
-        for old, new in zip(release[pin], eco.get(pin, [])):
+        for old, new in zip(release[pin], now.get(pin, [])):
             for old_table, new_table in zip(old[1], new[1]):
-                for x, y in zip(old_table[2], new_table[2]):
-                    if isinstance(x, float) and isinstance(y, float) and abs(x - y) > largest[0]:
-                        largest = (abs(x - y), f"{pin} {arc_name(new)}")
+                old_axes = [axis for axis in old_table[1] if axis]
+                if any(not isinstance(x, float) for axis in old_axes for x in axis) \
+                        or any(not isinstance(x, float) for x in old_table[2] + new_table[2]):
+                    continue
+                if len(old_axes) == 0:
+                    points = [()]
+                elif len(old_axes) == 1:
+                    points = [(x,) for x in old_axes[0]]
+                else:
+                    points = [(x, y) for x in old_axes[0] for y in old_axes[1]]
+                for point in points:
+                    before = table_value(old_table[1], old_table[2], point)
+                    after = table_value(new_table[1], new_table[2], point)
+                    if before is not None and after is not None and abs(after - before) > largest[0]:
+                        largest = (abs(after - before), f"{pin} {arc_name(new)}")
     return largest
 
 
@@ -333,15 +404,19 @@ def compare_arcs(reference, views, top, corner, misses):
     lines = arc_differences(release, now)
     largest, where = value_moves(release, now) if not kinds else (0.0, "")
     print(f"  {corner} timing arcs: {len(now)} ports and buses, {groups} timing groups; "
-          f"{len(kinds)} ports with other timing groups, related pins, senses or table indexes")
+          f"{len(kinds)} ports with other timing groups, related pins, senses, tables or table variables")
     for pin in kinds[:SHOWN_DIFFERENCES]:
         detail = [line for line in lines if line.startswith(f"{pin}:")]
         print(f"    {detail[0] if detail else pin}")
     if kinds:
         misses.append(f"{len(kinds)} ports have other kinds of timing arcs at {corner} than the release's")
     else:
-        print(f"    {len(lines)} ports whose table values moved; the largest move is {largest * 1000:.1f} ps ({where}) "
-              f"(reported, may move)")
+        moved, counts, values = index_moves(release, now)
+        print(f"    index points (reported, may move): {counts} ports with another number of points on an axis, "
+              f"{values} with other values; the largest move of a point is {moved[0]:.6g} in the library's units "
+              f"of time or capacitance ({moved[1]})")
+        print(f"    {len(lines)} ports whose table values or index points moved; the largest value move is "
+              f"{largest * 1000:.1f} ps ({where}) (reported, may move)")
 
 
 def main():
