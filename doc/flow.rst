@@ -45,6 +45,9 @@ file times, but it takes seconds.
    * - ``3_pdn``
      - ``flow/partition_pdn.tcl``, ``flow/top_pdn.tcl``
      - rails, straps, macro grids
+   * - ``3_ties`` (top)
+     - ``flow/ties.tcl``
+     - each constant net over the fan-out limit split, a tie cell a net
    * - ``4_gpl``
      - ``flow/global_place.tcl``
      - timing-driven global placement
@@ -97,27 +100,33 @@ the SRAMs or the keep-out, and the top adds none over the partitions, which
 carry their own. Each block keeps the layer's own space to drawn shapes from
 its outline, at least 1 um (Run 025: fill density at the top).
 
-A functional change after release is made on the routed database, not by a
-new layout. The RTL in ``rtl/`` and the stages above stay as released, so
-make rebuilds the release's databases, and ``eco/*.patch`` changes a copy of
-the RTL (``make eco-rtl``), which synthesis turns into a new netlist
-(``make eco-synth``). ``eco/cones.py`` finds the register pins whose logic
-differs between the two netlists, by random, biased and exhaustive
-simulation of each cone, and writes the new netlist's cells for them.
-``eco/functional_eco.tcl`` checks the start database against
-``eco/start.sha1``, connects the new cones by register name, places each new
-cell in the nearest run of fill, buffers any net that passes the fanout
-limit, and routes the touched nets incrementally; the ECO'd top goes to
-``build/eco/layout/``, its GDS is made as above, and its own sign-off
-configuration holds it against the release's DEF with a ``[frozen]`` table
-(Run 037: release 1.3).
+Synthesis leaves one tie cell for each constant, so at the top one tie-high
+held the clears of every register without a reset, some 3,240 pins, and
+global placement and repair built a tree of 581 buffers on it. The top's
+``3_ties`` stage splits each constant net with more loads than the fan-out
+limit of the constraints (8) into nets of that many, in the order of the
+loads' names, so that each holds bits of one word, with a tie cell of its
+own that placement puts among them. A tie cell whose loads all stand in one
+placement region joins it. No buffer or inverter is left on a constant net
+(Run 041: release 1.4, power and area at the top). The partition's
+tie cells each drive one or two pins, so its stages have no such step.
 
-The cell edits and their placement stand in ``eco/eco_cells.tcl``, which the
-stage sources. ``make eco-held-trial`` places them the same way and routes
-the ECO's nets with every other net's wiring held as fixed shapes, then
-compares the nets on the ports' paths with the release's. On release 1.3 it
-changed more of those nets than the stage's own route, so the stage keeps
-its incremental route (Run 039).
+Release 1.3 took a functional change as an ECO on release 1.2's routed top
+(Run 037: release 1.3, the flush control's reset as an ECO on the routed
+top). From release 1.4 on the change is in ``rtl/`` and both levels are
+built from it; the ECO's scripts stay in release 1.3's commit, which the
+release table names.
+
+Views against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` holds the top's hand-off views against release
+1.3's, which ``views/release-1.3/`` keeps: the LEF's outline and its pins'
+names, directions, uses and shapes must be the same, so that the chip's
+floorplan is unaffected, and so must each port's timing groups, related
+pins, senses and table indexes in the models of every corner. The tables'
+values, the pins' antenna figures and the obstructions are compared and
+reported, and may move.
 
 Technology set-up
 -----------------

@@ -106,3 +106,25 @@ not have (a shallow clone, say), and on a table with no release.
 ``python3 scripts/release_tags.py --dry-run doc/releases.rst`` makes the
 same checks and lists the tags without creating them. The tags stay in the
 clone where they were made until they are pushed.
+
+Building an earlier release
+---------------------------
+
+A release builds again from its own commit, with the scripts that it had.
+Release 1.3 is release 1.2's layout with an ECO on the routed top, and its
+ECO stage, patch and targets stand only in its commit:
+
+.. code-block:: sh
+
+    git clone REPOSITORY tektite-1.3 && cd tektite-1.3
+    make release-tags
+    git checkout v1.3
+    make signoff
+    make views
+
+``make signoff`` there rebuilds release 1.2's databases, applies the ECO
+(``build/eco/layout/tektite_cem/``) and signs off the ECO'd top with
+``signoff/tektite_cem_eco.toml``; it ends with exit 2 on its own view
+comparison, as the row above says. Its hand-off set is in ``build/views/``.
+The same works for every row of the table, in a clone of its own, since a
+build folder holds one release.
