@@ -153,7 +153,7 @@ tie cells (3,000 um2) more, no power. Measured in run 041: no buffer or inverter
 Estimation values: the new layout left the top's median wire delay before
 routing 16.5% over the extraction. The signal wire resistance was refitted
 from 1.03 to 0.88 ohm/um on that layout (median 1.028 there; 0.92 gave
-1.065), and the top built again gives @FC_MEDIAN@.
+1.065), and the top built again gives 1.016.
 
 Tried and left out: drive data registers that load only with a valid word.
 In the new layout the drive FIFO's memory still takes 1.17 mW, from its
