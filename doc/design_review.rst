@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 and a second time later from the requirements and the plan alone. Each row is
 a fault shown with a concrete case. Rows 14 to 16 were found while the
 specification was written, rows 17 to 23 in a reading of release 1.1, row
-24 in run 032, which missed a clock target, and row 25 in the reset runs of
-run 036. The last column names the bench run (``+test=``), model test, check or flow
+24 in run 032, which missed a clock target, row 25 in the reset runs of
+run 036, and rows 26 to 33 in the power and area breakdown of release 1.3
+and the layouts of release 1.4 (run 041). The last column names the bench run (``+test=``), model test, check or flow
 run that covers the row.
 
 .. list-table::
@@ -267,3 +268,81 @@ run that covers the row.
        it would hide the other side's flag for two cycles after a release.
      - ``make eco-reset-first``, ``make reset-first-gates`` and bench
        ``short_resets`` (Run 037)
+   * - 26
+     - ``rtl/`` did not hold the released function: release 1.3 was
+       ``rtl/`` with a patch applied to the routed top, so a build from
+       ``rtl/`` brought the flush fault of row 25 back, and ``make signoff``
+       ended with exit 2 on the ECO's view comparison in every run.
+     - serious
+     - ``rtl/`` holds the flush-control change; the ECO stage and its
+       targets leave main, and release 1.3 builds from its own commit
+       (Releases, Building an earlier release). The top's views are
+       compared with release 1.3's instead, by outline, pins and arc kinds.
+     - ``make reset-first``, ``make reset-first-gates``, ``make
+       flush-fault`` and ``make views-compare`` (Run 041: release 1.4,
+       power and area at the top; Run 042: release 1.4)
+   * - 27
+     - The top's FIFO memories (1,168 bits) and drive table (512 bits) were
+       clocked every cycle and held by an enable multiplexer, though the
+       drive stream writes in 0.3% of converter cycles: with their tree,
+       about 13.5 mW of the top's 27.8 mW in release 1.3.
+     - serious
+     - Each word loads through a clock gate of its own, opened by the
+       enable's own condition (``GATED`` parameter, set at the top). The
+       top's own power falls to 17.6 mW.
+     - ``make gating-equiv`` (fails on a gate that opens for the wrong
+       word) and ``make power-area`` (Run 041)
+   * - 28
+     - 583 buffers and inverters (4,278 um2) sat on the top's one tie-high
+       net, which held the clears of 3,241 registers without a reset:
+       placement and repair buffered it for the fan-out limit.
+     - minor
+     - Stage ``3_ties`` splits each constant net over the fan-out limit
+       into nets of eight loads, each with a tie cell of its own, before
+       global placement. No buffer or inverter is left on a constant net at
+       the top; the partition keeps one ``sg13g2_buf_2``, since laying it
+       out again would change its hand-off set.
+     - ``make power-area`` (constant-net count, Run 041)
+   * - 29
+     - With each gated memory an unpacked array, the sign-off's mutant
+       prover could not model the memory of sixteen write clocks, and 9 of
+       the top's 20 control mutants went untried.
+     - serious
+     - The memories are packed arrays, so each word stays plain registers;
+       the top's mutant figures are back to 29 of 30 and 17 of 20.
+     - sign-off ``mutants`` (Run 041)
+   * - 30
+     - On the new top layout the flow's wire estimate, fitted on release
+       1.2's layout, put the median wire delay before routing 16.5% over
+       the extraction, beyond the 10% flow-correlation target.
+     - serious
+     - The top's signal wire resistance is fitted again on the new layout
+       (1.03 to 0.88 ohm/um); the median is 1.016.
+     - ``make flow-correlation`` (Run 041)
+   * - 31
+     - The top's Liberty models take their index points from the layout,
+       so a chip that reads release 1.4's models finds other index points
+       than release 1.3's at most ports, and ``scan_out[8]`` has a larger
+       load axis and maximum capacitance (2.4 against 0.3 pF).
+     - minor
+     - None: timing groups, related pins, senses, tables and index
+       variables are equal, and points and values are reported. A chip
+       that takes release 1.4 reads its Liberty views again.
+     - ``make views-compare`` (reports points and values; Run 042)
+   * - 32
+     - The drive FIFO's memory still draws 1.17 mW, from data inputs that
+       follow the drive port registers every converter cycle.
+     - minor
+     - None yet: drive data registers that load only with a valid word
+       were tried, but the equivalence checker gave no answer (Run 041),
+       so without a proof the change is left out.
+     - ``make power-area`` (Run 041)
+   * - 33
+     - Cells sized above what their slack needs were not looked into in
+       the first record of release 1.4.
+     - minor
+     - A trial that downsized on slack on the routed top resized 269 cells
+       and saved 873 um2 (0.2% of the top's cell area) and at most
+       0.016 mW, all that the 269 cells draw in the sign-off's power table,
+       for 0.5 ns of estimated setup slack; it is not taken.
+     - a scratch trial on run 041's routed top (Run 042: release 1.4)

@@ -6,12 +6,12 @@ Tektite-CEM is handed to the chip as one hard block, ``tektite_cem``, of
 ``cem_partition`` and two capture SRAMs, and the chip places it as a black
 box from its views. Ports and registers are specified in the interface
 specification, and the floorplan, clocks and power grid in the
-specification. This is release 1.3, commit aae31a7, which is release 1.2's
-layout with an ECO on the routed top (Status). Figures in these notes name
-the run that made them: run 024 for the layouts of releases 1.0 and 1.1,
-run 027 for the fill and density, run 030 for the reset rule and the
-partition's port budgets, run 034 for release 1.2 and run 037 for release
-1.3.
+specification. This is release 1.4, whose top is laid out again from RTL
+that holds release 1.3's fix, with the partition of release 1.2 (Status).
+Figures in these notes name the run that made them: run 024 for the layouts
+of releases 1.0 and 1.1, run 027 for the fill and density, run 030 for the
+reset rule and the partition's port budgets, run 034 for release 1.2, run
+037 for release 1.3 and run 042 for release 1.4.
 
 Placement
 ---------
@@ -159,7 +159,7 @@ because the drops of grids in series add. The block's checks hold every point
 of its TopMetal1 straps at the supply, so the drop along the straps between
 the chip's TopVia2 landings belongs to the chip's share.
 
-.. list-table:: Static IR drop per rail (estimates, run 024)
+.. list-table:: Static IR drop per rail (estimates, run 042)
    :header-rows: 1
 
    * - Share
@@ -172,38 +172,43 @@ the chip's TopVia2 landings belongs to the chip's share.
      - chip's own analysis
    * - block, top level and partition together (IR split check)
      - 1.5%
-     - 1.144%
-     - 0.845%
+     - 0.377%
+     - 0.379%
    * - top level alone (sign-off)
      - 1.5%
-     - 1.092%
-     - 0.808%
+     - 0.335%
+     - 0.337%
    * - partition alone (sign-off)
      - 1.5%
-     - 0.051%
-     - 0.037%
+     - 0.042%
+     - 0.042%
 
 The block's figures are estimates. They come from a static analysis at the
 typical corner (1.2 V, 25 C), with power from a zero-delay simulation of the
 testbench's sustained workload, which leaves out glitch power. At the top,
-each partition is its abstract, drawing the 6.10 mW of its own run.
+each partition is its abstract, drawing the 5.955 mW of its own run.
 
-In that workload the block takes 52.2 mW, or 43.5 mA per rail at 1.2 V. The
-four partitions take 24.4 mW, and the top level 27.8 mW, all of it in the
-column west of the partitions (x below 660 um). From these figures we
-derive a pitch for the chip's TopMetal2 straps:
+In that workload the block takes 41.4 mW, or 34.5 mA per rail at 1.2 V
+(release 1.3: 51.6 mW and 43.0 mA). The four partitions take 23.8 mW
+(19.9 mA), and the top level 17.6 mW (14.7 mA), all of it in the column
+west of the partitions (x below 660 um). From these figures we derive a
+pitch for the chip's TopMetal2 straps:
 
-* the column has 11 straps of each net, each carrying about 2.1 mA spread
+* the column has 11 straps of each net, each carrying about 1.34 mA spread
   over about 1,507 um
 * TopMetal1 has 0.021 ohm per square, which gives a 2.2 um strap 9.5 mohm
-  per um
-* fed only at both ends, such a strap drops about 3.8 mV (0.32%) at its
-  middle, and fed from one end about four times as much
+  per um, or 14.4 ohm over 1,507 um
+* fed only at both ends, such a strap drops about 2.4 mV (0.20%) at its
+  middle, and fed from one end about four times as much (9.6 mV, 0.80%)
 * TopMetal2 straps at most 500 um apart keep the drop along the TopMetal1
-  straps under 0.04%
+  straps under 0.03% (0.44 mA over 500 um, 0.26 mV)
+* east of the column, the 39 straps of each net over the partitions
+  share their 19.9 mA, about 0.51 mA each over 2,011 um, so the column sets
+  the pitch
 * a TopVia2 cut has 2.2 ohm, and only one column of cuts fits across a
-  2.2 um strap, so the TopMetal2 straps must be wide enough to give several
-  cuts at each crossing
+  2.2 um strap: a crossing carries up to about 0.44 mA in the column, or
+  1 mV through a single cut, so the TopMetal2 straps must be wide enough
+  to give several cuts at each crossing
 
 Fill and density
 ----------------
@@ -277,17 +282,17 @@ Clocks
    * - ``core_clk``
      - north, input
      - 7.299 ns (137 MHz)
-     - 2.03 ns and 0.88 ns, mean arrival at its registers
+     - 1.85 ns and 0.76 ns, mean arrival at its registers
    * - ``conv_clk``
      - west, input
      - 10.0 ns (100 MHz)
-     - 0.58 ns and 0.27 ns, mean arrival at its registers
+     - 0.88 ns and 0.37 ns, mean arrival at its registers
    * - ``axi_clk_out``
      - north, output
      - 14.598 ns (68.5 MHz)
-     - 2.04 ns and 0.81 ns from the ``core_clk`` pin
+     - 1.89 ns and 0.72 ns from the ``core_clk`` pin
 
-The arrivals at the registers come from ``make skew-insertion`` in run 034,
+The arrivals at the registers come from ``make skew-insertion`` in run 042,
 midway between the early and late arrival, and the Liberty models give the clock pins' tree paths for the chip's own
 timing. The delay of ``axi_clk_out`` is the Liberty models' rising arc at the
 least input slew and load. The chip's clock tree should treat the block's clock
@@ -522,12 +527,17 @@ monitor). A view that can't be made or checked fails the target. The
 partition's views serve the top's own flow, and the chip needs only those of
 ``tektite_cem``.
 
-The top's set is made from the ECO'd top in ``build/eco/layout/tektite_cem``
-with the same recipes as the release's, which ``make views-top`` still
-writes into ``build/layout/tektite_cem``. ``make eco-views-compare`` lists
-the views that differ between the two and fails unless the LEF and every
-port's timing arcs at each corner are unchanged, so the chip's floorplan and
-timing of the block stay as they were.
+``make views-compare`` compares the top's LEF and Liberty views with
+release 1.3's, kept in ``views/release-1.3``. It fails unless the outline,
+every pin's direction, use and shapes, and at each corner every port's
+timing groups, related pins, senses, tables and index variables are equal,
+so the chip's floorplan is unaffected. Antenna figures, obstructions, index
+points and table values are reported. In run 042 the LEF's outline and 235
+pins are equal, and at the slow corner 227 ports' arcs have other index
+points or values: the model writer takes the index points from the layout,
+and ``scan_out[8]``'s load axis and maximum capacitance reach 2.4 pF
+against 0.3 pF, since another cell now drives it. A chip that takes
+release 1.4 reads its Liberty views again; its floorplan stays.
 
 .. list-table::
    :header-rows: 1
@@ -586,13 +596,14 @@ Figures that rest on an abstract or on typical models are estimates:
 
 * the power and IR drop figures above (typical corner, and the partitions as
   abstracts at the top)
-* the top's own sign-off timing, with setup +1.235 ns at the slow corner and
-  hold +0.105 ns at the fast corner, which times the partitions from their
-  Liberty models
+* the top's own sign-off timing, with setup +0.916 ns at the slow corner and
+  hold +0.139 ns at the fast corner (run 042), which times the partitions
+  from their Liberty models
 * every figure that the chip takes from the block's Liberty models
 
 Our flat timing links both levels from their netlists and SPEF, and gives
-setup +1.057 ns and hold +0.105 ns in run 024.
+setup +1.057 ns and hold +0.105 ns in run 024, and setup +0.892 ns and
+hold +0.139 ns in run 042 (``make flat-timing``, ``func``).
 
 Each corner's Liberty model is written twice, once on the views' own
 extraction of that corner and once on the sign-off's, which keeps the
@@ -647,7 +658,9 @@ the models is pessimistic at the ports by the amounts below.
 A figure is the model's value less flat timing's, and for the earliest
 delays flat timing's less the model's, so that a positive figure is
 pessimistic. ``make liberty-compare`` fails on any port arc of either level
-that is optimistic by more than 1 ps. The models of release 1.1 were written
+that is optimistic by more than 1 ps, and passes on release 1.4's views in
+run 042; the table above was measured on release 1.2's layout and was not
+measured again. The models of release 1.1 were written
 on the views' extraction alone, and at the fast corner they asked up to
 83 ps less hold of ``scan_in`` and 45 ps less of the AXI inputs than flat
 timing on the sign-off's extraction (Run 029: Liberty models against the
@@ -657,24 +670,27 @@ its hold margin at those inputs.
 Status
 ------
 
-Release 1.3 is commit aae31a7. It is release 1.2's layout with one ECO on
-the routed top: the FIFO flush control's registers take their new logic
-(Resets), in 71 new cells placed in the fill, with no start cell moved,
-resized or removed and the partition's hand-off set unchanged. In run 037,
-``make signoff`` from a clean clone of it gives SIGNOFF PASS at both levels,
-in full runs with the record check and under the release bars, the top with
-the ECO's ``frozen`` check. Every check of our own passes except ``make
-eco-views-compare``: the top's LEF is that of release 1.2, but the new
-wires couple into the long nets behind the ``drive_iq`` and ``drive_cavity``
-ports, whose setup and hold arcs move by up to 28 ps at the slow corner, and
-``conv_clk``'s minimum period and ``conv_rst_n``'s recovery arcs change with
-the new logic (Run 037). The arcs themselves, their related pins, senses
-and table indexes, are those of release 1.2, but release 1.2's models would
-be optimistic on the ECO'd top at a few ``drive_iq`` and ``drive_cavity``
-arcs, by up to 18 ps (Run 039). A chip that takes release 1.3 must read its
-Liberty views again; its floorplan is unchanged. The top's aspect (1.4947),
-clock insertion, spreads and flat timing are those of release 1.2.
+Release 1.4 is commit 7be86fa. Its top is laid out again from ``rtl/``,
+which holds release 1.3's flush-control fix (Resets); the FIFO memories and
+the drive table load through clock gates, and no buffer sits on a constant
+net at the top. The partition's hand-off set is release 1.2's, byte for
+byte (``make partition-unchanged``). In run 042, ``make signoff`` from a
+clean clone of it gives SIGNOFF PASS at both levels, in full runs with the
+record check and under the release bars, and every check of our own
+passes, among them ``make views-compare`` against release 1.3's views
+(Views).
 
-In the same clone the density rules fail only on TopMetal2 (see Fill and
-density), the kit's extra DRC rules pass at both levels, and the strict
+The block takes 41.4 mW against release 1.3's 51.6 mW, and the top level
+17.6 mW against 27.8 mW (Power). The top's LEF, outline, pins, keep-out and
+the partitions' placements are those of release 1.3, so the chip's
+floorplan is unchanged; its Liberty views keep their arcs but not their
+values or index points, and the clock insertion delays are new (Clocks).
+A chip that takes release 1.4 reads its Liberty views, constraints and
+SPEF again.
+
+The kit's rules that the sign-off leaves out (``make drc-extra``, ``make
+drc-density``, ``make antenna-strict``) were run on release 1.4 in run 042's
+clone after ``make signoff``; Run 042: release 1.4 gives their results. In
+release 1.3 (run 037) the density rules failed only on TopMetal2 (see Fill
+and density), the extra DRC rules passed at both levels, and the strict
 antenna run found no marker.

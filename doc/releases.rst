@@ -73,6 +73,24 @@ bars.
        unchanged, but its Liberty port arcs moved (``drive_iq`` by up to
        28 ps), so ``make eco-views-compare`` fails and ``make signoff`` ends
        with exit 2.
+   * - 1.4
+     - 7be86fa4c530b15fcbeb0304aeb7f666b7feb7f3
+     - 042 (Run 042: release 1.4)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF PASS, and PASS under the release bars
+     - The top laid out again from ``rtl/``, which now holds release 1.3's
+       flush-control fix; the ECO stage leaves main. The top's FIFO
+       memories and drive table load through clock gates (``make
+       gating-equiv``), its constant nets are split among tie cells before
+       placement (no buffer on a constant net), and its wire estimate is
+       refitted. Power, sign-off's workload at the typical corner: top
+       level 27.812 to 17.625 mW (-36.6%), block 51.632 to 41.445 mW, each
+       partition 5.955 mW as before. Top's standard cells: 20,141 cells and
+       425,359 um2 to 16,578 cells and 395,145 um2. The partition's hand-off
+       set is release 1.2's (``make partition-unchanged``); the top's LEF
+       outline and pins and its Liberty arc kinds equal release 1.3's
+       (``make views-compare``), their values and index points move.
+       ``make signoff`` ends with exit 0.
 
 The commits are given in full, so that they stay unambiguous as the history
 grows. A release's row is added with the record of its release run, and
@@ -125,6 +143,7 @@ ECO stage, patch and targets stand only in its commit:
 ``make signoff`` there rebuilds release 1.2's databases, applies the ECO
 (``build/eco/layout/tektite_cem/``) and signs off the ECO'd top with
 ``signoff/tektite_cem_eco.toml``; it ends with exit 2 on its own view
-comparison, as the row above says. Its hand-off set is in ``build/views/``.
+comparison, as its row says. Its hand-off set is in ``build/views/``.
 The same works for every row of the table, in a clone of its own, since a
-build folder holds one release.
+build folder holds one release; from release 1.4 on, main's own ``make
+signoff`` builds the release from ``rtl/`` with no ECO.

@@ -6,7 +6,8 @@ cuts the top level's power and area at their causes. Run 041 is the working
 build of the changes, ``make signoff`` with the commits up to 7d55074 in a
 build folder that held run 040's partition. Its final top layout (estimation values refitted) was signed
 off with ``--record``, and the project checks were run on it. No clean-clone
-run has been made yet, so this is not a release run.
+run was made in it, so this is not a release run; release 1.4's release
+run is run 042 (Run 042: release 1.4), with the same layouts.
 
 RTL that holds the released function
 ------------------------------------

@@ -665,6 +665,31 @@ standard-cell area from the placer.
      - as run 033
      - 0
      - 349,970 / 425,359
+   * - 041
+     - ed423dd
+     - both
+     - working build of release 1.4: RTL with release 1.3's fix, the top
+       laid out again with clock gates on its memories, the tie-net split
+       and refitted wire estimates; SIGNOFF PASS at both levels in full runs,
+       every project check passes; the partition as release 1.2
+     - +1.034 / +0.916
+     - 0
+     - +0.140 / +0.139
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 395,145
+   * - 042
+     - 7be86fa
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone, release 1.4:
+       SIGNOFF PASS at both levels, in full runs and under the release bars,
+       every project check passes (exit 0); DEFs equal to run 041's
+     - +1.034 / +0.916
+     - 0
+     - +0.140 / +0.139
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 395,145
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -697,6 +722,7 @@ the top's clock insertion over its target; Run 033: clock ports without
 buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
 037: release 1.3, the flush control's reset as an ECO on the routed top; Run
 039: the ECO's port arcs, a trial with held wires, the flush control's
-faults.
+faults; Run 041: release 1.4, power and area at the top; Run 042: release
+1.4.
 ``runs/signoff/`` holds the sign-off report
-lines of run 037.
+lines of run 042.

@@ -13,66 +13,53 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 ## Status
 
-Release 1.3 (aae31a7) is still the last release ([Releases](doc/releases.rst)).
-Main at ed423dd is the release 1.4 candidate; its figures come from run 041,
-its working build, not from a clean clone (Run 041: release 1.4, power and
-area at the top). Both levels gave SIGNOFF PASS in full runs, the top with
-`--record`; the `--release` runs were not repeated on the final top
-layout, and no clean-clone `make signoff` has been run yet. Every project
-check passed on the final layout; CI passed on ed423dd.
+Release 1.4 is commit 7be86fa, built and signed off from a clean clone in
+run 042 ([Releases](doc/releases.rst), Run 042: release 1.4): SIGNOFF PASS
+at both levels in full runs and under `--release`, `make signoff` exit 0,
+`make views` passes. The figures below come from run 042.
 
-Release 1.4 builds both levels from `rtl/`, which now holds release 1.3's
-flush-control fix; the ECO of release 1.3 stays in its own commit. The
-top's FIFO memories and drive table load through clock gates, proved
-against their enables (`make gating-equiv`), and its constant nets carry
-no buffer. The partition's hand-off set is release 1.2's.
+Release 1.4 builds both levels from `rtl/`, which holds release 1.3's
+flush-control fix. The top's FIFO memories and drive table load through
+clock gates, proved against their enables (`make gating-equiv`), and its
+constant nets carry no buffer. The partition's hand-off set is release
+1.2's. How to build an earlier release: [Releases](doc/releases.rst).
 
-| Figure | Release 1.3 (run 040) | ed423dd (run 041) |
+| Figure | Release 1.3 (run 040) | Release 1.4 (run 042) |
 |---|---|---|
 | top level's own power | 27.81 mW | 17.63 mW (-36.6%) |
 | block | 51.63 mW | 41.45 mW |
-| each partition | 5.955 mW | 5.955 mW (unchanged) |
+| each partition | 5.955 mW | 5.955 mW |
 | top's standard cells | 20,141 cells, 425,359 um2 | 16,578 cells, 395,145 um2 |
-| buffers and inverters on constant nets, top / partition | 583 / 1 | 0 / 1 |
+| buffers on constant nets, top / partition | 583 / 1 | 0 / 1 |
 
 ## Targets
 
-| Target | Limit | Measured, run 041 | Source |
+| Target | Limit | Measured, run 042 | Source |
 |---|---|---|---|
 | setup, slow, func | no negative slack | +1.034 ns partition, +0.916 ns top | sign-off |
 | hold, fast | no negative slack | +0.140 ns, +0.139 ns | sign-off |
-| flat timing, flow margins, skew and insertion, IR split, liberty-compare | as specified | all PASS | project checks |
+| flat timing, skew and insertion, IR split, liberty-compare | as specified | all PASS | project checks |
 | flow margins synthesis, placement, tree, routed | 0.7, 0.45, 0.2, 0 ns | top 0.706, 0.825, 0.538, 0.761 | `make flow-margins` |
 | flow correlation | 10% | top delay median 1.016 | `make flow-correlation` |
 | latency | 15 cycles | 13 | `make latency` |
 | top aspect | 1.45 to 1.55 | 1.4947 | sign-off |
-| static IR drop | 1.5% | 0.337% top | sign-off |
+| static IR drop | 1.5% | 0.337% top, 0.379% both | sign-off, `make ir-split` |
 | top LEF pins and outline, arc kinds vs 1.3 | equal | equal | `make views-compare` |
 | mutants, coverage | 26/30, 14/20, 90% | 29/30, 17/20, 99.9% / 99.0% | sign-off |
 
 ## Open items
 
-- The kit's density rules fail on TopMetal2 at both levels, left to the
-  chip (Integration notes, Fill and density).
-- The top's models keep release 1.3's arcs but not its index points, which
-  the model writer takes from the layout (Run 041).
-- The partition keeps one buffer on a constant net; the drive FIFO's memory
-  draws 1.17 mW from data inputs that move between words (Run 041).
-- The partition's last global route ends 2 tracks over the adjusted
-  capacity on 2 gcell edges; detailed routing has no violation (Run 034).
-- The sign-off does not judge the antenna cells at the partitions' pins;
-  `make antenna-strict` covers the block's GDS only.
-- The top's Liberty lacks the reset rule and the AXI clock's division,
-  which the chip adds; `liberty-compare` reads each table's first entry.
-- Beyond its synchronizer a reset's assertion is timed in neither mode
-  (Run 030); the bench releases resets on the second edge (Run 030).
-- The flush control's fault of Run 039 survives two overlapping two-cycle
-  resets, which the interface specification does not bound; a core reset
-  spanning no `core_clk` edge and a stopped-clock reset are not run.
-- Three top mutants and one partition mutant survive (Run 015); the `rtl`
-  check leaves 301 compare points on random cycles.
-- No data slew limit below Liberty (Run 024); cell sizes are not held
-  against slack; glitch power is left out.
+- The kit's density rules fail on TopMetal2 at both levels, left to the chip (Integration notes, Fill and density).
+- The top's models keep release 1.3's arcs but not its index points, which the model writer takes from the layout (Run 042).
+- The partition keeps one buffer on a constant net; the drive FIFO's memory draws 1.17 mW from moving data inputs (Run 041).
+- `gating-equiv` holds with `test_mode` low and the clock-pulse rule off; cells are not resized to slack (a trial gained 0.2%, Run 042).
+- The partition's last global route ends 2 tracks over capacity on 2 gcell edges; detailed routing is clean (Run 034).
+- The sign-off does not judge the antenna cells at the partitions' pins; `make antenna-strict` covers the GDS only.
+- The top's Liberty lacks the reset rule and the AXI clock's division, which the chip adds; `liberty-compare` reads each table's first entry.
+- Beyond its synchronizer a reset's assertion is timed in neither mode; the bench releases resets on the second edge (Run 030).
+- The flush fault of Run 039 survives two overlapping two-cycle resets; a reset spanning no clock edge is not run.
+- Four top mutants (1 of 30, 3 of 20 control) and one partition mutant survive, as in run 040; the bench is locked. The `rtl` check leaves 301 compare points on random cycles.
+- No data slew limit below Liberty (Run 024); glitch power is left out.
 
 ## Use
 
