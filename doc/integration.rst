@@ -688,9 +688,6 @@ values or index points, and the clock insertion delays are new (Clocks).
 A chip that takes release 1.4 reads its Liberty views, constraints and
 SPEF again.
 
-The kit's rules that the sign-off leaves out (``make drc-extra``, ``make
-drc-density``, ``make antenna-strict``) were run on release 1.4 in run 042's
-clone after ``make signoff``; Run 042: release 1.4 gives their results. In
-release 1.3 (run 037) the density rules failed only on TopMetal2 (see Fill
-and density), the extra DRC rules passed at both levels, and the strict
-antenna run found no marker.
+In run 042's clone the density rules fail only on TopMetal2 (see Fill and
+density) and the kit's extra DRC rules pass at both levels; the strict
+antenna run finds no marker in either level's GDS.

@@ -164,10 +164,26 @@ it is not taken; cells remain sized by the flow's repair.
 Kit rules left out of sign-off
 ------------------------------
 
-``make drc-extra``, ``make drc-density`` and ``make antenna-strict`` were
-started in the same clone after ``make signoff``; their results are not in
-this record yet. The partition's extra rules passed (``drc`` 3 of 3, 1,567
-s).
+``make drc-extra`` and ``make drc-density`` ran in the same clone after
+``make signoff``:
+
+- the kit's extra rules: ``drc`` PASS at both levels (3 of 3 items, 1,567 s
+  for the partition and 1,027 s for the top);
+- the density rules: FAIL at both levels on TopMetal2's global density
+  alone (TM2.c, minimum 25%), with the other 3 of 4 items passing, as in
+  releases 1.1 to 1.3 (Integration notes, Fill and density); the target
+  fails there, so ``make antenna-strict`` did not start in
+  that make and was started again on its own: 0 markers at both levels
+  (a diode counted only on the layers that reach it).
+
+Run 043
+-------
+
+``make THREADS=8 signoff`` and ``make THREADS=8 views`` in a clean clone of
+d369597, the commit that records release 1.4 (documents alone changed
+since 7be86fa): exit 0 after 3,633 s and exit 0. SIGNOFF PASS at both
+levels in full runs and under ``--release``, every project check passes,
+and both final DEFs are byte for byte those of run 042.
 
 Not checked, and weaknesses
 ---------------------------

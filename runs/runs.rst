@@ -690,6 +690,17 @@ standard-cell area from the placer.
      - 2 / 1 tracks
      - 0
      - 349,970 / 395,145
+   * - 043
+     - d369597
+     - both
+     - as run 042, in a clean clone of the commit that records release 1.4:
+       exit 0, DEFs equal to run 042's
+     - +1.034 / +0.916
+     - 0
+     - +0.140 / +0.139
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 395,145
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the

@@ -16,7 +16,8 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 Release 1.4 is commit 7be86fa, built and signed off from a clean clone in
 run 042 ([Releases](doc/releases.rst), Run 042: release 1.4): SIGNOFF PASS
 at both levels in full runs and under `--release`, `make signoff` exit 0,
-`make views` passes. The figures below come from run 042.
+`make views` passes. The figures below come from run 042. d369597, which
+records the release, built the same layouts in run 043 (exit 0).
 
 Release 1.4 builds both levels from `rtl/`, which holds release 1.3's
 flush-control fix. The top's FIFO memories and drive table load through
