@@ -30,6 +30,7 @@ module cem_async_fifo #(
   logic wr_flush;
   logic wr_block;
   logic wr_clear;
+  logic wr_follow;
   logic wr_accept;
   logic wr_full;
   logic [POINTER_WIDTH-1:0] wr_binary;
@@ -40,12 +41,16 @@ module cem_async_fifo #(
   logic rd_flush;
   logic rd_block;
   logic rd_clear;
+  logic rd_follow;
   logic rd_take;
   logic rd_empty;
   logic [POINTER_WIDTH-1:0] rd_binary;
   logic [POINTER_WIDTH-1:0] rd_binary_next;
   logic [POINTER_WIDTH-1:0] rd_gray;
   logic [POINTER_WIDTH-1:0] rd_gray_seen;   // in the write domain
+  logic [POINTER_WIDTH-1:0] rd_binary_seen;
+  logic [POINTER_WIDTH-1:0] wr_binary_seen;
+  logic [POINTER_WIDTH-1:0] rd_count;
 
   // FLUSH ON A RESET OF EITHER SIDE
   cem_fifo_flush u_wr_flush (
@@ -55,7 +60,8 @@ module cem_async_fifo #(
     .peer_flush(rd_flush),
     .flush     (wr_flush),
     .block     (wr_block),
-    .clear     (wr_clear)
+    .clear     (wr_clear),
+    .follow    (wr_follow)
   );
 
   cem_fifo_flush u_rd_flush (
@@ -65,7 +71,8 @@ module cem_async_fifo #(
     .peer_flush(wr_flush),
     .flush     (rd_flush),
     .block     (rd_block),
-    .clear     (rd_clear)
+    .clear     (rd_clear),
+    .follow    (rd_follow)
   );
 
   // POINTER SYNCHRONIZERS
@@ -83,6 +90,14 @@ module cem_async_fifo #(
     .q    (wr_gray_seen)
   );
 
+  // Binary values of the other side's pointers
+  always_comb begin
+    for (int bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin
+      rd_binary_seen[bit_index] = ^(rd_gray_seen >> bit_index);
+      wr_binary_seen[bit_index] = ^(wr_gray_seen >> bit_index);
+    end
+  end
+
   // WRITE
   assign wr_full = wr_gray == {~rd_gray_seen[POINTER_WIDTH-1 -: 2], rd_gray_seen[POINTER_WIDTH-3:0]};
   assign wr_accept = wr_valid & ~wr_full & ~wr_block;
@@ -92,6 +107,9 @@ module cem_async_fifo #(
     if (wr_clear) begin
       wr_binary <= '0;
       wr_gray <= '0;
+    end else if (wr_follow) begin
+      wr_binary <= rd_binary_seen;
+      wr_gray <= rd_gray_seen;
     end else if (wr_accept) begin
       wr_binary <= wr_binary_next;
       wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
@@ -124,7 +142,11 @@ module cem_async_fifo #(
   end
 
   // READ
-  assign rd_empty = rd_gray == wr_gray_seen;
+  // A count above DEPTH can only follow a side that moved before it saw the
+  // other's flush, and is read as empty rather than as a full lap of stale
+  // words.
+  assign rd_count = wr_binary_seen - rd_binary;
+  assign rd_empty = rd_count == '0 || rd_count > POINTER_WIDTH'(DEPTH);
   assign rd_take = ~rd_empty & ~rd_block;
   assign rd_binary_next = rd_binary + 1'b1;
 
@@ -132,6 +154,9 @@ module cem_async_fifo #(
     if (rd_clear) begin
       rd_binary <= '0;
       rd_gray <= '0;
+    end else if (rd_follow) begin
+      rd_binary <= wr_binary_seen;
+      rd_gray <= wr_gray_seen;
     end else if (rd_take) begin
       rd_binary <= rd_binary_next;
       rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);

@@ -25,6 +25,7 @@ module cem_axi_slave (
   output logic [15:0] req_addr,
   output logic [31:0] req_wdata,
   // CORE DOMAIN STATE, ALL ON TIMED PATHS
+  input  logic        core_rst_n,        // core reset synchronizer output
   input  logic        request_clear,     // either reset, as seen by the core
   input  logic        core_reset,
   input  logic        core_busy,
@@ -46,17 +47,55 @@ module cem_axi_slave (
 
   state_t state;
   logic   pending_write;
+  logic   taken;          // READY was still high at the accept edge
+  logic   load_write;     // the request registers load at the next edge
+  logic   load_read;
+  logic   ready_rst_n;
+  logic   blocked;        // either reset, from its assertion to the edge after its release
+  logic   open;
+  logic   start_write;
+  logic   start_read;
+
+  // ACCEPT
+  // A write needs both address and data. It goes before a read that is
+  // presented in the same cycle. Either reset clears READY at once, so no
+  // handshake is made while the core is in reset, and blocks any new accept
+  // until the core's synchronized views of the resets take over.
+  assign ready_rst_n = axi_rst_n && core_rst_n;
+  assign open = !blocked && !request_clear && !core_reset && !core_busy;
+  assign start_write = state == IDLE && open && s_axi_awvalid && s_axi_wvalid;
+  assign start_read = state == IDLE && open && !(s_axi_awvalid && s_axi_wvalid) && s_axi_arvalid;
+
+  always_ff @(posedge axi_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      blocked <= 1'b1;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end else begin
+      blocked <= 1'b0;
+      s_axi_awready <= start_write;
+      s_axi_wready <= start_write;
+      s_axi_arready <= start_read;
+    end
+  end
+
+  // The request registers, which the core samples, load on these flags.
+  // They have no asynchronous clear, so a reset never changes the load
+  // enable within a cycle. A reset that clears READY before the accept
+  // edge leaves the access not taken, and the slave sends no response.
+  always_ff @(posedge axi_clk) begin
+    load_write <= start_write;
+    load_read <= start_read;
+    if (load_write || load_read)
+      taken <= load_write ? s_axi_awready && s_axi_wready : s_axi_arready;
+  end
 
   // HANDSHAKE
-  // A write needs both address and data. It goes before a read that is
-  // presented in the same cycle.
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state <= IDLE;
       pending_write <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
@@ -65,33 +104,26 @@ module cem_axi_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (!request_clear && !core_reset && !core_busy) begin
-            if (s_axi_awvalid && s_axi_wvalid) begin
-              s_axi_awready <= 1'b1;
-              s_axi_wready <= 1'b1;
-              state <= WRITE_ACCEPT;
-            end else if (s_axi_arvalid) begin
-              s_axi_arready <= 1'b1;
-              state <= READ_ACCEPT;
-            end
-          end
+          if (start_write)
+            state <= WRITE_ACCEPT;
+          else if (start_read)
+            state <= READ_ACCEPT;
         end
 
         WRITE_ACCEPT: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
           pending_write <= 1'b1;
           state <= WAIT;
         end
 
         READ_ACCEPT: begin
-          s_axi_arready <= 1'b0;
           pending_write <= 1'b0;
           state <= WAIT;
         end
 
         WAIT: begin
-          if (core_reset || resp_valid) begin
+          if (!taken) begin
+            state <= IDLE;
+          end else if (core_reset || resp_valid) begin
             if (pending_write) begin
               s_axi_bvalid <= 1'b1;
               s_axi_bresp <= (core_reset || resp_error) ? SLVERR : OKAY;
@@ -129,16 +161,16 @@ module cem_axi_slave (
       req_write <= 1'b0;
       req_addr <= '0;
       req_wdata <= '0;
-    end else if (state == WRITE_ACCEPT) begin
+    end else if (load_write) begin
       req_valid <= 1'b1;
       req_write <= 1'b1;
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
-    end else if (state == READ_ACCEPT) begin
+    end else if (load_read) begin
       req_valid <= 1'b1;
       req_write <= 1'b0;
       req_addr <= s_axi_araddr;
-    end else if (state == WAIT && (core_reset || resp_valid)) begin
+    end else if (req_valid && (core_reset || resp_valid)) begin
       req_valid <= 1'b0;
     end
   end

@@ -8,12 +8,14 @@ module cem_fifo_flush #(
   input  logic peer_flush,   // flush flag of the other side, not synchronized
   output logic flush,        // flush flag of this side
   output logic block,
-  output logic clear
+  output logic clear,        // own pointer to zero
+  output logic follow        // own pointer to the other side's
 );
 
   logic [CLEAR_DELAY-1:0] delay;
   logic pending;
   logic own;
+  logic flushing;            // the flag, one edge late
   logic peer_seen;
 
   // OTHER SIDE
@@ -28,10 +30,8 @@ module cem_fifo_flush #(
 
   // OWN RESET
   // The flag rises as the reset asserts, so the other side sees it from any
-  // state. The own pointer is cleared only after the flush has lasted
-  // CLEAR_DELAY cycles, by which time the other side has seen the flag and
-  // stopped sampling the pointer. A reset shorter than that is stretched by
-  // pending, which the flag also starts.
+  // state. A reset shorter than CLEAR_DELAY cycles is stretched by pending,
+  // which the flag also starts.
   assign own = hold | pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,11 +46,20 @@ module cem_fifo_flush #(
   // pending. This also gives both a known state early in a first reset,
   // since every side's flag is set by its reset.
   always_ff @(posedge clk) begin
+    flushing <= flush;
     delay <= peer_seen ? '1 : {delay[CLEAR_DELAY-2:0], own};
     pending <= (own | flush) & ~&delay & ~peer_seen;
   end
 
+  // The other side only stops while it sees the flag, and a side whose
+  // clock is stopped never sees it. Once the flush has lasted CLEAR_DELAY
+  // cycles the other side's pointer therefore stands still, and this side
+  // takes it over, which empties the FIFO whether or not that side saw the
+  // flush. Both start again from zero when they flush together. The pointer
+  // that the other side samples loads on these, so they take the flag from
+  // a register without an asynchronous set.
   assign block = own | peer_seen;
-  assign clear = (own & (&delay)) | peer_seen;
+  assign clear = (own | flushing) & peer_seen;
+  assign follow = own & (&delay) & ~peer_seen;
 
 endmodule

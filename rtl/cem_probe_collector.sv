@@ -44,7 +44,10 @@ module cem_probe_collector (
   logic [15:0]      total_q;
 
   // CAPTURE REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every register here feeds the probe FIFO's write or the register
+  // responses, which other domains sample, so the core reset clears them on
+  // an edge rather than at the instant it asserts.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       captured_valid <= '0;
       response_valid <= '0;
@@ -80,7 +83,7 @@ module cem_probe_collector (
   end
 
   // CAVITY WORD
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       word_valid <= 1'b0;
     else
@@ -101,7 +104,7 @@ module cem_probe_collector (
   assign next_sum_i = sum_i + 19'($signed(word_iq[31:16]));
   assign next_sum_q = sum_q + 19'($signed(word_iq[15:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;

@@ -91,6 +91,9 @@ module cem_regs
   logic        local_mapped;
   logic        local_writable;
   logic [31:0] local_rdata;
+  logic        completing;
+  logic        completing_error;
+  logic [31:0] completing_rdata;
   logic        complete;
   logic        complete_error;
   logic [31:0] complete_rdata;
@@ -116,6 +119,16 @@ module cem_regs
   assign take = req_valid & ~core_busy & ~request_clear;
   assign release_response = resp_valid & (~req_valid | request_clear);
 
+  // The completion comes from registers that the core reset clears at once,
+  // so it is registered before it loads the response. A completion in the
+  // cycle in which the reset asserts sets no response, since the reset is
+  // then seen a whole cycle before the response register samples it.
+  always_ff @(posedge clk) begin
+    complete <= completing;
+    complete_error <= completing_error;
+    complete_rdata <= completing_rdata;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       core_busy <= 1'b0;
@@ -128,7 +141,7 @@ module cem_regs
       else if (release_response)
         core_busy <= 1'b0;
       if (complete) begin
-        resp_valid <= 1'b1;
+        resp_valid <= rst_n;
         resp_error <= complete_error;
         resp_rdata <= complete_rdata;
       end else if (release_response) begin
@@ -196,31 +209,31 @@ module cem_regs
 
   // COMPLETION
   always_comb begin
-    complete = 1'b0;
-    complete_error = 1'b0;
-    complete_rdata = '0;
+    completing = 1'b0;
+    completing_error = 1'b0;
+    completing_rdata = '0;
     if (access_valid && local_access) begin
-      complete = 1'b1;
+      completing = 1'b1;
       if (!local_mapped || (access_write && !local_writable)) begin
-        complete_error = 1'b1;
+        completing_error = 1'b1;
       end else if (access_write && index == CONTROL && access_wdata[1] && run) begin
-        complete_error = 1'b1;
+        completing_error = 1'b1;
       end else if (!access_write) begin
-        complete_rdata = local_rdata;
+        completing_rdata = local_rdata;
       end
     end else if (access_valid && capture_access && (access_write || capture_busy)) begin
-      complete = 1'b1;
-      complete_error = 1'b1;
+      completing = 1'b1;
+      completing_error = 1'b1;
     end else if (access_valid && !local_access && !capture_access && !partition_access) begin
-      complete = 1'b1;
-      complete_error = 1'b1;
+      completing = 1'b1;
+      completing_error = 1'b1;
     end else if (wait_capture && capture_read_data_valid) begin
-      complete = 1'b1;
-      complete_rdata = wait_capture_high ? capture_read_data[63:32] : capture_read_data[31:0];
+      completing = 1'b1;
+      completing_rdata = wait_capture_high ? capture_read_data[63:32] : capture_read_data[31:0];
     end else if (wait_partition && response_valid[wait_part]) begin
-      complete = 1'b1;
-      complete_error = response_error[wait_part];
-      complete_rdata = response_error[wait_part] ? 32'd0 : response_rdata[wait_part];
+      completing = 1'b1;
+      completing_error = response_error[wait_part];
+      completing_rdata = response_error[wait_part] ? 32'd0 : response_rdata[wait_part];
     end
   end
 
@@ -262,7 +275,7 @@ module cem_regs
   end
 
   // LOCAL REGISTER WRITES
-  assign local_write = access_valid & local_access & access_write & local_mapped & local_writable & ~complete_error;
+  assign local_write = access_valid & local_access & access_write & local_mapped & local_writable & ~completing_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -61,6 +61,7 @@ module cem_slot_sequencer (
   logic frame_noise;
   logic last_run;
   logic last_clear;
+  logic run_ending;
   logic next_start;
   logic next_run;
   logic next_clear;
@@ -89,13 +90,16 @@ module cem_slot_sequencer (
 
   // CONTROL AND FRAME KIND
   // A clear request goes first. A run request made meanwhile waits for the
-  // decision taken during the clear frame.
+  // decision taken during the clear frame. The limit counts down at the
+  // decision, but RUN stays set until the last run frame starts, so that a
+  // requested run never reads as ended before its frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       noise_enable <= 1'b0;
       clear_pending <= 1'b0;
       run_requested <= 1'b0;
+      run_ending <= 1'b0;
       frame_limit <= '0;
       next_run <= 1'b0;
       next_clear <= 1'b0;
@@ -112,8 +116,7 @@ module cem_slot_sequencer (
           next_clear <= 1'b0;
           if (frame_limit != '0) begin
             frame_limit <= frame_limit - 1'b1;
-            if (frame_limit == 32'd1)
-              run <= 1'b0;
+            run_ending <= frame_limit == 32'd1;
           end
         end else begin
           next_run <= 1'b0;
@@ -124,7 +127,14 @@ module cem_slot_sequencer (
       if (frame_end && next_run)
         run_requested <= 1'b0;
 
+      if (frame_end) begin
+        run_ending <= 1'b0;
+        if (run_ending)
+          run <= 1'b0;
+      end
+
       if (control_write) begin
+        run_ending <= 1'b0;
         run <= control_wdata[0];
         noise_enable <= control_wdata[2];
         if (control_wdata[1])
@@ -207,7 +217,9 @@ module cem_slot_sequencer (
       part_rst_n[part] <= !core_hold;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The partitions are released from a timed reset, so the launch valids
+  // clear on an edge, never at the instant the core reset asserts.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_frame_start <= '0;
       part_ctrl_run <= '0;

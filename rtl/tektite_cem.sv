@@ -209,11 +209,10 @@ module tektite_cem (
   assign axi_clk_out = axi_clk;
 
   // DRIVE STREAM
-  always_ff @(posedge conv_clk or negedge conv_rst_n_sync) begin
-    if (!conv_rst_n_sync)
-      drive_valid_in <= 1'b0;
-    else
-      drive_valid_in <= drive_valid;
+  // The valid enables the FIFO's word gates and write pointer, which the
+  // core side reads, so the converter reset clears it on an edge.
+  always_ff @(posedge conv_clk) begin
+    drive_valid_in <= drive_valid && conv_rst_n_sync;
   end
 
   always_ff @(posedge conv_clk) begin
@@ -518,6 +517,7 @@ module tektite_cem (
   cem_axi_slave u_axi_slave (
     .axi_clk      (axi_clk),
     .axi_rst_n    (axi_rst_n_sync),
+    .core_rst_n   (core_rst_n_sync),
     .s_axi_awaddr (s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

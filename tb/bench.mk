@@ -1,6 +1,12 @@
 # TESTBENCH
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture
+# The sign-off command takes at most 12 runs, so core_reset goes on with
+# core_reset_ready and last_frame_status, and axi_reset with reset_in_access,
+# each after a core reset. The two runs that stop core_clk depend on the
+# bench's state after the first reset, so they stay runs of their own, which
+# the sign-off's bench and mutants leave out.
+BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture \
+	conv_reset_paused conv_reset_paused_drive
 BENCH_PERIOD_NS := 7.299
 VERILATOR ?= verilator
 
@@ -26,7 +32,7 @@ verdict() { \
 }
 endef
 
-.PHONY: bench bench-verilator latency drive-slot reset-sync
+.PHONY: bench bench-verilator latency drive-slot reset-sync reset-enables
 
 $(BENCH_DIR):
 	mkdir -p $@
@@ -105,6 +111,29 @@ reset-sync: $(BENCH_DIR)/files.f
 	done; \
 	exit $$status
 
+# The load conditions of registers that another clock or reset domain
+# samples, from inside the design, under the runs that reset each domain.
+# Each may change only in the time step of a rising edge of its own clock.
+# Every run must pass and see all eleven of them change.
+RESET_ENABLE_TESTS := core_reset axi_reset conv_reset short_resets reset_in_access
+
+reset-enables: $(BENCH_DIR)/files.f
+	@status=0; \
+	for test in $(RESET_ENABLE_TESTS); do \
+	  log=$(BENCH_DIR)/reset_enables.$$test.log; \
+	  $(call SIM_RUN,reset_enable_monitor) $(BENCH_DIR)/files.f tb/reset_enable_monitor.sv \
+	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  run=$$?; \
+	  counts=$$(grep '^RESET ENABLE' $$log | sed 's/^RESET ENABLE \([a-z_.]*\) changes \([0-9]*\).*/\1 \2/' | paste -sd, -); \
+	  if [ $$run = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	      && [ $$(grep -c '^RESET ENABLE [a-z_.]* changes [1-9][0-9]*, off the edge 0$$' $$log) = 11 ]; then \
+	    echo "reset-enables $$test PASS: $$counts"; \
+	  else \
+	    echo "reset-enables $$test FAIL: $$counts"; grep -m 5 'BENCH ERROR' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # RESET RUNS
 # A first reset of two cycles of the slower clock in one domain from unknown
 # state, and the workload with converter clocks slow enough that the usual
@@ -113,7 +142,8 @@ reset-sync: $(BENCH_DIR)/files.f
 RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
 
 # The runs that reset one domain alone in mid-traffic
-RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets conv_reset_between_edges
+RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets conv_reset_between_edges \
+	core_reset_ready conv_reset_paused conv_reset_paused_drive reset_in_access last_frame_status
 
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.

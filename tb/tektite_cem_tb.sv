@@ -232,6 +232,7 @@ module tektite_cem_tb;
   int burst_length = 0;
   int longest_burst = 0;
   logic [31:0] drive_taken [int];
+  logic [31:0] paused_words [int];    // last word sent for each cavity while core_clk was stopped
 
   // Words aimed at slot reads, by the converter edge that samples each at the
   // port, and by the core edge that begins its table cycle
@@ -303,6 +304,7 @@ module tektite_cem_tb;
   int conv_reset_samples = 0;
   bit conv_reset_event = 1'b0;
   logic [36:0] probe_held = '0;   // cavity and word shown while probe_valid is low
+  bit probe_quiet = 1'b0;         // no probe word may come, since the core has written none
 
   // PHASE STATE
   bit phase_halt = 1'b0;
@@ -2365,6 +2367,633 @@ module tektite_cem_tb;
       read_error(PROBE_CAPTURE_ADDRESS);
     endtask
 
+    // RESET-STATE RUNS
+    // After a core reset the detuning and power snapshots are zero, so the
+    // first run frame's probe words follow from the couplings and drive
+    // words alone, whatever the mode states hold. Each run below stays in
+    // the first run frame after a core reset.
+    static task coupling_setup(logic [31:0] seed);
+      logic [31:0] hash;
+      source = SOURCE_MODEL;
+      scenario_seed = seed;
+      for (int cavity = 0; cavity < 16; cavity++) begin
+        hash = mix(seed, 32'(cavity), 32'd21);
+        model_coupling[cavity] = longint'($signed(hash[W - 1:0]));
+        part_write(cavity / 4, coupling_word(cavity % 4), 32'(model_coupling[cavity]));
+      end
+    endtask
+
+    // Waits for a quarter period after a rising core edge, which must still be ahead.
+    static task wait_core_edge(int edge_index);
+      if (core_edges >= edge_index)
+        fail($sformatf("core edge %0d has passed, now %0d", edge_index, core_edges));
+      do begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+      end while (core_edges < edge_index);
+    endtask
+
+    // Asserts the core reset now and releases it a quarter period after the given number of edges.
+    static task core_reset_now(int cycles);
+      core_rst_n = 1'b0;
+      stream_deadline = $realtime + 3.0 * conv_period;
+      repeat (cycles) @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b1;
+      core_release_edges = core_edges;
+      stream_open = 1'b0;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
+    endtask
+
+    static task core_reset_cycles(int cycles);
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_reset_now(cycles);
+    endtask
+
+    static task check_core_reset_registers();
+      read_check(CONTROL_ADDRESS, 32'd0);
+      read_check(STATUS_ADDRESS, 32'd0);
+      read_check(FRAME_LIMIT_ADDRESS, 32'd0);
+      read_check(FRAME_COUNT_ADDRESS, 32'd0);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+    endtask
+
+    // AXI ACCESS ACROSS A CORE RESET
+    // The reset falls a quarter period after core edge E0, on an AXI edge or
+    // one core cycle off it. The access is presented lead core cycles before
+    // the fall (after it when negative) and held until it is accepted. No
+    // handshake may come while core_rst_n is low, and the access must be
+    // handled normally after the release.
+    static task test_core_reset_ready();
+      int lengths [3];
+      int number;
+      lengths = '{20, 2, 3};
+      number = 0;
+      foreach (lengths[k])
+        for (int aligned = 1; aligned >= 0; aligned--)
+          for (int lead = 2; lead >= -1; lead--)
+            for (int write = 0; write < 2; write++) begin
+              access_across_reset(write, lengths[k], aligned, lead, number);
+              number++;
+            end
+      $display("%0d accesses presented around core resets", number);
+    endtask
+
+    static task access_across_reset(bit write, int length, bit aligned, int lead, int number);
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] read_data;
+      logic [1:0] response;
+      string name;
+      int fall_edge;
+      int release_edge;
+      int present_edge;
+      int handshake_edge;
+      bit address_taken;
+      bit data_taken;
+      bit responded;
+
+      case (number % 3)
+        0: begin
+          address = write ? noise_seed_low_address(0) : FRAME_LIMIT_ADDRESS;
+          expected = 32'd0;
+        end
+        1: begin
+          address = write ? noise_seed_high_address(0) : ID_ADDRESS;
+          expected = ID_VALUE;
+        end
+        default: begin
+          address = write ? FRAME_LIMIT_ADDRESS : noise_seed_low_address(0);
+          expected = 32'd0;
+        end
+      endcase
+      data = 32'h8FBE_B898;
+      if (lead < 0)
+        name = $sformatf("%0d cycle into", -lead);
+      else if (lead == 1)
+        name = "1 cycle before";
+      else
+        name = $sformatf("%0d cycles before", lead);
+      if (write)
+        name = $sformatf("write of %h presented %s a core reset of %0d cycles", address, name, length);
+      else
+        name = $sformatf("read of %h presented %s a core reset of %0d cycles", address, name, length);
+      if (aligned)
+        name = {name, " that falls after an AXI edge"};
+      else
+        name = {name, " that falls one cycle after an AXI edge"};
+
+      axi_cycle();
+      fall_edge = core_edges + (aligned ? 4 : 5);
+      release_edge = fall_edge + length;
+      present_edge = fall_edge - lead;
+      handshake_edge = -1;
+      address_taken = 1'b0;
+      data_taken = 1'b0;
+      responded = 1'b0;
+      read_data = 32'hxxxx_xxxx;
+      response = 2'bxx;
+      while ((!responded || core_edges < release_edge) && core_edges < release_edge + 200) begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+
+        // Handshakes of the AXI edge just passed, before anything changes
+        if (core_edges % 2 == axi_parity) begin
+          if (write && s_axi_awvalid && pre_awready === 1'b1) begin
+            address_taken = 1'b1;
+            s_axi_awvalid = 1'b0;
+          end
+          if (write && s_axi_wvalid && pre_wready === 1'b1) begin
+            data_taken = 1'b1;
+            s_axi_wvalid = 1'b0;
+          end
+          if (!write && s_axi_arvalid && pre_arready === 1'b1) begin
+            address_taken = 1'b1;
+            data_taken = 1'b1;
+            s_axi_arvalid = 1'b0;
+          end
+          if (handshake_edge < 0 && address_taken && data_taken) begin
+            handshake_edge = core_edges;
+            if (core_rst_n !== 1'b1)
+              fail($sformatf("%s: accepted at core edge E0 + %0d while core_rst_n is low",
+                             name, core_edges - fall_edge));
+          end
+          if (write && s_axi_bready && pre_bvalid === 1'b1) begin
+            response = pre_bresp;
+            responded = 1'b1;
+          end
+          if (!write && s_axi_rready && pre_rvalid === 1'b1) begin
+            read_data = pre_rdata;
+            response = pre_rresp;
+            responded = 1'b1;
+          end
+        end
+
+        if (core_edges == present_edge) begin
+          if (write) begin
+            s_axi_awaddr = address;
+            s_axi_wdata = data;
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+            s_axi_bready = 1'b1;
+          end else begin
+            s_axi_araddr = address;
+            s_axi_arvalid = 1'b1;
+            s_axi_rready = 1'b1;
+          end
+        end
+        if (core_edges == fall_edge)
+          core_rst_n = 1'b0;
+        if (core_edges == release_edge) begin
+          core_rst_n = 1'b1;
+          core_release_edges = core_edges;
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
+
+      if (handshake_edge < 0)
+        fail($sformatf("%s: never accepted", name));
+      else if (!responded)
+        fail($sformatf("%s: no response", name));
+      else if (write && response !== OKAY)
+        fail($sformatf("%s: response %b, expected OKAY", name, response));
+      else if (!write && (response !== OKAY || read_data !== expected))
+        fail($sformatf("%s: response %b data %h, expected OKAY with %h", name, response, read_data, expected));
+      if (write)
+        read_check(address, data);
+    endtask
+
+    // CONVERTER RESET WHILE CORE_CLK IS STOPPED
+    // The core clock stops in a run frame, every probe word written is sent,
+    // and the converter side is reset. No probe word may follow until the
+    // core writes one, and the frame goes on when the clock runs again.
+    static task test_conv_reset_paused();
+      int stops [3];
+      stops = '{5, 11, 15};
+      foreach (stops[k]) begin
+        if (k > 0)
+          core_reset_cycles(20);
+        coupling_setup(32'h9A05_E000 + 32'(k));
+        begin_phase(1, 1'b0, 1'b0);
+        wait_word(stops[k], phase_first);
+        probe_reset_paused();
+        end_phase();
+      end
+    endtask
+
+    static task probe_reset_paused();
+      int pause;
+      pause = int'($ceil(154.0 * conv_period / core_period));
+      @(posedge core_clk);
+      core_pause_cycles = pause;
+      @(negedge core_clk);
+      repeat (30) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      probe_quiet = 1'b1;
+      stream_resync = 1'b1;
+      repeat (20) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b1;
+      if (core_pause_cycles == 0)
+        fail("the core clock ran again before the converter reset was released");
+      wait (core_pause_cycles == 0);
+      probe_quiet = 1'b0;
+
+      // Every later core edge comes the pause later
+      phase_time += pause * core_period;
+    endtask
+
+    // Drive words for cavity A while the core clock is stopped, a converter
+    // reset, and words for cavity B. Only B's words may reach the table, so
+    // each after the first counts one overrun. The reset is released while
+    // the clock is stopped (variant 0) or some core cycles after it runs
+    // again (variant 1). Words for cavity 15 before each case move the FIFO
+    // pointers away from zero. A run frame at the end of each variant shows
+    // the table's entry of every B.
+    static task test_conv_reset_paused_drive();
+      for (int variant = 0; variant < 2; variant++) begin
+        if (variant > 0)
+          core_reset_cycles(20);
+        paused_words.delete();
+        for (int number = 0; number < 12; number++)
+          drive_reset_paused(variant, number);
+        paused_table_run(32'hD21F_7AB0 + 32'(variant));
+      end
+    endtask
+
+    static function logic [31:0] drive_word(logic [31:0] seed, int index, int cavity);
+      logic [31:0] hash;
+      hash = mix(seed, 32'(index), 32'(cavity));
+      return {16'($signed(hash[31:16]) >>> 1), 16'($signed(hash[15:0]) >>> 1)};
+    endfunction
+
+    // One word per converter cycle from the next falling edge on, and the last word sent
+    static task drive_burst(int cavity, int words, logic [31:0] seed, output logic [31:0] last);
+      for (int k = 0; k < words; k++) begin
+        last = drive_word(seed, k, cavity);
+        drive_valid = 1'b1;
+        drive_cavity = 4'(cavity);
+        drive_iq = last;
+        @(negedge conv_clk);
+      end
+      drive_valid = 1'b0;
+    endtask
+
+    static task drive_reset_paused(int variant, int number);
+      logic [31:0] seed;
+      logic [31:0] last;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavity_a;
+      int cavity_b;
+      int first_words;
+      int second_words;
+      int release_delay;
+      int fill;
+      int pause;
+      string name;
+
+      seed = mix(32'hD21F_0000, 32'(variant), 32'(number));
+      cavity_b = (7 * number + 3 * variant) % 15;
+      cavity_a = (cavity_b + 1 + int'(mix(seed, 32'd1, 32'd0) % 14)) % 15;
+      first_words = 2 + int'(mix(seed, 32'd2, 32'd0) % 12);
+      second_words = 2 + int'(mix(seed, 32'd3, 32'd0) % 12);
+      release_delay = 4 + int'(mix(seed, 32'd4, 32'd0) % 11);
+      fill = 1 + int'(mix(seed, 32'd5, 32'd0) % 6);
+
+      drive_triggers_on = 1'b0;
+      for (int k = 0; k < fill; k++)
+        push_stray(15, drive_word(seed, k, 15));
+      wait_drive_idle();
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      repeat (4) axi_cycle();
+
+      if (variant == 0)
+        pause = int'($ceil((first_words + second_words + 34) * conv_period / core_period));
+      else
+        pause = int'($ceil((first_words + 24) * conv_period / core_period));
+      @(posedge core_clk);
+      core_pause_cycles = pause;
+      @(negedge core_clk);
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      drive_burst(cavity_a, first_words, seed, last);
+      @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      if (variant == 0) begin
+        repeat (20) @(posedge conv_clk);
+        #(conv_period / 4.0);
+        conv_rst_n = 1'b1;
+        repeat (6) @(negedge conv_clk);
+        drive_burst(cavity_b, second_words, seed ^ 32'h0000_B000, last);
+        if (core_pause_cycles == 0)
+          fail("the core clock ran again before the last drive word");
+        wait (core_pause_cycles == 0);
+      end else begin
+        wait (core_pause_cycles == 0);
+        repeat (release_delay) @(posedge core_clk);
+        #(core_period / 4.0);
+        conv_rst_n = 1'b1;
+        repeat (6) @(negedge conv_clk);
+        drive_burst(cavity_b, second_words, seed ^ 32'h0000_B000, last);
+      end
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      paused_words[cavity_b] = last;
+
+      repeat (100) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (variant == 0)
+        name = "released while core_clk was stopped";
+      else
+        name = $sformatf("released %0d core cycles after core_clk ran again", release_delay);
+      if (response !== OKAY || data !== 32'(second_words - 1))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %0d words for cavity %0d, a converter reset %s and %0d words for cavity %0d, expected %0d",
+                       data, response, first_words, cavity_a, name, second_words, cavity_b, second_words - 1));
+    endtask
+
+    // Each B keeps its last word in the table for the first run frame. The
+    // first frame's word for cavity 15 meets the flag of the fill words.
+    static task paused_table_run(logic [31:0] seed);
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      overruns_expected = 1;
+      coupling_setup(seed);
+      foreach (paused_words[cavity]) begin
+        forced_skip[frame_key(frame_count + 1, cavity)] = 1'b1;
+        drive_taken[frame_key(frame_count + 1, cavity)] = paused_words[cavity];
+      end
+      drive_triggers_on = 1'b1;
+      begin_phase(1, 1'b0, 1'b0);
+      end_phase();
+    endtask
+
+    // RUN PENDING BEFORE THE LAST RUN FRAME
+    // FRAME_LIMIT 1 and RUN written in an idle frame. One STATUS or CONTROL
+    // read per core reset, acting in a cycle from 248 of that frame to 3 of
+    // the run frame. The core reset is released on the AXI clock phase that
+    // lets the read act in the wanted cycle.
+    static task test_last_frame_status();
+      int cycles [12];
+      int number;
+      cycles = '{248, 249, 250, 251, 252, 253, 254, 255, 0, 1, 2, 3};
+      source = SOURCE_MODEL;
+      model_clear_states();
+      number = 0;
+      for (int control = 0; control < 2; control++)
+        foreach (cycles[k]) begin
+          run_request_read(control, cycles[k], number);
+          number++;
+        end
+      end_phase();
+    endtask
+
+    static task run_request_read(bit control, int cycle, int number);
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [2:0] expected;
+      int start_edge;
+      int acting_edge;
+      string name;
+
+      axi_cycle();
+      core_rst_n = 1'b0;
+      stream_deadline = $realtime + 3.0 * conv_period;
+      repeat (20) @(negedge core_clk);
+      if ((core_edges + cycle) % 2 == axi_parity)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_release_edges = core_edges;
+      stream_open = 1'b0;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
+
+      write_ok(FRAME_LIMIT_ADDRESS, 32'd1);
+      phase_first = 1;
+      phase_halt = 1'b0;
+      phase_noise = 1'b0;
+      stream_last_frame = 1;
+      stream_frame = 1;
+      stream_position = 0;
+      stream_phase_start = 1'b1;
+      stream_deadline = 1.0e15;
+      stream_open = 1'b1;
+
+      wait_frame_cycle(100 + (number * 13) % 60, 170);
+      start_edge = next_frame_edge(core_edges);
+      phase_start_edge = start_edge;
+      write_ok(CONTROL_ADDRESS, CONTROL_RUN);
+      if (core_edges > start_edge - 56)
+        fail($sformatf("the RUN write ended in frame cycle %0d", frame_cycle_at(core_edges)));
+
+      acting_edge = cycle >= 248 ? start_edge - 256 + cycle : start_edge + cycle;
+      read_in_cycle(control ? CONTROL_ADDRESS : STATUS_ADDRESS, acting_edge, data, response);
+      if (cycle >= 248)
+        expected = control ? 3'b001 : 3'b100;
+      else
+        expected = control ? 3'b000 : 3'b001;
+      if (control)
+        name = "CONTROL";
+      else
+        name = "STATUS";
+      if (cycle >= 248)
+        name = $sformatf("%s read in frame cycle %0d before the only run frame", name, cycle);
+      else
+        name = $sformatf("%s read in frame cycle %0d of the only run frame", name, cycle);
+      if (response !== OKAY || data[2:0] !== expected)
+        fail($sformatf("%s: response %b, bits [2:0] %b, expected %b", name, response, data[2:0], expected));
+    endtask
+
+    // RESETS IN MID-ACCESS
+    // Each reset asserted a quarter period after an edge while a load
+    // condition that another domain samples is active, then normal traffic.
+    // AXI CLOCK THROUGH BOTH RESETS
+    // axi_clk_out stops low while the core sees both the core and the AXI
+    // reset low, from the fourth core edge after both pins fall. It rises
+    // again at the second core edge after the core sees one of them high,
+    // the fourth after the pin.
+    static task test_both_resets_clock();
+      int fall_edge;
+      int release_edge;
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      fall_edge = core_edges;
+      core_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      stream_deadline = $realtime + 3.0 * conv_period;
+      while (core_edges < fall_edge + 24) begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        if (core_edges >= fall_edge + 4 && axi_clk_out !== 1'b0)
+          fail($sformatf("axi_clk_out pulses at core edge %0d after both resets fell", core_edges - fall_edge));
+      end
+      release_edge = core_edges;
+      core_rst_n = 1'b1;
+      core_release_edges = core_edges;
+      while (core_edges < release_edge + 4) begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        if (core_edges < release_edge + 4 && axi_clk_out !== 1'b0)
+          fail($sformatf("axi_clk_out pulses at core edge %0d after the core reset rose", core_edges - release_edge));
+        if (core_edges == release_edge + 4 && axi_clk_out !== 1'b1)
+          fail("axi_clk_out did not rise at the fourth core edge after the core reset rose");
+      end
+      repeat (6) @(posedge core_clk);
+      #(core_period / 4.0);
+      axi_rst_n = 1'b1;
+      stream_open = 1'b0;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
+      axi_cycle();
+      check_core_reset_registers();
+    endtask
+
+    static task test_reset_in_access();
+      source = SOURCE_MODEL;
+      model_clear_states();
+      clear_states();
+      drive_triggers_on = 1'b0;
+
+      axi_reset_in_accept();
+      conv_reset_in_burst();
+
+      // Core reset in the cycle of a register read's completion
+      core_reset_in_read(CONTROL_ADDRESS, 1);
+      check_core_reset_registers();
+
+      // Core reset with a partition read's request at the partition port
+      core_reset_in_read(partition_address(2, PART_STATUS_WORD), 3);
+      check_core_reset_registers();
+
+      // Core reset while cavity 9's probe word is written into the FIFO
+      coupling_setup(32'h4E5E_0001);
+      drive_triggers_on = 1'b1;
+      begin_phase(1, 1'b0, 1'b0);
+      wait_core_edge(phase_start_edge + 15 + 16 * 9);
+      core_reset_now(20);
+      check_core_reset_registers();
+
+      // Core reset while cavity 10's slot is launched to partition 2
+      coupling_setup(32'h4E5E_0002);
+      begin_phase(1, 1'b0, 1'b0);
+      wait_core_edge(phase_start_edge + 5 + 16 * 10);
+      core_reset_now(20);
+      check_core_reset_registers();
+
+      // Core reset in frame cycle 255, with frame_start and the run at the partition ports
+      write_ok(FRAME_LIMIT_ADDRESS, 32'd1);
+      wait_frame_cycle(100, 150);
+      phase_start_edge = next_frame_edge(core_edges);
+      write_ok(CONTROL_ADDRESS, CONTROL_RUN);
+      wait_core_edge(phase_start_edge - 1);
+      core_reset_now(20);
+      check_core_reset_registers();
+
+      // Traffic again
+      coupling_setup(32'h4E5E_0003);
+      begin_phase(1, 1'b0, 1'b0);
+      end_phase();
+      check_field_registers();
+    endtask
+
+    // A write whose READY has risen, with the AXI reset before its handshake
+    // edge. The write may or may not have reached the core.
+    static task axi_reset_in_accept();
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [31:0] written;
+      int cycles;
+      written = 32'h5A17_0ACC;
+      axi_cycle();
+      s_axi_awaddr = noise_seed_low_address(1);
+      s_axi_wdata = written;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      cycles = 0;
+      do begin
+        axi_cycle();
+        cycles++;
+      end while (s_axi_awready !== 1'b1 && cycles < 40);
+      if (s_axi_awready !== 1'b1)
+        fail("write to NOISE_SEED_LO[1] never raised AWREADY");
+      axi_rst_n = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      repeat (8) @(posedge core_clk);
+      #(core_period / 4.0);
+      axi_rst_n = 1'b1;
+
+      axi_read(noise_seed_low_address(1), data, response);
+      if (response !== OKAY || (data !== seed_low[1] && data !== written))
+        fail($sformatf("NOISE_SEED_LO[1] after an AXI reset in the write's accept cycle: response %b data %h, expected OKAY with %h or %h",
+                       response, data, seed_low[1], written));
+      seed_low[1] = 32'h0BAD_F00D;
+      write_ok(noise_seed_low_address(1), seed_low[1]);
+      read_check(noise_seed_low_address(1), seed_low[1]);
+    endtask
+
+    // A word on every converter cycle, with the converter reset in the middle.
+    // Words near the reset may or may not reach the table, so a core reset follows.
+    static task conv_reset_in_burst();
+      logic [31:0] last;
+      wait_drive_idle();
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      fork
+        for (int k = 0; k < 40; k++) begin
+          drive_valid = 1'b1;
+          drive_cavity = 4'(k);
+          drive_iq = drive_word(32'hB025_7000, k, k % 16);
+          @(negedge conv_clk);
+        end
+        begin
+          repeat (10) @(posedge conv_clk);
+          #(conv_period / 4.0);
+          conv_rst_n = 1'b0;
+          repeat (20) @(posedge conv_clk);
+          #(conv_period / 4.0);
+          conv_rst_n = 1'b1;
+        end
+      join
+      drive_valid = 1'b0;
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+    endtask
+
+    // The read's handshake edge H, then the reset a quarter period after core edge H + offset
+    static task core_reset_in_read(logic [15:0] address, int offset);
+      logic [31:0] data;
+      logic [1:0] response;
+      send_read_address(address, 0);
+      repeat (offset) @(posedge core_clk);
+      #(core_period / 4.0);
+      fork
+        core_reset_now(20);
+        receive_read_data(data, response);
+      join
+      if (response !== SLVERR || data !== 32'd0)
+        fail($sformatf("read of %h with a core reset %0d cycles after its handshake: response %b data %h, expected SLVERR with data 0",
+                       address, offset, response, data));
+    endtask
+
+    static task check_field_registers();
+      for (int cavity = 0; cavity < 16; cavity++) begin
+        read_check(partition_address(cavity / 4, field_i_word(cavity % 4)), model_field_i[cavity]);
+        read_check(partition_address(cavity / 4, field_q_word(cavity % 4)), model_field_q[cavity]);
+        read_check(partition_address(cavity / 4, power_word(cavity % 4)), model_power[cavity]);
+      end
+    endtask
+
     static task run_test();
       $display("test %s, core clock %0.3f ns, converter clock %0.3f ns", test_name, core_period, conv_period);
       first_reset();
@@ -2375,14 +3004,30 @@ module tektite_cem_tb;
         "halt_clear_run": test_halt_clear_run();
         "drive_order": test_drive_order();
         "drive_slot_read": test_drive_slot_read();
-        "core_reset": test_core_reset();
+        "core_reset": begin
+          test_core_reset();
+          core_reset_cycles(20);
+          test_core_reset_ready();
+          core_reset_cycles(20);
+          test_last_frame_status();
+        end
         "core_reset_response": test_core_reset_response();
-        "axi_reset": test_axi_reset();
+        "axi_reset": begin
+          test_axi_reset();
+          core_reset_cycles(20);
+          test_reset_in_access();
+          test_both_resets_clock();
+        end
         "conv_reset": test_conv_reset();
         "short_resets": test_short_resets();
         "conv_reset_between_edges": test_conv_reset_between_edges();
         "registers": test_registers();
         "capture": test_capture();
+        "core_reset_ready": test_core_reset_ready();
+        "conv_reset_paused": test_conv_reset_paused();
+        "conv_reset_paused_drive": test_conv_reset_paused_drive();
+        "last_frame_status": test_last_frame_status();
+        "reset_in_access": test_reset_in_access();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       repeat (400) @(posedge core_clk);
@@ -2448,8 +3093,9 @@ module tektite_cem_tb;
     axi_reset_event = 1'b1;
 
   // AXI PROTOCOL CHECKS
-  // Every rising edge of axi_clk_out after the first reset. The slave gets
-  // five core cycles from the core reset to drop AWREADY and ARREADY.
+  // Every rising edge of axi_clk_out after the first reset. No READY of an
+  // address or data channel may be high from the first sample after
+  // core_rst_n falls while it stays low.
   always @(posedge axi_clk_out) begin
     logic write_address_handshake;
     logic write_data_handshake;
@@ -2480,6 +3126,9 @@ module tektite_cem_tb;
         bench::fail("RRESP or RDATA unknown while RVALID");
       if (core_reset_samples > 5 && (pre_awready !== 1'b0 || pre_arready !== 1'b0))
         bench::fail("AWREADY or ARREADY high while the core is in reset");
+      if (core_rst_n === 1'b0 && core_reset_samples > 0 && {pre_awready, pre_wready, pre_arready} !== 3'b000)
+        bench::fail($sformatf("AWREADY WREADY ARREADY = %b at an axi_clk_out edge while core_rst_n is low",
+                              {pre_awready, pre_wready, pre_arready}));
 
       write_address_handshake = s_axi_awvalid && pre_awready === 1'b1;
       write_data_handshake = s_axi_wvalid && pre_wready === 1'b1;
@@ -2584,6 +3233,9 @@ module tektite_cem_tb;
         bench::fail("probe_valid unknown");
       else if (probe_valid && conv_reset_samples > 1)
         bench::fail("probe word during the converter reset");
+      else if (probe_valid && probe_quiet)
+        bench::fail($sformatf("probe word %h of cavity %0d after the converter reset, before the core wrote one",
+                              probe_iq, probe_cavity));
       else if (probe_valid)
         bench::take_probe_word(probe_cavity, probe_iq, $realtime);
       else if (conv_reset_samples != 1 && {probe_cavity, probe_iq} !== probe_held)

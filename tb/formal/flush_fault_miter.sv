@@ -122,15 +122,19 @@ module flush_fault_control #(
   logic patched_wr_flush;
   logic patched_wr_block;
   logic patched_wr_clear;
+  logic patched_wr_follow;
   logic patched_rd_flush;
   logic patched_rd_block;
   logic patched_rd_clear;
+  logic patched_rd_follow;
   logic fault_wr_flush;
   logic fault_wr_block;
   logic fault_wr_clear;
+  logic fault_wr_follow;
   logic fault_rd_flush;
   logic fault_rd_block;
   logic fault_rd_clear;
+  logic fault_rd_follow;
 
   flush_fault_environment #(.MIN_RESET_EDGES(MIN_RESET_EDGES)) u_environment (
     .wr_clk       (wr_clk),
@@ -146,22 +150,26 @@ module flush_fault_control #(
 
   cem_fifo_flush patched_wr (
     .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .peer_flush(patched_rd_flush),
-    .flush(patched_wr_flush), .block(patched_wr_block), .clear(patched_wr_clear)
+    .flush(patched_wr_flush), .block(patched_wr_block), .clear(patched_wr_clear),
+    .follow(patched_wr_follow)
   );
 
   cem_fifo_flush patched_rd (
     .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .peer_flush(patched_wr_flush),
-    .flush(patched_rd_flush), .block(patched_rd_block), .clear(patched_rd_clear)
+    .flush(patched_rd_flush), .block(patched_rd_block), .clear(patched_rd_clear),
+    .follow(patched_rd_follow)
   );
 
   cem_fifo_flush_fault fault_wr (
     .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .peer_flush(fault_rd_flush),
-    .flush(fault_wr_flush), .block(fault_wr_block), .clear(fault_wr_clear)
+    .flush(fault_wr_flush), .block(fault_wr_block), .clear(fault_wr_clear),
+    .follow(fault_wr_follow)
   );
 
   cem_fifo_flush_fault fault_rd (
     .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .peer_flush(fault_wr_flush),
-    .flush(fault_rd_flush), .block(fault_rd_block), .clear(fault_rd_clear)
+    .flush(fault_rd_flush), .block(fault_rd_block), .clear(fault_rd_clear),
+    .follow(fault_rd_follow)
   );
 
   always_comb begin
@@ -175,8 +183,10 @@ module flush_fault_control #(
       assume (!fault_wr.u_peer_sync.meta && !fault_wr.u_peer_sync.q);
       assume (!fault_rd.u_peer_sync.meta && !fault_rd.u_peer_sync.q);
     end
-    assert ({patched_wr_flush, patched_wr_block, patched_wr_clear} == {fault_wr_flush, fault_wr_block, fault_wr_clear});
-    assert ({patched_rd_flush, patched_rd_block, patched_rd_clear} == {fault_rd_flush, fault_rd_block, fault_rd_clear});
+    assert ({patched_wr_flush, patched_wr_block, patched_wr_clear, patched_wr_follow}
+            == {fault_wr_flush, fault_wr_block, fault_wr_clear, fault_wr_follow});
+    assert ({patched_rd_flush, patched_rd_block, patched_rd_clear, patched_rd_follow}
+            == {fault_rd_flush, fault_rd_block, fault_rd_clear, fault_rd_follow});
   end
 
 endmodule
@@ -284,8 +294,10 @@ module flush_fault_fifo #(
     cover (wr_reset_seen && rd_reset_seen && patched_valid);
 
     if (CONTROL_EQUAL) begin
-      assume ({patched.wr_flush, patched.wr_block, patched.wr_clear} == {fault.wr_flush, fault.wr_block, fault.wr_clear});
-      assume ({patched.rd_flush, patched.rd_block, patched.rd_clear} == {fault.rd_flush, fault.rd_block, fault.rd_clear});
+      assume ({patched.wr_flush, patched.wr_block, patched.wr_clear, patched.wr_follow}
+              == {fault.wr_flush, fault.wr_block, fault.wr_clear, fault.wr_follow});
+      assume ({patched.rd_flush, patched.rd_block, patched.rd_clear, patched.rd_follow}
+              == {fault.rd_flush, fault.rd_block, fault.rd_clear, fault.rd_follow});
       assert (patched.wr_binary == fault.wr_binary && patched.wr_gray == fault.wr_gray);
       assert (patched.rd_binary == fault.rd_binary && patched.rd_gray == fault.rd_gray);
       assert (patched.u_wr_gray_sync.meta == fault.u_wr_gray_sync.meta && patched.u_wr_gray_sync.q == fault.u_wr_gray_sync.q);
