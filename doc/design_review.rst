@@ -6,8 +6,9 @@ and a second time later from the requirements and the plan alone. Each row is
 a fault shown with a concrete case. Rows 14 to 16 were found while the
 specification was written, rows 17 to 23 in a reading of release 1.1, row
 24 in run 032, which missed a clock target, row 25 in the reset runs of
-run 036, and rows 26 to 33 in the power and area breakdown of release 1.3
-and the layouts of release 1.4 (run 041). The last column names the bench run (``+test=``), model test, check or flow
+run 036, rows 26 to 33 in the power and area breakdown of release 1.3
+and the layouts of release 1.4 (run 041), and rows 34 and 35 in a reading of
+release 1.4's resets and status (run 044). The last column names the bench run (``+test=``), model test, check or flow
 run that covers the row.
 
 .. list-table::
@@ -51,10 +52,12 @@ run that covers the row.
        ``BVALID``. With the slave reset by the core reset and the AXI clock
        stopped, the master waits forever.
      - serious
-     - The slave's handshake is reset by the AXI reset alone, the divider runs
-       through a core reset, ``AWREADY`` and ``ARREADY`` stay low while the
-       core is in reset, and an accepted access completes with ``SLVERR``.
-     - bench ``core_reset``
+     - The slave's handshake is reset by the AXI reset alone, and the
+       divider runs through a core reset. The core reset clears ``AWREADY``
+       and ``ARREADY`` as it asserts, the slave accepts nothing until the
+       core is out of reset, and an accepted access completes with
+       ``SLVERR``.
+     - bench ``core_reset`` (with ``core_reset_ready``)
    * - 5
      - A state read leaves the slave, the AXI reset pulses, and the next read's
        response carries the first read's data.
@@ -122,11 +125,13 @@ run that covers the row.
        the converter reset clears the drive FIFO's write pointer while the core
        samples it, and a mixed word enters the table.
      - serious
-     - The receiving domain first sees a synchronized copy of the other
-       domain's reset and blocks its side of the crossing. Only then are the
-       sender's crossing flops cleared, synchronously to their own clock.
-     - bench ``axi_reset``, ``conv_reset`` and ``core_reset``; sign-off
-       crossings
+     - Registers and memory words that another domain samples have no
+       asynchronous clear and load only on conditions held in registers
+       without one, so a reset changes them only at a clock edge. The
+       receiving domain first sees a synchronized copy of the other
+       domain's reset and blocks its side of the crossing.
+     - bench ``axi_reset`` (with ``reset_in_access``), ``conv_reset`` and
+       ``core_reset``; ``make reset-enables``; sign-off crossings
    * - 13
      - Halted, a clear starts at frame cycle 100 and run is written a few
        cycles later. A 256-cycle sweep ends at cycle 99 of the next frame, but
@@ -346,3 +351,25 @@ run that covers the row.
        0.016 mW, all that the 269 cells draw in the sign-off's power table,
        for 0.5 ns of estimated setup slack; it is not taken.
      - a scratch trial on run 041's routed top (Run 042: release 1.4)
+   * - 34
+     - ``core_clk`` stops, and the converter side is reset meanwhile. That
+       side clears its FIFO pointers after its flush, while the core side,
+       which never saw the flush, keeps its own. The probe port then sends
+       up to 16 stale words, and stale drive words reach the table when the
+       clock resumes.
+     - serious
+     - A side that sees the other's flush only stops, and the flushing side
+       takes over the other side's pointer, which stands still whether that
+       side is stopped or blocked. Both return to zero only when they flush
+       together.
+     - bench ``conv_reset_paused``, ``conv_reset_paused_drive``;
+       ``make flush-fault``
+   * - 35
+     - With a frame limit, ``RUN`` cleared itself at the decision of the
+       last run frame, so ``STATUS`` showed neither running nor run pending
+       in frame cycles 254 and 255 before that frame.
+     - minor
+     - The limit still counts down at the decision, but ``RUN`` clears at
+       the start of the last run frame, so run pending holds until running
+       rises.
+     - bench ``core_reset`` (with ``last_frame_status``)

@@ -151,8 +151,15 @@ FIFO write. The core drains the FIFO every cycle, so it never fills while
 ``core_clk`` runs and both sides are out of reset. It fills only when
 ``core_clk`` pauses while words keep arriving. The FIFO then keeps the first
 16 words and drops every later word until the core reads again, and the core
-takes the 16 words into the table when its clock resumes. The drive table
-keeps one word per cavity with a new flag:
+takes the 16 words into the table when its clock resumes. A word leaves the
+FIFO at the ``core_clk`` edge that begins its table cycle, so the 16 words
+kept are counted from those written before the stop whose table cycle had not
+begun. After ``core_clk`` resumes, the words presented before the second (or
+third) rising edge of ``conv_clk`` after the core's first read are dropped,
+since the FIFO still looks full on the converter side, and later ones are
+taken. A converter reset during the pause empties the FIFO, and the core takes
+only the words written after it. The drive table keeps one word per cavity
+with a new flag:
 
 * a word for a cavity replaces the table entry and sets its flag; if the flag
   was already set, the drive overrun counter counts one
@@ -169,7 +176,10 @@ table is not read, so words wait and newer ones overwrite them.
 The probe FIFO (16 words) takes the 18 words of each run frame, and the
 converter side presents one word per ``conv_clk`` cycle while it is not empty.
 While ``probe_valid`` is low, ``probe_cavity`` and ``probe_iq`` hold the last
-word sent, or zero after a converter reset.
+word sent, or zero after a converter reset. A word written into the empty FIFO
+is presented from the third rising edge of ``conv_clk`` after the ``core_clk``
+edge that writes it, or from the fourth when that edge falls within the setup
+time of the pointer synchronizer's first flop.
 The FIFO cannot fill, because the 18 words of a frame are written over 243
 core cycles and read at 100 MHz.
 
@@ -187,14 +197,17 @@ Resets
        and drive registers zero, noise generators at their reset seeds,
        capture idle. SRAM contents are kept. Both FIFOs are emptied, and the
        drive port takes no word and the probe port sends none until the core
-       is out of reset. The AXI slave holds ``AWREADY`` and ``ARREADY`` low.
-       An access already accepted that the core has not completed when the
-       reset asserts completes with ``SLVERR``; one that the core completed
-       before keeps its response. The divider keeps running.
+       is out of reset. The AXI slave drops ``AWREADY`` and ``ARREADY`` as
+       the reset asserts and accepts no access until the core is out of
+       reset. An access already accepted completes with ``SLVERR``, unless
+       the core completed it at least one core cycle before the reset
+       asserted, in which case it keeps its response. A write that the reset
+       answers with ``SLVERR`` may still have written a partition's SRAM. The
+       divider keeps running.
    * - ``conv_rst_n``
-     - The converter side of both FIFOs is reset and both FIFOs are emptied.
-       The drive port takes no word and the probe port sends none until the
-       converter side is out of reset. The emulator keeps running: slots use
+     - The converter side of both FIFOs is reset and both FIFOs are emptied,
+       also while ``core_clk`` is stopped. The drive port takes no word and
+       the probe port sends none until the converter side is out of reset. The emulator keeps running: slots use
        the drive table as it stands, and probe words of the frames in between
        are dropped.
    * - ``axi_rst_n``
@@ -210,8 +223,10 @@ its own clock (``axi_clk_out`` for ``axi_rst_n``) is released at the second
 rising edge of that clock after its port rises. When the port rises less
 than 5 ns before the first of these edges, the release may come one edge
 later, because the synchronizer's first flop can miss a release within its
-recovery time. A shorter reset has the same effect, since the block
-stretches it, but its release comes later. This also holds from power-up,
+recovery time. A shorter reset has the same effect. Its domain is released
+at the same edge as after a long reset, but the domain's side of each FIFO
+keeps flushing to the 14th rising edge of its clock after the assertion, and
+its stream restarts only then. This also holds from power-up,
 for a first reset of any length that the chip's rules allow: each FIFO side
 raises its flush flag as its reset asserts, and takes a known state from
 the other side's flag, so both FIFOs come out of their first resets empty.
@@ -228,6 +243,21 @@ converter side, two edges after ``conv_rst_n`` rises (or three, as above),
 and takes the word presented on the next. An AXI access whose ``VALID`` is
 high in the first cycle in which ``READY`` rises is accepted.
 
+A FIFO side flushes from its reset's assertion until its domain is released,
+or to the 14th rising edge of its clock after a shorter reset's assertion,
+and its flush flag falls at the next edge. The other domain's port of that FIFO resumes from the
+second (or third) rising edge of its own clock after the flag falls. After a
+core reset the drive port takes the word presented on that edge of
+``conv_clk`` and drops earlier ones. After a converter reset the probe port
+sends every word that the core writes from that edge of ``core_clk`` on, even
+within a frame, and earlier words are dropped.
+
+``axi_clk_out`` stops low while the core sees both ``core_rst_n`` and
+``axi_rst_n`` low, which it does two or three ``core_clk`` edges after each
+pin falls. It rises again at the second ``core_clk`` edge after the core sees
+either pin high, and the release of ``axi_rst_n`` counts ``axi_clk_out``
+edges from then.
+
 AXI4-Lite slave
 ---------------
 
@@ -237,18 +267,31 @@ and the read after the write's response, so a read of the register just
 written returns the new value. ``AWVALID`` and ``WVALID`` may come in either
 order; the write is taken when both are valid.
 
-A read acts in the core cycle that begins at the first rising edge of
-``core_clk`` after the ``axi_clk_out`` edge on which ``ARVALID`` and
-``ARREADY`` are both high, and it returns the registers as they stand in that
-cycle. Since ``axi_clk_out`` rises with every other edge of ``core_clk``,
-reads act only in alternate core cycles.
+A read of the top's registers acts in the core cycle that begins at the first
+rising edge of ``core_clk`` after the ``axi_clk_out`` edge on which
+``ARVALID`` and ``ARREADY`` are both high, and it returns them as they stand
+in that cycle. Since ``axi_clk_out`` rises with every other edge of
+``core_clk``, reads act only in alternate core cycles. A partition word is
+checked against the idle rule, and written or read from its SRAM, in the cycle
+that begins at the fourth rising edge of ``core_clk`` after the handshake
+edge. ``DECAY``, ``COUPLING``, ``FIELD_I``, ``FIELD_Q``, ``DETUNING``,
+``POWER`` and ``PART_STATUS`` are read as they stand in the cycle that begins
+at the sixth.
+
+A write takes effect at the end of the cycle in which a read would act, except
+``CONTROL``, ``FRAME_LIMIT``, ``START`` and the generator load of a
+``NOISE_SEED_HI`` write, which take effect one cycle later. A ``RUN`` write
+whose handshake edge begins frame cycle 250 therefore counts for the decision
+at the end of frame cycle 253, and one whose handshake edge begins cycle 251
+does not.
 
 Register map
 ------------
 
 Byte addresses. Every register is 32 bits, and address bits [1:0] are
-ignored. A read of an unmapped address
-returns ``SLVERR`` with data 0, and a write to it ``SLVERR`` with no effect.
+ignored. Bits of ``CONTROL`` and ``CAPTURE_CONTROL`` that are not listed are
+ignored on write and read 0. A read of an unmapped address returns
+``SLVERR`` with data 0, and a write to it ``SLVERR`` with no effect.
 A write to a read-only register returns ``SLVERR`` and changes nothing.
 
 .. list-table::
@@ -289,8 +332,9 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
      - ``DRIVE_OVERRUNS``
      - rw
      - 0
-     - drive words replaced before their slot; any write clears it, and a
-       clear wins over an overrun in the same cycle
+     - drive words replaced before their slot, each counted one cycle after
+       its table write. Any write clears it, and a clear that acts in that
+       cycle wins over the count.
    * - 0x0018
      - ``MULT_WIDTH``
      - ro
@@ -340,17 +384,20 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
   after the write (or after the clear frame, when a clear is pending or in
   progress). ``RUN`` cleared: the frame in progress completes and the next is
   idle.
-* ``FRAME_LIMIT`` is read at every run frame start. When it is not zero it
-  counts down, and the frame that brings it to zero is the last run frame:
-  ``RUN`` clears itself at that frame's start. A limit of N therefore gives
-  exactly N run frames.
+* ``FRAME_LIMIT`` is read at the decision of every run frame (end of frame
+  cycle 253). When it is not zero it counts down there, and the frame that
+  brings it to zero is the last run frame. ``RUN`` reads 1 until that frame
+  starts and clears itself at its start (frame cycle 0). A limit of N
+  therefore gives exactly N run frames.
 * ``CLEAR`` written as 1 requests a clear frame. It is accepted only when
   ``RUN`` was 0 before the write; otherwise the write returns ``SLVERR`` and
   changes nothing. ``CLEAR`` reads 1 from the request until the clear frame's
   last write (cycle 6 of the frame after it). Writing 1 to both ``RUN`` and
   ``CLEAR`` while ``RUN`` is 0 gives a clear frame and then run frames.
 * Writing ``CLEAR`` as 0 never cancels a pending clear. Writing it as 1
-  while a clear frame is in progress or draining requests another one.
+  while a clear is pending joins that clear. From the decision of a clear
+  frame (end of frame cycle 253) to the end of its drain, writing it as 1
+  requests another one.
 * The kind of the next frame is decided at the end of frame cycle 253, so
   ``RUN``, ``CLEAR``, ``NOISE_EN`` and ``FRAME_LIMIT`` written later take
   effect a frame later. ``NOISE_EN`` holds for a whole frame.
@@ -359,15 +406,20 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
   is in progress.
 * ``STATUS`` clear busy is ``CLEAR`` read back. Running is 1 from the start of
   a run frame to the end of its last update's write. Run pending is 1 while
-  ``RUN`` is 1 and no run frame has started since it was set.
+  ``RUN`` is 1 and no run frame has started since it was set. Writing ``RUN``
+  as 1 while it is 1 leaves run pending as it is.
 
 Capture
 ~~~~~~~
 
 Writing ``CAPTURE_CONTROL`` with ``START`` set while no capture is active
-starts one (``START`` is ignored while active). Entries are written as the
-specification says, at the selected cavity's slot. The capture ends after 256
-entries, with done set; done clears at the next start. The last entry is
+starts one (``START`` is ignored while active). The cavity and the interval
+are taken at ``START``, so a write while a capture is active changes only what
+``CAPTURE_CONTROL`` reads back. Entries are written from the first run frame
+that begins at or after the edge at which ``START`` takes effect, at the
+selected cavity's slot, as in the specification (Capture). ``CAPTURE_STATUS``
+counts an entry from the cycle in which it is written. The capture ends after
+256 entries, with done set; done clears at the next start. The last entry is
 written in frame cycle 16 + 16c of its frame, where c is the captured cavity.
 A read of the capture buffers that acts while a capture is active, or in that
 cycle, returns ``SLVERR`` with data 0.
@@ -431,12 +483,15 @@ data 0 and changes nothing.
    * - 0x418
      - ``PART_STATUS``
      - ro
-     - bit 0 run frame in progress, bit 1 clear frame in progress, bit 2 idle
+     - bit 0 run frame in progress, bit 1 clear frame in progress, bit 2
+       idle. Bits 0 and 1 stay set through the drain, so bit 2 is set exactly
+       when both are clear.
 
 A coefficient entry is written in the SRAM when ``COEF_HI`` is written,
-together with the last value written to any ``COEF_LO`` address. A read of
-either half reads the entry from the SRAM. Writes of read-only words and
-accesses to unmapped words (0x419 to 0xFFF) return ``SLVERR``.
+together with the last value written to a ``COEF_LO`` address of the same
+partition (zero after a core reset). A read of either half reads the entry
+from the SRAM. Writes of read-only words and accesses to unmapped words (0x419
+to 0xFFF) return ``SLVERR``.
 
 Where requests can meet
 -----------------------

@@ -202,7 +202,7 @@ coefficient and a state top needs a shift of
 
 to land in the state's least significant bit (5 at W = 17). The detuning
 range is +/-0.0625 rad per sample (+/-5.3 kHz at 535.2 kS/s) at any W. At
-W = 17 its resolution is 0.081 Hz, and a decay of 2.5e-4 rad per sample (a
+W = 17 its resolution is 0.081 Hz, and a decay of 2.54e-4 rad per sample (a
 loaded Q of 3e7 at 1.3 GHz) is a = 266.
 
 Mode update
@@ -256,9 +256,12 @@ drive word D = {DI, DQ} (16 bits each)::
     VQ' = sat32(VQ + (tQ >>> F))
 
 This is V' = V + (-(a + Dw^2/2) V + j Dw V + b D) scaled. The Dw^2/2 term
-keeps the step from gaining energy under large detuning. Dw*Dw is formed once
-per cavity per frame, in the cavity's slot, from the snapshot. The update
-takes six products, and the power two more, on two pipelined multipliers.
+removes the second-order gain of the step. The step's power gain, the squared
+magnitude of 1 - A + j Dw, is 1 - 2a + a^2 + a Dw^2 + Dw^4/4, and with zero
+decay the step still gains Dw^4/4 (1.9e-6 in amplitude at the largest
+detuning). Dw*Dw is formed once per cavity per frame, in the cavity's slot,
+from the snapshot. The update takes six products, and the power two more, on
+two pipelined multipliers.
 
 The outputs of the slot are::
 
@@ -382,12 +385,34 @@ either reset alone.
 
 Each reset port is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Partitions receive the synchronized core reset
-as a timed signal, which each registers at its input. The effect of one
-domain's reset on another domain is always synchronous to the receiving
-domain: the receiving side first sees a synchronized copy of the reset and
-blocks its side of the crossing, and only then are the sender's crossing flops
-(the FIFO pointers and the AXI request registers) cleared, synchronously to
-their own clock. No crossing is ever sampled while it is being cleared.
+as a timed signal, which each registers at its input. The registers and
+memory words that another clock or reset domain samples have no asynchronous
+clear, and they load only on conditions held in registers without one:
+
+* the AXI request registers, on the slave's accept state
+* the response and busy registers, on the registered completion
+* each FIFO's pointers and memory words, on the write valid, full, empty and
+  flush flags
+* the partitions' launch registers
+
+A reset therefore changes them only at a clock edge, never at the instant it
+asserts. Where a condition must follow a reset from the next edge, a single
+flag register takes it (the slave's record of whether ``READY`` was still high
+at the accept edge, the response valid, the drive port's valid), and nothing
+reads the flag before that edge. The other registers behind these conditions
+clear synchronously. The receiving side of a crossing first sees a
+synchronized copy of the other domain's reset and blocks its side, so no
+crossing is sampled while it is being cleared.
+
+Each FIFO side raises its flush flag as its reset asserts. The other side
+stops while it sees the flag, and a side whose clock is stopped never sees
+it, so neither moves its pointer during the flush. Once the flush has lasted
+12 cycles of its own clock the flushing side takes over the other side's
+pointer from its synchronizer, which empties the FIFO whether or not the
+other clock ran. When both sides flush together both pointers return to
+zero. The reader takes a synchronized count above the FIFO's depth as empty,
+which a side that moved on stale synchronizer values just after its clock
+resumed could otherwise turn into a lap of stale words.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -399,7 +424,8 @@ synchronized resets:
 
 * the reset synchronizer (``u_core_reset_sync``, ``u_conv_reset_sync``,
   ``u_axi_reset_sync``), whose two flops the pin clears and whose second
-  flop drives every clear of the domain
+  flop drives every clear of the domain and the synchronous clears and flags
+  above
 * the level synchronizer (``u_core_hold_sync``, ``u_conv_hold_sync``,
   ``u_axi_hold_sync``), two flops that sample the pin
 
@@ -452,6 +478,18 @@ times both modes across the two levels and fails where a reset exception
 covers anything but these flops and held test mux inputs, where ``func``
 leaves a hold or removal check on a reset pin, or where ``shift`` excepts a
 reset path.
+
+``make reset-enables`` runs ``core_reset``, ``axi_reset``, ``conv_reset``,
+``short_resets`` and ``reset_in_access`` with a monitor inside the design
+that fails when a load condition of the registers that another domain
+samples changes at any time other than a rising edge of its own clock. It
+watches the slave's two load flags, the registered completion and the
+response valid, the write accept of both FIFOs and the partitions' launch
+valids, and each must change in every run. ``reset_in_access`` asserts each
+reset in the cycle in which one of them is active. With the slave's accept
+state watched in place of its load flags, the monitor fails on release 1.4's
+RTL in ``core_reset``, ``axi_reset``, ``short_resets`` and
+``reset_in_access``.
 
 In ``shift`` the test muxes hand each pin to every clear of its domain,
 those of the partitions included, and the tester drives the pins like the
