@@ -355,7 +355,9 @@ time or except in the specification (Reset timing).
        partitions' included, for any switching within that window
 
 A reset shorter than 16 cycles of its own clock has the same effect as a
-longer one, but its release comes later. In ``func`` the chip's constraints
+longer one and is released at the same edge, but the domain's side of each
+FIFO flushes to the 14th rising edge of its clock after the assertion, so
+its stream restarts later (interface specification, Resets). In ``func`` the chip's constraints
 take the three pins out of timing, and in ``shift`` they hold them to the
 window above (Constraints the chip adds).
 
