@@ -91,6 +91,23 @@ bars.
        outline and pins and its Liberty arc kinds equal release 1.3's
        (``make views-compare``), their values and index points move.
        ``make signoff`` ends with exit 0.
+   * - 1.5
+     - 7c1da67d1c547aba2aa8f5eb47f9dbf8d32e31cf
+     - 045 (Run 045: release 1.5)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF PASS, and PASS under the release bars
+     - Reset repairs in the top's RTL, and the top laid out again (Run 044:
+       reset repairs at the top). The AXI slave drops ``READY`` as the core
+       reset asserts; a converter or core reset empties both FIFOs also
+       while the other side's clock is stopped; registers that another
+       domain samples load only on conditions that a reset changes at a
+       clock edge (``make reset-enables``); ``RUN`` clears at the start of
+       the last limited run frame. Five new bench runs. Power: top level
+       17.625 to 18.370 mW, block 41.445 to 41.779 mW; top's standard cells
+       16,578 to 16,611 cells, 395,145 to 398,061 um2. The partition's
+       hand-off set is release 1.2's; the top's LEF outline and pins and
+       its Liberty arc kinds equal release 1.3's. ``make signoff`` ends with
+       exit 0.
 
 The commits are given in full, so that they stay unambiguous as the history
 grows. A release's row is added with the record of its release run, and

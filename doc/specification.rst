@@ -501,10 +501,16 @@ AXI flops shift on it.
 The timer does not follow a register's clear-to-output arc unless told to,
 so the asserting edge beyond the reset synchronizer is not a timed path in
 either mode. ``make reset-paths`` also lists where that edge goes when the
-arcs are followed. In run 030 it reached, besides the clears, data and scan
-data pins of registers in the pin's own domain, scan data pins of the AXI
-flops from ``core_rst_n``, 22 pins of the capture SRAMs, 94 clock gate
-enables and output ports, and no functional data pin on another clock.
+arcs are followed. In run 045 it reached, besides the clears, data and scan
+data pins of registers in the pin's own domain, 22 pins of the capture
+SRAMs, 105 clock gate enables, output ports and scan data pins of the AXI
+flops from ``core_rst_n``. On another clock it reached only the flags that
+are built for it: from ``core_rst_n`` the AXI slave's ``READY`` and accept
+state, its two load flags and the flag that records whether ``READY`` was
+high at the accept edge (9 pins on ``axi_clk``), and the converter side's
+synchronizers of the core side's flush flags (2 pins on ``conv_clk``); from
+``conv_rst_n`` the core side's synchronizers of its flush flags (2 pins on
+``core_clk``).
 
 Clock trees
 ~~~~~~~~~~~

@@ -701,6 +701,31 @@ standard-cell area from the placer.
      - 2 / 1 tracks
      - 0
      - 349,970 / 395,145
+   * - 044
+     - 62ce134
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone, the top laid out
+       again with the reset repairs: SIGNOFF PASS for the partition, the top
+       failed only its record check (figures moved), every project check
+       passes; figures then recorded; the partition as release 1.2
+     - +1.034 / +1.031
+     - 0
+     - +0.140 / +0.136
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 398,060
+   * - 045
+     - 7c1da67
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone, release 1.5:
+       SIGNOFF PASS at both levels, in full runs and under the release bars,
+       every project check passes (exit 0); DEFs equal to run 044's
+     - +1.034 / +1.031
+     - 0
+     - +0.140 / +0.136
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 398,060
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -734,6 +759,6 @@ buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
 037: release 1.3, the flush control's reset as an ECO on the routed top; Run
 039: the ECO's port arcs, a trial with held wires, the flush control's
 faults; Run 041: release 1.4, power and area at the top; Run 042: release
-1.4.
+1.4; Run 044: reset repairs at the top; Run 045: release 1.5.
 ``runs/signoff/`` holds the sign-off report
-lines of run 042.
+lines of run 045.

@@ -13,40 +13,43 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 ## Status
 
-Release 1.4 is commit 7be86fa, built and signed off from a clean clone in
-run 042 ([Releases](doc/releases.rst), Run 042: release 1.4): SIGNOFF PASS
+Release 1.5 is commit 7c1da67, built and signed off from a clean clone in
+run 045 ([Releases](doc/releases.rst), Run 045: release 1.5): SIGNOFF PASS
 at both levels in full runs and under `--release`, `make signoff` exit 0,
-`make views` passes. The figures below come from run 042. d369597, which
-records the release, built the same layouts in run 043 (exit 0).
+`make views` passes. The figures below come from run 045.
 
-Release 1.4 builds both levels from `rtl/`, which holds release 1.3's
-flush-control fix. The top's FIFO memories and drive table load through
-clock gates, proved against their enables (`make gating-equiv`), and its
-constant nets carry no buffer. The partition's hand-off set is release
-1.2's. How to build an earlier release: [Releases](doc/releases.rst).
+Release 1.5 repairs four reset faults of the top's RTL and lays the top out
+again (Run 044: reset repairs at the top). The AXI slave drops `READY` as
+the core reset asserts and accepts nothing until the core is out of reset.
+A converter or core reset empties both FIFOs also while the other side's
+clock is stopped. Registers that another domain samples load only on
+conditions that a reset changes at a clock edge (`make reset-enables`).
+`RUN` clears at the start of the last limited run frame, so `STATUS` never
+shows a requested run as ended before it. The partition's hand-off set is
+release 1.2's. How to build an earlier release: [Releases](doc/releases.rst).
 
-| Figure | Release 1.3 (run 040) | Release 1.4 (run 042) |
+| Figure | Release 1.4 (run 042) | Release 1.5 (run 045) |
 |---|---|---|
-| top level's own power | 27.81 mW | 17.63 mW (-36.6%) |
-| block | 51.63 mW | 41.45 mW |
-| each partition | 5.955 mW | 5.955 mW |
-| top's standard cells | 20,141 cells, 425,359 um2 | 16,578 cells, 395,145 um2 |
-| buffers on constant nets, top / partition | 583 / 1 | 0 / 1 |
+| top level's own power | 17.63 mW | 18.37 mW |
+| block | 41.45 mW | 41.78 mW |
+| each partition | 5.955 mW | 5.852 mW |
+| top's standard cells | 16,578 cells, 395,145 um2 | 16,611 cells, 398,061 um2 |
+| top's synthesis cells | 10,774 | 11,144 |
 
 ## Targets
 
-| Target | Limit | Measured, run 042 | Source |
+| Target | Limit | Measured, run 045 | Source |
 |---|---|---|---|
-| setup, slow, func | no negative slack | +1.034 ns partition, +0.916 ns top | sign-off |
-| hold, fast | no negative slack | +0.140 ns, +0.139 ns | sign-off |
+| setup, slow, func | no negative slack | +1.034 ns partition, +1.031 ns top | sign-off |
+| hold, fast | no negative slack | +0.140 ns, +0.136 ns | sign-off |
 | flat timing, skew and insertion, IR split, liberty-compare | as specified | all PASS | project checks |
-| flow margins synthesis, placement, tree, routed | 0.7, 0.45, 0.2, 0 ns | top 0.706, 0.825, 0.538, 0.761 | `make flow-margins` |
-| flow correlation | 10% | top delay median 1.016 | `make flow-correlation` |
+| flow margins synthesis, placement, tree, routed | 0.7, 0.45, 0.2, 0 ns | top 0.718, 0.831, 0.594, 0.852 | `make flow-margins` |
+| flow correlation | 10% | top delay median 1.052 | `make flow-correlation` |
 | latency | 15 cycles | 13 | `make latency` |
 | top aspect | 1.45 to 1.55 | 1.4947 | sign-off |
-| static IR drop | 1.5% | 0.337% top, 0.379% both | sign-off, `make ir-split` |
+| static IR drop | 1.5% | 0.354% top, 0.396% both | sign-off, `make ir-split` |
 | top LEF pins and outline, arc kinds vs 1.3 | equal | equal | `make views-compare` |
-| mutants, coverage | 26/30, 14/20, 90% | 29/30, 17/20, 99.9% / 99.0% | sign-off |
+| mutants, coverage | 26/30, 14/20, 90% | 27/30, 17/20, 99.9% / 99.0% | sign-off |
 
 ## Open items
 
@@ -58,8 +61,11 @@ constant nets carry no buffer. The partition's hand-off set is release
 - The sign-off does not judge the antenna cells at the partitions' pins; `make antenna-strict` covers the GDS only.
 - The top's Liberty lacks the reset rule and the AXI clock's division, which the chip adds; `liberty-compare` reads each table's first entry.
 - Beyond its synchronizer a reset's assertion is timed in neither mode; the bench releases resets on the second edge (Run 030).
+- A reset asserting within the setup window of an AXI accept edge may leave the handshake seen on one side only; a single flag takes the slave's side (Run 044).
+- After a `core_clk` stop with drive words that the core side has seen but not read, a converter reset can let one old word through and lose one new word when the clock resumes (Run 044).
+- The two runs that stop `core_clk` are outside the sign-off's bench and mutants, which take 12 runs (Run 044).
 - The flush fault of Run 039 survives two overlapping two-cycle resets; a reset spanning no clock edge is not run.
-- Four top mutants (1 of 30, 3 of 20 control) and one partition mutant survive, as in run 040; the bench is locked. The `rtl` check leaves 301 compare points on random cycles.
+- Top survivors 8, 16, 29 (of 30) and 101, 105, 107 (control) are judged equivalent by reasoning, not proof (Run 044); partition survivor 20 was not looked at again and has no better test. The `rtl` check leaves 301 compare points on random cycles.
 - No data slew limit below Liberty (Run 024); glitch power is left out.
 
 ## Use
@@ -69,13 +75,15 @@ The test command, also run by CI:
     make ci
 
 It runs the model tests, the sign-off command's function checks at both
-levels, the drive-slot, synchronizer, first-reset and reset-alone runs, the
+levels, the drive-slot, synchronizer, load-condition, first-reset and
+reset-alone runs, the
 partition through placement with its equivalence, the top placed on the
 partition's abstract, the floorplan check and the early sign-off of both
 levels. `make signoff` builds both levels to GDS, runs the sign-off command
 on each and under `--release`, and the project's checks (`PROJECT_CHECKS`
 in the Makefile), among them `views-compare` against release 1.3's views,
-`partition-unchanged`, `gating-equiv`, `flush-fault` and `power-area`.
+`partition-unchanged`, `gating-equiv`, `flush-fault`, `reset-enables` and
+`power-area`.
 `make views` writes the hand-off sets to `build/views/`. `make drc-extra`,
 `make drc-density` and `make antenna-strict` run the kit's rules that the
 sign-off leaves out.
