@@ -32,7 +32,7 @@ verdict() { \
 }
 endef
 
-.PHONY: bench bench-verilator latency drive-slot reset-sync reset-enables
+.PHONY: bench bench-verilator latency drive-slot reset-sync reset-enables flush-overlap
 
 $(BENCH_DIR):
 	mkdir -p $@
@@ -133,6 +133,19 @@ reset-enables: $(BENCH_DIR)/files.f
 	  fi; \
 	done; \
 	exit $$status
+
+# KNOWN MISS
+# A converter reset that asserts one core edge after the core side's flush
+# has ended leaves the drive FIFO's pointers apart, and stale words reach the
+# table or new ones are lost. The run fails on the design and stays out of
+# make ci and make signoff until the flush control is mended.
+flush-overlap: $(BENCH_DIR)/files.f
+	@$(BENCH_VERDICT); \
+	$(call SIM_RUN,tektite_cem_tb) $(BENCH_DIR)/files.f +test=flush_overlap +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/flush_overlap.sim.log 2>&1; \
+	result=$$(verdict $(BENCH_DIR)/flush_overlap.sim.log $$?); \
+	echo "flush-overlap $$result"; grep -m 5 'BENCH ERROR' $(BENCH_DIR)/flush_overlap.sim.log; \
+	[ $$result = PASS ]
 
 # RESET RUNS
 # A first reset of two cycles of the slower clock in one domain from unknown

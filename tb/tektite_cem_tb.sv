@@ -2028,6 +2028,61 @@ module tektite_cem_tb;
       begin_phase(4, 1'b0, 1'b0);
       end_phase();
       check_cavity_registers();
+
+      // Converter resets as the core side's flush ends
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      core_flush_conv_reset(7, 12);
+      core_flush_conv_reset(11, 12);
+    endtask
+
+    // A core reset of two cycles, and a converter reset of two cycles from a
+    // quarter period after the given core edge of the core reset. From the
+    // twelfth edge the core side of the drive FIFO sees it just as its own
+    // flush ends. Both sides
+    // must still empty the FIFO together. Words for one cavity go ahead of the
+    // resets and after them, and only the later ones may reach the table, so
+    // each of these but the first counts one overrun. A side left with its
+    // pointer at zero shows nothing, which is why the pair is given twice with
+    // different numbers of words ahead.
+    static task core_flush_conv_reset(int fill, int edges);
+      logic [31:0] last;
+      logic [31:0] data;
+      logic [1:0] response;
+      int words;
+
+      words = 12;
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      drive_burst(9, fill, 32'h5407_F100 + 32'(fill), last);
+      repeat (10) @(negedge conv_clk);
+
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      fork
+        begin
+          #(2.0 * core_period);
+          core_rst_n = 1'b1;
+          core_release_edges = core_edges;
+        end
+      join_none
+      repeat (edges) @(posedge core_clk);
+      #(core_period / 4.0);
+      conv_rst_n = 1'b0;
+      #(2.0 * conv_period);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+      model_core_reset();
+
+      drive_burst(9, words, 32'h5407_F200 + 32'(fill), last);
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(words - 1))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %0d words, a core reset with a converter reset from its edge %0d and %0d words, all for cavity 9, expected %0d",
+                       data, response, fill, edges, words, words - 1));
     endtask
 
     // A converter reset shorter than a cycle in mid-traffic, asserted and
@@ -2038,6 +2093,18 @@ module tektite_cem_tb;
     // emptied and no stale word may follow on either stream. The pulse is
     // given twice, because a side that misses the flush shows only while its
     // FIFO pointer is away from zero.
+    // The converter reset one edge later than in short_resets, where the
+    // core side has cleared its pointer after its flush while the converter
+    // side takes over the old one. The design fails this run.
+    static task test_flush_overlap();
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      for (int edges = 12; edges <= 14; edges++) begin
+        core_flush_conv_reset(7, edges);
+        core_flush_conv_reset(11, edges);
+      end
+    endtask
+
     static task test_conv_reset_between_edges();
       model_setup(32'hED6E_5E70);
       begin_phase(8, 1'b1, 1'b0);
@@ -3021,6 +3088,7 @@ module tektite_cem_tb;
         "conv_reset": test_conv_reset();
         "short_resets": test_short_resets();
         "conv_reset_between_edges": test_conv_reset_between_edges();
+        "flush_overlap": test_flush_overlap();
         "registers": test_registers();
         "capture": test_capture();
         "core_reset_ready": test_core_reset_ready();
