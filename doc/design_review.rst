@@ -7,8 +7,9 @@ a fault shown with a concrete case. Rows 14 to 16 were found while the
 specification was written, rows 17 to 23 in a reading of release 1.1, row
 24 in run 032, which missed a clock target, row 25 in the reset runs of
 run 036, rows 26 to 33 in the power and area breakdown of release 1.3
-and the layouts of release 1.4 (run 041), and rows 34 and 35 in a reading of
-release 1.4's resets and status (run 044). The last column names the bench run (``+test=``), model test, check or flow
+and the layouts of release 1.4 (run 041), rows 34 and 35 in a reading of
+release 1.4's resets and status (run 044), and row 36 in a search for a run
+that kills a surviving mutant (run 046). The last column names the bench run (``+test=``), model test, check or flow
 run that covers the row.
 
 .. list-table::
@@ -373,3 +374,16 @@ run that covers the row.
        the start of the last run frame, so run pending holds until running
        rises.
      - bench ``core_reset`` (with ``last_frame_status``)
+   * - 36
+     - A two-cycle core reset, and a two-cycle converter reset from a quarter
+       period after the core reset's 13th edge. The core side clears its
+       drive FIFO pointer through its registered flag just after its flush,
+       while the converter side takes over the old pointer, so stale words
+       reach the table (20 overruns where 11 are due) or new ones are lost.
+       Release 1.4's flush control passes the same sequence.
+     - serious
+     - None yet. Settling the other side's pointer before taking it over
+       again (Run 046) skipped words that the converter side wrote right
+       after its flush, and was taken back.
+     - ``make flush-overlap`` (fails; kept out of ``make ci`` and ``make
+       signoff``)

@@ -358,7 +358,11 @@ time or except in the specification (Reset timing).
 A reset shorter than 16 cycles of its own clock has the same effect as a
 longer one and is released at the same edge, but the domain's side of each
 FIFO flushes to the 14th rising edge of its clock after the assertion, so
-its stream restarts later (interface specification, Resets). In ``func`` the chip's constraints
+its stream restarts later (interface specification, Resets). Release 1.5
+has a known fault when a converter reset follows a core reset by about the
+core side's flush (interface specification, Resets). It was measured with
+two-cycle resets only, and a chip that can give such a sequence must treat
+the drive words around it as lost or repeated. In ``func`` the chip's constraints
 take the three pins out of timing, and in ``shift`` they hold them to the
 window above (Constraints the chip adds).
 
@@ -693,5 +697,11 @@ the partitions' placements are those of release 1.3, so the chip's
 floorplan is unchanged; its Liberty views keep their arcs but not their
 values or index points, and the clock insertion delays are new (Clocks).
 A chip that takes release 1.5 reads its Liberty views, constraints and
-SPEF again.
+SPEF again. Release 1.5 has one known fault, found after its release run: a
+converter reset that follows a short core reset by about the core side's
+flush can leave the drive FIFO's pointers apart (Resets).
+
+On release 1.5's layouts the density rules fail only on TopMetal2 (see Fill
+and density) and the kit's extra DRC rules pass at both levels; the strict
+antenna run finds no marker in either level's GDS.
 

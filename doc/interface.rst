@@ -252,6 +252,13 @@ core reset the drive port takes the word presented on that edge of
 sends every word that the core writes from that edge of ``core_clk`` on, even
 within a frame, and earlier words are dropped.
 
+Release 1.5 has a known fault here. A converter reset that asserts about
+one core cycle after the core side's flush has ended (for a two-cycle core
+reset, a quarter period after the 13th core edge from its assertion) can
+leave the drive FIFO's pointers apart: words written before the resets reach
+the drive table again, or later words are lost, until the pointers meet.
+This was measured with two-cycle resets only.
+
 ``axi_clk_out`` stops low while the core sees both ``core_rst_n`` and
 ``axi_rst_n`` low, which it does two or three ``core_clk`` edges after each
 pin falls. It rises again at the second ``core_clk`` edge after the core sees

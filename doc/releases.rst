@@ -107,7 +107,10 @@ bars.
        16,578 to 16,611 cells, 395,145 to 398,061 um2. The partition's
        hand-off set is release 1.2's; the top's LEF outline and pins and
        its Liberty arc kinds equal release 1.3's. ``make signoff`` ends with
-       exit 0.
+       exit 0. Known fault, found after the release run: a converter reset
+       that follows a short core reset by about its flush can leave the
+       drive FIFO's pointers apart (design review row 36, ``make
+       flush-overlap``).
 
 The commits are given in full, so that they stay unambiguous as the history
 grows. A release's row is added with the record of its release run, and

@@ -105,13 +105,12 @@ In run 044 the top catches 27 of 30 mutants and 17 of 20 control mutants.
    * - Mutant
      - Why no test kills it
    * - 16, ``u_drive_fifo.u_rd_flush.flushing`` stuck at 0
-     - It changes the return to zero only in the edges where the flag is set
-       but the synchronized reset not yet seen, or just after it ends, while
-       the other side flushes too. The side then follows the other side's
-       pointer, so the FIFO ends in the same state and is blocked meanwhile.
-       A formal comparison of the FIFO ports with the flush-fault harness
-       (flags stuck in both sides) did not finish in 15 minutes, so this
-       rests on reasoning.
+     - Not equivalent. In the flush-fault harness, with the reader side's
+       flush control mutated and resets of two edges, the formal comparison
+       of the read ports finds the FIFOs apart at step 50, after a chain of
+       overlapping short resets. No bench run gave that chain in this run;
+       ``short_resets`` kills it from run 046 (Run 046: a run for survivor
+       16, and the flush fault it found).
    * - 29, ``u_regs.access_valid`` never reset
      - An access that goes on into a core reset writes only registers that
        the reset holds cleared, and its completion sets no response, since
@@ -196,3 +195,8 @@ Not checked, and weaknesses
   answered ``SLVERR`` even when the core had finished it a moment before
   (interface specification, Resets).
 - No run stops ``core_clk`` inside the sign-off's bench or mutants.
+- No check states outright that a word written before a flush is never
+  read after it. The flush-fault harness compares two flush controls and
+  excludes clock pauses, and the bench runs cover the cases above, so
+  chains of overlapping short resets (where survivor 16 shows) and pauses
+  with other timings are not covered.

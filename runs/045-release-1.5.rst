@@ -82,6 +82,19 @@ The top's added 0.745 mW was not broken down against release 1.4's
 tables; both are in ``runs/power-area/``. The partition's power moved with an unchanged
 layout, since its sign-off's workload runs through the top's RTL.
 
+Kit rules left out of sign-off
+------------------------------
+
+``make drc-extra``, ``make drc-density`` and ``make antenna-strict`` ran in
+run 044's clone, whose final DEFs are byte for byte run 045's:
+
+- the kit's extra rules: ``drc`` PASS at both levels (3 of 3 items, 707 s
+  for the partition and 539 s for the top);
+- the density rules: FAIL at both levels on TopMetal2's global density
+  alone (TM2.c, minimum 25%), with the other 3 of 4 items passing, as in
+  releases 1.1 to 1.4 (Integration notes, Fill and density);
+- strict antenna: 0 markers at both levels.
+
 Not checked, and weaknesses
 ---------------------------
 
@@ -90,4 +103,7 @@ Not checked, and weaknesses
 - The weaknesses of Run 044 (an accept edge inside a reset's setup
   window, a converter reset after a ``core_clk`` stop with unread words,
   the runs that stop ``core_clk`` outside the sign-off's bench) stand.
-- The surviving mutants are judged equivalent by reasoning only (Run 044).
+- The survivors are judged equivalent by reasoning only, and survivor 16,
+  which is not, was given a better test after the release (Run 046).
+- A flush fault that this release brought in, found after the release run
+  (Run 046; design review row 36).

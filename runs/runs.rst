@@ -726,6 +726,18 @@ standard-cell area from the placer.
      - 2 / 1 tracks
      - 0
      - 349,970 / 398,060
+   * - 046
+     - a160eca
+     - ``tektite_cem``
+     - the sign-off command's function checks in a clean clone: every check
+       passes, mutants 28 of 30 and 17 of 20; ``make flush-overlap`` fails
+       on the design (a listed miss)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -759,6 +771,7 @@ buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
 037: release 1.3, the flush control's reset as an ECO on the routed top; Run
 039: the ECO's port arcs, a trial with held wires, the flush control's
 faults; Run 041: release 1.4, power and area at the top; Run 042: release
-1.4; Run 044: reset repairs at the top; Run 045: release 1.5.
+1.4; Run 044: reset repairs at the top; Run 045: release 1.5; Run 046: a run
+for survivor 16, and the flush fault it found.
 ``runs/signoff/`` holds the sign-off report
 lines of run 045.

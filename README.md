@@ -25,8 +25,12 @@ A converter or core reset empties both FIFOs also while the other side's
 clock is stopped. Registers that another domain samples load only on
 conditions that a reset changes at a clock edge (`make reset-enables`).
 `RUN` clears at the start of the last limited run frame, so `STATUS` never
-shows a requested run as ended before it. The partition's hand-off set is
-release 1.2's. How to build an earlier release: [Releases](doc/releases.rst).
+shows a requested run as ended before it. The repair brought in one known
+fault, found after the release run: a converter reset that follows a short
+core reset by about the core side's flush can leave the drive FIFO's
+pointers apart (`make flush-overlap` fails, Run 046). The partition's hand-off set is
+release 1.2's. How to build an earlier release: [Releases](doc/releases.rst);
+release 1.3's ECO stage and patch stand only at its commit, aae31a7.
 
 | Figure | Release 1.4 (run 042) | Release 1.5 (run 045) |
 |---|---|---|
@@ -49,10 +53,11 @@ release 1.2's. How to build an earlier release: [Releases](doc/releases.rst).
 | top aspect | 1.45 to 1.55 | 1.4947 | sign-off |
 | static IR drop | 1.5% | 0.354% top, 0.396% both | sign-off, `make ir-split` |
 | top LEF pins and outline, arc kinds vs 1.3 | equal | equal | `make views-compare` |
-| mutants, coverage | 26/30, 14/20, 90% | 27/30, 17/20, 99.9% / 99.0% | sign-off |
+| mutants, coverage | 26/30, 14/20, 90% | 27/30, 17/20, 99.9% / 99.0% (28/30 from a160eca, run 046) | sign-off |
 
 ## Open items
 
+- Known fault of release 1.5: a two-cycle converter reset from about one core cycle after a two-cycle core reset's flush ends leaves the drive FIFO's pointers apart, so stale words reach the table or new ones are lost; `make flush-overlap` fails and stays out of `make ci` and `make signoff` (design review row 36, Run 046).
 - The kit's density rules fail on TopMetal2 at both levels, left to the chip (Integration notes, Fill and density).
 - The top's models keep release 1.3's arcs but not its index points, which the model writer takes from the layout (Run 042).
 - The partition keeps one buffer on a constant net; the drive FIFO's memory draws 1.17 mW from moving data inputs (Run 041).
@@ -65,7 +70,7 @@ release 1.2's. How to build an earlier release: [Releases](doc/releases.rst).
 - After a `core_clk` stop with drive words that the core side has seen but not read, a converter reset can let one old word through and lose one new word when the clock resumes (Run 044).
 - The two runs that stop `core_clk` are outside the sign-off's bench and mutants, which take 12 runs (Run 044).
 - The flush fault of Run 039 survives two overlapping two-cycle resets; a reset spanning no clock edge is not run.
-- Top survivors 8, 16, 29 (of 30) and 101, 105, 107 (control) are judged equivalent by reasoning, not proof (Run 044); partition survivor 20 was not looked at again and has no better test. The `rtl` check leaves 301 compare points on random cycles.
+- Top survivors 8, 29, 101, 105 and 107 are judged equivalent by reasoning, not proof (Run 044); survivor 16 is killed from run 046; partition survivor 20 was not looked at again. The `rtl` check leaves 301 compare points on random cycles.
 - No data slew limit below Liberty (Run 024); glitch power is left out.
 
 ## Use
@@ -86,7 +91,8 @@ in the Makefile), among them `views-compare` against release 1.3's views,
 `power-area`.
 `make views` writes the hand-off sets to `build/views/`. `make drc-extra`,
 `make drc-density` and `make antenna-strict` run the kit's rules that the
-sign-off leaves out.
+sign-off leaves out. `make flush-overlap` runs the known
+miss above and fails.
 
 ## Tools
 
