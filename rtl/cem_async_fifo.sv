@@ -28,6 +28,7 @@ module cem_async_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] memory;
 
   logic wr_flush;
+  logic wr_late;
   logic wr_block;
   logic wr_clear;
   logic wr_follow;
@@ -39,6 +40,7 @@ module cem_async_fifo #(
   logic [POINTER_WIDTH-1:0] wr_gray_seen;   // in the read domain
 
   logic rd_flush;
+  logic rd_late;
   logic rd_block;
   logic rd_clear;
   logic rd_follow;
@@ -57,19 +59,27 @@ module cem_async_fifo #(
     .clk       (wr_clk),
     .rst_n     (wr_rst_n),
     .hold      (wr_hold),
+    .test_mode (test_mode),
     .peer_flush(rd_flush),
+    .peer_late (rd_late),
     .flush     (wr_flush),
+    .late      (wr_late),
     .block     (wr_block),
     .clear     (wr_clear),
     .follow    (wr_follow)
   );
 
-  cem_fifo_flush u_rd_flush (
+  // The read side also stands still on the other side's late flag, so that
+  // it reads nothing that a flush during a stop of its clock removed.
+  cem_fifo_flush #(.READER(1'b1)) u_rd_flush (
     .clk       (rd_clk),
     .rst_n     (rd_rst_n),
     .hold      (rd_hold),
+    .test_mode (test_mode),
     .peer_flush(wr_flush),
+    .peer_late (wr_late),
     .flush     (rd_flush),
+    .late      (rd_late),
     .block     (rd_block),
     .clear     (rd_clear),
     .follow    (rd_follow)

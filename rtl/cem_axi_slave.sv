@@ -50,6 +50,7 @@ module cem_axi_slave (
   logic   taken;          // READY was still high at the accept edge
   logic   load_write;     // the request registers load at the next edge
   logic   load_read;
+  logic   request_loaded;
   logic   ready_rst_n;
   logic   blocked;        // either reset, from its assertion to the edge after its release
   logic   open;
@@ -155,24 +156,30 @@ module cem_axi_slave (
   // REQUEST REGISTERS
   // The core samples these. They have no asynchronous reset and are cleared
   // on one edge, after the core has seen the reset and stopped sampling them.
+  // They load at the accept edge whether or not a reset has just cleared
+  // READY, and the request counts only with taken, the one register that
+  // decides whether the handshake was made, so no access reaches the core
+  // that the master did not hand over.
   always_ff @(posedge axi_clk) begin
     if (request_clear) begin
-      req_valid <= 1'b0;
+      request_loaded <= 1'b0;
       req_write <= 1'b0;
       req_addr <= '0;
       req_wdata <= '0;
     end else if (load_write) begin
-      req_valid <= 1'b1;
+      request_loaded <= 1'b1;
       req_write <= 1'b1;
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
     end else if (load_read) begin
-      req_valid <= 1'b1;
+      request_loaded <= 1'b1;
       req_write <= 1'b0;
       req_addr <= s_axi_araddr;
     end else if (req_valid && (core_reset || resp_valid)) begin
-      req_valid <= 1'b0;
+      request_loaded <= 1'b0;
     end
   end
+
+  assign req_valid = request_loaded && taken;
 
 endmodule
