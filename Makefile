@@ -22,7 +22,7 @@ include flow/checks.mk
 # CONTINUOUS INTEGRATION
 # The function checks at both levels, the drive slot, synchronizer and
 # crossing load-condition runs and the first-reset and reset-alone runs from
-# inside the design, the
+# inside the design, the random FIFO reset chains, the
 # partition through placement with its checks and equivalence, the top
 # placed on the partition's abstract, the floorplan check, and the early
 # sign-off of both placed levels.
@@ -30,7 +30,7 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early
-ci: model-test ci-function drive-slot reset-sync reset-enables reset-first reset-alone ci-flow ci-early
+ci: model-test ci-function drive-slot reset-sync reset-enables reset-first reset-alone fifo-chains ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/tektite_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tektite_cem
@@ -52,7 +52,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 RELEASE_DIR := $(BUILD)/signoff-release
 PROJECT_CHECKS := scan-shift reset-xcheck reset-paths flat-timing flow-margins flow-correlation skew-insertion ir-split latency \
 	check-floorplan liberty-compare chip-constraints equiv-routed-partition views-compare partition-unchanged \
-	reset-first reset-alone reset-enables reset-first-gates flush-fault gating-equiv power-area
+	reset-first reset-alone reset-enables fifo-chains reset-first-gates flush-fault gating-equiv power-area
 
 .PHONY: signoff
 signoff: layout views

@@ -134,6 +134,33 @@ reset-enables: $(BENCH_DIR)/files.f
 	done; \
 	exit $$status
 
+# FIFO RESET CHAINS
+# One FIFO of each direction alone, under random chains of resets of both
+# sides and core_clk stops, for each converter period and seed. A run fails
+# on any word read stale, twice or out of order, or lost once both sides
+# have settled.
+FIFO_CHAIN_DIR := $(BUILD)/bench/fifo_chains
+FIFO_CHAIN_RTL := $(addprefix rtl/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
+FIFO_CHAIN_PERIODS := 8.5 10 12 14
+FIFO_CHAIN_SEEDS := 1 2 3 4 5 6 7 8
+
+.PHONY: fifo-chains
+
+fifo-chains: $(FIFO_CHAIN_RTL) tb/fifo_chain_tb.sv
+	@mkdir -p $(FIFO_CHAIN_DIR)
+	@printf '%s\n' $(FIFO_CHAIN_RTL) tb/fifo_chain_tb.sv > $(FIFO_CHAIN_DIR)/files.f
+	@$(BENCH_VERDICT); \
+	failed=0; runs=0; \
+	for direction in 0 1; do for period in $(FIFO_CHAIN_PERIODS); do for seed in $(FIFO_CHAIN_SEEDS); do \
+	  log=$(FIFO_CHAIN_DIR)/chains_$${direction}_$${period}_$${seed}.log; \
+	  $(call SIM_RUN,fifo_chain_tb) $(FIFO_CHAIN_DIR)/files.f +seed=$$seed +core_writes=$$direction \
+	    +conv_period_ns=$$period +chains=1000 > $$log 2>&1; \
+	  result=$$(verdict $$log $$?); runs=$$((runs + 1)); \
+	  if [ $$result != PASS ]; then grep -m 1 '^FIFO CHAINS' $$log || tail -n 3 $$log; grep -m 3 '^ERROR' $$log; failed=$$((failed + 1)); fi; \
+	done; done; done; \
+	echo "fifo-chains $$((runs - failed)) of $$runs runs pass"; \
+	[ $$failed = 0 ]
+
 # KNOWN MISS
 # A converter reset that asserts one core edge after the core side's flush
 # has ended leaves the drive FIFO's pointers apart, and stale words reach the
