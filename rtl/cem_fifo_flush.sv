@@ -18,7 +18,7 @@ module cem_fifo_flush #(
 );
 
   logic [CLEAR_DELAY-1:0] delay;
-  logic [LATE_DELAY-1:0] flag_history;
+  logic [LATE_DELAY-1:0] flush_history;
   logic pending;
   logic own;
   logic peer_seen;
@@ -70,8 +70,8 @@ module cem_fifo_flush #(
   end
 
   always_ff @(posedge clk) begin
-    flag_history <= {flag_history[LATE_DELAY-2:0], flush};
-    late <= own & (&flag_history);
+    flush_history <= {flush_history[LATE_DELAY-2:0], own};
+    late <= own & flush & (&flush_history);
   end
 
   // The stretch is never cut short. A side that sees the other side's flag
@@ -79,7 +79,7 @@ module cem_fifo_flush #(
   // a known state early in a first reset.
   always_ff @(posedge clk) begin
     delay <= hold && peer ? '0 : {delay[CLEAR_DELAY-2:0], own};
-    pending <= (own | flush) & ~&delay;
+    pending <= (own | flush) & (~&delay | (hold & peer));
   end
 
   // POINTERS
