@@ -99,10 +99,18 @@ set_false_path -hold -from [get_cells u_drive_fifo.rd_gray*] -to [get_cells u_dr
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_wr_flush.flush*] -to [get_cells u_drive_fifo.u_rd_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.u_wr_flush.flush*] -to [get_cells u_drive_fifo.u_rd_flush.u_peer_sync.meta*]
+# Drive FIFO write side late flag, onto the set of the other side's pair
+set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_wr_flush.late*] -to [get_cells {u_drive_fifo.u_rd_flush.late_meta* u_drive_fifo.u_rd_flush.late_seen*}]
+# Hold and removal not checked
+set_false_path -hold -from [get_cells u_drive_fifo.u_wr_flush.late*] -to [get_cells {u_drive_fifo.u_rd_flush.late_meta* u_drive_fifo.u_rd_flush.late_seen*}]
 # Drive FIFO read side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_rd_flush.flush*] -to [get_cells u_drive_fifo.u_wr_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.u_rd_flush.flush*] -to [get_cells u_drive_fifo.u_wr_flush.u_peer_sync.meta*]
+# Drive FIFO read side late flag, onto the set of the other side's pair
+set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_rd_flush.late*] -to [get_cells {u_drive_fifo.u_wr_flush.late_meta* u_drive_fifo.u_wr_flush.late_seen*}]
+# Hold and removal not checked
+set_false_path -hold -from [get_cells u_drive_fifo.u_rd_flush.late*] -to [get_cells {u_drive_fifo.u_wr_flush.late_meta* u_drive_fifo.u_wr_flush.late_seen*}]
 # Drive FIFO words, read only after the synchronized write pointer shows them.
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.memory*] -to [get_cells u_drive_fifo.rd_data*]
 # Hold not checked
@@ -120,10 +128,18 @@ set_false_path -hold -from [get_cells u_probe_fifo.rd_gray*] -to [get_cells u_pr
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_wr_flush.flush*] -to [get_cells u_probe_fifo.u_rd_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.u_wr_flush.flush*] -to [get_cells u_probe_fifo.u_rd_flush.u_peer_sync.meta*]
+# Probe FIFO write side late flag, onto the set of the other side's pair
+set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_wr_flush.late*] -to [get_cells {u_probe_fifo.u_rd_flush.late_meta* u_probe_fifo.u_rd_flush.late_seen*}]
+# Hold and removal not checked
+set_false_path -hold -from [get_cells u_probe_fifo.u_wr_flush.late*] -to [get_cells {u_probe_fifo.u_rd_flush.late_meta* u_probe_fifo.u_rd_flush.late_seen*}]
 # Probe FIFO read side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_rd_flush.flush*] -to [get_cells u_probe_fifo.u_wr_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.u_rd_flush.flush*] -to [get_cells u_probe_fifo.u_wr_flush.u_peer_sync.meta*]
+# Probe FIFO read side late flag, onto the set of the other side's pair
+set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_rd_flush.late*] -to [get_cells {u_probe_fifo.u_wr_flush.late_meta* u_probe_fifo.u_wr_flush.late_seen*}]
+# Hold and removal not checked
+set_false_path -hold -from [get_cells u_probe_fifo.u_rd_flush.late*] -to [get_cells {u_probe_fifo.u_wr_flush.late_meta* u_probe_fifo.u_wr_flush.late_seen*}]
 # Probe FIFO words, read only after the synchronized write pointer shows them.
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.memory*] -to [get_cells u_probe_fifo.rd_data*]
 # Hold not checked

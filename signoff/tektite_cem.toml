@@ -77,6 +77,13 @@ from = ["u_drive_fifo.u_wr_flush.flush", "u_drive_fifo.u_rd_flush.flush", "u_pro
 reason = "FIFO flush flags, each into a two-flop synchronizer of the other side"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_drive_fifo.u_wr_flush.late", "u_drive_fifo.u_rd_flush.late", "u_probe_fifo.u_wr_flush.late", "u_probe_fifo.u_rd_flush.late"]
+to = ["u_drive_fifo.u_rd_flush.late_*", "u_drive_fifo.u_wr_flush.late_*", "u_probe_fifo.u_rd_flush.late_*", "u_probe_fifo.u_wr_flush.late_*"]
+modes = ["func"]
+reason = "FIFO late flush flags, each setting a two-flop pair of the other side without a clock and released through it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_drive_fifo.memory", "u_probe_fifo.memory"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows written"
