@@ -220,23 +220,23 @@ reset-alone: $(BENCH_DIR)/files.f
 	$(call RESET_RUNS,reset-alone,$(RESET_ALONE_RUNS))
 
 # FLUSH CONTROL FAULT
-# The flush control against a copy whose stretch flag no longer ends when
-# the other side's flag is seen, the first fault listed under Not checked in
-# Run 037. No run of the testbench tells them apart. Sequential
+# The flush control against a copy whose late flag never rises. The late
+# flag sets the other side's pair without a clock, for a side whose clock is
+# stopped, and must change nothing while both clocks run. Sequential
 # equivalence of two RTL variants is a step that the equivalence checker does
 # not take, so the open formal tools (SymbiYosys with Yosys and ABC) stand in
 # for it.
 # The control task proves that both sides' flush controls agree at every
 # step, and the fifo task that the FIFOs they drive then agree at their read
 # ports. Both proofs are unbounded and hold under the rules written in
-# tb/formal/flush_fault_miter.sv, which include resets of 16 edges or more.
-# The reach task shows that those rules leave room for a word read after a
-# full-length reset of each side. The short task, which make does not run,
-# finds the two FIFOs apart within 20 steps when resets last two edges.
+# tb/formal/flush_fault_miter.sv, under which neither clock pauses, and the
+# short task proves the control again with resets of two edges. The reach
+# task shows that those rules leave room for a word read after a full-length
+# reset of each side.
 # ABC can hang when TMPDIR is a long path, so the runs use /tmp.
 SBY ?= sby
 FLUSH_FAULT_DIR := $(BUILD)/formal/flush_fault
-FLUSH_FAULT_TASKS := control fifo reach
+FLUSH_FAULT_TASKS := control fifo reach short
 FLUSH_FAULT_RTL := $(addprefix rtl/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
 
 .PHONY: flush-fault
@@ -248,7 +248,7 @@ flush-fault: $(FLUSH_FAULT_RTL) $(wildcard tb/formal/*)
 	@mkdir -p $(FLUSH_FAULT_DIR)
 	@cp tb/formal/* $(FLUSH_FAULT_RTL) $(FLUSH_FAULT_DIR)/
 	@sed -e 's/^module cem_fifo_flush /module cem_fifo_flush_fault /' \
-	  -e 's/pending <= (own | flush) & ~&delay & ~peer_seen;/pending <= (own | flush) \& ~\&delay;/' \
+	  -e "s/late <= own & flush & (&flush_history);/late <= 1'b0;/" \
 	  rtl/cem_fifo_flush.sv > $(FLUSH_FAULT_DIR)/cem_fifo_flush_fault.sv
 	@sed -e 's/^module cem_async_fifo /module cem_async_fifo_fault /' -e 's/^  cem_fifo_flush /  cem_fifo_flush_fault /' \
 	  rtl/cem_async_fifo.sv > $(FLUSH_FAULT_DIR)/cem_async_fifo_fault.sv

@@ -101,9 +101,9 @@ module flush_fault_environment #(
 endmodule
 
 // FLUSH CONTROLS
-// Both sides' flush controls, patched and faulty, start idle with their flags
-// low, their delay lines clear and the other side's flag not seen. Their
-// flag, block and clear must agree at every step.
+// Both sides' flush controls, as designed and with the fault, start idle
+// with their flags low, their delay lines clear and the other side's flags
+// not seen. Their flag, block, clear and follow must agree at every step.
 module flush_fault_control #(
   parameter int MIN_RESET_EDGES = 16
 ) (
@@ -120,6 +120,10 @@ module flush_fault_control #(
   logic first;
 
   logic patched_wr_flush;
+  logic patched_wr_late;
+  logic patched_rd_late;
+  logic fault_wr_late;
+  logic fault_rd_late;
   logic patched_wr_block;
   logic patched_wr_clear;
   logic patched_wr_follow;
@@ -149,35 +153,43 @@ module flush_fault_control #(
   );
 
   cem_fifo_flush patched_wr (
-    .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .peer_flush(patched_rd_flush),
-    .flush(patched_wr_flush), .block(patched_wr_block), .clear(patched_wr_clear),
-    .follow(patched_wr_follow)
+    .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .test_mode(1'b0),
+    .peer_flush(patched_rd_flush), .peer_late(patched_rd_late),
+    .flush(patched_wr_flush), .late(patched_wr_late), .block(patched_wr_block),
+    .clear(patched_wr_clear), .follow(patched_wr_follow)
   );
 
-  cem_fifo_flush patched_rd (
-    .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .peer_flush(patched_wr_flush),
-    .flush(patched_rd_flush), .block(patched_rd_block), .clear(patched_rd_clear),
-    .follow(patched_rd_follow)
+  cem_fifo_flush #(.READER(1'b1)) patched_rd (
+    .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .test_mode(1'b0),
+    .peer_flush(patched_wr_flush), .peer_late(patched_wr_late),
+    .flush(patched_rd_flush), .late(patched_rd_late), .block(patched_rd_block),
+    .clear(patched_rd_clear), .follow(patched_rd_follow)
   );
 
   cem_fifo_flush_fault fault_wr (
-    .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .peer_flush(fault_rd_flush),
-    .flush(fault_wr_flush), .block(fault_wr_block), .clear(fault_wr_clear),
-    .follow(fault_wr_follow)
+    .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .test_mode(1'b0),
+    .peer_flush(fault_rd_flush), .peer_late(fault_rd_late),
+    .flush(fault_wr_flush), .late(fault_wr_late), .block(fault_wr_block),
+    .clear(fault_wr_clear), .follow(fault_wr_follow)
   );
 
-  cem_fifo_flush_fault fault_rd (
-    .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .peer_flush(fault_wr_flush),
-    .flush(fault_rd_flush), .block(fault_rd_block), .clear(fault_rd_clear),
-    .follow(fault_rd_follow)
+  cem_fifo_flush_fault #(.READER(1'b1)) fault_rd (
+    .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .test_mode(1'b0),
+    .peer_flush(fault_wr_flush), .peer_late(fault_wr_late),
+    .flush(fault_rd_flush), .late(fault_rd_late), .block(fault_rd_block),
+    .clear(fault_rd_clear), .follow(fault_rd_follow)
   );
 
   always_comb begin
     if (first) begin
       assume (patched_wr.delay == '0 && !patched_wr.pending && !patched_wr.flush);
+      assume (patched_wr.flush_history == '0 && !patched_wr.late && !patched_wr.late_meta && !patched_wr.late_seen);
       assume (patched_rd.delay == '0 && !patched_rd.pending && !patched_rd.flush);
+      assume (patched_rd.flush_history == '0 && !patched_rd.late && !patched_rd.late_meta && !patched_rd.late_seen);
       assume (fault_wr.delay == '0 && !fault_wr.pending && !fault_wr.flush);
+      assume (fault_wr.flush_history == '0 && !fault_wr.late && !fault_wr.late_meta && !fault_wr.late_seen);
       assume (fault_rd.delay == '0 && !fault_rd.pending && !fault_rd.flush);
+      assume (fault_rd.flush_history == '0 && !fault_rd.late && !fault_rd.late_meta && !fault_rd.late_seen);
       assume (!patched_wr.u_peer_sync.meta && !patched_wr.u_peer_sync.q);
       assume (!patched_rd.u_peer_sync.meta && !patched_rd.u_peer_sync.q);
       assume (!fault_wr.u_peer_sync.meta && !fault_wr.u_peer_sync.q);
@@ -259,12 +271,12 @@ module flush_fault_fifo #(
   end
 
   cem_async_fifo #(.DEPTH(16), .WIDTH(WIDTH)) patched (
-    .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_hold(wr_hold), .wr_valid(wr_valid), .wr_data(wr_data),
+    .test_mode(1'b0), .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_hold(wr_hold), .wr_valid(wr_valid), .wr_data(wr_data),
     .rd_clk(rd_clk), .rd_rst_n(rd_rst_n), .rd_hold(rd_hold), .rd_valid(patched_valid), .rd_data(patched_data)
   );
 
   cem_async_fifo_fault #(.DEPTH(16), .WIDTH(WIDTH)) fault (
-    .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_hold(wr_hold), .wr_valid(wr_valid), .wr_data(wr_data),
+    .test_mode(1'b0), .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_hold(wr_hold), .wr_valid(wr_valid), .wr_data(wr_data),
     .rd_clk(rd_clk), .rd_rst_n(rd_rst_n), .rd_hold(rd_hold), .rd_valid(fault_valid), .rd_data(fault_data)
   );
 
@@ -272,9 +284,13 @@ module flush_fault_fifo #(
     if (first) begin
       assume (!wr_valid && !patched.rd_valid && !fault.rd_valid);
       assume (patched.u_wr_flush.delay == '0 && !patched.u_wr_flush.pending && !patched.u_wr_flush.flush);
+      assume (patched.u_wr_flush.flush_history == '0 && !patched.u_wr_flush.late && !patched.u_wr_flush.late_meta && !patched.u_wr_flush.late_seen);
       assume (patched.u_rd_flush.delay == '0 && !patched.u_rd_flush.pending && !patched.u_rd_flush.flush);
+      assume (patched.u_rd_flush.flush_history == '0 && !patched.u_rd_flush.late && !patched.u_rd_flush.late_meta && !patched.u_rd_flush.late_seen);
       assume (fault.u_wr_flush.delay == '0 && !fault.u_wr_flush.pending && !fault.u_wr_flush.flush);
+      assume (fault.u_wr_flush.flush_history == '0 && !fault.u_wr_flush.late && !fault.u_wr_flush.late_meta && !fault.u_wr_flush.late_seen);
       assume (fault.u_rd_flush.delay == '0 && !fault.u_rd_flush.pending && !fault.u_rd_flush.flush);
+      assume (fault.u_rd_flush.flush_history == '0 && !fault.u_rd_flush.late && !fault.u_rd_flush.late_meta && !fault.u_rd_flush.late_seen);
       assume (!patched.u_wr_flush.u_peer_sync.meta && !patched.u_wr_flush.u_peer_sync.q);
       assume (!patched.u_rd_flush.u_peer_sync.meta && !patched.u_rd_flush.u_peer_sync.q);
       assume (!fault.u_wr_flush.u_peer_sync.meta && !fault.u_wr_flush.u_peer_sync.q);
