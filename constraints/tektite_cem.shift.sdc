@@ -86,6 +86,7 @@ set_input_delay {*}$conv_reference -min 0.0 [get_ports conv_rst_n]
 # The crossings of the functional mode keep their bounds, and hold is not
 # checked on them, since in shift the two clocks come from the tester with no
 # set phase. The functional data pins capture nothing while scan_en is high.
+# The FIFO late flags set nothing in test mode, so they have no path here.
 
 # Drive FIFO write pointer, conv_clk to core_clk
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.wr_gray*] -to [get_cells u_drive_fifo.u_wr_gray_sync.meta*]
@@ -99,18 +100,10 @@ set_false_path -hold -from [get_cells u_drive_fifo.rd_gray*] -to [get_cells u_dr
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_wr_flush.flush*] -to [get_cells u_drive_fifo.u_rd_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.u_wr_flush.flush*] -to [get_cells u_drive_fifo.u_rd_flush.u_peer_sync.meta*]
-# Drive FIFO write side late flag, onto the set of the other side's pair
-set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_wr_flush.late*] -to [get_cells {u_drive_fifo.u_rd_flush.late_meta* u_drive_fifo.u_rd_flush.late_seen*}]
-# Hold and removal not checked
-set_false_path -hold -from [get_cells u_drive_fifo.u_wr_flush.late*] -to [get_cells {u_drive_fifo.u_rd_flush.late_meta* u_drive_fifo.u_rd_flush.late_seen*}]
 # Drive FIFO read side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_rd_flush.flush*] -to [get_cells u_drive_fifo.u_wr_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_drive_fifo.u_rd_flush.flush*] -to [get_cells u_drive_fifo.u_wr_flush.u_peer_sync.meta*]
-# Drive FIFO read side late flag, onto the set of the other side's pair
-set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.u_rd_flush.late*] -to [get_cells {u_drive_fifo.u_wr_flush.late_meta* u_drive_fifo.u_wr_flush.late_seen*}]
-# Hold and removal not checked
-set_false_path -hold -from [get_cells u_drive_fifo.u_rd_flush.late*] -to [get_cells {u_drive_fifo.u_wr_flush.late_meta* u_drive_fifo.u_wr_flush.late_seen*}]
 # Drive FIFO words, read only after the synchronized write pointer shows them.
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_drive_fifo.memory*] -to [get_cells u_drive_fifo.rd_data*]
 # Hold not checked
@@ -128,18 +121,10 @@ set_false_path -hold -from [get_cells u_probe_fifo.rd_gray*] -to [get_cells u_pr
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_wr_flush.flush*] -to [get_cells u_probe_fifo.u_rd_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.u_wr_flush.flush*] -to [get_cells u_probe_fifo.u_rd_flush.u_peer_sync.meta*]
-# Probe FIFO write side late flag, onto the set of the other side's pair
-set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_wr_flush.late*] -to [get_cells {u_probe_fifo.u_rd_flush.late_meta* u_probe_fifo.u_rd_flush.late_seen*}]
-# Hold and removal not checked
-set_false_path -hold -from [get_cells u_probe_fifo.u_wr_flush.late*] -to [get_cells {u_probe_fifo.u_rd_flush.late_meta* u_probe_fifo.u_rd_flush.late_seen*}]
 # Probe FIFO read side flush flag
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_rd_flush.flush*] -to [get_cells u_probe_fifo.u_wr_flush.u_peer_sync.meta*]
 # Hold not checked
 set_false_path -hold -from [get_cells u_probe_fifo.u_rd_flush.flush*] -to [get_cells u_probe_fifo.u_wr_flush.u_peer_sync.meta*]
-# Probe FIFO read side late flag, onto the set of the other side's pair
-set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.u_rd_flush.late*] -to [get_cells {u_probe_fifo.u_wr_flush.late_meta* u_probe_fifo.u_wr_flush.late_seen*}]
-# Hold and removal not checked
-set_false_path -hold -from [get_cells u_probe_fifo.u_rd_flush.late*] -to [get_cells {u_probe_fifo.u_wr_flush.late_meta* u_probe_fifo.u_wr_flush.late_seen*}]
 # Probe FIFO words, read only after the synchronized write pointer shows them.
 set_max_delay -ignore_clock_latency 5.0 -from [get_cells u_probe_fifo.memory*] -to [get_cells u_probe_fifo.rd_data*]
 # Hold not checked

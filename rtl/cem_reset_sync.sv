@@ -19,7 +19,13 @@ module cem_reset_sync (
     end
   end
 
-  // The port drives the reset directly in test mode, so that scan controls it
-  assign rst_n_sync = test_mode ? rst_n : released;
+  // The port drives the reset directly in test mode, so that scan controls it.
+  // The choice is kept apart, so that synthesis merges no other logic into it
+  // and the port reaches the domain's clears only through the test mode's
+  // side of it.
+  (* keep *) logic selected_n;
+
+  assign selected_n = test_mode ? rst_n : released;
+  assign rst_n_sync = selected_n;
 
 endmodule
