@@ -12,6 +12,13 @@ module tektite_cem_tb;
     return fallback;
   endfunction
 
+  function automatic int plusarg_int(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value))
+      return value;
+    return fallback;
+  endfunction
+
   function automatic string plusarg_test();
     string name;
     if ($value$plusargs("test=%s", name))
@@ -22,6 +29,7 @@ module tektite_cem_tb;
   realtime core_period = plusarg_real("period_ns", 7.299);
   realtime conv_period = plusarg_real("conv_period_ns", 10.0);
   string test_name = plusarg_test();
+  int error_limit = plusarg_int("error_limit", 10);   // errors that end the run
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -329,7 +337,7 @@ module tektite_cem_tb;
     static function void fail(string message);
       error_count++;
       $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
-      if (error_count >= 10)
+      if (error_count >= error_limit)
         finish_run();
     endfunction
 
