@@ -2,11 +2,11 @@
 BENCH_DIR := $(BUILD)/bench
 # The sign-off command takes at most 12 runs, so core_reset goes on with
 # core_reset_ready and last_frame_status, and axi_reset with reset_in_access,
-# each after a core reset. The two runs that stop core_clk depend on the
+# each after a core reset. The three runs that stop core_clk depend on the
 # bench's state after the first reset, so they stay runs of their own, which
 # the sign-off's bench and mutants leave out.
 BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture \
-	conv_reset_paused conv_reset_paused_drive
+	conv_reset_paused conv_reset_paused_drive conv_reset_resume
 BENCH_PERIOD_NS := 7.299
 VERILATOR ?= verilator
 
@@ -156,7 +156,8 @@ RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:1
 
 # The runs that reset one domain alone in mid-traffic
 RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets conv_reset_between_edges \
-	core_reset_ready conv_reset_paused conv_reset_paused_drive reset_in_access last_frame_status
+	core_reset_ready conv_reset_paused conv_reset_paused_drive reset_in_access last_frame_status \
+	conv_reset_resume
 
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.

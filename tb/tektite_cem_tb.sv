@@ -313,6 +313,8 @@ module tektite_cem_tb;
   bit conv_reset_event = 1'b0;
   logic [36:0] probe_held = '0;   // cavity and word shown while probe_valid is low
   bit probe_quiet = 1'b0;         // no probe word may come, since the core has written none
+  int stale_key = -1;             // last word written before a converter reset, never to be sent after it
+  int resync_key = -1;            // first word sent after the last converter reset
 
   // PHASE STATE
   bit phase_halt = 1'b0;
@@ -858,6 +860,7 @@ module tektite_cem_tb;
                                            - (position_offset(position) - position_offset(phase_position))) / 256.0);
         stream_position = position;
         stream_resync = 1'b0;
+        resync_key = stream_frame * 18 + position;
       end
       if (position != stream_position) begin
         fail($sformatf("probe stream order: expected cavity %0d of frame %0d, seen cavity %0d",
@@ -867,6 +870,9 @@ module tektite_cem_tb;
         stream_position = position;
       end
       frame = stream_frame;
+      if (frame * 18 + position <= stale_key)
+        fail($sformatf("probe word of cavity %0d, frame %0d, written before the converter reset and sent after it",
+                       cavity, frame));
       if (frame > stream_last_frame)
         fail($sformatf("probe word of cavity %0d in frame %0d, after the last run frame %0d",
                        cavity, frame, stream_last_frame));
@@ -2800,9 +2806,9 @@ module tektite_cem_tb;
 
     // Each B keeps its last word in the table for the first run frame. The
     // first frame's word for cavity 15 meets the flag of the fill words.
-    static task paused_table_run(logic [31:0] seed);
+    static task paused_table_run(logic [31:0] seed, int overruns = 1);
       write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
-      overruns_expected = 1;
+      overruns_expected = overruns;
       coupling_setup(seed);
       foreach (paused_words[cavity]) begin
         forced_skip[frame_key(frame_count + 1, cavity)] = 1'b1;
@@ -2811,6 +2817,201 @@ module tektite_cem_tb;
       drive_triggers_on = 1'b1;
       begin_phase(1, 1'b0, 1'b0);
       end_phase();
+    endtask
+
+    // CONVERTER RESET ACROSS THE END OF A CORE_CLK PAUSE
+    // The core clock stops while a FIFO holds a word that the core side has
+    // already seen, or has just written, and runs again while the converter
+    // reset is still low. Drive rounds come in idle frames, in two groups
+    // whose cavities are all different, each closed by a run frame that
+    // shows the table. Probe rounds stop the clock in the second frame of a
+    // run. The states are written first, since the runs go past the first
+    // run frame after a core reset.
+    static task test_conv_reset_resume();
+      model_setup(32'h2E5E_0000);
+      begin_phase(1, 1'b0, 1'b0);
+      end_phase();
+      for (int group = 0; group < 2; group++) begin
+        paused_words.delete();
+        for (int round = 0; round < 6; round++)
+          drive_reset_resume(6 * group + round);
+        paused_table_run(32'h2E5E_7AB0 + 32'(group), 0);
+      end
+
+      for (int round = 0; round < 8; round++) begin
+        core_reset_cycles(20);
+        coupling_setup(32'h2E5E_9000 + 32'(round));
+        begin_phase(2, 1'b0, 1'b0);
+        probe_reset_resume(round);
+        stale_key = -1;
+      end
+    endtask
+
+    // Words for cavity A, then one for cavity C, one per converter cycle.
+    // The core clock stops after the second core edge that follows C's FIFO
+    // write, before the edge that would begin C's table cycle, so C's word is
+    // in the FIFO and the core side has seen it. The converter reset empties
+    // the FIFO, and a later word for C must find C's flag clear.
+    static task drive_reset_resume(int number);
+      logic [31:0] seed;
+      logic [31:0] word;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavities [$];
+      int cavity_a;
+      int cavity_c;
+      int words;
+      int resume;
+      int release_delay;
+      int pick;
+      int pause;
+      string name;
+
+      for (int cavity = 0; cavity < 16; cavity++)
+        if (!paused_words.exists(cavity))
+          cavities.push_back(cavity);
+      pick = $urandom_range(0, cavities.size() - 1);
+      cavity_a = cavities[pick];
+      cavities.delete(pick);
+      cavity_c = cavities[$urandom_range(0, cavities.size() - 1)];
+      words = $urandom_range(2, 13);
+      resume = $urandom_range(6, 18);
+      release_delay = $urandom_range(4, 14);
+      seed = mix(32'h2E5E_D000, 32'(number), 32'(words));
+      name = $sformatf("%0d %s for cavity %0d and one for cavity %0d, core_clk resumed %0d converter cycles into the converter reset and the reset released %0d core cycles later",
+                       words - 1, words == 2 ? "word" : "words", cavity_a, cavity_c, resume, release_delay);
+
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      repeat (4) axi_cycle();
+
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      for (int k = 0; k < words; k++) begin
+        word = drive_word(seed, k, k < words - 1 ? cavity_a : cavity_c);
+        drive_valid = 1'b1;
+        drive_cavity = 4'(k < words - 1 ? cavity_a : cavity_c);
+        drive_iq = word;
+        if (k < words - 1) begin
+          paused_words[cavity_a] = word;
+          @(negedge conv_clk);
+        end
+      end
+      @(posedge conv_clk);
+      @(negedge conv_clk);
+      drive_valid = 1'b0;
+      @(posedge conv_clk);
+
+      // Core clock stopped before C's table cycle
+      pause = int'($ceil((resume + 6) * conv_period / core_period));
+      repeat (2) @(posedge core_clk);
+      core_pause_cycles = pause;
+      @(negedge core_clk);
+      repeat (5) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      if (core_pause_cycles == 0)
+        fail("the core clock ran again before the converter reset");
+      wait (core_pause_cycles == 0);
+      repeat (release_delay) @(posedge core_clk);
+      #(core_period / 4.0);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(words - 2))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, expected %0d", data, response, name, words - 2));
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      repeat (4) axi_cycle();
+
+      // One word for C after the reset
+      word = drive_word(seed ^ 32'h0000_C000, 0, cavity_c);
+      @(negedge conv_clk);
+      drive_valid = 1'b1;
+      drive_cavity = 4'(cavity_c);
+      drive_iq = word;
+      @(negedge conv_clk);
+      drive_valid = 1'b0;
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      paused_words[cavity_c] = word;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'd0)
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, then one word for cavity %0d, expected 0",
+                       data, response, name, cavity_c));
+    endtask
+
+    // The core clock stops just after the edge that writes a cavity's probe
+    // word (frame cycle 16 + 16c), and the converter reset falls 0 to 4
+    // converter cycles later, so that the word may still be in the FIFO.
+    // No word written before the reset may be sent after it. Every word
+    // written from five core edges after the converter side's flush flag can
+    // have fallen, as the interface specification (Resets) bounds it, must be sent.
+    static task probe_reset_resume(int number);
+      int frame;
+      int cavity;
+      int delay;
+      int resume;
+      int release_delay;
+      int pause;
+      int stop_edge;
+      int bound_edge;
+      int restart_key;
+      int write_edge;
+      realtime fall_time;
+      realtime flag_time;
+
+      frame = phase_first + 1;
+      cavity = $urandom_range(0, 12);
+      delay = $urandom_range(0, 4);
+      resume = $urandom_range(6, 18);
+      release_delay = $urandom_range(4, 14);
+      stop_edge = phase_start_edge + 256 + 16 + 16 * cavity;
+      pause = int'($ceil((delay + resume + 1) * conv_period / core_period));
+
+      wait_core_edge(stop_edge);
+      core_pause_cycles = pause;
+      @(negedge core_clk);
+      repeat (delay) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      fall_time = $realtime;
+      probe_quiet = 1'b1;
+      stream_resync = 1'b1;
+      resync_key = -1;
+      stale_key = frame * 18 + cavity_position(cavity);
+      if (core_pause_cycles == 0)
+        fail("the core clock ran again before the converter reset");
+      wait (core_pause_cycles == 0);
+      phase_time += pause * core_period;
+      probe_quiet = 1'b0;
+      repeat (release_delay) @(posedge core_clk);
+      #(core_period / 4.0);
+      conv_rst_n = 1'b1;
+
+      // Latest restart of the probe port
+      flag_time = $realtime + 3.0 * conv_period;
+      if (flag_time < fall_time + 14.0 * conv_period)
+        flag_time = fall_time + 14.0 * conv_period;
+      flag_time += conv_period + 5.0 * core_period;
+      #(flag_time - $realtime);
+      bound_edge = core_edges;
+      restart_key = -1;
+      for (int position = 17; position >= 0; position--) begin
+        write_edge = phase_start_edge + 256 + 16 + position_offset(position);
+        if (write_edge > bound_edge)
+          restart_key = frame * 18 + position;
+      end
+
+      end_phase();
+      $display("converter reset %0d cycles after core_clk stopped at cavity %0d's probe write: first word after it at position %0d of frame %0d, due by position %0d",
+               delay, cavity, resync_key % 18, resync_key / 18, restart_key % 18);
+      if (restart_key >= 0 && (resync_key < 0 || resync_key > restart_key))
+        fail($sformatf("first probe word after a converter reset across the end of a core_clk pause (stop after cavity %0d's write, reset %0d converter cycles later, resumed %0d cycles into it, released %0d core cycles later) is position %0d of frame %0d, expected position %0d at the latest",
+                       cavity, delay, resume, release_delay, resync_key % 18, resync_key / 18,
+                       restart_key % 18));
     endtask
 
     // RUN PENDING BEFORE THE LAST RUN FRAME
@@ -3102,6 +3303,7 @@ module tektite_cem_tb;
         "core_reset_ready": test_core_reset_ready();
         "conv_reset_paused": test_conv_reset_paused();
         "conv_reset_paused_drive": test_conv_reset_paused_drive();
+        "conv_reset_resume": test_conv_reset_resume();
         "last_frame_status": test_last_frame_status();
         "reset_in_access": test_reset_in_access();
         default: fail($sformatf("unknown test '%s'", test_name));
