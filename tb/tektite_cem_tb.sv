@@ -3218,6 +3218,93 @@ module tektite_cem_tb;
       read_check(noise_seed_low_address(1), seed_low[1]);
     endtask
 
+    // AXI RESET BEFORE A WRITE'S HANDSHAKE
+    // AWREADY and WREADY rise at axi_clk_out edge E for a write of FRAME_LIMIT
+    // whose valids are high, and the AXI reset falls before edge E + 1. The
+    // reset drops READY at once, so no transfer takes place, and the master
+    // drops its valids as it enters reset. In variant 1 the master then
+    // puts other data on the bus, and in variant 2 also the address of
+    // NOISE_SEED_LO[2]. Nothing may be written.
+    static task test_axi_reset_handshake();
+      for (int variant = 0; variant < 3; variant++)
+        for (int round = 0; round < 6; round++)
+          axi_reset_before_handshake(variant, round);
+    endtask
+
+    static task axi_reset_before_handshake(int variant, int number);
+      logic [31:0] limit;
+      logic [31:0] written;
+      logic [31:0] other;
+      logic [31:0] seed_before;
+      logic [31:0] data;
+      logic [1:0] response;
+      realtime edge_time;
+      realtime fall_delay;
+      int hold;
+      int cycles;
+      string name;
+
+      limit = $urandom;
+      written = $urandom;
+      other = $urandom;
+      if (written == limit)
+        written = ~limit;
+      fall_delay = (2.0 * core_period) * $urandom_range(2, 98) / 100.0;
+      hold = $urandom_range(30, 50);
+      write_ok(FRAME_LIMIT_ADDRESS, limit);
+      read_check(FRAME_LIMIT_ADDRESS, limit);
+      read_ok(noise_seed_low_address(2), seed_before);
+
+      // Write presented until READY rises
+      axi_cycle();
+      s_axi_awaddr = FRAME_LIMIT_ADDRESS;
+      s_axi_wdata = written;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      cycles = 0;
+      do begin
+        @(posedge axi_clk_out);
+        edge_time = $realtime;
+        #(0.001);
+        cycles++;
+      end while ((s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) && cycles < 40);
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) begin
+        fail("write to FRAME_LIMIT never raised AWREADY and WREADY");
+        return;
+      end
+
+      // AXI reset before the next edge, and the master in reset
+      #(edge_time + fall_delay - $realtime);
+      axi_rst_n = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      if (variant > 0)
+        s_axi_wdata = other;
+      if (variant > 1)
+        s_axi_awaddr = noise_seed_low_address(2);
+      name = $sformatf("AXI reset %0.3f ns after the edge at which AWREADY and WREADY rose for a write of %h over %h (variant %0d)",
+                       fall_delay, written, limit, variant);
+      #(0.01);
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+        fail($sformatf("%s: AWREADY %b WREADY %b after the reset fell", name, s_axi_awready, s_axi_wready));
+      repeat (hold) @(posedge core_clk);
+      #(core_period / 4.0);
+      axi_rst_n = 1'b1;
+      s_axi_awaddr = 16'($urandom);
+      s_axi_wdata = $urandom;
+
+      axi_read(FRAME_LIMIT_ADDRESS, data, response);
+      if (response !== OKAY || data !== limit)
+        fail($sformatf("FRAME_LIMIT after an %s: response %b data %h, expected OKAY with %h",
+                       name, response, data, limit));
+      axi_read(noise_seed_low_address(2), data, response);
+      if (response !== OKAY || data !== seed_before)
+        fail($sformatf("NOISE_SEED_LO[2] after an %s: response %b data %h, expected OKAY with %h",
+                       name, response, data, seed_before));
+    endtask
+
     // A word on every converter cycle, with the converter reset in the middle.
     // Words near the reset may or may not reach the table, so a core reset follows.
     static task conv_reset_in_burst();
@@ -3292,6 +3379,7 @@ module tektite_cem_tb;
           test_axi_reset();
           core_reset_cycles(20);
           test_reset_in_access();
+          test_axi_reset_handshake();
           test_both_resets_clock();
         end
         "conv_reset": test_conv_reset();
