@@ -3,10 +3,11 @@ BENCH_DIR := $(BUILD)/bench
 # The sign-off command takes at most 12 runs, so core_reset goes on with
 # core_reset_ready and last_frame_status, and axi_reset with reset_in_access,
 # each after a core reset. The three runs that stop core_clk depend on the
-# bench's state after the first reset, so they stay runs of their own, which
-# the sign-off's bench and mutants leave out.
+# bench's state after the first reset, so they stay runs of their own. They
+# and the runs of overlapping short resets are left out of the sign-off's
+# bench and mutants.
 BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture \
-	conv_reset_paused conv_reset_paused_drive conv_reset_resume
+	conv_reset_paused conv_reset_paused_drive conv_reset_resume flush_overlap
 BENCH_PERIOD_NS := 7.299
 VERILATOR ?= verilator
 
@@ -134,11 +135,7 @@ reset-enables: $(BENCH_DIR)/files.f
 	done; \
 	exit $$status
 
-# KNOWN MISS
-# A converter reset that asserts one core edge after the core side's flush
-# has ended leaves the drive FIFO's pointers apart, and stale words reach the
-# table or new ones are lost. The run fails on the design and stays out of
-# make ci and make signoff until the flush control is mended.
+# Converter resets as a short core reset's flush ends
 flush-overlap: $(BENCH_DIR)/files.f
 	@$(BENCH_VERDICT); \
 	$(call SIM_RUN,tektite_cem_tb) $(BENCH_DIR)/files.f +test=flush_overlap +period_ns=$(BENCH_PERIOD_NS) \
@@ -154,10 +151,10 @@ flush-overlap: $(BENCH_DIR)/files.f
 # which the sign-off command's bench mirrors, but make signoff runs them.
 RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:10.01 workload:10.5 workload:12
 
-# The runs that reset one domain alone in mid-traffic
+# The runs that reset one domain alone in mid-traffic, or both in short resets that overlap
 RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets conv_reset_between_edges \
 	core_reset_ready conv_reset_paused conv_reset_paused_drive reset_in_access last_frame_status \
-	conv_reset_resume
+	conv_reset_resume flush_overlap
 
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.

@@ -2099,6 +2099,104 @@ module tektite_cem_tb;
                        data, response, fill, edges, words, words - 1));
     endtask
 
+    // The converter reset from edges 12 to 14 of the core reset, where the
+    // core side clears its pointer after its flush just as the converter
+    // side takes over the old one, then rounds with the converter reset
+    // anywhere between edges 13 and 14.
+    static task test_flush_overlap();
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      for (int edges = 12; edges <= 14; edges++) begin
+        core_flush_conv_reset(7, edges);
+        core_flush_conv_reset(11, edges);
+      end
+      for (int round = 0; round < 30; round++)
+        flush_overlap_round(round);
+    endtask
+
+    // Words for cavity A in idle frames, a core reset of two cycles from a
+    // quarter period after core edge E0, and a converter reset of two cycles
+    // from a random point between core edges E0 + 13 and E0 + 14. Both
+    // resets clear the table's flags and empty the FIFO, so one later word
+    // for A counts no overrun, and n words for cavity B count n - 1.
+    static task flush_overlap_round(int number);
+      logic [31:0] seed;
+      logic [31:0] last;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavity_a;
+      int cavity_b;
+      int fill;
+      int words;
+      realtime offset;
+      string name;
+
+      cavity_a = $urandom_range(0, 15);
+      cavity_b = (cavity_a + $urandom_range(1, 15)) % 16;
+      fill = $urandom_range(2, 13);
+      words = $urandom_range(2, 13);
+      offset = core_period * $urandom_range(2, 98) / 100.0;
+      seed = mix(32'hF10E_0000, 32'(number), 32'(fill));
+      name = $sformatf("%0d words for cavity %0d, a core reset and a converter reset %0.3f ns after its edge 13",
+                       fill, cavity_a, offset);
+
+      // Long resets of both sides apart, so that no round inherits the last one's FIFO
+      core_reset_cycles(20);
+      @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      repeat (20) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      drive_burst(cavity_a, fill, seed, last);
+      repeat (10) @(negedge conv_clk);
+
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      fork
+        begin
+          #(2.0 * core_period);
+          core_rst_n = 1'b1;
+          core_release_edges = core_edges;
+        end
+      join_none
+      repeat (13) @(posedge core_clk);
+      #(offset);
+      conv_rst_n = 1'b0;
+      #(2.0 * conv_period);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+      model_core_reset();
+
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'd0)
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, expected 0", data, response, name));
+
+      // One word for A, then words for B
+      @(negedge conv_clk);
+      drive_burst(cavity_a, 1, seed ^ 32'h0000_A000, last);
+      drive_last_time = $realtime;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'd0)
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, then one word for cavity %0d, expected 0",
+                       data, response, name, cavity_a));
+      @(negedge conv_clk);
+      drive_burst(cavity_b, words, seed ^ 32'h0000_B000, last);
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(words - 1))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, one word for cavity %0d and %0d for cavity %0d, expected %0d",
+                       data, response, name, cavity_a, words, cavity_b, words - 1));
+    endtask
+
     // A converter reset shorter than a cycle in mid-traffic, asserted and
     // released inside the high phase of conv_clk, so that no edge of the clock
     // samples the pin. The reset rule of the integration notes asks the chip
@@ -2107,18 +2205,6 @@ module tektite_cem_tb;
     // emptied and no stale word may follow on either stream. The pulse is
     // given twice, because a side that misses the flush shows only while its
     // FIFO pointer is away from zero.
-    // The converter reset one edge later than in short_resets, where the
-    // core side has cleared its pointer after its flush while the converter
-    // side takes over the old one. The design fails this run.
-    static task test_flush_overlap();
-      drive_triggers_on = 1'b0;
-      wait_drive_idle();
-      for (int edges = 12; edges <= 14; edges++) begin
-        core_flush_conv_reset(7, edges);
-        core_flush_conv_reset(11, edges);
-      end
-    endtask
-
     static task test_conv_reset_between_edges();
       model_setup(32'hED6E_5E70);
       begin_phase(8, 1'b1, 1'b0);
