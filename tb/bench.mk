@@ -7,7 +7,7 @@ BENCH_DIR := $(BUILD)/bench
 # and the runs of overlapping short resets are left out of the sign-off's
 # bench and mutants.
 BENCH_TESTS := workload detuning_limits halt_clear_run drive_order drive_slot_read core_reset axi_reset conv_reset registers capture \
-	conv_reset_paused conv_reset_paused_drive conv_reset_resume flush_overlap
+	conv_reset_paused conv_reset_paused_drive conv_reset_resume flush_overlap overlap_traffic reset_chains
 BENCH_PERIOD_NS := 7.299
 VERILATOR ?= verilator
 
@@ -154,7 +154,7 @@ RESET_FIRST_RUNS := first_reset_core first_reset_conv first_reset_axi workload:1
 # The runs that reset one domain alone in mid-traffic, or both in short resets that overlap
 RESET_ALONE_RUNS := core_reset core_reset_response conv_reset axi_reset short_resets conv_reset_between_edges \
 	core_reset_ready conv_reset_paused conv_reset_paused_drive reset_in_access last_frame_status \
-	conv_reset_resume flush_overlap
+	conv_reset_resume flush_overlap overlap_traffic reset_chains
 
 # $(call RESET_RUNS,TARGET,RUNS) runs each TEST or TEST:CONVERTER_PERIOD and
 # prints one line for each, with the first error of a failed run.

@@ -241,6 +241,7 @@ module tektite_cem_tb;
   int longest_burst = 0;
   logic [31:0] drive_taken [int];
   logic [31:0] paused_words [int];    // last word sent for each cavity while core_clk was stopped
+  realtime traffic_until = 0.0;       // random drive words end here, while the drive port is closed
 
   // Words aimed at slot reads, by the converter edge that samples each at the
   // port, and by the core edge that begins its table cycle
@@ -2197,6 +2198,230 @@ module tektite_cem_tb;
                        data, response, name, cavity_a, words, cavity_b, words - 1));
     endtask
 
+    // OVERLAPPING SHORT RESETS IN TRAFFIC
+    // Each round starts from a core reset and runs frames without a limit.
+    // Random drive words come in about a third of the converter cycles from
+    // the first reset on, and end six core cycles after the last core reset
+    // asserts, well inside its flush. After the resets the decays and
+    // couplings are loaded again and three run frames follow. The probe
+    // stream must hold exactly their words, and the table only the words
+    // sent after the releases.
+    static task test_overlap_traffic();
+      longint decay [16];
+      longint coupling [16];
+      int domains [$];
+      int lengths [$];
+      real starts [$];
+      model_setup(32'h0E71_4A00);
+      decay = model_decay;
+      coupling = model_coupling;
+      for (int round = 0; round < 15; round++) begin
+        traffic_run(decay, coupling);
+
+        // Converter reset, then a core reset from converter edge 13 to 16
+        domains = '{1, 0};
+        lengths = '{2, 2};
+        starts = '{0.25, 13.0 + 3.0 * $urandom_range(1, 99) / 100.0};
+        $display("overlap round %0d at %0.3f ns: core reset %0.2f converter periods after the converter reset's edge",
+                 round, $realtime, starts[1]);
+        reset_chain(domains, lengths, starts, $sformatf("round %0d", round));
+        traffic_recover(decay, coupling);
+      end
+    endtask
+
+    // Chains of 3 to 6 short resets of both domains. Each starts from the
+    // last edge of the previous reset's clock before that reset asserted,
+    // either about the 14th edge, where the other side's flush ends, or
+    // anywhere in the first 30. The run reports how many chains failed.
+    static task test_reset_chains();
+      longint decay [16];
+      longint coupling [16];
+      int domains [$];
+      int lengths [$];
+      real starts [$];
+      int count;
+      int errors;
+      int failed;
+      string plan;
+
+      model_setup(32'hC4A1_0000);
+      decay = model_decay;
+      coupling = model_coupling;
+      failed = 0;
+      for (int chain = 0; chain < 40; chain++) begin
+        domains.delete();
+        lengths.delete();
+        starts.delete();
+        count = $urandom_range(3, 6);
+        for (int k = 0; k < count; k++) begin
+          if (k == 0)
+            domains.push_back($urandom_range(0, 1));
+          else
+            domains.push_back($urandom_range(0, 3) == 0 ? domains[k - 1] : 1 - domains[k - 1]);
+          lengths.push_back($urandom_range(0, 2) != 0 ? $urandom_range(2, 4) : $urandom_range(2, 20));
+          if ($urandom_range(0, 2) != 0)
+            starts.push_back($urandom_range(13, 14) + $urandom_range(2, 98) / 100.0);
+          else
+            starts.push_back($urandom_range(0, 29) + $urandom_range(2, 98) / 100.0);
+        end
+        if (domains.sum() == 0 || domains.sum() == count)
+          domains[$urandom_range(0, count - 1)] ^= 1;
+        plan = "";
+        for (int k = 0; k < count; k++)
+          plan = {plan, $sformatf(" %s %0d from %0.2f", domains[k] == 0 ? "core" : "conv", lengths[k], starts[k])};
+
+        errors = error_count;
+        traffic_run(decay, coupling);
+        reset_chain(domains, lengths, starts, $sformatf("chain %0d:%s", chain, plan));
+        traffic_recover(decay, coupling);
+        if (error_count > errors)
+          failed++;
+        $display("reset chain %0d:%s, %s", chain, plan, error_count > errors ? "FAILED" : "passed");
+      end
+      $display("%0d of 40 reset chains failed", failed);
+    endtask
+
+    static task traffic_run(longint decay [16], longint coupling [16]);
+      core_reset_cycles(20);
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(4, 1'b1, 1'b0);
+      wait_word($urandom_range(0, 15), phase_first + 1);
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+    endtask
+
+    // Resets in the order given (0 core, 1 converter), each held for its
+    // number of cycles of its own clock. The first starts the given part of
+    // a period after the next edge of its clock, and every later one the
+    // given number of periods after the last edge of the previous reset's
+    // clock before that reset asserted. A reset whose pin is still low waits
+    // for its release. Random words start with the first core reset, or
+    // with a converter reset that a core reset follows within 16 of its
+    // edges, before the converter side can pass a word to a slot.
+    static task reset_chain(int domains [$], int lengths [$], real starts [$], string name);
+      realtime next_start;
+      realtime core_release;
+      realtime conv_release;
+      realtime when;
+      realtime period;
+      realtime anchor;
+      int event_kind;
+      int next;
+      bit early;
+      bit traffic;
+
+      early = domains.size() > 1 && domains[0] == 1 && domains[1] == 0 && starts[1] < 16.0;
+      traffic = 1'b0;
+      drive_hold = 1'b1;
+      drive_valid = 1'b0;
+      if (domains[0] == 0)
+        @(posedge core_clk);
+      else
+        @(posedge conv_clk);
+      next_start = $realtime + starts[0] * (domains[0] == 0 ? core_period : conv_period);
+      core_release = -1.0;
+      conv_release = -1.0;
+      next = 0;
+      while (next < domains.size() || core_release >= 0.0 || conv_release >= 0.0) begin
+        when = 1.0e15;
+        event_kind = -1;
+        if (next < domains.size()) begin
+          when = next_start;
+          event_kind = 0;
+        end
+        if (core_release >= 0.0 && core_release <= when) begin
+          when = core_release;
+          event_kind = 1;
+        end
+        if (conv_release >= 0.0 && conv_release <= when) begin
+          when = conv_release;
+          event_kind = 2;
+        end
+        if (when > $realtime)
+          #(when - $realtime);
+
+        case (event_kind)
+          1: begin
+            core_rst_n = 1'b1;
+            core_release_edges = core_edges;
+            core_release = -1.0;
+          end
+          2: begin
+            conv_rst_n = 1'b1;
+            conv_release = -1.0;
+          end
+          default: begin
+            period = domains[next] == 0 ? core_period : conv_period;
+            if (domains[next] == 0 && core_release >= 0.0) begin
+              next_start = core_release + period * (0.1 + 0.8 * (starts[next] - $floor(starts[next])));
+            end else if (domains[next] == 1 && conv_release >= 0.0) begin
+              next_start = conv_release + period * (0.1 + 0.8 * (starts[next] - $floor(starts[next])));
+            end else begin
+              if (domains[next] == 0) begin
+                core_rst_n = 1'b0;
+                core_release = $realtime + lengths[next] * period;
+                anchor = core_edge_time;
+                stream_deadline = $realtime + 3.0 * conv_period;
+                traffic_until = $realtime + 6.0 * core_period;
+              end else begin
+                conv_rst_n = 1'b0;
+                conv_release = $realtime + lengths[next] * period;
+                anchor = conv_edge_time;
+                stream_resync = 1'b1;
+                if (next == 0 && early)
+                  traffic_until = $realtime + 20.0 * conv_period;
+              end
+              if (!traffic && traffic_until > $realtime) begin
+                traffic = 1'b1;
+                fork
+                  random_traffic();
+                join_none
+              end
+              next++;
+              if (next < domains.size())
+                next_start = anchor + starts[next] * period;
+            end
+          end
+        endcase
+      end
+      while ($realtime < traffic_until + conv_period)
+        @(negedge conv_clk);
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+    endtask
+
+    // A random word in about a third of the converter cycles until traffic_until
+    static task random_traffic();
+      while ($realtime < traffic_until) begin
+        @(negedge conv_clk);
+        drive_valid = $realtime < traffic_until && $urandom_range(0, 2) == 0;
+        drive_cavity = 4'($urandom);
+        drive_iq = $urandom;
+      end
+      drive_valid = 1'b0;
+    endtask
+
+    static task traffic_recover(longint decay [16], longint coupling [16]);
+      repeat (60) @(negedge conv_clk);
+      stream_open = 1'b0;
+      stream_resync = 1'b0;
+      model_core_reset();
+      read_check(CONTROL_ADDRESS, 32'd0);
+      read_check(FRAME_COUNT_ADDRESS, 32'd0);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(3, 1'b0, 1'b0);
+      end_phase();
+      check_cavity_registers();
+    endtask
+
     // A converter reset shorter than a cycle in mid-traffic, asserted and
     // released inside the high phase of conv_clk, so that no edge of the clock
     // samples the pin. The reset rule of the integration notes asks the chip
@@ -3472,6 +3697,8 @@ module tektite_cem_tb;
         "short_resets": test_short_resets();
         "conv_reset_between_edges": test_conv_reset_between_edges();
         "flush_overlap": test_flush_overlap();
+        "overlap_traffic": test_overlap_traffic();
+        "reset_chains": test_reset_chains();
         "registers": test_registers();
         "capture": test_capture();
         "core_reset_ready": test_core_reset_ready();
