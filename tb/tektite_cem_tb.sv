@@ -12,6 +12,13 @@ module tektite_cem_tb;
     return fallback;
   endfunction
 
+  function automatic int plusarg_int(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value))
+      return value;
+    return fallback;
+  endfunction
+
   function automatic string plusarg_test();
     string name;
     if ($value$plusargs("test=%s", name))
@@ -22,6 +29,7 @@ module tektite_cem_tb;
   realtime core_period = plusarg_real("period_ns", 7.299);
   realtime conv_period = plusarg_real("conv_period_ns", 10.0);
   string test_name = plusarg_test();
+  int error_limit = plusarg_int("error_limit", 10);   // errors that end the run
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -233,6 +241,7 @@ module tektite_cem_tb;
   int longest_burst = 0;
   logic [31:0] drive_taken [int];
   logic [31:0] paused_words [int];    // last word sent for each cavity while core_clk was stopped
+  realtime traffic_until = 0.0;       // random drive words end here, while the drive port is closed
 
   // Words aimed at slot reads, by the converter edge that samples each at the
   // port, and by the core edge that begins its table cycle
@@ -305,6 +314,8 @@ module tektite_cem_tb;
   bit conv_reset_event = 1'b0;
   logic [36:0] probe_held = '0;   // cavity and word shown while probe_valid is low
   bit probe_quiet = 1'b0;         // no probe word may come, since the core has written none
+  int stale_key = -1;             // last word written before a converter reset, never to be sent after it
+  int resync_key = -1;            // first word sent after the last converter reset
 
   // PHASE STATE
   bit phase_halt = 1'b0;
@@ -329,7 +340,7 @@ module tektite_cem_tb;
     static function void fail(string message);
       error_count++;
       $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
-      if (error_count >= 10)
+      if (error_count >= error_limit)
         finish_run();
     endfunction
 
@@ -850,6 +861,7 @@ module tektite_cem_tb;
                                            - (position_offset(position) - position_offset(phase_position))) / 256.0);
         stream_position = position;
         stream_resync = 1'b0;
+        resync_key = stream_frame * 18 + position;
       end
       if (position != stream_position) begin
         fail($sformatf("probe stream order: expected cavity %0d of frame %0d, seen cavity %0d",
@@ -859,6 +871,9 @@ module tektite_cem_tb;
         stream_position = position;
       end
       frame = stream_frame;
+      if (frame * 18 + position <= stale_key)
+        fail($sformatf("probe word of cavity %0d, frame %0d, written before the converter reset and sent after it",
+                       cavity, frame));
       if (frame > stream_last_frame)
         fail($sformatf("probe word of cavity %0d in frame %0d, after the last run frame %0d",
                        cavity, frame, stream_last_frame));
@@ -2085,6 +2100,328 @@ module tektite_cem_tb;
                        data, response, fill, edges, words, words - 1));
     endtask
 
+    // The converter reset from edges 12 to 14 of the core reset, where the
+    // core side clears its pointer after its flush just as the converter
+    // side takes over the old one, then rounds with the converter reset
+    // anywhere between edges 13 and 14.
+    static task test_flush_overlap();
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      for (int edges = 12; edges <= 14; edges++) begin
+        core_flush_conv_reset(7, edges);
+        core_flush_conv_reset(11, edges);
+      end
+      for (int round = 0; round < 30; round++)
+        flush_overlap_round(round);
+    endtask
+
+    // Words for cavity A in idle frames, a core reset of two cycles from a
+    // quarter period after core edge E0, and a converter reset of two cycles
+    // from a random point between core edges E0 + 13 and E0 + 14. Both
+    // resets clear the table's flags and empty the FIFO, so one later word
+    // for A counts no overrun, and n words for cavity B count n - 1.
+    static task flush_overlap_round(int number);
+      logic [31:0] seed;
+      logic [31:0] last;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavity_a;
+      int cavity_b;
+      int fill;
+      int words;
+      realtime offset;
+      string name;
+
+      cavity_a = $urandom_range(0, 15);
+      cavity_b = (cavity_a + $urandom_range(1, 15)) % 16;
+      fill = $urandom_range(2, 13);
+      words = $urandom_range(2, 13);
+      offset = core_period * $urandom_range(2, 98) / 100.0;
+      seed = mix(32'hF10E_0000, 32'(number), 32'(fill));
+      name = $sformatf("%0d words for cavity %0d, a core reset and a converter reset %0.3f ns after its edge 13",
+                       fill, cavity_a, offset);
+
+      // Long resets of both sides apart, so that no round inherits the last one's FIFO
+      core_reset_cycles(20);
+      @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      repeat (20) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      drive_burst(cavity_a, fill, seed, last);
+      repeat (10) @(negedge conv_clk);
+
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      fork
+        begin
+          #(2.0 * core_period);
+          core_rst_n = 1'b1;
+          core_release_edges = core_edges;
+        end
+      join_none
+      repeat (13) @(posedge core_clk);
+      #(offset);
+      conv_rst_n = 1'b0;
+      #(2.0 * conv_period);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+      model_core_reset();
+
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'd0)
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, expected 0", data, response, name));
+
+      // One word for A, then words for B
+      @(negedge conv_clk);
+      drive_burst(cavity_a, 1, seed ^ 32'h0000_A000, last);
+      drive_last_time = $realtime;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'd0)
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, then one word for cavity %0d, expected 0",
+                       data, response, name, cavity_a));
+      @(negedge conv_clk);
+      drive_burst(cavity_b, words, seed ^ 32'h0000_B000, last);
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(words - 1))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, one word for cavity %0d and %0d for cavity %0d, expected %0d",
+                       data, response, name, cavity_a, words, cavity_b, words - 1));
+    endtask
+
+    // OVERLAPPING SHORT RESETS IN TRAFFIC
+    // Each round starts from a core reset and runs frames without a limit.
+    // Random drive words come in about a third of the converter cycles from
+    // the first reset on, and end six core cycles after the last core reset
+    // asserts, well inside its flush. After the resets the decays and
+    // couplings are loaded again and three run frames follow. The probe
+    // stream must hold exactly their words, and the table only the words
+    // sent after the releases.
+    static task test_overlap_traffic();
+      longint decay [16];
+      longint coupling [16];
+      int domains [$];
+      int lengths [$];
+      real starts [$];
+      model_setup(32'h0E71_4A00);
+      decay = model_decay;
+      coupling = model_coupling;
+      for (int round = 0; round < 15; round++) begin
+        traffic_run(decay, coupling);
+
+        // Converter reset, then a core reset from converter edge 13 to 16
+        domains = '{1, 0};
+        lengths = '{2, 2};
+        starts = '{0.25, 13.0 + 3.0 * $urandom_range(1, 99) / 100.0};
+        $display("overlap round %0d at %0.3f ns: core reset %0.2f converter periods after the converter reset's edge",
+                 round, $realtime, starts[1]);
+        reset_chain(domains, lengths, starts, $sformatf("round %0d", round));
+        traffic_recover(decay, coupling);
+      end
+    endtask
+
+    // Chains of 3 to 6 short resets of both domains. Each starts from the
+    // last edge of the previous reset's clock before that reset asserted,
+    // either about the 14th edge, where the other side's flush ends, or
+    // anywhere in the first 30. The run reports how many chains failed.
+    static task test_reset_chains();
+      longint decay [16];
+      longint coupling [16];
+      int domains [$];
+      int lengths [$];
+      real starts [$];
+      int count;
+      int errors;
+      int failed;
+      string plan;
+
+      model_setup(32'hC4A1_0000);
+      decay = model_decay;
+      coupling = model_coupling;
+      failed = 0;
+      for (int chain = 0; chain < 40; chain++) begin
+        domains.delete();
+        lengths.delete();
+        starts.delete();
+        count = $urandom_range(3, 6);
+        for (int k = 0; k < count; k++) begin
+          if (k == 0)
+            domains.push_back($urandom_range(0, 1));
+          else
+            domains.push_back($urandom_range(0, 3) == 0 ? domains[k - 1] : 1 - domains[k - 1]);
+          lengths.push_back($urandom_range(0, 2) != 0 ? $urandom_range(2, 4) : $urandom_range(2, 20));
+          if ($urandom_range(0, 2) != 0)
+            starts.push_back($urandom_range(13, 14) + $urandom_range(2, 98) / 100.0);
+          else
+            starts.push_back($urandom_range(0, 29) + $urandom_range(2, 98) / 100.0);
+        end
+        if (domains.sum() == 0 || domains.sum() == count)
+          domains[$urandom_range(0, count - 1)] ^= 1;
+        plan = "";
+        for (int k = 0; k < count; k++)
+          plan = {plan, $sformatf(" %s %0d from %0.2f", domains[k] == 0 ? "core" : "conv", lengths[k], starts[k])};
+
+        errors = error_count;
+        traffic_run(decay, coupling);
+        reset_chain(domains, lengths, starts, $sformatf("chain %0d:%s", chain, plan));
+        traffic_recover(decay, coupling);
+        if (error_count > errors)
+          failed++;
+        $display("reset chain %0d:%s, %s", chain, plan, error_count > errors ? "FAILED" : "passed");
+      end
+      $display("%0d of 40 reset chains failed", failed);
+    endtask
+
+    static task traffic_run(longint decay [16], longint coupling [16]);
+      core_reset_cycles(20);
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(4, 1'b1, 1'b0);
+      wait_word($urandom_range(0, 15), phase_first + 1);
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+    endtask
+
+    // Resets in the order given (0 core, 1 converter), each held for its
+    // number of cycles of its own clock. The first starts the given part of
+    // a period after the next edge of its clock, and every later one the
+    // given number of periods after the last edge of the previous reset's
+    // clock before that reset asserted. A reset whose pin is still low waits
+    // for its release. Random words start with the first core reset, or
+    // with a converter reset that a core reset follows within 16 of its
+    // edges, before the converter side can pass a word to a slot.
+    static task reset_chain(int domains [$], int lengths [$], real starts [$], string name);
+      realtime next_start;
+      realtime core_release;
+      realtime conv_release;
+      realtime when;
+      realtime period;
+      realtime anchor;
+      int event_kind;
+      int next;
+      bit early;
+      bit traffic;
+
+      early = domains.size() > 1 && domains[0] == 1 && domains[1] == 0 && starts[1] < 16.0;
+      traffic = 1'b0;
+      drive_hold = 1'b1;
+      drive_valid = 1'b0;
+      if (domains[0] == 0)
+        @(posedge core_clk);
+      else
+        @(posedge conv_clk);
+      next_start = $realtime + starts[0] * (domains[0] == 0 ? core_period : conv_period);
+      core_release = -1.0;
+      conv_release = -1.0;
+      next = 0;
+      while (next < domains.size() || core_release >= 0.0 || conv_release >= 0.0) begin
+        when = 1.0e15;
+        event_kind = -1;
+        if (next < domains.size()) begin
+          when = next_start;
+          event_kind = 0;
+        end
+        if (core_release >= 0.0 && core_release <= when) begin
+          when = core_release;
+          event_kind = 1;
+        end
+        if (conv_release >= 0.0 && conv_release <= when) begin
+          when = conv_release;
+          event_kind = 2;
+        end
+        if (when > $realtime)
+          #(when - $realtime);
+
+        case (event_kind)
+          1: begin
+            core_rst_n = 1'b1;
+            core_release_edges = core_edges;
+            core_release = -1.0;
+          end
+          2: begin
+            conv_rst_n = 1'b1;
+            conv_release = -1.0;
+          end
+          default: begin
+            period = domains[next] == 0 ? core_period : conv_period;
+            if (domains[next] == 0 && core_release >= 0.0) begin
+              next_start = core_release + period * (0.1 + 0.8 * (starts[next] - $floor(starts[next])));
+            end else if (domains[next] == 1 && conv_release >= 0.0) begin
+              next_start = conv_release + period * (0.1 + 0.8 * (starts[next] - $floor(starts[next])));
+            end else begin
+              if (domains[next] == 0) begin
+                core_rst_n = 1'b0;
+                core_release = $realtime + lengths[next] * period;
+                anchor = core_edge_time;
+                stream_deadline = $realtime + 3.0 * conv_period;
+                traffic_until = $realtime + 6.0 * core_period;
+              end else begin
+                conv_rst_n = 1'b0;
+                conv_release = $realtime + lengths[next] * period;
+                anchor = conv_edge_time;
+                stream_resync = 1'b1;
+                if (next == 0 && early)
+                  traffic_until = $realtime + 20.0 * conv_period;
+              end
+              if (!traffic && traffic_until > $realtime) begin
+                traffic = 1'b1;
+                fork
+                  random_traffic();
+                join_none
+              end
+              next++;
+              if (next < domains.size())
+                next_start = anchor + starts[next] * period;
+            end
+          end
+        endcase
+      end
+      while ($realtime < traffic_until + conv_period)
+        @(negedge conv_clk);
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+    endtask
+
+    // A random word in about a third of the converter cycles until traffic_until
+    static task random_traffic();
+      while ($realtime < traffic_until) begin
+        @(negedge conv_clk);
+        drive_valid = $realtime < traffic_until && $urandom_range(0, 2) == 0;
+        drive_cavity = 4'($urandom);
+        drive_iq = $urandom;
+      end
+      drive_valid = 1'b0;
+    endtask
+
+    static task traffic_recover(longint decay [16], longint coupling [16]);
+      repeat (60) @(negedge conv_clk);
+      stream_open = 1'b0;
+      stream_resync = 1'b0;
+      model_core_reset();
+      read_check(CONTROL_ADDRESS, 32'd0);
+      read_check(FRAME_COUNT_ADDRESS, 32'd0);
+      read_check(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+
+      model_decay = decay;
+      model_coupling = coupling;
+      write_field_parameters();
+      drive_triggers_on = 1'b1;
+      begin_phase(3, 1'b0, 1'b0);
+      end_phase();
+      check_cavity_registers();
+    endtask
+
     // A converter reset shorter than a cycle in mid-traffic, asserted and
     // released inside the high phase of conv_clk, so that no edge of the clock
     // samples the pin. The reset rule of the integration notes asks the chip
@@ -2093,18 +2430,6 @@ module tektite_cem_tb;
     // emptied and no stale word may follow on either stream. The pulse is
     // given twice, because a side that misses the flush shows only while its
     // FIFO pointer is away from zero.
-    // The converter reset one edge later than in short_resets, where the
-    // core side has cleared its pointer after its flush while the converter
-    // side takes over the old one. The design fails this run.
-    static task test_flush_overlap();
-      drive_triggers_on = 1'b0;
-      wait_drive_idle();
-      for (int edges = 12; edges <= 14; edges++) begin
-        core_flush_conv_reset(7, edges);
-        core_flush_conv_reset(11, edges);
-      end
-    endtask
-
     static task test_conv_reset_between_edges();
       model_setup(32'hED6E_5E70);
       begin_phase(8, 1'b1, 1'b0);
@@ -2792,9 +3117,9 @@ module tektite_cem_tb;
 
     // Each B keeps its last word in the table for the first run frame. The
     // first frame's word for cavity 15 meets the flag of the fill words.
-    static task paused_table_run(logic [31:0] seed);
+    static task paused_table_run(logic [31:0] seed, int overruns = 1);
       write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
-      overruns_expected = 1;
+      overruns_expected = overruns;
       coupling_setup(seed);
       foreach (paused_words[cavity]) begin
         forced_skip[frame_key(frame_count + 1, cavity)] = 1'b1;
@@ -2803,6 +3128,201 @@ module tektite_cem_tb;
       drive_triggers_on = 1'b1;
       begin_phase(1, 1'b0, 1'b0);
       end_phase();
+    endtask
+
+    // CONVERTER RESET ACROSS THE END OF A CORE_CLK PAUSE
+    // The core clock stops while a FIFO holds a word that the core side has
+    // already seen, or has just written, and runs again while the converter
+    // reset is still low. Drive rounds come in idle frames, in two groups
+    // whose cavities are all different, each closed by a run frame that
+    // shows the table. Probe rounds stop the clock in the second frame of a
+    // run. The states are written first, since the runs go past the first
+    // run frame after a core reset.
+    static task test_conv_reset_resume();
+      model_setup(32'h2E5E_0000);
+      begin_phase(1, 1'b0, 1'b0);
+      end_phase();
+      for (int group = 0; group < 2; group++) begin
+        paused_words.delete();
+        for (int round = 0; round < 6; round++)
+          drive_reset_resume(6 * group + round);
+        paused_table_run(32'h2E5E_7AB0 + 32'(group), 0);
+      end
+
+      for (int round = 0; round < 8; round++) begin
+        core_reset_cycles(20);
+        coupling_setup(32'h2E5E_9000 + 32'(round));
+        begin_phase(2, 1'b0, 1'b0);
+        probe_reset_resume(round);
+        stale_key = -1;
+      end
+    endtask
+
+    // Words for cavity A, then one for cavity C, one per converter cycle.
+    // The core clock stops after the second core edge that follows C's FIFO
+    // write, before the edge that would begin C's table cycle, so C's word is
+    // in the FIFO and the core side has seen it. The converter reset empties
+    // the FIFO, and a later word for C must find C's flag clear.
+    static task drive_reset_resume(int number);
+      logic [31:0] seed;
+      logic [31:0] word;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavities [$];
+      int cavity_a;
+      int cavity_c;
+      int words;
+      int resume;
+      int release_delay;
+      int pick;
+      int pause;
+      string name;
+
+      for (int cavity = 0; cavity < 16; cavity++)
+        if (!paused_words.exists(cavity))
+          cavities.push_back(cavity);
+      pick = $urandom_range(0, cavities.size() - 1);
+      cavity_a = cavities[pick];
+      cavities.delete(pick);
+      cavity_c = cavities[$urandom_range(0, cavities.size() - 1)];
+      words = $urandom_range(2, 13);
+      resume = $urandom_range(6, 18);
+      release_delay = $urandom_range(4, 14);
+      seed = mix(32'h2E5E_D000, 32'(number), 32'(words));
+      name = $sformatf("%0d %s for cavity %0d and one for cavity %0d, core_clk resumed %0d converter cycles into the converter reset and the reset released %0d core cycles later",
+                       words - 1, words == 2 ? "word" : "words", cavity_a, cavity_c, resume, release_delay);
+
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      repeat (4) axi_cycle();
+
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      for (int k = 0; k < words; k++) begin
+        word = drive_word(seed, k, k < words - 1 ? cavity_a : cavity_c);
+        drive_valid = 1'b1;
+        drive_cavity = 4'(k < words - 1 ? cavity_a : cavity_c);
+        drive_iq = word;
+        if (k < words - 1) begin
+          paused_words[cavity_a] = word;
+          @(negedge conv_clk);
+        end
+      end
+      @(posedge conv_clk);
+      @(negedge conv_clk);
+      drive_valid = 1'b0;
+      @(posedge conv_clk);
+
+      // Core clock stopped before C's table cycle
+      pause = int'($ceil((resume + 6) * conv_period / core_period));
+      repeat (2) @(posedge core_clk);
+      core_pause_cycles = pause;
+      @(negedge core_clk);
+      repeat (5) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      if (core_pause_cycles == 0)
+        fail("the core clock ran again before the converter reset");
+      wait (core_pause_cycles == 0);
+      repeat (release_delay) @(posedge core_clk);
+      #(core_period / 4.0);
+      conv_rst_n = 1'b1;
+      repeat (40) @(negedge conv_clk);
+
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(words - 2))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, expected %0d", data, response, name, words - 2));
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      repeat (4) axi_cycle();
+
+      // One word for C after the reset
+      word = drive_word(seed ^ 32'h0000_C000, 0, cavity_c);
+      @(negedge conv_clk);
+      drive_valid = 1'b1;
+      drive_cavity = 4'(cavity_c);
+      drive_iq = word;
+      @(negedge conv_clk);
+      drive_valid = 1'b0;
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      paused_words[cavity_c] = word;
+      repeat (40) @(posedge core_clk);
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'd0)
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, then one word for cavity %0d, expected 0",
+                       data, response, name, cavity_c));
+    endtask
+
+    // The core clock stops just after the edge that writes a cavity's probe
+    // word (frame cycle 16 + 16c), and the converter reset falls 0 to 4
+    // converter cycles later, so that the word may still be in the FIFO.
+    // No word written before the reset may be sent after it. Every word
+    // written from five core edges after the converter side's flush flag can
+    // have fallen, as the interface specification (Resets) bounds it, must be sent.
+    static task probe_reset_resume(int number);
+      int frame;
+      int cavity;
+      int delay;
+      int resume;
+      int release_delay;
+      int pause;
+      int stop_edge;
+      int bound_edge;
+      int restart_key;
+      int write_edge;
+      realtime fall_time;
+      realtime flag_time;
+
+      frame = phase_first + 1;
+      cavity = $urandom_range(0, 12);
+      delay = $urandom_range(0, 4);
+      resume = $urandom_range(6, 18);
+      release_delay = $urandom_range(4, 14);
+      stop_edge = phase_start_edge + 256 + 16 + 16 * cavity;
+      pause = int'($ceil((delay + resume + 1) * conv_period / core_period));
+
+      wait_core_edge(stop_edge);
+      core_pause_cycles = pause;
+      @(negedge core_clk);
+      repeat (delay) @(posedge conv_clk);
+      #(conv_period / 4.0);
+      conv_rst_n = 1'b0;
+      fall_time = $realtime;
+      probe_quiet = 1'b1;
+      stream_resync = 1'b1;
+      resync_key = -1;
+      stale_key = frame * 18 + cavity_position(cavity);
+      if (core_pause_cycles == 0)
+        fail("the core clock ran again before the converter reset");
+      wait (core_pause_cycles == 0);
+      phase_time += pause * core_period;
+      probe_quiet = 1'b0;
+      repeat (release_delay) @(posedge core_clk);
+      #(core_period / 4.0);
+      conv_rst_n = 1'b1;
+
+      // Latest restart of the probe port
+      flag_time = $realtime + 3.0 * conv_period;
+      if (flag_time < fall_time + 14.0 * conv_period)
+        flag_time = fall_time + 14.0 * conv_period;
+      flag_time += conv_period + 5.0 * core_period;
+      #(flag_time - $realtime);
+      bound_edge = core_edges;
+      restart_key = -1;
+      for (int position = 17; position >= 0; position--) begin
+        write_edge = phase_start_edge + 256 + 16 + position_offset(position);
+        if (write_edge > bound_edge)
+          restart_key = frame * 18 + position;
+      end
+
+      end_phase();
+      $display("converter reset %0d cycles after core_clk stopped at cavity %0d's probe write: first word after it at position %0d of frame %0d, due by position %0d",
+               delay, cavity, resync_key % 18, resync_key / 18, restart_key % 18);
+      if (restart_key >= 0 && (resync_key < 0 || resync_key > restart_key))
+        fail($sformatf("first probe word after a converter reset across the end of a core_clk pause (stop after cavity %0d's write, reset %0d converter cycles later, resumed %0d cycles into it, released %0d core cycles later) is position %0d of frame %0d, expected position %0d at the latest",
+                       cavity, delay, resume, release_delay, resync_key % 18, resync_key / 18,
+                       restart_key % 18));
     endtask
 
     // RUN PENDING BEFORE THE LAST RUN FRAME
@@ -3009,6 +3529,93 @@ module tektite_cem_tb;
       read_check(noise_seed_low_address(1), seed_low[1]);
     endtask
 
+    // AXI RESET BEFORE A WRITE'S HANDSHAKE
+    // AWREADY and WREADY rise at axi_clk_out edge E for a write of FRAME_LIMIT
+    // whose valids are high, and the AXI reset falls before edge E + 1. The
+    // reset drops READY at once, so no transfer takes place, and the master
+    // drops its valids as it enters reset. In variant 1 the master then
+    // puts other data on the bus, and in variant 2 also the address of
+    // NOISE_SEED_LO[2]. Nothing may be written.
+    static task test_axi_reset_handshake();
+      for (int variant = 0; variant < 3; variant++)
+        for (int round = 0; round < 6; round++)
+          axi_reset_before_handshake(variant, round);
+    endtask
+
+    static task axi_reset_before_handshake(int variant, int number);
+      logic [31:0] limit;
+      logic [31:0] written;
+      logic [31:0] other;
+      logic [31:0] seed_before;
+      logic [31:0] data;
+      logic [1:0] response;
+      realtime edge_time;
+      realtime fall_delay;
+      int hold;
+      int cycles;
+      string name;
+
+      limit = $urandom;
+      written = $urandom;
+      other = $urandom;
+      if (written == limit)
+        written = ~limit;
+      fall_delay = (2.0 * core_period) * $urandom_range(2, 98) / 100.0;
+      hold = $urandom_range(30, 50);
+      write_ok(FRAME_LIMIT_ADDRESS, limit);
+      read_check(FRAME_LIMIT_ADDRESS, limit);
+      read_ok(noise_seed_low_address(2), seed_before);
+
+      // Write presented until READY rises
+      axi_cycle();
+      s_axi_awaddr = FRAME_LIMIT_ADDRESS;
+      s_axi_wdata = written;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      cycles = 0;
+      do begin
+        @(posedge axi_clk_out);
+        edge_time = $realtime;
+        #(0.001);
+        cycles++;
+      end while ((s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) && cycles < 40);
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) begin
+        fail("write to FRAME_LIMIT never raised AWREADY and WREADY");
+        return;
+      end
+
+      // AXI reset before the next edge, and the master in reset
+      #(edge_time + fall_delay - $realtime);
+      axi_rst_n = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      if (variant > 0)
+        s_axi_wdata = other;
+      if (variant > 1)
+        s_axi_awaddr = noise_seed_low_address(2);
+      name = $sformatf("AXI reset %0.3f ns after the edge at which AWREADY and WREADY rose for a write of %h over %h (variant %0d)",
+                       fall_delay, written, limit, variant);
+      #(0.01);
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+        fail($sformatf("%s: AWREADY %b WREADY %b after the reset fell", name, s_axi_awready, s_axi_wready));
+      repeat (hold) @(posedge core_clk);
+      #(core_period / 4.0);
+      axi_rst_n = 1'b1;
+      s_axi_awaddr = 16'($urandom);
+      s_axi_wdata = $urandom;
+
+      axi_read(FRAME_LIMIT_ADDRESS, data, response);
+      if (response !== OKAY || data !== limit)
+        fail($sformatf("FRAME_LIMIT after an %s: response %b data %h, expected OKAY with %h",
+                       name, response, data, limit));
+      axi_read(noise_seed_low_address(2), data, response);
+      if (response !== OKAY || data !== seed_before)
+        fail($sformatf("NOISE_SEED_LO[2] after an %s: response %b data %h, expected OKAY with %h",
+                       name, response, data, seed_before));
+    endtask
+
     // A word on every converter cycle, with the converter reset in the middle.
     // Words near the reset may or may not reach the table, so a core reset follows.
     static task conv_reset_in_burst();
@@ -3083,17 +3690,21 @@ module tektite_cem_tb;
           test_axi_reset();
           core_reset_cycles(20);
           test_reset_in_access();
+          test_axi_reset_handshake();
           test_both_resets_clock();
         end
         "conv_reset": test_conv_reset();
         "short_resets": test_short_resets();
         "conv_reset_between_edges": test_conv_reset_between_edges();
         "flush_overlap": test_flush_overlap();
+        "overlap_traffic": test_overlap_traffic();
+        "reset_chains": test_reset_chains();
         "registers": test_registers();
         "capture": test_capture();
         "core_reset_ready": test_core_reset_ready();
         "conv_reset_paused": test_conv_reset_paused();
         "conv_reset_paused_drive": test_conv_reset_paused_drive();
+        "conv_reset_resume": test_conv_reset_resume();
         "last_frame_status": test_last_frame_status();
         "reset_in_access": test_reset_in_access();
         default: fail($sformatf("unknown test '%s'", test_name));
