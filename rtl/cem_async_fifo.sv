@@ -3,7 +3,11 @@ module cem_async_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 36,
   // Each word of the memory gets a clock gate that opens only for its write
-  parameter bit GATED = 1'b0
+  parameter bit GATED = 1'b0,
+  // Cycles of its own flush before a side's late flag rises, more than three
+  // cycles of the other side's clock
+  parameter int WR_LATE_DELAY = 6,
+  parameter int RD_LATE_DELAY = 6
 ) (
   input  logic             test_mode,   // opens the memory's clock gates
   // WRITE SIDE
@@ -55,7 +59,7 @@ module cem_async_fifo #(
   logic [POINTER_WIDTH-1:0] rd_count;
 
   // FLUSH ON A RESET OF EITHER SIDE
-  cem_fifo_flush u_wr_flush (
+  cem_fifo_flush #(.LATE_DELAY(WR_LATE_DELAY)) u_wr_flush (
     .clk       (wr_clk),
     .rst_n     (wr_rst_n),
     .hold      (wr_hold),
@@ -71,7 +75,7 @@ module cem_async_fifo #(
 
   // The read side also stands still on the other side's late flag, so that
   // it reads nothing that a flush during a stop of its clock removed.
-  cem_fifo_flush #(.READER(1'b1)) u_rd_flush (
+  cem_fifo_flush #(.LATE_DELAY(RD_LATE_DELAY), .READER(1'b1)) u_rd_flush (
     .clk       (rd_clk),
     .rst_n     (rd_rst_n),
     .hold      (rd_hold),

@@ -220,7 +220,9 @@ module tektite_cem (
     drive_iq_in <= drive_iq;
   end
 
-  cem_async_fifo #(.DEPTH(16), .WIDTH(36), .GATED(1'b1)) u_drive_fifo (
+  // The converter side's late flag rises four cycles into its flush, later
+  // than three cycles of core_clk, the faster clock
+  cem_async_fifo #(.DEPTH(16), .WIDTH(36), .GATED(1'b1), .WR_LATE_DELAY(2)) u_drive_fifo (
     .test_mode(test_mode),
     .wr_clk  (conv_clk),
     .wr_rst_n(conv_rst_n_sync),
@@ -474,7 +476,7 @@ module tektite_cem (
     .probe_write_iq    (probe_write_iq)
   );
 
-  cem_async_fifo #(.DEPTH(16), .WIDTH(37), .GATED(1'b1)) u_probe_fifo (
+  cem_async_fifo #(.DEPTH(16), .WIDTH(37), .GATED(1'b1), .RD_LATE_DELAY(2)) u_probe_fifo (
     .test_mode(test_mode),
     .wr_clk  (core_clk),
     .wr_rst_n(core_rst_n_sync),

@@ -149,12 +149,13 @@ FIFO_CHAIN_SEEDS := 1 2 3 4 5 6 7 8
 
 fifo-chains: $(FIFO_CHAIN_RTL) tb/fifo_chain_tb.sv
 	@mkdir -p $(FIFO_CHAIN_DIR)
-	@printf '%s\n' $(FIFO_CHAIN_RTL) tb/fifo_chain_tb.sv > $(FIFO_CHAIN_DIR)/files.f
+	@printf '%s\n' $(FIFO_CHAIN_RTL) tb/fifo_chain_tb.sv > $(FIFO_CHAIN_DIR)/drive.f
+	@printf '%s\n' +define+PROBE_DIRECTION $(FIFO_CHAIN_RTL) tb/fifo_chain_tb.sv > $(FIFO_CHAIN_DIR)/probe.f
 	@$(BENCH_VERDICT); \
 	failed=0; runs=0; \
-	for direction in 0 1; do for period in $(FIFO_CHAIN_PERIODS); do for seed in $(FIFO_CHAIN_SEEDS); do \
+	for direction in drive probe; do for period in $(FIFO_CHAIN_PERIODS); do for seed in $(FIFO_CHAIN_SEEDS); do \
 	  log=$(FIFO_CHAIN_DIR)/chains_$${direction}_$${period}_$${seed}.log; \
-	  $(call SIM_RUN,fifo_chain_tb) $(FIFO_CHAIN_DIR)/files.f +seed=$$seed +core_writes=$$direction \
+	  $(call SIM_RUN,fifo_chain_tb) $(FIFO_CHAIN_DIR)/$$direction.f +seed=$$seed \
 	    +conv_period_ns=$$period +chains=1000 > $$log 2>&1; \
 	  result=$$(verdict $$log $$?); runs=$$((runs + 1)); \
 	  if [ $$result != PASS ]; then grep -m 1 '^FIFO CHAINS' $$log || tail -n 3 $$log; grep -m 3 '^ERROR' $$log; failed=$$((failed + 1)); fi; \
@@ -228,13 +229,15 @@ reset-alone: $(BENCH_DIR)/files.f
 # step, and the fifo task that the FIFOs they drive then agree at their read
 # ports. Both proofs are unbounded and hold under the rules written in
 # tb/formal/flush_fault_miter.sv, under which neither clock pauses, and the
-# short task proves the control again with resets of two edges. The reach
+# short task proves the control again with resets of two edges. The drive and
+# probe tasks prove it with the top's late delays, a converter side that
+# raises its flag after two cycles and core_clk never the slower. The reach
 # task shows that those rules leave room for a word read after a full-length
 # reset of each side.
 # ABC can hang when TMPDIR is a long path, so the runs use /tmp.
 SBY ?= sby
 FLUSH_FAULT_DIR := $(BUILD)/formal/flush_fault
-FLUSH_FAULT_TASKS := control fifo reach short
+FLUSH_FAULT_TASKS := control fifo reach short drive probe
 FLUSH_FAULT_RTL := $(addprefix rtl/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
 
 .PHONY: flush-fault

@@ -5,7 +5,14 @@ module fifo_chain_tb;
   // SETTINGS
   int seed = 1;
   int chains = 1000;
-  int core_writes = 0;       // 0: drive FIFO direction, 1: probe FIFO direction
+`ifdef PROBE_DIRECTION
+  localparam bit core_writes = 1'b1;
+`else
+  localparam bit core_writes = 1'b0;
+`endif
+  // The converter side's late flag rises sooner, as in the top
+  localparam int WR_LATE_DELAY = core_writes ? 6 : 2;
+  localparam int RD_LATE_DELAY = core_writes ? 2 : 6;
   real core_period = 7.299;
   real conv_period = 10.0;
 
@@ -54,7 +61,7 @@ module fifo_chain_tb;
   // The write side's reset clears the valid, as it does in the top
   assign wr_valid = write_request & wr_rst_n;
 
-  cem_async_fifo #(.DEPTH(16), .WIDTH(32), .GATED(1'b0)) dut (
+  cem_async_fifo #(.DEPTH(16), .WIDTH(32), .GATED(1'b0), .WR_LATE_DELAY(WR_LATE_DELAY), .RD_LATE_DELAY(RD_LATE_DELAY)) dut (
     .test_mode(1'b0),
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
@@ -211,10 +218,9 @@ module fifo_chain_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("chains=%d", chains));
-    void'($value$plusargs("core_writes=%d", core_writes));
     void'($value$plusargs("conv_period_ns=%f", conv_period));
     void'($urandom(seed));
-    late_window = 8 * (core_writes ? core_period : conv_period) + 2.0;
+    late_window = (WR_LATE_DELAY + 3) * (core_writes ? core_period : conv_period) + 2.0;
 
     // FIRST RESET
     #3;

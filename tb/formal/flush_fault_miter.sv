@@ -8,7 +8,9 @@
 // ports and clocks may change at any step. The run starts with both ports
 // high and their synchronizers released.
 module flush_fault_environment #(
-  parameter int MIN_RESET_EDGES = 16
+  parameter int MIN_RESET_EDGES = 16,
+  parameter bit RD_NOT_SLOWER = 1'b0,   // rd_clk rises between every two edges of wr_clk
+  parameter bit WR_NOT_SLOWER = 1'b0
 ) (
   input  logic wr_clk,
   input  logic rd_clk,
@@ -95,6 +97,10 @@ module flush_fault_environment #(
       if (rd_port_rst_n && !rd_port_past)
         assume (rd_long_past);
       assume (wr_rises <= 2'd2 && rd_rises <= 2'd2);
+      if (RD_NOT_SLOWER)
+        assume (wr_rises <= 2'd1);
+      if (WR_NOT_SLOWER)
+        assume (rd_rises <= 2'd1);
     end
   end
 
@@ -105,7 +111,11 @@ endmodule
 // with their flags low, their delay lines clear and the other side's flags
 // not seen. Their flag, block, clear and follow must agree at every step.
 module flush_fault_control #(
-  parameter int MIN_RESET_EDGES = 16
+  parameter int MIN_RESET_EDGES = 16,
+  parameter int WR_LATE_DELAY = 6,
+  parameter int RD_LATE_DELAY = 6,
+  parameter bit RD_NOT_SLOWER = 1'b0,
+  parameter bit WR_NOT_SLOWER = 1'b0
 ) (
   input logic wr_clk,
   input logic rd_clk,
@@ -140,7 +150,11 @@ module flush_fault_control #(
   logic fault_rd_clear;
   logic fault_rd_follow;
 
-  flush_fault_environment #(.MIN_RESET_EDGES(MIN_RESET_EDGES)) u_environment (
+  flush_fault_environment #(
+    .MIN_RESET_EDGES(MIN_RESET_EDGES),
+    .RD_NOT_SLOWER  (RD_NOT_SLOWER),
+    .WR_NOT_SLOWER  (WR_NOT_SLOWER)
+  ) u_environment (
     .wr_clk       (wr_clk),
     .rd_clk       (rd_clk),
     .wr_port_rst_n(wr_port_rst_n),
@@ -152,28 +166,28 @@ module flush_fault_control #(
     .first        (first)
   );
 
-  cem_fifo_flush patched_wr (
+  cem_fifo_flush #(.LATE_DELAY(WR_LATE_DELAY)) patched_wr (
     .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .test_mode(1'b0),
     .peer_flush(patched_rd_flush), .peer_late(patched_rd_late),
     .flush(patched_wr_flush), .late(patched_wr_late), .block(patched_wr_block),
     .clear(patched_wr_clear), .follow(patched_wr_follow)
   );
 
-  cem_fifo_flush #(.READER(1'b1)) patched_rd (
+  cem_fifo_flush #(.LATE_DELAY(RD_LATE_DELAY), .READER(1'b1)) patched_rd (
     .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .test_mode(1'b0),
     .peer_flush(patched_wr_flush), .peer_late(patched_wr_late),
     .flush(patched_rd_flush), .late(patched_rd_late), .block(patched_rd_block),
     .clear(patched_rd_clear), .follow(patched_rd_follow)
   );
 
-  cem_fifo_flush_fault fault_wr (
+  cem_fifo_flush_fault #(.LATE_DELAY(WR_LATE_DELAY)) fault_wr (
     .clk(wr_clk), .rst_n(wr_rst_n), .hold(wr_hold), .test_mode(1'b0),
     .peer_flush(fault_rd_flush), .peer_late(fault_rd_late),
     .flush(fault_wr_flush), .late(fault_wr_late), .block(fault_wr_block),
     .clear(fault_wr_clear), .follow(fault_wr_follow)
   );
 
-  cem_fifo_flush_fault #(.READER(1'b1)) fault_rd (
+  cem_fifo_flush_fault #(.LATE_DELAY(RD_LATE_DELAY), .READER(1'b1)) fault_rd (
     .clk(rd_clk), .rst_n(rd_rst_n), .hold(rd_hold), .test_mode(1'b0),
     .peer_flush(fault_wr_flush), .peer_late(fault_wr_late),
     .flush(fault_rd_flush), .late(fault_rd_late), .block(fault_rd_block),
