@@ -8,8 +8,9 @@ specification was written, rows 17 to 23 in a reading of release 1.1, row
 24 in run 032, which missed a clock target, row 25 in the reset runs of
 run 036, rows 26 to 33 in the power and area breakdown of release 1.3
 and the layouts of release 1.4 (run 041), rows 34 and 35 in a reading of
-release 1.4's resets and status (run 044), and row 36 in a search for a run
-that kills a surviving mutant (run 046). The last column names the bench run (``+test=``), model test, check or flow
+release 1.4's resets and status (run 044), row 36 in a search for a run
+that kills a surviving mutant (run 046), and rows 37 and 38 in reset cases
+run against release 1.5 (run 047). The last column names the bench run (``+test=``), model test, check or flow
 run that covers the row.
 
 .. list-table::
@@ -359,12 +360,13 @@ run that covers the row.
        up to 16 stale words, and stale drive words reach the table when the
        clock resumes.
      - serious
-     - A side that sees the other's flush only stops, and the flushing side
+     - A side that sees the other's flush stops, and the flushing side
        takes over the other side's pointer, which stands still whether that
-       side is stopped or blocked. Both return to zero only when they flush
-       together.
+       side is stopped or blocked. How the two sides end when their flushes
+       overlap is in row 36, and what a side whose clock was stopped sees
+       in row 37.
      - bench ``conv_reset_paused``, ``conv_reset_paused_drive``;
-       ``make flush-fault``
+       ``make fifo-chains``
    * - 35
      - With a frame limit, ``RUN`` cleared itself at the decision of the
        last run frame, so ``STATUS`` showed neither running nor run pending
@@ -382,8 +384,41 @@ run that covers the row.
        reach the table (20 overruns where 11 are due) or new ones are lost.
        Release 1.4's flush control passes the same sequence.
      - serious
-     - None yet. Settling the other side's pointer before taking it over
-       again (Run 046) skipped words that the converter side wrote right
-       after its flush, and was taken back.
-     - ``make flush-overlap`` (fails; kept out of ``make ci`` and ``make
-       signoff``)
+     - The last cycle of a flush decides the pointer: zero when the other
+       side's flag is seen, also in the cycle in which the own flag falls
+       and never later, otherwise the other side's pointer. The stretch is
+       never cut short, so every flush outlasts the other side's view of a
+       flag, and when one side ends at zero the other ends at zero too or
+       takes that zero. A side that sees the other side's flag while its
+       own reset is asserted starts its delay again, which keeps a first
+       reset of two cycles known (Run 047).
+     - bench ``flush_overlap``, ``overlap_traffic``, ``reset_chains``;
+       ``make fifo-chains``
+   * - 37
+     - ``core_clk`` stops two edges after the core side has seen a drive
+       word, and a converter reset asserts during the stop. When the clock
+       resumes, the core side's copies of the write pointer and of the
+       converter side's flag still hold their values from before the stop,
+       so in its first two edges it reads that word into the table.
+     - serious
+     - Each side raises a late flag once its flush has lasted a few cycles
+       (four converter or eight core cycles, later than three cycles of the
+       other clock). It sets a two-flop pair on the other side without a
+       clock, and the read side stands still on it, so a side whose clock
+       was stopped sees the flush from its first edge. While both clocks
+       run, the plain synchronizer shows the flag first (``make
+       flush-fault``). A converter reset that asserts less than four
+       converter cycles before the clock resumes is seen as with a running
+       clock.
+     - bench ``conv_reset_resume``; ``make fifo-chains``
+   * - 38
+     - An AXI reset falls after ``AWREADY`` and ``WREADY`` have risen and
+       before the edge that would take the write. ``READY`` falls at once,
+       so no handshake is made, but the request registers load at that edge
+       and the core performs the write.
+     - serious
+     - The request registers still load on their reset-free flags, but the
+       request counts only with ``taken``, the register that samples
+       ``READY`` at the accept edge. A core reset in the same place is
+       treated alike.
+     - bench ``axi_reset``

@@ -301,8 +301,8 @@ pins as sinks with these delays, to clock the chip's registers at the
 block's ports together with the block's own.
 
 ``core_clk`` and ``conv_clk`` are asynchronous to each other, and the chip's
-constraints must declare them so. Only the FIFO pointers, flush flags and
-words cross between them inside the block.
+constraints must declare them so. Only the FIFO pointers, flush and late
+flags and words cross between them inside the block.
 
 ``axi_clk_out`` is ``core_clk`` passed by a clock gate on every other cycle.
 It rises with every other rising edge of ``core_clk`` and keeps its high
@@ -357,12 +357,13 @@ time or except in the specification (Reset timing).
 
 A reset shorter than 16 cycles of its own clock has the same effect as a
 longer one and is released at the same edge, but the domain's side of each
-FIFO flushes to the 14th rising edge of its clock after the assertion, so
-its stream restarts later (interface specification, Resets). Release 1.5
-has a known fault when a converter reset follows a core reset by about the
-core side's flush (interface specification, Resets). It was measured with
-two-cycle resets only, and a chip that can give such a sequence must treat
-the drive words around it as lost or repeated. In ``func`` the chip's constraints
+FIFO flushes to the 14th rising edge of its clock after the assertion, and
+longer when the other domain's reset overlaps it, so its stream restarts
+later (interface specification, Resets). Resets of the two domains may
+overlap in any order and number, and both FIFOs come out of them empty. A
+converter reset that asserts less than 4 ``conv_clk`` cycles before
+``core_clk`` resumes from a stop is seen by the core side two or three of
+its edges late, as with a running clock. In ``func`` the chip's constraints
 take the three pins out of timing, and in ``shift`` they hold them to the
 window above (Constraints the chip adds).
 

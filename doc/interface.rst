@@ -158,7 +158,10 @@ begun. After ``core_clk`` resumes, the words presented before the second (or
 third) rising edge of ``conv_clk`` after the core's first read are dropped,
 since the FIFO still looks full on the converter side, and later ones are
 taken. A converter reset during the pause empties the FIFO, and the core takes
-only the words written after it. The drive table keeps one word per cavity
+only the words written after it, provided the reset asserts at least 4
+``conv_clk`` cycles before ``core_clk`` resumes. One that asserts later is
+seen by the core side as with a running clock, two or three of its edges
+late. The drive table keeps one word per cavity
 with a new flag:
 
 * a word for a cavity replaces the table entry and sets its flag; if the flag
@@ -207,14 +210,19 @@ Resets
    * - ``conv_rst_n``
      - The converter side of both FIFOs is reset and both FIFOs are emptied,
        also while ``core_clk`` is stopped. The drive port takes no word and
-       the probe port sends none until the converter side is out of reset. The emulator keeps running: slots use
+       the probe port sends none until the converter side is out of reset.
+       A drive word whose table cycle begins at the first or second rising
+       edge of ``core_clk`` after ``conv_rst_n`` falls still reaches the
+       table, and later ones do not (in simulation, where no synchronizer
+       goes metastable). The emulator keeps running: slots use
        the drive table as it stands, and probe words of the frames in between
        are dropped.
    * - ``axi_rst_n``
      - The slave's handshake is reset (all ``VALID`` and ``READY`` outputs
        low). The emulator and every register keep running. A configuration
        access that was in flight completes inside the core and its response
-       is dropped. The slave accepts no new access until that access has
+       is dropped. An access whose ``READY`` the reset clears before the
+       accept edge is not taken and never reaches the core. The slave accepts no new access until that access has
        completed.
 
 Each reset may be asserted and released at any time, and is released
@@ -226,10 +234,13 @@ later, because the synchronizer's first flop can miss a release within its
 recovery time. A shorter reset has the same effect. Its domain is released
 at the same edge as after a long reset, but the domain's side of each FIFO
 keeps flushing to the 14th rising edge of its clock after the assertion, and
-its stream restarts only then. This also holds from power-up,
-for a first reset of any length that the chip's rules allow: each FIFO side
-raises its flush flag as its reset asserts, and takes a known state from
-the other side's flag, so both FIFOs come out of their first resets empty.
+its stream restarts only then. A side that sees the other side's flush flag
+while its own reset is asserted keeps flushing at least to the 13th edge
+after the last edge at which it saw it, even after its release. This also
+holds from power-up, for a first reset of any length that the chip's rules
+allow: each FIFO side raises its flush flag as its reset asserts, and takes
+a known state from the other side's flag, so both FIFOs come out of their
+first resets empty.
 What the chip must guarantee of each reset pin, in each mode, is in the
 integration notes (Resets).
 
@@ -240,24 +251,28 @@ frame cycle 0 of a run frame. The first transfer that a port accepts after a
 release is handled normally, even in its first cycle. The drive port drops
 words on the rising edges of ``conv_clk`` up to the one that releases the
 converter side, two edges after ``conv_rst_n`` rises (or three, as above),
-and takes the word presented on the next. An AXI access whose ``VALID`` is
+and takes the word presented on the next, unless the converter side's flush
+lasts longer, as below. An AXI access whose ``VALID`` is
 high in the first cycle in which ``READY`` rises is accepted.
 
-A FIFO side flushes from its reset's assertion until its domain is released,
-or to the 14th rising edge of its clock after a shorter reset's assertion,
-and its flush flag falls at the next edge. The other domain's port of that FIFO resumes from the
-second (or third) rising edge of its own clock after the flag falls. After a
-core reset the drive port takes the word presented on that edge of
-``conv_clk`` and drops earlier ones. After a converter reset the probe port
-sends every word that the core writes from that edge of ``core_clk`` on, even
-within a frame, and earlier words are dropped.
-
-Release 1.5 has a known fault here. A converter reset that asserts about
-one core cycle after the core side's flush has ended (for a two-cycle core
-reset, a quarter period after the 13th core edge from its assertion) can
-leave the drive FIFO's pointers apart: words written before the resets reach
-the drive table again, or later words are lost, until the pointers meet.
-This was measured with two-cycle resets only.
+A FIFO side flushes from its reset's assertion to the latest of its domain's
+release, the 14th rising edge of its clock after the assertion and the 13th
+after the last edge at which it saw the other side's flag while its reset
+was asserted, and its flush flag falls at the next edge. The other domain's port
+of that FIFO resumes from the second (or third) rising edge of its own clock
+after the flag falls (in simulation, the second), or from its first edge after that clock restarts when
+it was stopped while the flag was up. After a core reset the drive port
+takes the word presented on that edge of ``conv_clk`` and drops earlier
+ones. After a converter reset the probe port sends every word that the core
+writes from that edge of ``core_clk`` on, even within a frame, and earlier
+words are dropped. The core side reads the drive FIFO again from the same
+edge of ``core_clk``. When ``core_clk`` was stopped while the converter
+side's flag was up for four converter cycles or more, it reads from the
+third edge after the clock restarts,
+once it has seen the converter side's pointer from after the flush.
+Overlapping resets of both domains, in any order and number, empty both
+FIFOs, and each port then takes or sends exactly the words after the last
+of these edges.
 
 ``axi_clk_out`` stops low while the core sees both ``core_rst_n`` and
 ``axi_rst_n`` low, which it does two or three ``core_clk`` edges after each
@@ -395,9 +410,11 @@ A write to a read-only register returns ``SLVERR`` and changes nothing.
   cycle 253). When it is not zero it counts down there, and the frame that
   brings it to zero is the last run frame. ``RUN`` reads 1 until that frame
   starts and clears itself at its start (frame cycle 0). A limit of N
-  therefore gives exactly N run frames.
+  therefore gives exactly N run frames. A write of ``RUN`` between that
+  decision and that frame's start sets ``RUN`` as written, so a 1 then
+  continues the run with no limit.
 * ``CLEAR`` written as 1 requests a clear frame. It is accepted only when
-  ``RUN`` was 0 before the write; otherwise the write returns ``SLVERR`` and
+  ``RUN`` reads 0 in the cycle in which a read would act; otherwise the write returns ``SLVERR`` and
   changes nothing. ``CLEAR`` reads 1 from the request until the clear frame's
   last write (cycle 6 of the frame after it). Writing 1 to both ``RUN`` and
   ``CLEAR`` while ``RUN`` is 0 gives a clear frame and then run frames.
