@@ -1987,6 +1987,150 @@ module tektite_cem_tb;
       drive_triggers_on = 1'b1;
       end_phase();
       check_cavity_registers();
+
+      conv_reset_drive_sweep();
+    endtask
+
+    // DRIVE WORDS AT A CONVERTER RESET
+    // A converter reset of two cycles falls in idle frames while one word per
+    // converter cycle is presented, at a grid of lead times ahead of the next
+    // core and converter edges. Every cavity's flag is set first, so each
+    // word that reaches the table counts one overrun.
+    static task conv_reset_drive_sweep();
+      logic [31:0] last;
+      int expected;
+      int second_edge_rounds;
+      int rounds;
+
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      drive_hold = 1'b1;
+      @(negedge conv_clk);
+      for (int cavity = 0; cavity < 16; cavity++)
+        drive_burst(cavity, 1, 32'h5EE9_F1A6, last);
+      repeat (20) @(negedge conv_clk);
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+
+      expected = 0;
+      second_edge_rounds = 0;
+      rounds = 0;
+      for (int core_step = 0; core_step < 16; core_step++)
+        for (int conv_step = 0; conv_step < 17; conv_step++) begin
+          drive_reset_at_phase(0.25 + 0.45 * core_step, 0.25 + 0.6 * conv_step, rounds, expected,
+                               second_edge_rounds);
+          rounds++;
+        end
+      $display("%0d converter resets in drive words, %0d with a word at the second core edge after the fall",
+               rounds, second_edge_rounds);
+      if (second_edge_rounds < 20)
+        fail($sformatf("only %0d converter resets had a word at the second core edge after the fall",
+                       second_edge_rounds));
+
+      write_ok(DRIVE_OVERRUNS_ADDRESS, 32'd0);
+      overruns_expected = 0;
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+      drive_triggers_on = 1'b1;
+    endtask
+
+    // The fall is placed core_lead before a core edge and about conv_lead
+    // before the next converter edge. Fall times with a converter edge within
+    // 0.1 ns of the fall or of the last core edge before it are skipped,
+    // because there the word count depends on the order of two events in one
+    // time step. A word written into the FIFO before that core edge begins
+    // its table cycle by the second core edge after the fall, and reaches the
+    // table. Later words must not.
+    static task drive_reset_at_phase(realtime core_lead, realtime conv_lead, int number, inout int expected,
+                                     inout int second_edge_rounds);
+      realtime fall;
+      realtime release_time;
+      realtime last_core_edge;
+      realtime candidate;
+      realtime edge_time;
+      realtime lead;
+      realtime error;
+      realtime best_error;
+      realtime gap;
+      realtime sample;
+      logic [31:0] seed;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavity;
+      int due;
+      int index;
+      bit second_edge;
+
+      // FALL TIME
+      best_error = 1.0e9;
+      fall = -1.0;
+      lead = 0.0;
+      for (int k = 1; k < 200; k++) begin
+        edge_time = core_edge_time + k * core_period;
+        candidate = $rtoi((edge_time - core_lead) * 1000.0 + 0.5) / 1000.0;
+        if (candidate < $realtime + 8.0 * conv_period)
+          continue;
+        gap = candidate - conv_edge_time;
+        gap = conv_period * ($floor(gap / conv_period) + 1.0) - gap;
+        error = magnitude(gap - conv_lead);
+        edge_time -= core_period;
+        edge_time = edge_time - conv_edge_time - conv_period * $floor((edge_time - conv_edge_time) / conv_period);
+        if (gap < 0.1 || gap > conv_period - 0.1 || edge_time < 0.1 || edge_time > conv_period - 0.1)
+          continue;
+        if (error < best_error) begin
+          best_error = error;
+          fall = candidate;
+          lead = gap;
+          last_core_edge = core_edge_time + (k - 1) * core_period;
+        end
+      end
+      if (fall < 0.0) begin
+        fail($sformatf("converter reset %0d: no fall time %0.2f ns ahead of a core edge", number, core_lead));
+        return;
+      end
+      release_time = fall + 2.0 * conv_period;
+
+      // WORDS AROUND THE RESET
+      cavity = number % 16;
+      seed = mix(32'hD0E5_0000, 32'(number), 32'd7);
+      due = 0;
+      index = 0;
+      second_edge = 1'b0;
+      while (conv_edge_time + conv_period < fall - 6.0 * conv_period)
+        @(negedge conv_clk);
+      while (conv_rst_n == 1'b0 || $realtime < fall) begin
+        sample = conv_edge_time + conv_period;
+        drive_valid = 1'b1;
+        drive_cavity = 4'(cavity);
+        drive_iq = drive_word(seed, index, cavity);
+        index++;
+        if (sample < fall && sample + conv_period < last_core_edge) begin
+          due++;
+          if (sample + conv_period >= last_core_edge - core_period)
+            second_edge = 1'b1;
+        end
+        if (fall >= $realtime && fall < $realtime + conv_period) begin
+          #(fall - $realtime);
+          conv_rst_n = 1'b0;
+        end
+        if (release_time >= $realtime && release_time < $realtime + conv_period) begin
+          #(release_time - $realtime);
+          conv_rst_n = 1'b1;
+        end
+        @(negedge conv_clk);
+      end
+      drive_valid = 1'b0;
+      repeat (40) @(negedge conv_clk);
+
+      // TABLE WRITES
+      expected += due;
+      if (second_edge)
+        second_edge_rounds++;
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(expected)) begin
+        fail($sformatf("converter reset %0d, %0.2f ns before a core edge and %0.2f ns before a converter edge: DRIVE_OVERRUNS %0d (response %b), expected %0d, with %0d of %0d words due",
+                       number, core_lead, lead, data, response, expected, due, index));
+        expected = int'(data);
+      end
     endtask
 
     // A reset of each domain alone in mid-traffic, held for two cycles of its
