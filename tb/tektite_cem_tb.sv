@@ -2193,6 +2193,163 @@ module tektite_cem_tb;
       wait_drive_idle();
       core_flush_conv_reset(7, 12);
       core_flush_conv_reset(11, 12);
+
+      overlap_restart_sweep();
+    endtask
+
+    // FIRST DRIVE WORD AFTER OVERLAPPING RESETS
+    // A converter reset of two cycles, then a core reset of 2 or 40 cycles
+    // that asserts between the converter side's release and its 14th edge,
+    // at offsets 0.9 ns apart. Words for one cavity are presented in every
+    // converter cycle, and the core reset clears the table's flags, so the
+    // overrun count shows which word the drive port took first.
+    static task overlap_restart_sweep();
+      int lengths [2];
+      int rounds;
+      int judged;
+
+      drive_triggers_on = 1'b0;
+      wait_drive_idle();
+      drive_hold = 1'b1;
+      lengths = '{2, 40};
+      rounds = 0;
+      judged = 0;
+      foreach (lengths[choice])
+        for (int step = 0; step < 108; step++) begin
+          overlap_restart(lengths[choice], 38.0 + 0.9 * step, rounds, judged);
+          rounds++;
+        end
+      $display("%0d converter resets overlapped by a core reset, %0d with the first drive word checked", rounds, judged);
+      if (judged < rounds * 3 / 4)
+        fail($sformatf("only %0d of %0d overlapping resets were judged", judged, rounds));
+      drive_hold = 1'b0;
+      drive_last_time = $realtime;
+    endtask
+
+    static function realtime core_edge_after(realtime when);
+      return core_edge_time + core_period * ($floor((when - core_edge_time) / core_period) + 1.0);
+    endfunction
+
+    static function realtime conv_edge_after(realtime when);
+      return conv_edge_time + conv_period * ($floor((when - conv_edge_time) / conv_period) + 1.0);
+    endfunction
+
+    static function bit near_core_edge(realtime when);
+      return core_edge_after(when - 0.1) < when + 0.1;
+    endfunction
+
+    static function bit near_conv_edge(realtime when);
+      return conv_edge_after(when - 0.1) < when + 0.1;
+    endfunction
+
+    // The core side flushes to the latest of its release, its 14th edge after
+    // the pin falls and the 13th after the last edge at which it saw the
+    // converter side's flag while in reset. The drive port resumes at the
+    // second converter edge after the core's flag falls. A side sees the
+    // other side's flag two of its own edges late, the same delay as a port
+    // that resumes. The core reset counts as asserted from the third core
+    // edge after its pin falls, where the synchronized level is high, so an
+    // offset that puts the core's last view of the flag on the second edge
+    // is moved on, since the pin is already low there. Offsets with an edge
+    // of the other clock within 0.1 ns of a reset or restart are moved on as
+    // well, and the round is left out when that fails.
+    static task overlap_restart(int core_cycles, realtime offset, int number, inout int judged);
+      realtime times [4];
+      realtime first_core_edge;
+      realtime conv_flag_fall;
+      realtime core_release;
+      realtime last_seen;
+      realtime flush_end;
+      realtime resume;
+      realtime limit;
+      realtime sample;
+      logic [31:0] seed;
+      logic [31:0] data;
+      logic [1:0] response;
+      int cavity;
+      int taken;
+      int index;
+      int next_event;
+      bit settled;
+      string name;
+
+      // RESET AND RESTART TIMES
+      @(negedge conv_clk);
+      times[0] = conv_edge_time + 4.25 * conv_period;
+      times[1] = times[0] + 2.0 * conv_period;
+      conv_flag_fall = conv_edge_after(times[0]) + 14.0 * conv_period;
+      settled = 1'b0;
+      for (int attempt = 0; attempt < 8 && !settled; attempt++) begin
+        times[2] = $rtoi((times[0] + offset) * 1000.0 + 0.5) / 1000.0;
+        times[3] = times[2] + core_cycles * core_period;
+        first_core_edge = core_edge_after(times[2]);
+        core_release = core_edge_after(times[3]) + core_period;
+        last_seen = core_edge_after(conv_flag_fall) + core_period;
+        if (last_seen > core_release)
+          last_seen = core_release;
+        flush_end = core_release;
+        if (first_core_edge + 13.0 * core_period > flush_end)
+          flush_end = first_core_edge + 13.0 * core_period;
+        if (last_seen > first_core_edge + 1.5 * core_period && last_seen + 13.0 * core_period > flush_end)
+          flush_end = last_seen + 13.0 * core_period;
+        resume = conv_edge_after(flush_end + core_period) + conv_period;
+        settled = !near_core_edge(times[2]) && !near_conv_edge(times[2]) && !near_conv_edge(flush_end + core_period)
+                  && !near_core_edge(conv_flag_fall)
+                  && magnitude(last_seen - first_core_edge - core_period) > 0.5 * core_period;
+        if (!settled)
+          offset += 0.25;
+      end
+      if (times[2] < conv_edge_after(times[1]) + conv_period || times[2] > conv_flag_fall - conv_period)
+        fail($sformatf("overlap %0d: core reset %0.2f ns after the converter reset is outside its stretch", number, offset));
+      name = $sformatf("a converter reset, then a core reset of %0d cycles %0.2f ns after it", core_cycles, offset);
+
+      // WORDS THROUGH BOTH RESETS
+      cavity = number % 16;
+      seed = mix(32'h0E7A_0000, 32'(number), 32'(core_cycles));
+      taken = 0;
+      index = 0;
+      next_event = 0;
+      while (next_event < 4 || conv_edge_time + conv_period < resume + 6.0 * conv_period) begin
+        sample = conv_edge_time + conv_period;
+        drive_valid = 1'b1;
+        drive_cavity = 4'(cavity);
+        drive_iq = drive_word(seed, index, cavity);
+        index++;
+        if (sample > resume - 0.5 * conv_period)
+          taken++;
+        limit = $realtime + conv_period;
+        while (next_event < 4 && times[next_event] < limit) begin
+          #(times[next_event] - $realtime);
+          case (next_event)
+            0: conv_rst_n = 1'b0;
+            1: conv_rst_n = 1'b1;
+            2: begin
+              core_rst_n = 1'b0;
+              stream_deadline = $realtime + 3.0 * conv_period;
+            end
+            default: begin
+              core_rst_n = 1'b1;
+              core_release_edges = core_edges;
+            end
+          endcase
+          next_event++;
+        end
+        @(negedge conv_clk);
+      end
+      drive_valid = 1'b0;
+      repeat (20) @(negedge conv_clk);
+      stream_open = 1'b0;
+      model_core_reset();
+
+      if (!settled) begin
+        $display("%s left out: an edge of the other clock falls within 0.1 ns of a reset or restart", name);
+        return;
+      end
+      judged++;
+      axi_read(DRIVE_OVERRUNS_ADDRESS, data, response);
+      if (response !== OKAY || data !== 32'(taken - 1))
+        fail($sformatf("DRIVE_OVERRUNS %0d (response %b) after %s, expected %0d: the port should take word %0d of %0d first, at %0.3f ns",
+                       data, response, name, taken - 1, index - taken, index, resume));
     endtask
 
     // A core reset of two cycles, and a converter reset of two cycles from a
