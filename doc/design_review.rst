@@ -273,6 +273,8 @@ run that covers the row.
        the release, they would make every release either 12 cycles late or
        never stretched. The peer synchronizer keeps no reset, since holding
        it would hide the other side's flag for two cycles after a release.
+       Release 1.6 no longer cuts the stretch short: a side in reset that
+       sees the other's flag starts its delay line again instead (row 36).
      - ``make eco-reset-first``, ``make reset-first-gates`` and bench
        ``short_resets`` (Run 037)
    * - 26

@@ -6,13 +6,14 @@ Tektite-CEM is handed to the chip as one hard block, ``tektite_cem``, of
 ``cem_partition`` and two capture SRAMs, and the chip places it as a black
 box from its views. Ports and registers are specified in the interface
 specification, and the floorplan, clocks and power grid in the
-specification. This is release 1.5, whose top is laid out again from RTL
-with the reset repairs of release 1.5, with the partition of release 1.2
-(Status).
+specification. This is release 1.6, whose top is laid out again from RTL
+with the reset repairs of releases 1.5 and 1.6, with the partition of
+release 1.2 (Status).
 Figures in these notes name the run that made them: run 024 for the layouts
 of releases 1.0 and 1.1, run 027 for the fill and density, run 030 for the
 reset rule and the partition's port budgets, run 034 for release 1.2, run
-037 for release 1.3, run 042 for release 1.4 and run 045 for release 1.5.
+037 for release 1.3, run 042 for release 1.4, run 045 for release 1.5 and
+run 048 for release 1.6.
 
 Placement
 ---------
@@ -160,7 +161,7 @@ because the drops of grids in series add. The block's checks hold every point
 of its TopMetal1 straps at the supply, so the drop along the straps between
 the chip's TopVia2 landings belongs to the chip's share.
 
-.. list-table:: Static IR drop per rail (estimates, run 045)
+.. list-table:: Static IR drop per rail (estimates, run 048)
    :header-rows: 1
 
    * - Share
@@ -173,12 +174,12 @@ the chip's TopVia2 landings belongs to the chip's share.
      - chip's own analysis
    * - block, top level and partition together (IR split check)
      - 1.5%
-     - 0.396%
-     - 0.333%
+     - 0.362%
+     - 0.386%
    * - top level alone (sign-off)
      - 1.5%
-     - 0.354%
-     - 0.291%
+     - 0.320%
+     - 0.344%
    * - partition alone (sign-off)
      - 1.5%
      - 0.042%
@@ -189,26 +190,26 @@ typical corner (1.2 V, 25 C), with power from a zero-delay simulation of the
 testbench's sustained workload, which leaves out glitch power. At the top,
 each partition is its abstract, drawing the 5.852 mW of its own run.
 
-In that workload the block takes 41.8 mW, or 34.8 mA per rail at 1.2 V
-(release 1.4: 41.4 mW and 34.5 mA). The four partitions take 23.4 mW
-(19.5 mA), and the top level 18.4 mW (15.3 mA), all of it in the column
+In that workload the block takes 42.9 mW, or 35.8 mA per rail at 1.2 V
+(release 1.5: 41.8 mW and 34.8 mA). The four partitions take 23.4 mW
+(19.5 mA), and the top level 19.5 mW (16.3 mA), all of it in the column
 west of the partitions (x below 660 um). From these figures we derive a
 pitch for the chip's TopMetal2 straps:
 
-* the column has 11 straps of each net, each carrying about 1.39 mA spread
+* the column has 11 straps of each net, each carrying about 1.48 mA spread
   over about 1,507 um
 * TopMetal1 has 0.021 ohm per square, which gives a 2.2 um strap 9.5 mohm
   per um, or 14.4 ohm over 1,507 um
-* fed only at both ends, such a strap drops about 2.5 mV (0.21%) at its
-  middle, and fed from one end about four times as much (10.0 mV, 0.83%)
+* fed only at both ends, such a strap drops about 2.7 mV (0.22%) at its
+  middle, and fed from one end about four times as much (10.7 mV, 0.89%)
 * TopMetal2 straps at most 500 um apart keep the drop along the TopMetal1
-  straps under 0.03% (0.46 mA over 500 um, 0.27 mV)
+  straps under 0.03% (0.49 mA over 500 um, 0.29 mV)
 * east of the column, the 39 straps of each net over the partitions
   share their 19.5 mA, about 0.50 mA each over 2,011 um, so the column sets
   the pitch
 * a TopVia2 cut has 2.2 ohm, and only one column of cuts fits across a
-  2.2 um strap: a crossing carries up to about 0.46 mA in the column, or
-  1 mV through a single cut, so the TopMetal2 straps must be wide enough
+  2.2 um strap: a crossing carries up to about 0.49 mA in the column, or
+  1.1 mV through a single cut, so the TopMetal2 straps must be wide enough
   to give several cuts at each crossing
 
 Fill and density
@@ -283,17 +284,17 @@ Clocks
    * - ``core_clk``
      - north, input
      - 7.299 ns (137 MHz)
-     - 2.08 ns and 0.87 ns, mean arrival at its registers
+     - 1.94 ns and 0.85 ns, mean arrival at its registers
    * - ``conv_clk``
      - west, input
      - 10.0 ns (100 MHz)
-     - 0.91 ns and 0.38 ns, mean arrival at its registers
+     - 0.81 ns and 0.34 ns, mean arrival at its registers
    * - ``axi_clk_out``
      - north, output
      - 14.598 ns (68.5 MHz)
-     - 2.20 ns and 0.86 ns from the ``core_clk`` pin
+     - 2.02 ns and 0.81 ns from the ``core_clk`` pin
 
-The arrivals at the registers come from ``make skew-insertion`` in run 045,
+The arrivals at the registers come from ``make skew-insertion`` in run 048,
 midway between the early and late arrival, and the Liberty models give the clock pins' tree paths for the chip's own
 timing. The delay of ``axi_clk_out`` is the Liberty models' rising arc at the
 least input slew and load. The chip's clock tree should treat the block's clock
@@ -540,13 +541,13 @@ release 1.3's, kept in ``views/release-1.3``. It fails unless the outline,
 every pin's direction, use and shapes, and at each corner every port's
 timing groups, related pins, senses, tables and index variables are equal,
 so the chip's floorplan is unaffected. Antenna figures, obstructions, index
-points and table values are reported. In run 045 the LEF's outline and 235
+points and table values are reported. In run 048 the LEF's outline and 235
 pins are equal, and at each corner 227 ports' arcs have other index points
 or values, since the model writer takes the index points from the layout.
-The largest move is ``scan_out[1]``'s output delay from ``core_clk``
-(1.0 ns at the slow corner), whose driving cell is another in the new
-layout. A chip that takes release 1.5 reads its Liberty views again; its
-floorplan stays.
+The largest move is the setup of ``s_axi_wdata[10]`` to ``core_clk``
+(0.82 ns at the slow corner), whose path is another in the new layout. A
+chip that takes release 1.6 reads its Liberty views again; its floorplan
+stays.
 
 .. list-table::
    :header-rows: 1
@@ -605,14 +606,14 @@ Figures that rest on an abstract or on typical models are estimates:
 
 * the power and IR drop figures above (typical corner, and the partitions as
   abstracts at the top)
-* the top's own sign-off timing, with setup +1.031 ns at the slow corner and
-  hold +0.136 ns at the fast corner (run 045), which times the partitions
+* the top's own sign-off timing, with setup +1.034 ns at the slow corner and
+  hold +0.134 ns at the fast corner (run 048), which times the partitions
   from their Liberty models
 * every figure that the chip takes from the block's Liberty models
 
 Our flat timing links both levels from their netlists and SPEF, and gives
-setup +1.057 ns and hold +0.105 ns in run 024, and setup +0.875 ns and
-hold +0.136 ns in run 045 (``make flat-timing``, ``func``).
+setup +1.057 ns and hold +0.105 ns in run 024, and setup +0.898 ns and
+hold +0.135 ns in run 048 (``make flat-timing``, ``func``).
 
 Each corner's Liberty model is written twice, once on the views' own
 extraction of that corner and once on the sign-off's, which keeps the
@@ -667,8 +668,8 @@ the models is pessimistic at the ports by the amounts below.
 A figure is the model's value less flat timing's, and for the earliest
 delays flat timing's less the model's, so that a positive figure is
 pessimistic. ``make liberty-compare`` fails on any port arc of either level
-that is optimistic by more than 1 ps, and passes on release 1.5's views in
-run 045; the table above was measured on release 1.2's layout and was not
+that is optimistic by more than 1 ps, and passes on release 1.6's views in
+run 048; the table above was measured on release 1.2's layout and was not
 measured again. The models of release 1.1 were written
 on the views' extraction alone, and at the fast corner they asked up to
 83 ps less hold of ``scan_in`` and 45 ps less of the AXI inputs than flat
@@ -679,28 +680,27 @@ its hold margin at those inputs.
 Status
 ------
 
-Release 1.5 is commit 7c1da67. Its top is laid out again from ``rtl/``,
-which holds the reset repairs: the AXI slave drops ``READY`` as the core
-reset asserts, a converter or core reset empties both FIFOs also while the
-other side's clock is stopped, registers that another domain samples load
-only on conditions that a reset changes at a clock edge, and ``RUN`` clears
-at the start of the last limited run frame (interface specification,
-Resets and ``CONTROL``). The partition's hand-off set is release 1.2's,
-byte for byte (``make partition-unchanged``). In run 045, ``make signoff``
-from a clean clone of it gives SIGNOFF PASS at both levels, in full runs
-with the record check and under the release bars, and every check of our
-own passes, among them ``make views-compare`` against release 1.3's views
+Release 1.6 is commit 8b9feb3. Its top is laid out again from ``rtl/``,
+which mends three reset faults of release 1.5: a converter reset during a
+``core_clk`` stop empties the drive FIFO also of words that the core side
+had seen before the stop, overlapping resets of both domains in any order
+leave both FIFOs empty with their pointers together, and a write whose
+``READY`` an AXI or core reset clears before the accept edge never reaches
+the core (interface specification, Streams and Resets). Release 1.5's
+repairs stand. The partition's hand-off set is release 1.2's, byte for
+byte (``make partition-unchanged``). In run 048, ``make signoff`` from a
+clean clone of it gives SIGNOFF PASS at both levels, in full runs with the
+record check and under the release bars, and every check of our own
+passes, among them ``make views-compare`` against release 1.3's views
 (Views).
 
-The block takes 41.8 mW against release 1.4's 41.4 mW, and the top level
-18.4 mW against 17.6 mW (Power). The top's LEF, outline, pins, keep-out and
-the partitions' placements are those of release 1.3, so the chip's
-floorplan is unchanged; its Liberty views keep their arcs but not their
-values or index points, and the clock insertion delays are new (Clocks).
-A chip that takes release 1.5 reads its Liberty views, constraints and
-SPEF again. Release 1.5 has one known fault, found after its release run: a
-converter reset that follows a short core reset by about the core side's
-flush can leave the drive FIFO's pointers apart (Resets).
+The block takes 42.9 mW against release 1.5's 41.8 mW, and the top level
+19.5 mW against 18.4 mW, most of the difference in the top's clock tree
+(Power). The top's LEF, outline, pins, keep-out and the partitions'
+placements are those of release 1.3, so the chip's floorplan is unchanged;
+its Liberty views keep their arcs but not their values or index points, and
+the clock insertion delays are new (Clocks). A chip that takes release 1.6
+reads its Liberty views, constraints and SPEF again.
 
 On release 1.5's layouts the density rules fail only on TopMetal2 (see Fill
 and density) and the kit's extra DRC rules pass at both levels; the strict

@@ -111,6 +111,24 @@ bars.
        that follows a short core reset by about its flush can leave the
        drive FIFO's pointers apart (design review row 36, ``make
        flush-overlap``).
+   * - 1.6
+     - 8b9feb3d6f6c0778d6bf462c9244c2c94b6b2c07
+     - 048 (Run 048: release 1.6)
+     - SIGNOFF PASS, and PASS under the release bars
+     - SIGNOFF PASS, and PASS under the release bars
+     - Three reset faults of release 1.5 mended in the top's RTL, and the top
+       laid out again (Run 047: resets, second pass). A converter reset
+       during a ``core_clk`` stop empties the drive FIFO also of words that
+       the core side had seen; overlapping resets of both domains leave both
+       FIFOs empty with their pointers together, which mends release 1.5's
+       known fault; a write whose ``READY`` a reset clears before the accept
+       edge never reaches the core. Four new bench runs, new checks in
+       ``axi_reset``, ``conv_reset`` and ``short_resets``, and ``make
+       fifo-chains``. Power: top level 18.370 to 19.530 mW, block 41.779 to
+       42.939 mW; top's standard cells 16,611 to 16,936 cells, 398,061 to
+       405,798 um2. The partition's hand-off set is release 1.2's; the top's
+       LEF outline and pins and its Liberty arc kinds equal release 1.3's.
+       ``make signoff`` ends with exit 0.
 
 The commits are given in full, so that they stay unambiguous as the history
 grows. A release's row is added with the record of its release run, and

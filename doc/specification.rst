@@ -389,7 +389,7 @@ as a timed signal, which each registers at its input. The registers and
 memory words that another clock or reset domain samples have no asynchronous
 clear, and they load only on conditions held in registers without one:
 
-* the AXI request registers, on the slave's accept state
+* the AXI request registers, on the slave's two load flags
 * the response and busy registers, on the registered completion
 * each FIFO's pointers and memory words, on the write valid, full, empty and
   flush flags
@@ -404,15 +404,29 @@ clear synchronously. The receiving side of a crossing first sees a
 synchronized copy of the other domain's reset and blocks its side, so no
 crossing is sampled while it is being cleared.
 
-Each FIFO side raises its flush flag as its reset asserts. The other side
-stops while it sees the flag, and a side whose clock is stopped never sees
-it, so neither moves its pointer during the flush. Once the flush has lasted
-12 cycles of its own clock the flushing side takes over the other side's
-pointer from its synchronizer, which empties the FIFO whether or not the
-other clock ran. When both sides flush together both pointers return to
-zero. The reader takes a synchronized count above the FIFO's depth as empty,
-which a side that moved on stale synchronizer values just after its clock
-resumed could otherwise turn into a lap of stale words.
+Each FIFO side raises its flush flag as its reset asserts, and flushes for
+at least 14 cycles of its own clock. The other side stops while it sees the
+flag, and a side whose clock is stopped does not move, so the other side's
+pointer stands still. The last cycle of a flush decides the side's pointer.
+Seeing the other side's flag, also in the cycle in which its own flag falls,
+it returns to zero; otherwise it takes over the other side's pointer from its
+synchronizer, which empties the FIFO whether or not the other clock ran.
+Every flush outlasts the other side's view of a flag, so when one side ends
+at zero the other ends at zero too or takes that zero after the flag has
+fallen. A side that sees the other side's flag while its own reset is
+asserted starts its 12-cycle count again.
+
+Once its flush has lasted four cycles (the converter side) or eight (the core
+side), a side also raises a late flag, which falls with the flush flag. It
+sets a two-flop pair on the other side without a clock. The read side
+stands still on the pair and both sides count it in their decisions, so a
+side whose clock was stopped sees a flush that happened meanwhile from its
+first edge. While both clocks run, the plain synchronizer shows the flag
+first, because each late flag rises more than three cycles of the other
+clock after its flush flag, and the pair then changes nothing (``make
+flush-fault``).
+Test mode keeps the pair's set off. The reader takes a synchronized count
+above the FIFO's depth as empty.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -501,7 +515,7 @@ AXI flops shift on it.
 The timer does not follow a register's clear-to-output arc unless told to,
 so the asserting edge beyond the reset synchronizer is not a timed path in
 either mode. ``make reset-paths`` also lists where that edge goes when the
-arcs are followed. In run 045 it reached, besides the clears, data and scan
+arcs are followed. In run 048 it reached, besides the clears, data and scan
 data pins of registers in the pin's own domain, 22 pins of the capture
 SRAMs, 105 clock gate enables, output ports and scan data pins of the AXI
 flops from ``core_rst_n``. On another clock it reached only the flags that

@@ -738,6 +738,31 @@ standard-cell area from the placer.
      - not run
      - not run
      - not run
+   * - 047
+     - 71a3f4f to dc9050c
+     - both
+     - working build: the top laid out again with the second reset repairs,
+       ``make signoff`` (the top failed only its record check, figures
+       moved; every project check passes), then the top's sign-off with the
+       record; the partition as release 1.2
+     - +1.034 / +1.034
+     - 0
+     - +0.140 / +0.134
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 405,798
+   * - 048
+     - 8b9feb3
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone, release 1.6:
+       SIGNOFF PASS at both levels, in full runs and under the release bars,
+       every project check passes (exit 0); DEFs equal to run 047's
+     - +1.034 / +1.034
+     - 0
+     - +0.140 / +0.134
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 405,798
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -772,6 +797,6 @@ buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
 039: the ECO's port arcs, a trial with held wires, the flush control's
 faults; Run 041: release 1.4, power and area at the top; Run 042: release
 1.4; Run 044: reset repairs at the top; Run 045: release 1.5; Run 046: a run
-for survivor 16, and the flush fault it found.
-``runs/signoff/`` holds the sign-off report
-lines of run 045.
+for survivor 16, and the flush fault it found; Run 047: resets, second
+pass; Run 048: release 1.6. ``runs/signoff/`` holds the sign-off report
+lines of run 048.

@@ -13,51 +13,52 @@ at 137 MHz as four hardened partitions (`cem_partition`) under a top
 
 ## Status
 
-Release 1.5 is commit 7c1da67, built and signed off from a clean clone in
-run 045 ([Releases](doc/releases.rst), Run 045: release 1.5): SIGNOFF PASS
+Release 1.6 is commit 8b9feb3, built and signed off from a clean clone in
+run 048 ([Releases](doc/releases.rst), Run 048: release 1.6): SIGNOFF PASS
 at both levels in full runs and under `--release`, `make signoff` exit 0,
-`make views` passes. The figures below come from run 045.
+`make views` passes. The figures below come from run 048.
 
-Release 1.5 repairs four reset faults of the top's RTL and lays the top out
-again (Run 044: reset repairs at the top). The AXI slave drops `READY` as
-the core reset asserts and accepts nothing until the core is out of reset.
-A converter or core reset empties both FIFOs also while the other side's
-clock is stopped. Registers that another domain samples load only on
-conditions that a reset changes at a clock edge (`make reset-enables`).
-`RUN` clears at the start of the last limited run frame, so `STATUS` never
-shows a requested run as ended before it. The repair brought in one known
-fault, found after the release run: a converter reset that follows a short
-core reset by about the core side's flush can leave the drive FIFO's
-pointers apart (`make flush-overlap` fails, Run 046). The partition's hand-off set is
-release 1.2's. How to build an earlier release: [Releases](doc/releases.rst);
+Release 1.6 mends three reset faults of the top's RTL and lays the top out
+again (Run 047: resets, second pass). A converter reset during a
+`core_clk` stop empties the drive FIFO also of words that the core side had
+seen before the stop, because each FIFO side's late flag sets a pair on the
+other side without a clock. Overlapping resets of both domains, in any order
+and number, leave both FIFOs empty with their pointers together, because the
+last cycle of each flush decides its pointer and no flush is cut short
+(`flush_overlap`, `overlap_traffic`, `reset_chains`, `make fifo-chains`). A
+write whose `READY` an AXI or core reset clears before the accept edge never
+reaches the core. Release 1.5's repairs stand. The top's own power rises by
+1.16 mW, mostly in its clock tree, in a placement with 5% more wire (Run
+048). The partition's hand-off set is release 1.2's. How to build an earlier release: [Releases](doc/releases.rst);
 release 1.3's ECO stage and patch stand only at its commit, aae31a7.
 
-| Figure | Release 1.4 (run 042) | Release 1.5 (run 045) |
+| Figure | Release 1.5 (run 045) | Release 1.6 (run 048) |
 |---|---|---|
-| top level's own power | 17.63 mW | 18.37 mW |
-| block | 41.45 mW | 41.78 mW |
-| each partition | 5.955 mW | 5.852 mW |
-| top's standard cells | 16,578 cells, 395,145 um2 | 16,611 cells, 398,061 um2 |
-| top's synthesis cells | 10,774 | 11,144 |
+| top level's own power | 18.37 mW | 19.53 mW |
+| block | 41.78 mW | 42.94 mW |
+| each partition | 5.852 mW | 5.852 mW |
+| top's standard cells | 16,611 cells, 398,061 um2 | 16,936 cells, 405,798 um2 |
+| top's synthesis cells | 11,144 | 11,182 |
 
 ## Targets
 
-| Target | Limit | Measured, run 045 | Source |
+| Target | Limit | Measured, run 048 | Source |
 |---|---|---|---|
-| setup, slow, func | no negative slack | +1.034 ns partition, +1.031 ns top | sign-off |
-| hold, fast | no negative slack | +0.140 ns, +0.136 ns | sign-off |
+| setup, slow, func | no negative slack | +1.034 ns partition, +1.034 ns top | sign-off |
+| hold, fast | no negative slack | +0.140 ns, +0.134 ns | sign-off |
 | flat timing, skew and insertion, IR split, liberty-compare | as specified | all PASS | project checks |
-| flow margins synthesis, placement, tree, routed | 0.7, 0.45, 0.2, 0 ns | top 0.718, 0.831, 0.594, 0.852 | `make flow-margins` |
-| flow correlation | 10% | top delay median 1.052 | `make flow-correlation` |
+| flow margins synthesis, placement, tree, routed | 0.7, 0.45, 0.2, 0 ns | top 0.721, 0.645, 0.600, 0.873 | `make flow-margins` |
+| flow correlation | 10% | top delay median 0.997 | `make flow-correlation` |
 | latency | 15 cycles | 13 | `make latency` |
 | top aspect | 1.45 to 1.55 | 1.4947 | sign-off |
-| static IR drop | 1.5% | 0.354% top, 0.396% both | sign-off, `make ir-split` |
+| static IR drop | 1.5% | 0.344% top, 0.386% both | sign-off, `make ir-split` |
 | top LEF pins and outline, arc kinds vs 1.3 | equal | equal | `make views-compare` |
-| mutants, coverage | 26/30, 14/20, 90% | 27/30, 17/20, 99.9% / 99.0% (28/30 from a160eca, run 046) | sign-off |
+| mutants, coverage | 26/30, 14/20, 90% | 27/30, 17/20, 99.9% / 99.0% | sign-off |
 
 ## Open items
 
-- Known fault of release 1.5: a two-cycle converter reset from about one core cycle after a two-cycle core reset's flush ends leaves the drive FIFO's pointers apart, so stale words reach the table or new ones are lost; `make flush-overlap` fails and stays out of `make ci` and `make signoff` (design review row 36, Run 046).
+- A converter reset that asserts less than four converter cycles before `core_clk` resumes from a stop is seen by the core side as with a running clock, so the core can take at its first two edges drive words that it had seen before the stop (Interface, Streams; Run 047).
+- The FIFOs' late flags are held to no effect while both clocks run only with `core_clk` the faster clock, which the proofs assume (`make flush-fault`); a `core_clk` restart within a flop's recovery time of a late flag's fall may hold the read side one edge longer (reasoned, not run).
 - The kit's density rules fail on TopMetal2 at both levels, left to the chip (Integration notes, Fill and density).
 - The top's models keep release 1.3's arcs but not its index points, which the model writer takes from the layout (Run 042).
 - The partition keeps one buffer on a constant net; the drive FIFO's memory draws 1.17 mW from moving data inputs (Run 041).
@@ -67,10 +68,9 @@ release 1.3's ECO stage and patch stand only at its commit, aae31a7.
 - The top's Liberty lacks the reset rule and the AXI clock's division, which the chip adds; `liberty-compare` reads each table's first entry.
 - Beyond its synchronizer a reset's assertion is timed in neither mode; the bench releases resets on the second edge (Run 030).
 - A reset asserting within the setup window of an AXI accept edge may leave the handshake seen on one side only; a single flag takes the slave's side (Run 044).
-- After a `core_clk` stop with drive words that the core side has seen but not read, a converter reset can let one old word through and lose one new word when the clock resumes (Run 044).
-- The two runs that stop `core_clk` are outside the sign-off's bench and mutants, which take 12 runs (Run 044).
-- The flush fault of Run 039 survives two overlapping two-cycle resets; a reset spanning no clock edge is not run.
-- Top survivors 8, 29, 101, 105 and 107 are judged equivalent by reasoning, not proof (Run 044); survivor 16 is killed from run 046; partition survivor 20 was not looked at again. The `rtl` check leaves 301 compare points on random cycles.
+- The three runs that stop `core_clk` are outside the sign-off's bench and mutants, which take 12 runs (Run 044, Run 047).
+- A reset spanning no clock edge is not run; the chip's rules ask for two cycles.
+- Top survivors 9 and 30 (release 1.5's 8 and 29 under a new draw), 3 (Run 047) and control survivors 101, 105 and 107 are judged equivalent by reasoning, not proof; partition survivor 20 was not looked at again. The `rtl` check leaves 301 compare points on random cycles.
 - No data slew limit below Liberty (Run 024); glitch power is left out.
 
 ## Use
@@ -81,7 +81,7 @@ The test command, also run by CI:
 
 It runs the model tests, the sign-off command's function checks at both
 levels, the drive-slot, synchronizer, load-condition, first-reset and
-reset-alone runs, the
+reset-alone runs, the random reset chains of each FIFO, the
 partition through placement with its equivalence, the top placed on the
 partition's abstract, the floorplan check and the early sign-off of both
 levels. `make signoff` builds both levels to GDS, runs the sign-off command
@@ -91,8 +91,8 @@ in the Makefile), among them `views-compare` against release 1.3's views,
 `power-area`.
 `make views` writes the hand-off sets to `build/views/`. `make drc-extra`,
 `make drc-density` and `make antenna-strict` run the kit's rules that the
-sign-off leaves out. `make flush-overlap` runs the known
-miss above and fails.
+sign-off leaves out. `make flush-overlap` runs the overlapping-reset case of
+design review row 36 alone.
 
 ## Tools
 
