@@ -702,7 +702,7 @@ its Liberty views keep their arcs but not their values or index points, and
 the clock insertion delays are new (Clocks). A chip that takes release 1.6
 reads its Liberty views, constraints and SPEF again.
 
-On release 1.5's layouts the density rules fail only on TopMetal2 (see Fill
-and density) and the kit's extra DRC rules pass at both levels; the strict
-antenna run finds no marker in either level's GDS.
+On release 1.6's layouts (run 048) the density rules fail only on TopMetal2
+(see Fill and density) and the kit's extra DRC rules pass at both levels;
+the strict antenna run finds no marker in either level's GDS.
 

@@ -83,6 +83,19 @@ The top's added 1.160 mW lies mostly in its clock network (5.850 to
 6.818 mW), whose tree cells grew from 18,761 to 22,076 um2 in a placement
 with 5% more wire (Run 047). Both tables are in ``runs/power-area/``.
 
+Kit rules left out of sign-off
+------------------------------
+
+``make drc-extra``, ``make drc-density`` and ``make antenna-strict`` ran in
+this run's clone after ``make views``:
+
+- the kit's extra rules: ``drc`` PASS at both levels (3 of 3 items, 737 s
+  for the partition and 565 s for the top);
+- the density rules: FAIL at both levels on TopMetal2's global density
+  alone (TM2.c, minimum 25%), with the other 3 of 4 items passing, as in
+  releases 1.1 to 1.5 (Integration notes, Fill and density);
+- strict antenna: 0 markers at both levels.
+
 Not checked, and weaknesses
 ---------------------------
 
