@@ -191,8 +191,8 @@ module tektite_cem_tb;
   realtime axi_point = -1.0;
   int axi_parity = 0;         // core_edges modulo 2 at a rising edge of axi_clk_out
   bit ready_stalls = 1'b0;
-  int read_present_edge = 0;
-  int read_handshake_edge = 0;
+  int access_present_edge = 0;
+  int access_handshake_edge = 0;
 
   typedef struct {
     bit write;
@@ -377,11 +377,14 @@ module tektite_cem_tb;
       repeat (delay) axi_cycle();
       s_axi_awaddr = address;
       s_axi_awvalid = 1'b1;
+      access_present_edge = core_edges;
       cycles = 0;
       do begin
         axi_cycle();
         cycles++;
       end while (pre_awready !== 1'b1 && cycles < AXI_TIMEOUT);
+      if (core_edges > access_handshake_edge)
+        access_handshake_edge = core_edges;
       if (cycles >= AXI_TIMEOUT)
         fail($sformatf("write address %h never accepted", address));
       s_axi_awvalid = 1'b0;
@@ -399,6 +402,8 @@ module tektite_cem_tb;
         axi_cycle();
         cycles++;
       end while (pre_wready !== 1'b1 && cycles < AXI_TIMEOUT);
+      if (core_edges > access_handshake_edge)
+        access_handshake_edge = core_edges;
       if (cycles >= AXI_TIMEOUT)
         fail($sformatf("write data %h never accepted", data));
       s_axi_wvalid = 1'b0;
@@ -430,13 +435,13 @@ module tektite_cem_tb;
       repeat (delay) axi_cycle();
       s_axi_araddr = address;
       s_axi_arvalid = 1'b1;
-      read_present_edge = core_edges;
+      access_present_edge = core_edges;
       cycles = 0;
       do begin
         axi_cycle();
         cycles++;
       end while (pre_arready !== 1'b1 && cycles < AXI_TIMEOUT);
-      read_handshake_edge = core_edges;
+      access_handshake_edge = core_edges;
       if (cycles >= AXI_TIMEOUT)
         fail($sformatf("read address %h never accepted", address));
       s_axi_arvalid = 1'b0;
@@ -467,7 +472,7 @@ module tektite_cem_tb;
 
     // AXI ACCESSES
     // Accesses are served one at a time, in order, by the AXI server process.
-    // A read returns the edges on which it was presented and accepted.
+    // Each returns the edges on which it was presented and accepted.
     static task axi_access_at(bit write, logic [15:0] address, logic [31:0] data, int present_edge,
                               output logic [31:0] read_data, output logic [1:0] response,
                               output int presented, output int handshake);
@@ -512,16 +517,23 @@ module tektite_cem_tb;
       return edge_index % 2 == axi_parity ? edge_index : edge_index + 1;
     endfunction
 
-    // A read that acts in the core cycle starting at a given edge, the one
-    // after its handshake edge. The slave's ARREADY delay is first measured
-    // on an idle read of ID, and a read that misses its cycle fails the run.
-    static task read_in_cycle(logic [15:0] address, int acting_edge,
-                              output logic [31:0] data, output logic [1:0] response);
+    // First edge at or after a core edge that can begin the cycle in which an access acts
+    static function int acting_edge_from(int edge_index);
+      return edge_index % 2 == axi_parity ? edge_index + 1 : edge_index;
+    endfunction
+
+    // An access that acts in the core cycle starting at a given edge, the one
+    // after its handshake edge. The slave's READY delay is first measured on
+    // an idle read of ID, and an access that misses its cycle fails the run.
+    static task access_in_cycle(bit write, logic [15:0] address, logic [31:0] write_data, int acting_edge,
+                                output logic [31:0] data, output logic [1:0] response);
       int presented;
       int handshake;
       int lag;
       int present_edge;
+      string kind;
 
+      kind = write ? "write" : "read";
       axi_access_at(1'b0, ID_ADDRESS, 32'd0, axi_edge_from(core_edges + 8), data, response, presented, handshake);
       if (response !== OKAY || data !== ID_VALUE)
         fail($sformatf("read of ID: response %b data %h", response, data));
@@ -530,18 +542,29 @@ module tektite_cem_tb;
       data = 32'hxxxx_xxxx;
       response = 2'bxx;
       if (acting_edge % 2 == axi_parity) begin
-        fail($sformatf("no read can act in the cycle starting at core edge %0d, which is an AXI edge", acting_edge));
+        fail($sformatf("no %s can act in the cycle starting at core edge %0d, which is an AXI edge", kind, acting_edge));
         return;
       end
       if (present_edge < core_edges + 4) begin
-        fail($sformatf("the read meant for core edge %0d is due before edge %0d, now %0d",
-                       acting_edge, present_edge, core_edges));
+        fail($sformatf("the %s meant for core edge %0d is due before edge %0d, now %0d",
+                       kind, acting_edge, present_edge, core_edges));
         return;
       end
-      axi_access_at(1'b0, address, 32'd0, present_edge, data, response, presented, handshake);
+      axi_access_at(write, address, write_data, present_edge, data, response, presented, handshake);
       if (handshake + 1 != acting_edge)
-        fail($sformatf("read of %h meant to act at core edge %0d acted at edge %0d",
-                       address, acting_edge, handshake + 1));
+        fail($sformatf("%s of %h meant to act at core edge %0d acted at edge %0d",
+                       kind, address, acting_edge, handshake + 1));
+    endtask
+
+    static task read_in_cycle(logic [15:0] address, int acting_edge,
+                              output logic [31:0] data, output logic [1:0] response);
+      access_in_cycle(1'b0, address, 32'd0, acting_edge, data, response);
+    endtask
+
+    static task write_in_cycle(logic [15:0] address, logic [31:0] data, int acting_edge,
+                               output logic [1:0] response);
+      logic [31:0] unused;
+      access_in_cycle(1'b1, address, data, acting_edge, unused, response);
     endtask
 
     static task write_ok(logic [15:0] address, logic [31:0] data);
@@ -2977,7 +3000,8 @@ module tektite_cem_tb;
       read_check(ID_ADDRESS, ID_VALUE);
     endtask
 
-    // Captures cavity 6 every second run frame until the buffers are full.
+    // Captures cavity 6 every second run frame until the buffers are full,
+    // then starts captures during runs.
     static task test_capture();
       int entry_frame;
       int interval;
@@ -2987,19 +3011,7 @@ module tektite_cem_tb;
       logic [31:0] data;
       logic [1:0] response;
 
-      // A core reset alone, released on the other phase of the AXI clock than
-      // the first reset, so that reads act in even frame cycles
-      core_rst_n = 1'b0;
-      repeat (20) @(negedge core_clk);
-      axi_cycle();
-      @(negedge core_clk);
-      if (core_edges % 2 == axi_parity)
-        @(negedge core_clk);
-      core_rst_n = 1'b1;
-      core_release_edges = core_edges;
-      repeat (12) @(posedge core_clk);
-      model_core_reset();
-
+      core_reset_phase(0);
       model_setup(32'hCA97_0000);
       capture_cavity = 6;
       interval = 2;
@@ -3058,6 +3070,160 @@ module tektite_cem_tb;
       end_phase();
       read_check(CAPTURE_STATUS_ADDRESS, 32'h0002_0001);
       read_error(PROBE_CAPTURE_ADDRESS);
+
+      // Starts during a run, around the slot and the frame boundary
+      capture_in_run(9, 60);
+      capture_in_run(4, 67);
+      capture_in_run(12, 207);
+      capture_in_run(12, 208);
+      capture_in_run(15, 254);
+      capture_in_run(3, 255);
+      capture_in_run(7, 256);
+      capture_in_run(0, 257);
+      capture_in_last_frame();
+    endtask
+
+    // A core reset alone, released on the phase of the AXI clock that lets
+    // accesses act in even (0) or odd (1) frame cycles
+    static task core_reset_phase(int parity);
+      axi_cycle();
+      core_rst_n = 1'b0;
+      repeat (20) @(negedge core_clk);
+      if ((core_edges + parity) % 2 == axi_parity)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_release_edges = core_edges;
+      repeat (12) @(posedge core_clk);
+      model_core_reset();
+    endtask
+
+    // CAPTURE STARTS DURING A RUN
+    // Four run frames after a core reset, with one cavity captured in every
+    // run frame. START takes effect at the edge that begins the given cycle of
+    // run frame 2, where cycles 256 and 257 are cycles 0 and 1 of run frame 3.
+    // Since a write of START takes effect at the end of the cycle after the
+    // one in which it acts, the write acts two edges earlier.
+    static task capture_in_run(int cavity, int cycle);
+      int effect_edge;
+      int entry_frames [$];
+      logic [1:0] response;
+
+      core_reset_phase(cycle % 2);
+      coupling_setup(32'hCA97_0100 + 32'(cycle));
+      capture_cavity = cavity;
+      begin_phase(4, 1'b0, 1'b0);
+
+      effect_edge = phase_start_edge + 256 + cycle;
+      write_in_cycle(CAPTURE_CONTROL_ADDRESS, CAPTURE_START | 32'(cavity), effect_edge - 2, response);
+      if (response !== OKAY)
+        fail($sformatf("START for cavity %0d in cycle %0d of run frame 2: response %b", cavity, cycle, response));
+
+      // The first run frame that begins at or after the edge, then every run frame
+      for (int frame = 2; frame <= 4; frame++)
+        if (phase_start_edge + 256 * (frame - 1) >= effect_edge)
+          entry_frames.push_back(frame);
+      check_entry_counts(cavity, 2, effect_edge, entry_frames,
+                         $sformatf("START in cycle %0d of run frame 2", cycle));
+      end_phase();
+      check_capture_entries(cavity, entry_frames, $sformatf("START in cycle %0d of run frame 2", cycle));
+    endtask
+
+    // START before the cavity's slot in the last run frame of a run, every
+    // second run frame. No entry may be written before the next run, and the
+    // idle frames between the two runs do not count towards the interval.
+    static task capture_in_last_frame();
+      int cavity;
+      int effect_edge;
+      int entry_frames [$];
+      logic [31:0] data;
+      logic [1:0] response;
+
+      cavity = 10;
+      core_reset_phase(0);
+      coupling_setup(32'hCA97_0200);
+      capture_cavity = cavity;
+      begin_phase(2, 1'b0, 1'b0);
+      effect_edge = phase_start_edge + 256 + 40;
+      write_in_cycle(CAPTURE_CONTROL_ADDRESS, CAPTURE_START | 32'(1 << 8) | 32'(cavity), effect_edge - 2, response);
+      if (response !== OKAY)
+        fail($sformatf("START in the last run frame: response %b", response));
+      entry_frames = '{3, 5};
+      check_entry_counts(cavity, 2, effect_edge, entry_frames, "START in the last run frame");
+      end_phase();
+      read_ok(CAPTURE_STATUS_ADDRESS, data);
+      if (data !== 32'h0000_0001)
+        fail($sformatf("START in the last run frame, cavity %0d: CAPTURE_STATUS %h between the runs, expected 00000001",
+                       cavity, data));
+
+      begin_phase(3, 1'b0, 1'b0);
+      check_entry_counts(cavity, 3, core_edges, entry_frames, "START in the last run frame");
+      end_phase();
+      check_capture_entries(cavity, entry_frames, "START in the last run frame");
+    endtask
+
+    // CAPTURE_STATUS in the cycle in which the cavity's entry of each run
+    // frame of the phase is written, from the given frame on, or in the first
+    // later cycle that a read can reach after the given edge. Entries of
+    // earlier phases are counted as written.
+    static task check_entry_counts(int cavity, int first_frame, int after_edge, int entry_frames [$], string name);
+      int read_edge;
+      int entry_edge;
+      int entries;
+      int cycle;
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [31:0] expected;
+
+      // Reads are kept 48 cycles apart, which leaves room for the ID read that times each of them.
+      read_edge = after_edge;
+      for (int frame = first_frame; frame <= stream_last_frame; frame++) begin
+        entry_edge = phase_start_edge + 256 * (frame - phase_first) + 16 * cavity + 16;
+        read_edge = acting_edge_from(entry_edge > read_edge + 48 ? entry_edge : read_edge + 48);
+        entries = 0;
+        foreach (entry_frames[k])
+          if (entry_frames[k] < phase_first ||
+              phase_start_edge + 256 * (entry_frames[k] - phase_first) + 16 * cavity + 16 <= read_edge)
+            entries++;
+        expected = 32'(entries << 16) | 32'h1;
+        read_in_cycle(CAPTURE_STATUS_ADDRESS, read_edge, data, response);
+        cycle = read_edge - entry_edge + 16 * cavity + 16;
+        if (response !== OKAY || data !== expected)
+          fail($sformatf("%s, cavity %0d: CAPTURE_STATUS read in cycle %0d of run frame %0d: response %b data %h, expected %h",
+                         name, cavity, cycle % 256, frame + cycle / 256, response, data, expected));
+      end
+    endtask
+
+    // Buffer entries against the probe stream and the model's detuning, read
+    // after a core reset, which ends the capture and keeps the buffers
+    static task check_capture_entries(int cavity, int entry_frames [$], string name);
+      logic [31:0] probe_words [$];
+      logic [23:0] detuning_words [$];
+      logic [31:0] low;
+      logic [31:0] high;
+      int frame;
+
+      foreach (entry_frames[k]) begin
+        frame = entry_frames[k];
+        if (!probe_seen.exists(frame))
+          fail($sformatf("%s: no probe word of cavity %0d seen in run frame %0d", name, cavity, frame));
+        probe_words.push_back(probe_seen.exists(frame) ? probe_seen[frame] : 32'hxxxx_xxxx);
+        detuning_words.push_back(model_detuning[frame_key(frame, cavity)]);
+      end
+      core_reset_phase(0);
+
+      foreach (entry_frames[k]) begin
+        frame = entry_frames[k];
+        read_ok(PROBE_CAPTURE_ADDRESS + 16'(8 * k), low);
+        read_ok(PROBE_CAPTURE_ADDRESS + 16'(8 * k + 4), high);
+        if (high !== 32'(frame) || low !== probe_words[k])
+          fail($sformatf("%s, cavity %0d: probe entry %0d holds frame %0d word %h, expected frame %0d word %h",
+                         name, cavity, k, high, low, frame, probe_words[k]));
+        read_ok(DETUNING_CAPTURE_ADDRESS + 16'(8 * k), low);
+        read_ok(DETUNING_CAPTURE_ADDRESS + 16'(8 * k + 4), high);
+        if (high !== 32'(frame) || low !== {8'h00, detuning_words[k]})
+          fail($sformatf("%s, cavity %0d: detuning entry %0d holds frame %0d word %h, expected frame %0d word %h",
+                         name, cavity, k, high, low, frame, {8'h00, detuning_words[k]}));
+      end
     endtask
 
     // RESET-STATE RUNS
@@ -4046,8 +4212,8 @@ module tektite_cem_tb;
         while (core_edges < request.present_edge)
           bench::axi_cycle();
       end
-      read_present_edge = -1;
-      read_handshake_edge = -1;
+      access_present_edge = -1;
+      access_handshake_edge = -1;
       if (request.write) begin
         fork
           bench::send_write_address(request.address, 0);
@@ -4062,8 +4228,8 @@ module tektite_cem_tb;
       end
       axi_reply_data[axi_served] = data;
       axi_reply_response[axi_served] = response;
-      axi_reply_present[axi_served] = read_present_edge;
-      axi_reply_handshake[axi_served] = read_handshake_edge;
+      axi_reply_present[axi_served] = access_present_edge;
+      axi_reply_handshake[axi_served] = access_handshake_edge;
       axi_served++;
     end
   end
