@@ -234,8 +234,11 @@ reset-alone: $(BENCH_DIR)/files.f
 # raises its flag after two cycles and core_clk never the slower. The reach
 # task shows that those rules leave room for a word read after a full-length
 # reset of each side.
-# ABC can hang when TMPDIR is a long path, so the runs use /tmp.
+# ABC can hang when TMPDIR is a long path, so the runs use /tmp. The reach
+# task searches one step at a time up to step 76, which takes 5 to 12 minutes
+# depending on the host, so every task has 30.
 SBY ?= sby
+FLUSH_FAULT_TIMEOUT := 1800
 FLUSH_FAULT_DIR := $(BUILD)/formal/flush_fault
 FLUSH_FAULT_TASKS := control fifo reach short drive probe
 FLUSH_FAULT_RTL := $(addprefix rtl/,cem_sync.sv cem_reset_sync.sv cem_fifo_flush.sv cem_async_fifo.sv)
@@ -261,7 +264,7 @@ flush-fault: $(FLUSH_FAULT_RTL) $(wildcard tb/formal/*)
 	failed=0; \
 	for task in $(FLUSH_FAULT_TASKS); do \
 	  start=$$(date +%s%N); \
-	  TMPDIR=/tmp timeout 600 $(SBY) -f flush_fault.sby $$task > $$task.log 2>&1; \
+	  TMPDIR=/tmp timeout $(FLUSH_FAULT_TIMEOUT) $(SBY) -f flush_fault.sby $$task > $$task.log 2>&1; \
 	  status=$$?; \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  if [ $$status = 0 ] && grep -q 'DONE (PASS, rc=0)' $$task.log; then result=PASS; else result=FAIL; fi; \
