@@ -440,8 +440,11 @@ Writing ``CAPTURE_CONTROL`` with ``START`` set while no capture is active
 starts one (``START`` is ignored while active). The cavity and the interval
 are taken at ``START``, so a write while a capture is active changes only what
 ``CAPTURE_CONTROL`` reads back. Entries are written from the first run frame
-that begins at or after the edge at which ``START`` takes effect, at the
-selected cavity's slot, as in the specification (Capture). ``CAPTURE_STATUS``
+whose frame cycle 0 begins at or after the edge at which ``START`` takes
+effect, at the selected cavity's slot, as in the specification (Capture), and
+then in every N-th run frame, where N is the interval field plus one. Frames
+that are not run frames are not counted. A start that takes effect later in a frame writes no entry in
+that frame, even before the cavity's slot. ``CAPTURE_STATUS``
 counts an entry from the cycle in which it is written. The capture ends after
 256 entries, with done set; done clears at the next start. The last entry is
 written in frame cycle 16 + 16c of its frame, where c is the captured cavity.

@@ -18,6 +18,16 @@ run 048 ([Releases](doc/releases.rst), Run 048: release 1.6): SIGNOFF PASS
 at both levels in full runs and under `--release`, `make signoff` exit 0,
 `make views` passes. The figures below come from run 048.
 
+Main adds to the `capture` run starts that take effect during run frames,
+timed to a core edge around the cavity's slot and the frame boundary, which
+a start that writes an entry in its own frame fails (Run 049: capture
+starts during runs). Run 049, `make signoff` and `make views` in a clean
+clone of 0ed61ac with release 1.6's RTL and flow, gave SIGNOFF PASS at both
+levels with the figures of run 048. Its `make signoff` ended with exit 2
+because the flush-fault proof's reach task ran past its 10-minute time-out,
+and the task passed in 418 s in the same clone at 9c50b25, which gives each
+task 30 minutes.
+
 Release 1.6 mends three reset faults of the top's RTL and lays the top out
 again (Run 047: resets, second pass). A converter reset during a
 `core_clk` stop empties the drive FIFO also of words that the core side had
@@ -71,6 +81,7 @@ release 1.3's ECO stage and patch stand only at its commit, aae31a7.
 - The three runs that stop `core_clk` are outside the sign-off's bench and mutants, which take 12 runs (Run 044, Run 047).
 - A reset spanning no clock edge is not run; the chip's rules ask for two cycles.
 - Top survivors 9 and 30 (release 1.5's 8 and 29 under a new draw), 3 (Run 047) and control survivors 101, 105 and 107 are judged equivalent by reasoning, not proof; partition survivor 20 was not looked at again. The `rtl` check leaves 301 compare points on random cycles.
+- The `capture` run runs no capture started during a run to its 256th entry, no start at the edge into a run's first frame and no start during an unbroken run with an interval above one frame (Run 049).
 - No data slew limit below Liberty (Run 024); glitch power is left out.
 
 ## Use
