@@ -67,6 +67,12 @@ Verdicts
   (commit 9c50b25). ``make flush-fault`` of 9c50b25 in run 049's clone then
   passed every task, reach in 418 s (control, fifo, short, drive and probe
   in 3 to 14 s each).
+- Run 050 is the same two commands in a fresh clone of 82b03d7, which
+  holds 9c50b25: ``make signoff`` ended with exit 0 after 4,547 s, SIGNOFF
+  PASS at both levels in full runs and under ``--release``, every project
+  check passed (flush-fault reach in 782 s, so the 10-minute time-out would
+  have failed again), ``make views`` passed, and both final DEFs are byte
+  for byte those of run 049.
 - The final DEFs could not be compared with run 048's, whose build is not
   on this machine. Every sign-off figure of the layouts equals run 048's,
   and the partition's hand-off set equals release 1.2's.

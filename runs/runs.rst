@@ -777,6 +777,18 @@ standard-cell area from the placer.
      - 2 / 1 tracks
      - 0
      - 349,970 / 405,798
+   * - 050
+     - 82b03d7
+     - both
+     - ``make signoff`` and ``make views`` in a clean clone: SIGNOFF PASS at
+       both levels, in full runs and under the release bars, every project
+       check passes (exit 0); DEFs equal to run 049's
+     - +1.034 / +1.034
+     - 0
+     - +0.140 / +0.134
+     - 2 / 1 tracks
+     - 0
+     - 349,970 / 405,798
 
 Runs 005 to 008 ran with the changes that their records describe. From run
 004 on, the figures are those of the final layout, overflow is that of the
@@ -812,5 +824,5 @@ buffers; Run 034: release 1.2; Run 036: reset runs on release 1.2; Run
 faults; Run 041: release 1.4, power and area at the top; Run 042: release
 1.4; Run 044: reset repairs at the top; Run 045: release 1.5; Run 046: a run
 for survivor 16, and the flush fault it found; Run 047: resets, second
-pass; Run 048: release 1.6; Run 049: capture starts during runs. ``runs/signoff/`` holds the sign-off report
+pass; Run 048: release 1.6; Run 049: capture starts during runs (also run 050). ``runs/signoff/`` holds the sign-off report
 lines of run 048.

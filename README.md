@@ -26,7 +26,9 @@ clone of 0ed61ac with release 1.6's RTL and flow, gave SIGNOFF PASS at both
 levels with the figures of run 048. Its `make signoff` ended with exit 2
 because the flush-fault proof's reach task ran past its 10-minute time-out,
 and the task passed in 418 s in the same clone at 9c50b25, which gives each
-task 30 minutes.
+task 30 minutes. Run 050, the same in a clean clone of 82b03d7, ended with
+`make signoff` exit 0 (SIGNOFF PASS at both levels, every project check,
+the same DEFs as run 049).
 
 Release 1.6 mends three reset faults of the top's RTL and lays the top out
 again (Run 047: resets, second pass). A converter reset during a
